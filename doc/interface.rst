@@ -1,0 +1,431 @@
+Solleret-IQC interface specification
+====================================
+
+This document gives what is seen at the ports and registers of ``iqc_top`` and
+``iqc_group``. The arithmetic behind the data is in the specification
+(``doc/plan.rst``). All ports are synchronous to ``clk`` unless the table says
+otherwise, and every transfer happens on a rising edge where valid and ready
+are both high.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 1228.8 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - ring clock, 153.6 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - scan shift enable, test mode (0 in function mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - 
+     - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``tone_inN_data``
+     - in
+     - 32
+     - clk
+     - tone of link N (N = 0 to 3), I in [31:16], Q in [15:0]
+   * - ``tone_inN_antenna``
+     - in
+     - 3
+     - clk
+     - antenna within group N
+   * - ``tone_inN_tone``
+     - in
+     - 12
+     - clk
+     - signed tone index k
+   * - ``tone_inN_pilot``, ``tone_inN_last``
+     - in
+     - 1
+     - clk
+     - pilot symbol flag, last tone of the antenna's symbol
+   * - ``tone_inN_valid``
+     - in
+     - 1
+     - clk
+     - tone valid
+   * - ``tone_inN_ready``
+     - out
+     - 1
+     - clk
+     - link ready
+   * - ``tone_outN_*``
+     - out
+     - 
+     - clk
+     - the same fields, compensated; ``tone_outN_ready`` is an input
+   * - ``tx_coef_data``
+     - out
+     - 64
+     - clk
+     - transmit mirror coefficient word
+   * - ``tx_coef_index``
+     - out
+     - 7
+     - clk
+     - word index, stream x 32 + group
+   * - ``tx_coef_valid``, ``tx_coef_ready``
+     - out, in
+     - 1
+     - clk
+     - stream handshake
+   * - ``ring_in_data``, ``ring_out_data``
+     - in, out
+     - 8
+     - ring_clk
+     - packet byte
+   * - ``ring_in_start``, ``ring_out_start``
+     - in, out
+     - 1
+     - ring_clk
+     - first byte of a packet
+   * - ``ring_in_valid``, ``ring_out_valid``
+     - in, out
+     - 1
+     - ring_clk
+     - byte valid
+
+Partition ports
+---------------
+
+The partition has the tone links, ring, scan, clock, reset and test ports of
+one group, named as at the top without the link number (``tone_in_data`` and so
+on), and these ports towards the top's crossbar and solver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``corr_read``
+     - in
+     - 1
+     - read the correlation memories at ``corr_address``
+   * - ``corr_address``
+     - in
+     - 8
+     - antenna x 32 + group
+   * - ``corr_data``
+     - out
+     - 256
+     - mirror word in [255:128], direct word in [127:0]
+   * - ``corr_done``
+     - out
+     - 1
+     - collection complete, memories held
+   * - ``corr_enabled``
+     - out
+     - 1
+     - at least one antenna enabled
+   * - ``corr_release``
+     - in
+     - 1
+     - one-cycle pulse: end the hold
+   * - ``coef_write``
+     - in
+     - 1
+     - write ``coef_data`` to the inactive receive bank
+   * - ``coef_address``
+     - in
+     - 8
+     - antenna x 32 + group
+   * - ``coef_data``
+     - in
+     - 64
+     - receive coefficient word
+   * - ``coef_commit``
+     - in
+     - 1
+     - one-cycle pulse: switch banks at each antenna's next symbol start
+
+Every partition input is registered at the pin, and every output comes from a
+register, with one exception: ``tone_out_ready`` drives the output FIFO's pop
+directly, because a registered ready would lose or repeat a tone.
+
+Tone links
+----------
+
+A tone transfers when ``valid`` and ``ready`` are both high at a rising edge.
+Tones come in mirror pairs on consecutive cycles, as the specification states.
+``tone_in_ready`` changes only between pairs: when it is high at a pair's first
+tone, it is high in the next cycle too. The link gives one tone per clock
+while the egress is ready and the correlator's write-back keeps up.
+
+The egress side follows the same handshake, with ``tone_out_valid`` from the
+FIFO head. ``tone_out_ready`` may fall at any cycle, also inside a pair. Tones
+leave in the order they arrived, none lost or repeated.
+
+Ingest ready is credit based. It is high at a pair boundary when the output
+FIFO has room for every tone in flight plus two, and the correlator's
+write-back queue has room for every sum that the tones in flight can close plus
+two. The FIFO holds 16 tones.
+
+Crossbar
+--------
+
+The top reads a partition's correlation word by raising ``corr_read`` for one
+cycle with ``corr_address``. ``corr_data`` holds the word from the third edge
+after the one that sampled ``corr_read`` until the next read. A word whose
+first-touch bit is clear reads as zero. A read while ``corr_done`` is low
+returns zero and does not touch the memories. The partition accepts one read
+a cycle.
+
+``coef_write`` writes ``coef_data`` to the inactive receive bank of antenna
+``coef_address[7:5]`` at group ``coef_address[4:0]``, one write a cycle.
+
+Ring packets
+------------
+
+A packet is seven bytes on consecutive ``ring_clk`` cycles, with ``start`` on
+the first byte and ``valid`` on all seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - hop count to the target node
+     - 0
+   * - 1
+     - bit 0: write (1) or read (0); other bits 0
+     - bit 7: 1; bits 6 to 4: status; bit 0 as in the request
+   * - 2
+     - register address
+     - register address
+   * - 3 to 6
+     - write data, least significant byte first; 0 for a read
+     - read data, or the write data
+
+Each node passes a response on unchanged, and passes a request with a hop
+count above zero on with the count less one, one ring cycle later. A request
+with a hop count of zero is for the node itself: the node takes it off the
+ring, performs the access and then sends the response. A request that passes
+every node leaves ``ring_out`` as a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - the core domain was in reset; the access was not performed and never will be
+   * - 2
+     - no register at this address; a write does nothing and a read returns 0
+
+A node is busy from the first byte of its own request until the last byte of
+its response. A packet whose first byte reaches a busy node is dropped whole,
+neither forwarded nor executed, and ``RING_DROPPED`` counts it. The master waits
+for each response before sending the next packet, which keeps every node idle
+when a packet arrives.
+
+Register access crosses to ``clk`` by a four-phase handshake with two-flop
+synchronizers on the request and acknowledge. The core end accepts a request
+only after it has seen the request low since its own reset ended, so a
+request raised before or during a core reset is never performed. A node whose
+core domain is in reset answers with status 1.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``NODE_ID``
+     - R
+     - 0x49514301
+     - fixed identifier of a partition node
+   * - 0x04
+     - ``ANTENNA_ENABLE``
+     - RW
+     - 0
+     - [7:0] one bit per antenna
+   * - 0x08
+     - ``STATUS``
+     - R
+     - 
+     - [0] ``corr_done``, [1] ``corr_enabled``, [15:8] pass-through bits,
+       [23:16] active bank bits, [31:24] complete bits
+   * - 0x0C
+     - ``PAIR_ERRORS``
+     - R, W clears
+     - 0
+     - [15:0] dropped tones, saturating
+   * - 0x10
+     - ``SKIPPED_SYMBOLS``
+     - R, W clears
+     - 0
+     - [15:0] pilot symbols not accumulated, saturating
+   * - 0x14
+     - ``COEF_ADDRESS``
+     - RW
+     - 0
+     - [7:0] antenna x 32 + group
+   * - 0x18
+     - ``COEF_DATA_LOW``
+     - RW
+     - 0
+     - coefficient word bits [31:0]
+   * - 0x1C
+     - ``COEF_DATA_HIGH``
+     - RW
+     - 0
+     - coefficient word bits [63:32]; a write also writes the whole word to
+       the inactive bank at ``COEF_ADDRESS``
+   * - 0x20
+     - ``COEF_COMMIT``
+     - W
+     - 
+     - writing bit 0 as 1 acts as ``coef_commit``
+   * - 0xFC
+     - ``RING_DROPPED``
+     - R, W clears
+     - 0
+     - [15:0] dropped packets, saturating; in ``ring_clk``, so it answers
+       during a core reset
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``NODE_ID``
+     - R
+     - 0x49514302
+     - fixed identifier of the top node
+   * - 0x04
+     - ``SOLVER_CONTROL``
+     - RW
+     - 0
+     - [0] solver enable
+   * - 0x08
+     - ``SOLVER_STATUS``
+     - R
+     - 
+     - [0] frame running, [1] stream running, [31:16] frames completed
+   * - 0x0C
+     - ``MATRIX_ADDRESS``
+     - RW
+     - 0
+     - [6:0] stream x 32 + group
+   * - 0x20 to 0x3C
+     - ``MATRIX_DATA0`` to ``MATRIX_DATA7``
+     - RW
+     - 0
+     - bits [32i+31:32i] of a matrix word; a write of ``MATRIX_DATA7`` writes
+       the whole word to matrix ``MATRIX_ADDRESS``
+   * - 0xFC
+     - ``RING_DROPPED``
+     - R, W clears
+     - 0
+     - as in the partition
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - correlator tones in consecutive pairs on one address
+     - both add into the open sum in registers; closed sums for one address
+       are written back one after the other, so every tone is counted once
+   * - crossbar read against a new pilot symbol
+     - reads occur only while the memories are held; a pilot symbol that
+       starts then is not accumulated and increments ``SKIPPED_SYMBOLS``
+   * - crossbar write and ring write to a coefficient bank in one cycle
+     - the crossbar write goes first and the ring write follows in the next
+       free cycle; both are performed
+   * - ring write to a matrix SRAM during a frame
+     - the solver's read goes first and the write takes the next free cycle,
+       within three cycles; solves that read the word later use the new
+       contents
+   * - frame end against a transmit stream in progress
+     - the frame end waits for the stream's last word; no stream mixes two
+       frames
+   * - packet at a busy node
+     - dropped whole and counted in ``RING_DROPPED``
+   * - broken pair
+     - the first tone is dropped and counted in ``PAIR_ERRORS``; the breaking
+       tone starts a new pair
+   * - commit against an antenna's symbol in progress
+     - the antenna switches at its next symbol start, never inside a symbol
+
+Resets
+------
+
+``rst_n`` alone resets every ``clk`` register of the level: the pipelines,
+FIFOs, correlator state, bank and pass-through bits, solver and registers.
+Memory contents are kept, but the first-touch bits clear, so no word from
+before the reset is used. While the core domain is in reset, ``tone_in_ready``
+is low, ``tone_out_valid`` and ``tx_coef_valid`` are low, and every ring
+request to a register of the node is answered with status 1.
+
+``ring_rst_n`` alone resets the ring nodes' ``ring_clk`` registers. Packets on
+the ring are lost, and ``ring_out_valid`` is low while it lasts. The core end of
+each node sees the ring reset through two flip-flops and ends any handshake in
+progress: an access already accepted by the core is completed there, and its
+response is lost.
+
+Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). A port
+accepts transfers from the first edge after its domain's synchronous reset
+ends, which is the third edge of the domain's clock after the reset pin
+rises.
+
+Scan
+----
+
+``scan_en`` selects shift. ``test_mode`` holds every reset synchronizer
+released and is 1 in shift. Each level has eight chains on ``clk``
+(``scan_in[7:0]``) and one on ``ring_clk`` (``scan_in[8]``). In the RTL the scan
+outputs are tied low; the chains are stitched after placement.
