@@ -1,0 +1,546 @@
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+ANTENNAS = 32
+STREAMS = 4
+GROUPS = 32
+PARTITIONS = 4
+ANTENNAS_PER_PARTITION = 8
+FFT_SIZE = 4096
+ONE = 16384
+IDENTITY_WORD = ONE << 48
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def sat16(value):
+    return sat(value, 16)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_iq(i, q):
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+
+
+def unpack_iq(data):
+    return signed(data >> 16, 16), signed(data, 16)
+
+
+def pack_word(a_i, a_q, b_i, b_q):
+    return ((a_i & 0xFFFF) << 48) | ((a_q & 0xFFFF) << 32) | ((b_i & 0xFFFF) << 16) | (b_q & 0xFFFF)
+
+
+def unpack_word(word):
+    return tuple(signed(word >> shift, 16) for shift in (48, 32, 16, 0))
+
+
+def pack_matrix(entries):
+    word = 0
+    for index, value in enumerate(entries):
+        word |= (value & 0xFFFF) << (16 * index)
+    return word
+
+
+def unpack_matrix(word):
+    return [signed(word >> (16 * index), 16) for index in range(16)]
+
+
+def identity_matrix():
+    return [ONE if i == j else 0 for i in range(4) for j in range(4)]
+
+
+def group_of(k):
+    return (k & 0xFFF) >> 7
+
+
+def mirror_of(k):
+    return signed(-k, 12)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+# pilot generator
+
+def pilot(stream, k):
+    k &= 0xFFF
+
+    def bit(position):
+        return (k >> position) & 1
+
+    c_i = parity(k & 0x6B5) ^ (bit(3) & bit(8)) ^ (bit(0) & bit(6))
+    c_q = parity(k & 0xD2E) ^ (bit(2) & bit(9)) ^ (bit(5) & bit(10))
+    walsh = parity(stream & k & 3)
+    return 1 - 2 * (c_i ^ walsh), 1 - 2 * (c_q ^ walsh)
+
+
+def pilot_sign_bits(k):
+    bits = 0
+    for stream in range(STREAMS):
+        p_i, p_q = pilot(stream, k)
+        bits |= (p_i < 0) << (2 * stream)
+        bits |= (p_q < 0) << (2 * stream + 1)
+    return bits
+
+
+def correlation_products(k, x, mx):
+    x_i, x_q = x
+    mx_i, mx_q = mx
+    products = []
+    for stream in range(STREAMS):
+        p_i, p_q = pilot(stream, k)
+        products += [
+            p_i * x_i + p_q * x_q,
+            p_i * x_q - p_q * x_i,
+            p_i * mx_i - p_q * mx_q,
+            -p_i * mx_q - p_q * mx_i,
+        ]
+    return products
+
+
+# compensator
+
+def compensate(word, x, mx, statistics=None):
+    a_i, a_q, b_i, b_q = unpack_word(word)
+    x_i, x_q = x
+    mx_i, mx_q = mx
+    raw_i = (a_i * x_i - a_q * x_q + b_i * mx_i + b_q * mx_q + 8192) >> 14
+    raw_q = (a_i * x_q + a_q * x_i + b_q * mx_i - b_i * mx_q + 8192) >> 14
+    y = sat16(raw_i), sat16(raw_q)
+    if statistics is not None and y != (raw_i, raw_q):
+        statistics.count("output_saturations")
+    return y
+
+
+@dataclass(frozen=True)
+class Tone:
+    antenna: int
+    k: int
+    data: int
+    pilot: bool = False
+    last: bool = False
+    gap: bool = False
+
+
+@dataclass
+class AntennaState:
+    in_step: bool = False
+    after_last: bool = False
+    accumulating: bool = False
+
+
+class Statistics(dict):
+    def count(self, name, amount=1):
+        self[name] = self.get(name, 0) + amount
+
+
+# partition
+
+class Partition:
+    def __init__(self, statistics=None):
+        self.statistics = statistics if statistics is not None else Statistics()
+        self.direct = [None] * 256
+        self.mirror = [None] * 256
+        self.banks = [[None] * 256, [None] * 256]
+        self.enable = 0
+        self.reset()
+
+    def reset(self):
+        self.antennas = [AntennaState() for _ in range(ANTENNAS_PER_PARTITION)]
+        self.waiting = None
+        self.open_sums = [None, None]
+        self.first_touch = [False] * 256
+        self.complete = 0
+        self.held = False
+        self.active = [0] * ANTENNAS_PER_PARTITION
+        self.pending = [False] * ANTENNAS_PER_PARTITION
+        self.pass_through = [True] * ANTENNAS_PER_PARTITION
+        self.enable = 0
+        self.pair_errors = 0
+        self.skipped_symbols = 0
+
+    @property
+    def corr_done(self):
+        return self.held
+
+    @property
+    def corr_enabled(self):
+        return self.enable != 0
+
+    def set_enable(self, mask):
+        self.enable = mask & 0xFF
+        self._update_done()
+
+    # ingest and pairing
+
+    def push(self, tones):
+        out = []
+        for tone in tones:
+            first = self.waiting
+            if first is None:
+                self.waiting = tone
+                continue
+            partner_ok = (
+                not tone.gap
+                and tone.antenna == first.antenna
+                and tone.pilot == first.pilot
+                and (tone.k & 0xFFF) == (-first.k & 0xFFF)
+            )
+            if partner_ok:
+                self.waiting = None
+                out += self._pair(first, tone)
+            else:
+                self.pair_errors = min(self.pair_errors + 1, 0xFFFF)
+                self.waiting = tone
+        return out
+
+    def _pair(self, first, second):
+        antenna = first.antenna
+        state = self.antennas[antenna]
+
+        if state.in_step and state.after_last:
+            state.after_last = False
+            self._symbol_start(antenna, first.pilot)
+
+        if state.accumulating:
+            x = unpack_iq(first.data)
+            mx = unpack_iq(second.data)
+            self._correlate(0, antenna, first.k, x, mx)
+            if first.k != second.k:
+                self._correlate(1, antenna, second.k, mx, x)
+
+        out = [self._compensate(first, second), self._compensate(second, first)]
+
+        if second.last:
+            if state.accumulating:
+                self._close(0)
+                self._close(1)
+                self.complete |= 1 << antenna
+                state.accumulating = False
+            state.in_step = True
+            state.after_last = True
+            self._update_done()
+        return out
+
+    def _symbol_start(self, antenna, is_pilot):
+        if self.pending[antenna]:
+            self.active[antenna] ^= 1
+            self.pending[antenna] = False
+            self.pass_through[antenna] = False
+
+        state = self.antennas[antenna]
+        state.accumulating = False
+        if not is_pilot or not (self.enable >> antenna) & 1:
+            return
+        if self.held or (self.complete >> antenna) & 1:
+            self.skipped_symbols = min(self.skipped_symbols + 1, 0xFFFF)
+            return
+        state.accumulating = True
+
+    # correlation, open sums and write-back
+
+    def _correlate(self, kind, antenna, k, x, mx):
+        address = antenna * GROUPS + group_of(k)
+        open_sum = self.open_sums[kind]
+        if open_sum is not None and open_sum[0] != address:
+            self._close(kind)
+            open_sum = None
+        if open_sum is None:
+            open_sum = [address, [0] * 16]
+            self.open_sums[kind] = open_sum
+        accumulators = open_sum[1]
+        for index, product in enumerate(correlation_products(k, x, mx)):
+            total = accumulators[index] + product
+            accumulators[index] = sat(total, 24)
+            if accumulators[index] != total:
+                self.statistics.count("accumulator_saturations")
+
+    def _close(self, kind):
+        open_sum = self.open_sums[kind]
+        if open_sum is None:
+            return
+        self.open_sums[kind] = None
+        address, accumulators = open_sum
+        scaled = []
+        for value in accumulators:
+            rounded = (value + 64) >> 7
+            scaled.append(sat16(rounded))
+            if scaled[-1] != rounded:
+                self.statistics.count("closing_saturations")
+        self._write_back(address, scaled)
+
+    def _write_back(self, address, scaled):
+        if self.first_touch[address]:
+            direct = self.direct[address]
+            mirror = self.mirror[address]
+        else:
+            direct = [0] * 8
+            mirror = [0] * 8
+        new_direct = []
+        new_mirror = []
+        for stream in range(STREAMS):
+            for part in range(2):
+                total = direct[2 * stream + part] + scaled[4 * stream + part]
+                new_direct.append(sat16(total))
+                total_mirror = mirror[2 * stream + part] + scaled[4 * stream + 2 + part]
+                new_mirror.append(sat16(total_mirror))
+                if new_direct[-1] != total or new_mirror[-1] != total_mirror:
+                    self.statistics.count("write_back_saturations")
+        self.direct[address] = new_direct
+        self.mirror[address] = new_mirror
+        self.first_touch[address] = True
+
+    def _update_done(self):
+        if self.held or self.enable == 0:
+            return
+        if any(open_sum is not None for open_sum in self.open_sums):
+            return
+        if self.complete & self.enable == self.enable:
+            self.held = True
+
+    # compensator
+
+    def coefficient(self, antenna, k):
+        if self.pass_through[antenna]:
+            return IDENTITY_WORD
+        word = self.banks[self.active[antenna]][antenna * GROUPS + group_of(k)]
+        if word is None:
+            raise ValueError(f"antenna {antenna} reads an unwritten coefficient word")
+        return word
+
+    def _compensate(self, tone, partner):
+        word = self.coefficient(tone.antenna, tone.k)
+        y = compensate(word, unpack_iq(tone.data), unpack_iq(partner.data), self.statistics)
+        return replace(tone, data=pack_iq(*y), gap=False)
+
+    # crossbar side
+
+    def corr_read(self, address):
+        if not self.held or not self.first_touch[address]:
+            return 0
+        word = 0
+        for stream in range(STREAMS):
+            direct = pack_iq(self.direct[address][2 * stream], self.direct[address][2 * stream + 1])
+            mirror = pack_iq(self.mirror[address][2 * stream], self.mirror[address][2 * stream + 1])
+            word |= direct << (32 * stream)
+            word |= mirror << (128 + 32 * stream)
+        return word
+
+    def corr_release(self):
+        self.held = False
+        self.complete = 0
+        self.first_touch = [False] * 256
+        self._update_done()
+
+    def coef_write(self, address, word):
+        antenna = address >> 5
+        self.banks[1 - self.active[antenna]][address] = word
+
+    def coef_commit(self):
+        self.pending = [True] * ANTENNAS_PER_PARTITION
+
+
+def correlation_fields(word, stream):
+    direct = word & ((1 << 128) - 1)
+    mirror = word >> 128
+    d_i, d_q = unpack_iq(direct >> (32 * stream))
+    m_i, m_q = unpack_iq(mirror >> (32 * stream))
+    return d_i, d_q, m_i, m_q
+
+
+# solver
+
+def solve(matrix, c, statistics=None):
+    theta = []
+    for i in range(4):
+        total = (sum(matrix[4 * i + j] * c[j] for j in range(4)) + 8192) >> 14
+        theta.append(sat16(total))
+        if statistics is not None and theta[-1] != total:
+            statistics.count("solve_saturations")
+    return theta
+
+
+def restoring_divide(numerator, denominator, statistics=None):
+    if denominator == 0:
+        return 0
+    magnitude = abs(numerator)
+    if magnitude >= 2 * denominator:
+        quotient = 32767
+        if statistics is not None:
+            statistics.count("division_limits")
+    else:
+        remainder = magnitude << 14
+        quotient = 0
+        for position in range(14, -1, -1):
+            trial = remainder - (denominator << position)
+            if trial >= 0:
+                remainder = trial
+                quotient |= 1 << position
+    return -quotient if numerator > 0 else quotient
+
+
+@dataclass
+class FrameResult:
+    rx_words: list
+    tx_words: list
+    stream: list
+    write_order: list
+
+
+class Top:
+    def __init__(self):
+        self.statistics = Statistics()
+        self.partitions = [Partition(self.statistics) for _ in range(PARTITIONS)]
+        self.matrices = [None] * (STREAMS * GROUPS)
+        self.tx_banks = [[None] * 128, [None] * 128]
+        self.reset()
+
+    def reset(self):
+        for partition in self.partitions:
+            partition.reset()
+        self.solver_enable = False
+        self.frame_running = False
+        self.tx_active = 0
+        self.frames_completed = 0
+        self.streamed = []
+
+    def write_matrix(self, index, entries):
+        self.matrices[index] = list(entries)
+
+    def antenna_enabled(self, antenna):
+        partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
+        return bool((partition.enable >> (antenna % ANTENNAS_PER_PARTITION)) & 1)
+
+    def frame_can_start(self):
+        ready = all(p.corr_done or not p.corr_enabled for p in self.partitions)
+        return (
+            self.solver_enable
+            and ready
+            and any(p.corr_enabled for p in self.partitions)
+            and not self.frame_running
+        )
+
+    def try_frame(self):
+        if not self.frame_can_start():
+            return None
+        return self.run_frame()
+
+    def run_frame(self):
+        self.frame_running = True
+        rx_words = [None] * (ANTENNAS * GROUPS)
+        tx_words = [None] * (STREAMS * GROUPS)
+        write_order = []
+
+        for group in range(GROUPS // 2):
+            mirror_group = GROUPS - 1 - group
+            tx_sums = {(s, g): [0, 0, 0] for s in range(STREAMS) for g in (group, mirror_group)}
+
+            for antenna in range(ANTENNAS):
+                partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
+                local = antenna % ANTENNAS_PER_PARTITION
+                word = partition.corr_read(local * GROUPS + group)
+                mirror_word = partition.corr_read(local * GROUPS + mirror_group)
+                enabled = self.antenna_enabled(antenna)
+                rx_sums = {g: [0, 0, 0] for g in (group, mirror_group)}
+
+                for stream in range(STREAMS):
+                    h0, h1, w0, w1 = solve(self.matrix(stream, group), correlation_fields(word, stream), self.statistics)
+                    g0, g1, v0, v1 = solve(
+                        self.matrix(stream, mirror_group), correlation_fields(mirror_word, stream), self.statistics
+                    )
+                    if not enabled:
+                        continue
+
+                    # six combining products
+                    p = (w0 * h0 + w1 * h1, w0 * h1 - w1 * h0)
+                    p_mirror = (v0 * g0 + v1 * g1, v0 * g1 - v1 * g0)
+                    energy = h0 * h0 + h1 * h1
+                    energy_mirror = g0 * g0 + g1 * g1
+                    t = (w0 * g0 - w1 * g1, -(w0 * g1 + w1 * g0))
+                    t_mirror = (v0 * h0 - v1 * h1, -(v0 * h1 + v1 * h0))
+
+                    accumulate(rx_sums[mirror_group], p, energy)
+                    accumulate(rx_sums[group], p_mirror, energy_mirror)
+                    accumulate(tx_sums[(stream, mirror_group)], t, energy_mirror)
+                    accumulate(tx_sums[(stream, group)], t_mirror, energy)
+
+                for g in (mirror_group, group):
+                    index = antenna * GROUPS + g
+                    rx_words[index] = coefficient_word(rx_sums[g], self.statistics)
+                    partition.coef_write(local * GROUPS + g, rx_words[index])
+                    write_order.append(("rx", index))
+
+            for stream in range(STREAMS):
+                for g in (mirror_group, group):
+                    index = stream * GROUPS + g
+                    tx_words[index] = coefficient_word(tx_sums[(stream, g)], self.statistics)
+                    self.tx_banks[1 - self.tx_active][index] = tx_words[index]
+                    write_order.append(("tx", index))
+
+        # frame end
+        for partition in self.partitions:
+            partition.corr_release()
+            partition.coef_commit()
+        self.tx_active ^= 1
+        stream = [(index, self.tx_banks[self.tx_active][index]) for index in range(STREAMS * GROUPS)]
+        self.streamed += stream
+        self.frames_completed += 1
+        self.frame_running = False
+        return FrameResult(rx_words, tx_words, stream, write_order)
+
+    def matrix(self, stream, group):
+        entries = self.matrices[stream * GROUPS + group]
+        if entries is None:
+            raise ValueError(f"matrix {stream * GROUPS + group} was never written")
+        return entries
+
+
+def accumulate(sums, product, energy):
+    sums[0] += product[0]
+    sums[1] += product[1]
+    sums[2] += energy
+
+
+def coefficient_word(sums, statistics=None):
+    numerator_i, numerator_q, denominator = sums
+    b_i = restoring_divide(numerator_i, denominator, statistics)
+    b_q = restoring_divide(numerator_q, denominator, statistics)
+    return pack_word(ONE, 0, b_i, b_q)
+
+
+# refined matrices
+
+def correlated_pairs(order):
+    groups = {}
+    for position in range(0, len(order), 2):
+        k, partner = order[position], order[position + 1]
+        groups.setdefault(group_of(k), []).append((k, partner))
+        if k != partner:
+            groups.setdefault(group_of(partner), []).append((partner, k))
+    return groups
+
+
+def refined_matrix(stream, pairs):
+    """Inverse of the 4x4 real map from (h, w) to the correlation of one
+    stream. The only term beside the identity is the pilot's own mirror
+    leakage G = sum conj(p(-t) p(t)), which puts (G / 2N) conj(h) into w."""
+    leakage = 0j
+    for k, partner in pairs:
+        leakage += (complex(*pilot(stream, partner)) * complex(*pilot(stream, k))).conjugate()
+    scale = ONE / (2 * len(pairs))
+    entries = identity_matrix()
+    entries[8] = -round(leakage.real * scale)
+    entries[9] = -round(leakage.imag * scale)
+    entries[12] = -round(leakage.imag * scale)
+    entries[13] = round(leakage.real * scale)
+    return entries
