@@ -1,0 +1,31 @@
+include = "signoff/iqc_group.limits.toml"
+design = "designs/iqc_group.json"
+patience = 3
+
+[files]
+synth = "build/flow/iqc_group/synth.v"
+def = "build/flow/iqc_group/final.def"
+gds = "build/flow/iqc_group/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_group_shift.sdc"]
+
+# scan flops are swapped in and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

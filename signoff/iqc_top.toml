@@ -1,0 +1,45 @@
+include = "signoff/iqc_top.limits.toml"
+design = "designs/iqc_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/iqc_top/synth.v"
+def = "build/flow/iqc_top/final.def"
+gds = "build/flow/iqc_top/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "iqc_group"
+lef = "build/flow/iqc_group/iqc_group.lef"
+gds = "build/flow/iqc_group/final.gds"
+lib = { slow = "build/flow/iqc_group/iqc_group_SS.lib", typical = "build/flow/iqc_group/iqc_group_TT.lib", fast = "build/flow/iqc_group/iqc_group_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_top_shift.sdc"]
+
+# scan flops are swapped in and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
