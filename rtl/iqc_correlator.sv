@@ -37,7 +37,7 @@ module iqc_correlator (
   logic         writeback_idle;
   logic [1:0]   sum_valid;
   logic [7:0]   sum_address [2];
-  logic [383:0] sum_total [2];
+  logic [255:0] sum_scaled [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +99,7 @@ module iqc_correlator (
   logic [7:0] track_address [2];
   logic       ts_same;
   logic       ts_close;
+  logic [1:0] flush_decide;
   logic [1:0] flush;
 
   assign ts_same = track_valid[ts_position] & (track_address[ts_position] == ts_address);
@@ -111,7 +112,7 @@ module iqc_correlator (
       for (int p = 0; p < 2; p++) begin
         if (ts_accumulate & (ts_position == 1'(p))) begin
           track_valid[p] <= 1'b1;
-        end else if (flush[p]) begin
+        end else if (flush_decide[p]) begin
           track_valid[p] <= 1'b0;
         end
       end
@@ -201,7 +202,7 @@ module iqc_correlator (
       .address_in (front_address),
       .addend     (addend),
       .negate     (negate),
-      .total      (sum_total[p]),
+      .scaled     (sum_scaled[p]),
       .address    (sum_address[p])
     );
   end
@@ -216,8 +217,9 @@ module iqc_correlator (
 
   // closing
   // A sum closes when a tone for another address arrives. A sum whose antenna has ended
-  // its symbol is flushed in a cycle without accumulation, and only while the queue keeps
-  // the reserved slots free after the flush.
+  // its symbol is flushed instead, decided in a cycle with no tone entering or leaving the
+  // front stage and pushed on the next edge, so the push never meets a tone's close. The
+  // decision also keeps the reserved slots free after the push.
   logic         tone_close;
   logic         flush_room;
   logic         push;
@@ -225,21 +227,22 @@ module iqc_correlator (
   logic [255:0] push_data;
 
   assign tone_close = front_accumulate & front_close;
-  assign flush_room = ~front_accumulate & ~ts_accumulate & (queue_count <= 4'(DEPTH - RESERVED - 1));
-  assign flush[0] = flush_room & sum_valid[0] & ~collecting[sum_address[0][7:5]];
-  assign flush[1] = flush_room & ~flush[0] & sum_valid[1] & ~collecting[sum_address[1][7:5]];
+  assign flush_room = ~front_accumulate & ~ts_accumulate & (flush == 2'b00) & (queue_count <= 4'(DEPTH - RESERVED - 1));
+  assign flush_decide[0] = flush_room & sum_valid[0] & ~collecting[sum_address[0][7:5]];
+  assign flush_decide[1] = flush_room & ~flush_decide[0] & sum_valid[1] & ~collecting[sum_address[1][7:5]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= '0;
+    end else begin
+      flush <= flush_decide;
+    end
+  end
+
   assign push = tone_close | flush[0] | flush[1];
   assign push_position = tone_close ? front_position : flush[1];
 
-  // sat16((acc + 64) >>> 7), which needs bits 23 to 6 of each accumulator
-  for (genvar j = 0; j < 16; j++) begin : g_scale
-    logic [17:0] kept;
-    logic [17:0] rounded;
-
-    assign kept = push_position ? sum_total[1][24*j+6 +: 18] : sum_total[0][24*j+6 +: 18];
-    assign rounded = {kept[17], kept[17:1]} + 18'(kept[0]);
-    assign push_data[16*j +: 16] = (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) ? rounded[15:0] : (rounded[17] ? 16'h8000 : 16'h7FFF);
-  end
+  assign push_data = push_position ? sum_scaled[1] : sum_scaled[0];
 
   iqc_correlator_writeback #(
     .DEPTH (DEPTH)
@@ -262,7 +265,7 @@ module iqc_correlator (
   // room for the next pair
   logic [3:0] pending;
 
-  assign pending = queue_count + 4'(tone_close) + 4'(ts_close);
+  assign pending = queue_count + 4'(push) + 4'(ts_close);
   assign corr_room = pending <= 4'(DEPTH - RESERVED);
 
   // collection done
@@ -272,7 +275,7 @@ module iqc_correlator (
 
   assign any_enabled = |antenna_enable;
   assign all_complete = (antenna_enable & ~complete) == 8'd0;
-  assign drained = ~front_accumulate & (sum_valid == 2'b00) & (collecting == 8'd0) & writeback_idle;
+  assign drained = ~front_accumulate & (sum_valid == 2'b00) & (flush == 2'b00) & (collecting == 8'd0) & writeback_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n || release_pin) begin

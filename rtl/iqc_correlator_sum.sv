@@ -6,11 +6,12 @@ module iqc_correlator_sum (
   input  logic [7:0]   address_in,
   input  logic [271:0] addend,
   input  logic [15:0]  negate,
-  output logic [383:0] total,
+  output logic [255:0] scaled,
   output logic [7:0]   address
 );
 
-  logic sum_clock;
+  logic         sum_clock;
+  logic [383:0] total;
 
   iqc_clock_gate u_gate (
     .clk         (clk),
@@ -42,6 +43,12 @@ module iqc_correlator_sum (
         total[24*j +: 24] <= wide[23:0];
       end
     end
+
+    // closed value, sat16((acc + 64) >>> 7)
+    logic [17:0] rounded;
+
+    assign rounded = {total[24*j+23], total[24*j+7 +: 17]} + 18'(total[24*j+6]);
+    assign scaled[16*j +: 16] = (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) ? rounded[15:0] : (rounded[17] ? 16'h8000 : 16'h7FFF);
   end
 
 endmodule

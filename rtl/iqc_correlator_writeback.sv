@@ -166,6 +166,8 @@ module iqc_correlator_writeback #(
 
   // first-touch bits
   logic [255:0] touched;
+  logic [15:0]  touch_row;
+  logic [3:0]   touch_column;
   logic         touch;
 
   always_ff @(posedge clk) begin
@@ -176,10 +178,14 @@ module iqc_correlator_writeback #(
     end
   end
 
-  // the bit is looked up on the edge that the macro samples the read
+  // The bit is looked up on the edge that the macro samples the read, in two halves of
+  // the address so that the 256-way select is split across the macro's access time.
   always_ff @(posedge clk) begin
-    touch <= touched[sram_address];
+    touch_row <= touched[{sram_address[7:4], 4'd0} +: 16];
+    touch_column <= sram_address[3:0];
   end
+
+  assign touch = touch_row[touch_column];
 
   // read data and forward
   logic         data_clock;

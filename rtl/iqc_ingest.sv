@@ -136,8 +136,9 @@ module iqc_ingest (
 
   // fifo credit
   // Occupancy counts every tone from the tag stage until the egress reports its pop,
-  // which arrives one cycle after the transfer. The link register and the tone now at
-  // the pins are added when ready is decided.
+  // which arrives one cycle after the transfer. A dropped tone returns its credit one
+  // cycle late through pair_error, off the pair compare's path. The link register and
+  // the tone now at the pins are added when ready is decided.
   logic [4:0] occupancy;
   logic [4:0] committed;
   logic       fifo_room;
@@ -146,7 +147,7 @@ module iqc_ingest (
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 5'(link_valid) - 5'(drop) - 5'(fifo_pop);
+      occupancy <= occupancy + 5'(link_valid) - 5'(pair_error) - 5'(fifo_pop);
     end
   end
 
