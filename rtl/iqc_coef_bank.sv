@@ -1,6 +1,7 @@
 module iqc_coef_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_valid,
   input  logic        read_first,
   input  logic        read_symbol_start,
@@ -70,10 +71,23 @@ module iqc_coef_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (crossbar_write) begin
-      queue[queue_write_pointer] <= {crossbar_address, crossbar_data};
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clock;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (crossbar_write && queue_write_pointer == 2'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    logic [71:0] entry;
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {crossbar_address, crossbar_data};
     end
+
+    assign queue[i] = entry;
   end
 
   // ring write, held until a free cycle; the register block keeps its address and data
@@ -277,13 +291,29 @@ module iqc_coef_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (after_fill && after_first) begin
-      first_word <= sram_word;
-    end
-    if (after_fill && !after_first) begin
-      second_word <= sram_word;
-    end
+  logic first_clock;
+  logic second_clock;
+
+  iqc_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (after_fill & after_first),
+    .test_enable (scan_en),
+    .clk_gated   (first_clock)
+  );
+
+  iqc_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (after_fill & ~after_first),
+    .test_enable (scan_en),
+    .clk_gated   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_word <= sram_word;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_word <= sram_word;
   end
 
   // the crossbar and the ring keep within the queue

@@ -1,6 +1,7 @@
 module iqc_compensator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ts_valid,
   input  logic        ts_first,
   input  logic        ts_symbol_start,
@@ -43,20 +44,64 @@ module iqc_compensator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ts_valid) begin
-      stage3_x <= ts_x;
-      stage3_mx <= ts_mx;
-      stage3_tag <= {ts_antenna, ts_tone, ts_pilot, ts_last};
+  // each stage's data registers are clocked only when a tone enters the stage
+  logic stage3_clock;
+
+  iqc_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (ts_valid),
+    .test_enable (scan_en),
+    .clk_gated   (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_x <= ts_x;
+    stage3_mx <= ts_mx;
+    stage3_tag <= {ts_antenna, ts_tone, ts_pilot, ts_last};
+  end
+
+  // radix-4 Booth digits of the four samples, as {negative, two, one}
+  logic [15:0] sample_word [4];
+  logic [2:0]  digit [4][8];
+
+  assign sample_word[0] = stage3_x[31:16];
+  assign sample_word[1] = stage3_x[15:0];
+  assign sample_word[2] = stage3_mx[31:16];
+  assign sample_word[3] = stage3_mx[15:0];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [2:0] bits;
+        if (i == 0) begin
+          bits = {sample_word[n][1:0], 1'b0};
+        end else begin
+          bits = sample_word[n][2 * i + 1 -: 3];
+        end
+        digit[n][i][2] = bits[2] & ~(bits[1] & bits[0]);
+        digit[n][i][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        digit[n][i][0] = bits[1] ^ bits[0];
+      end
+    end
+  end
+
+  // coefficients and their negatives, after the word select
+  logic signed [16:0] positive [4];
+  logic signed [16:0] negative [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      positive[n] = 17'($signed(coef_read_word[63 - 16 * n -: 16]));
+      negative[n] = 17'sd0 - positive[n];
     end
   end
 
   // stage 4, operands
-  logic        stage4_valid;
-  logic [63:0] stage4_coefficient;
-  logic [31:0] stage4_x;
-  logic [31:0] stage4_mx;
-  logic [16:0] stage4_tag;
+  logic               stage4_valid;
+  logic signed [16:0] stage4_positive [4];
+  logic signed [16:0] stage4_negative [4];
+  logic [2:0]         stage4_digit [4][8];
+  logic [16:0]        stage4_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,54 +111,52 @@ module iqc_compensator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      stage4_coefficient <= coef_read_word;
-      stage4_x <= stage3_x;
-      stage4_mx <= stage3_mx;
-      stage4_tag <= stage3_tag;
+  logic stage4_clock;
+
+  iqc_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .clk_gated   (stage4_clock)
+  );
+
+  always_ff @(posedge stage4_clock) begin
+    stage4_positive <= positive;
+    stage4_negative <= negative;
+    stage4_digit <= digit;
+    stage4_tag <= stage3_tag;
+  end
+
+  // products 0 to 3 form yI and 4 to 7 form yQ, coefficients in the order a I, a Q, b I, b Q
+  // and samples in the order x I, x Q, mx I, mx Q
+  localparam int COEFFICIENT_OF [8] = '{0, 1, 2, 3, 0, 1, 3, 2};
+  localparam int SAMPLE_OF [8] = '{0, 1, 2, 3, 1, 0, 2, 3};
+
+  logic signed [17:0] row [8][8];
+  logic signed [23:0] low [8];
+  logic signed [23:0] high [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [2:0]         select;
+        logic signed [16:0] value;
+        select = stage4_digit[SAMPLE_OF[j]][i];
+        value = select[2] ? stage4_negative[COEFFICIENT_OF[j]] : stage4_positive[COEFFICIENT_OF[j]];
+        if (select[1]) begin
+          row[j][i] = 18'(value) <<< 1;
+        end else if (select[0]) begin
+          row[j][i] = 18'(value);
+        end else begin
+          row[j][i] = '0;
+        end
+      end
+      low[j] = 24'(row[j][0]) + (24'(row[j][1]) <<< 2) + (24'(row[j][2]) <<< 4) + (24'(row[j][3]) <<< 6);
+      high[j] = 24'(row[j][4]) + (24'(row[j][5]) <<< 2) + (24'(row[j][6]) <<< 4) + (24'(row[j][7]) <<< 6);
     end
   end
 
-  // operand pairs: 0 to 3 form yI, 4 to 7 form yQ
-  logic signed [15:0] a_i;
-  logic signed [15:0] a_q;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
-  logic signed [15:0] mx_i;
-  logic signed [15:0] mx_q;
-  logic signed [15:0] coefficient [8];
-  logic signed [15:0] sample [8];
-
-  assign a_i = stage4_coefficient[63:48];
-  assign a_q = stage4_coefficient[47:32];
-  assign b_i = stage4_coefficient[31:16];
-  assign b_q = stage4_coefficient[15:0];
-  assign x_i = stage4_x[31:16];
-  assign x_q = stage4_x[15:0];
-  assign mx_i = stage4_mx[31:16];
-  assign mx_q = stage4_mx[15:0];
-
-  assign coefficient[0] = a_i;
-  assign sample[0] = x_i;
-  assign coefficient[1] = a_q;
-  assign sample[1] = x_q;
-  assign coefficient[2] = b_i;
-  assign sample[2] = mx_i;
-  assign coefficient[3] = b_q;
-  assign sample[3] = mx_q;
-  assign coefficient[4] = a_i;
-  assign sample[4] = x_q;
-  assign coefficient[5] = a_q;
-  assign sample[5] = x_i;
-  assign coefficient[6] = b_q;
-  assign sample[6] = mx_i;
-  assign coefficient[7] = b_i;
-  assign sample[7] = mx_q;
-
-  // stage 5, each product split on the sample's byte boundary
+  // stage 5, each product as two halves split at sample bit 8
   logic               stage5_valid;
   logic signed [23:0] stage5_high [8];
   logic signed [23:0] stage5_low [8];
@@ -127,14 +170,19 @@ module iqc_compensator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        stage5_high[j] <= coefficient[j] * $signed(sample[j][15:8]);
-        stage5_low[j] <= coefficient[j] * $signed({1'b0, sample[j][7:0]});
-      end
-      stage5_tag <= stage4_tag;
-    end
+  logic stage5_clock;
+
+  iqc_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .clk_gated   (stage5_clock)
+  );
+
+  always_ff @(posedge stage5_clock) begin
+    stage5_high <= high;
+    stage5_low <= low;
+    stage5_tag <= stage4_tag;
   end
 
   // stage 6, the a and b halves of each output
@@ -160,14 +208,21 @@ module iqc_compensator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage5_valid) begin
-      stage6_a_i <= 33'(product[0]) - 33'(product[1]);
-      stage6_b_i <= 33'(product[2]) + 33'(product[3]);
-      stage6_a_q <= 33'(product[4]) + 33'(product[5]);
-      stage6_b_q <= 33'(product[6]) - 33'(product[7]);
-      stage6_tag <= stage5_tag;
-    end
+  logic stage6_clock;
+
+  iqc_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (stage5_valid),
+    .test_enable (scan_en),
+    .clk_gated   (stage6_clock)
+  );
+
+  always_ff @(posedge stage6_clock) begin
+    stage6_a_i <= 33'(product[0]) - 33'(product[1]);
+    stage6_b_i <= 33'(product[2]) + 33'(product[3]);
+    stage6_a_q <= 33'(product[4]) + 33'(product[5]);
+    stage6_b_q <= 33'(product[6]) - 33'(product[7]);
+    stage6_tag <= stage5_tag;
   end
 
   // stage 7, sum, round and saturate
@@ -190,11 +245,18 @@ module iqc_compensator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage6_valid) begin
-      out_data <= {y_i, y_q};
-      {out_antenna, out_tone, out_pilot, out_last} <= stage6_tag;
-    end
+  logic stage7_clock;
+
+  iqc_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (stage6_valid),
+    .test_enable (scan_en),
+    .clk_gated   (stage7_clock)
+  );
+
+  always_ff @(posedge stage7_clock) begin
+    out_data <= {y_i, y_q};
+    {out_antenna, out_tone, out_pilot, out_last} <= stage6_tag;
   end
 
 endmodule

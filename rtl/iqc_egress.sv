@@ -1,6 +1,7 @@
 module iqc_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic [2:0]  in_antenna,
@@ -50,10 +51,17 @@ module iqc_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      head <= candidate;
-    end
+  logic head_clock;
+
+  iqc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .clk_gated   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= candidate;
   end
 
   assign {tone_out_data, tone_out_antenna, tone_out_tone, tone_out_pilot, tone_out_last} = head;
@@ -75,12 +83,23 @@ module iqc_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STORAGE_DEPTH; i++) begin
-      if (store && write_pointer == 4'(i)) begin
-        storage[i] <= incoming;
-      end
+  for (genvar i = 0; i < STORAGE_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store && write_pointer == 4'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clock) begin
+      entry <= incoming;
     end
+
+    assign storage[i] = entry;
   end
 
   // the credit goes back to ingest one cycle after the transfer

@@ -148,6 +148,7 @@ module iqc_group (
   iqc_compensator u_compensator (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .ts_valid               (ts_valid),
     .ts_first               (ts_first),
     .ts_symbol_start        (ts_symbol_start),
@@ -181,6 +182,7 @@ module iqc_group (
   iqc_coef_bank u_coef_bank (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .read_valid        (coef_read_valid),
     .read_first        (coef_read_first),
     .read_symbol_start (coef_read_symbol_start),
@@ -203,6 +205,7 @@ module iqc_group (
   iqc_egress u_egress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .in_valid         (compensated_valid),
     .in_data          (compensated_data),
     .in_antenna       (compensated_antenna),
