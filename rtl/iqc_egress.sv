@@ -67,6 +67,9 @@ module iqc_egress (
   assign {tone_out_data, tone_out_antenna, tone_out_tone, tone_out_pilot, tone_out_last} = head;
 
   // storage ring
+  // An incoming tone is written at the write pointer even when it goes straight to the head,
+  // which keeps tone_out_ready off the entries' clock gates. The pointer then stays, so the
+  // copy is overwritten by the next tone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -88,7 +91,7 @@ module iqc_egress (
 
     iqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && write_pointer == 4'(i)),
+      .enable      (in_valid && write_pointer == 4'(i)),
       .test_enable (scan_en),
       .clk_gated   (entry_clock)
     );
@@ -101,6 +104,9 @@ module iqc_egress (
 
     assign storage[i] = entry;
   end
+
+  // ingest's credit keeps the FIFO within its 16 tones
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && !advance && count == 4'(STORAGE_DEPTH)));
 
   // the credit goes back to ingest one cycle after the transfer
   always_ff @(posedge clk) begin
