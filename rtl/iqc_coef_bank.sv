@@ -154,17 +154,16 @@ module iqc_coef_bank (
 
   assign sram_read = read_valid & ~read_bypass & ~cache_hit;
 
-  // write arbitration: the tone read has the bank, writes go in order of arrival
+  // write arbitration: the tone read has the macro, writes go in order of arrival
   logic        queue_bank;
   logic        ring_bank;
   logic        write_bank;
   logic [7:0]  write_address;
   logic [63:0] write_data;
+  logic        ring_turn;
 
   assign queue_bank = ~active[queue_head[71:69]];
   assign ring_bank = ~active[ring_address[7:5]];
-  logic ring_turn;
-
   assign ring_turn = ring_pending & (ring_ahead == 3'd0);
   assign queue_go = (queue_count != 3'd0) & ~ring_turn & ~(sram_read & (read_bank == queue_bank));
   assign ring_go = ring_turn & ~(sram_read & (read_bank == ring_bank));
@@ -225,6 +224,10 @@ module iqc_coef_bank (
   end
 
   // word cache, one entry for first tones and one for second tones
+  // One antenna's active bank can be another's inactive bank, so a write can meet a tone read
+  // on the same macro. Tones that hit the cache leave the macro free for the write. The cache
+  // is cleared at every bank switch, and a write never targets a cached word, because writes
+  // go to the inactive bank of their antenna.
   logic cache_fill;
 
   assign cache_fill = read_valid & ~read_bypass & ~cache_hit;
@@ -325,7 +328,7 @@ module iqc_coef_bank (
     if (!rst_n) begin
       write_room <= 1'b1;
     end else begin
-      write_room <= (queue_count + 3'(ring_pending)) < 3'd2;
+      write_room <= ~ring_pending & (queue_count < 3'd2);
     end
   end
 
