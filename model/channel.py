@@ -52,9 +52,6 @@ def add_image(signal, image):
 
 
 class Channel:
-    """Synthetic uplink: four streams with transmit imbalance nu_s, random
-    channels H(r, s, k), and receive imbalance beta_r at 32 antennas."""
-
     def __init__(
         self,
         seed,
@@ -129,9 +126,7 @@ def word_coefficient(word):
 
 
 def rx_image_rejection(top, channel, seed):
-    """Sends a one-sided test symbol (k > 0 only) through the receive imbalance
-    and the partitions, and returns the image rejection in dB of every antenna
-    at the input and at the output."""
+    # a symbol on k > 0 only, so everything that reaches k < 0 is image
     rng = np.random.default_rng(seed)
     wanted = qpsk_symbol(rng, ANTENNAS) * (TONES > 0)
     samples = quantize(add_image(wanted, channel.beta) * channel.level)
@@ -151,8 +146,6 @@ def rx_image_rejection(top, channel, seed):
 
 
 def tx_image_rejection(channel, tx_words, seed):
-    """Precompensates a one-sided test symbol of every stream with its transmit
-    words and returns the image rejection in dB without and with them."""
     rng = np.random.default_rng(seed)
     wanted = qpsk_symbol(rng) * (TONES > 0)
     words = np.zeros((STREAMS, FFT_SIZE), complex)

@@ -1,7 +1,5 @@
 from dataclasses import dataclass, replace
 
-import numpy as np
-
 ANTENNAS = 32
 STREAMS = 4
 GROUPS = 32
@@ -82,15 +80,6 @@ def pilot(stream, k):
     c_q = parity(k & 0xD2E) ^ (bit(2) & bit(9)) ^ (bit(5) & bit(10))
     walsh = parity(stream & k & 3)
     return 1 - 2 * (c_i ^ walsh), 1 - 2 * (c_q ^ walsh)
-
-
-def pilot_sign_bits(k):
-    bits = 0
-    for stream in range(STREAMS):
-        p_i, p_q = pilot(stream, k)
-        bits |= (p_i < 0) << (2 * stream)
-        bits |= (p_q < 0) << (2 * stream + 1)
-    return bits
 
 
 def correlation_products(k, x, mx):
@@ -394,7 +383,6 @@ class FrameResult:
     rx_words: list
     tx_words: list
     stream: list
-    write_order: list
 
 
 class Top:
@@ -439,7 +427,6 @@ class Top:
         self.frame_running = True
         rx_words = [None] * (ANTENNAS * GROUPS)
         tx_words = [None] * (STREAMS * GROUPS)
-        write_order = []
 
         for group in range(GROUPS // 2):
             mirror_group = GROUPS - 1 - group
@@ -478,14 +465,12 @@ class Top:
                     index = antenna * GROUPS + g
                     rx_words[index] = coefficient_word(rx_sums[g], self.statistics)
                     partition.coef_write(local * GROUPS + g, rx_words[index])
-                    write_order.append(("rx", index))
 
             for stream in range(STREAMS):
                 for g in (mirror_group, group):
                     index = stream * GROUPS + g
                     tx_words[index] = coefficient_word(tx_sums[(stream, g)], self.statistics)
                     self.tx_banks[1 - self.tx_active][index] = tx_words[index]
-                    write_order.append(("tx", index))
 
         # frame end
         for partition in self.partitions:
@@ -496,7 +481,7 @@ class Top:
         self.streamed += stream
         self.frames_completed += 1
         self.frame_running = False
-        return FrameResult(rx_words, tx_words, stream, write_order)
+        return FrameResult(rx_words, tx_words, stream)
 
     def matrix(self, stream, group):
         entries = self.matrices[stream * GROUPS + group]
@@ -531,9 +516,8 @@ def correlated_pairs(order):
 
 
 def refined_matrix(stream, pairs):
-    """Inverse of the 4x4 real map from (h, w) to the correlation of one
-    stream. The only term beside the identity is the pilot's own mirror
-    leakage G = sum conj(p(-t) p(t)), which puts (G / 2N) conj(h) into w."""
+    # the pilot's own mirror leakage G = sum conj(p(-t) p(t)) puts (G / 2N) conj(h)
+    # into the mirror sum, and this matrix takes it out for a channel even in k
     leakage = 0j
     for k, partner in pairs:
         leakage += (complex(*pilot(stream, partner)) * complex(*pilot(stream, k))).conjugate()

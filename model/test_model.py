@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+import pathlib
+import sys
+import traceback
+
+import numpy as np
+
+import gen_cases
+from channel import (
+    CASE_ORDER,
+    FULL_ORDER,
+    Channel,
+    index_of,
+    link_tones,
+    pilot_symbol,
+    rx_image_rejection,
+    tx_image_rejection,
+    word_coefficient,
+)
+from iqc_model import (
+    ANTENNAS,
+    FFT_SIZE,
+    GROUPS,
+    IDENTITY_WORD,
+    ONE,
+    STREAMS,
+    Partition,
+    Tone,
+    Top,
+    compensate,
+    correlated_pairs,
+    correlation_fields,
+    identity_matrix,
+    pack_iq,
+    pilot,
+    refined_matrix,
+    restoring_divide,
+    unpack_iq,
+    unpack_word,
+)
+
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def collect(channel, order=CASE_ORDER, enable=(0xFF,) * 4, refined=False):
+    top = Top()
+    pairs = correlated_pairs(order)
+    for stream in range(STREAMS):
+        for group in range(GROUPS):
+            matrix = refined_matrix(stream, pairs[group]) if refined and group in pairs else identity_matrix()
+            top.write_matrix(stream * GROUPS + group, matrix)
+    for partition, mask in zip(top.partitions, enable):
+        partition.set_enable(mask)
+    top.solver_enable = True
+    samples = channel.samples(pilot_symbol())
+    for link, partition in enumerate(top.partitions):
+        partition.push(link_tones(samples, link, order, False))
+        partition.push(link_tones(samples, link, order, True))
+    return top
+
+
+def word_difference(first, second):
+    return max(abs(a - b) for x, y in zip(first, second) for a, b in zip(unpack_word(x), unpack_word(y)))
+
+
+def flat_channel(seed, value, **options):
+    channel = Channel(seed, **options)
+    channel.h[:] = 0
+    channel.h[:, 0, :] = value
+    return channel
+
+
+# arithmetic
+
+@test
+def pilot_streams_orthogonal():
+    for block in range(-2048, 2048, 4):
+        for first in range(STREAMS):
+            for second in range(first + 1, STREAMS):
+                total = sum(
+                    complex(*pilot(first, k)) * complex(*pilot(second, k)).conjugate()
+                    for k in range(block, block + 4)
+                )
+                assert total == 0, f"streams {first} and {second} correlate over tones {block} to {block + 3}"
+
+
+@test
+def pilot_mirror_leakage_bound():
+    worst = 0.0
+    for group, pairs in correlated_pairs(FULL_ORDER).items():
+        for stream in range(STREAMS):
+            for other in range(STREAMS):
+                leakage = sum(
+                    (complex(*pilot(other, partner)) * complex(*pilot(stream, k))).conjugate() for k, partner in pairs
+                )
+                worst = max(worst, abs(leakage) / (2 * len(pairs)))
+    print(f"    largest mirror leakage |G| / 2N over groups and stream pairs: {worst:.4f}")
+    assert worst < 0.05, "pilot mirror leakage above 0.05"
+
+
+@test
+def restoring_division_is_floor():
+    rng = np.random.default_rng(7)
+    cases = [(0, 5), (5, 0), (1, 1), (-1, 1), (2, 1), (-2, 1), (32767, 16384), ((1 << 34) - 1, (1 << 33) + 1)]
+    cases += [(int(n), int(d)) for n, d in zip(rng.integers(-(1 << 36), 1 << 36, 2000), rng.integers(1, 1 << 37, 2000))]
+    for numerator, denominator in cases:
+        expected = 0
+        if denominator:
+            expected = min(abs(numerator) * ONE // denominator, 32767)
+            expected = -expected if numerator > 0 else expected
+        assert restoring_divide(numerator, denominator) == expected, f"{numerator} / {denominator}"
+
+
+@test
+def pass_through_is_exact():
+    for x in [(-32768, 32767), (32767, -32768), (0, 0), (-1, 1), (12345, -23456)]:
+        assert compensate(IDENTITY_WORD, x, (-32768, -32768)) == x
+
+
+# pairing
+
+@test
+def broken_pair_drops_first_tone():
+    partition = Partition()
+    tones = [
+        Tone(0, 5, pack_iq(5, 0)),
+        Tone(0, -5, pack_iq(-5, 0)),
+        Tone(0, 6, pack_iq(6, 0)),
+        Tone(0, 7, pack_iq(7, 0)),
+        Tone(0, -7, pack_iq(-7, 0)),
+        Tone(0, 8, pack_iq(8, 0)),
+        Tone(0, -8, pack_iq(-8, 0), gap=True),
+        Tone(1, 8, pack_iq(9, 0)),
+        Tone(1, -8, pack_iq(-9, 0), pilot=True),
+        Tone(1, 8, pack_iq(10, 0)),
+        Tone(1, -8, pack_iq(-10, 0)),
+        Tone(2, -2048, pack_iq(11, 0)),
+        Tone(2, -2048, pack_iq(12, 0)),
+    ]
+    out = partition.push(tones)
+    assert [unpack_iq(tone.data)[0] for tone in out] == [5, -5, 7, -7, 10, -10, 11, 12], "wrong tones kept"
+    assert partition.pair_errors == 5, f"PAIR_ERRORS {partition.pair_errors}, expected 5"
+    assert partition.waiting is None, "a tone is left waiting"
+
+
+@test
+def k_zero_returned_twice_correlated_once():
+    amplitude = 1000
+    partition = Partition()
+    partition.set_enable(1)
+    warm_up = [Tone(0, k, 0, last=position == len(CASE_ORDER) - 1) for position, k in enumerate(CASE_ORDER)]
+    partition.push(warm_up)
+    tones = []
+    for position, k in enumerate(CASE_ORDER):
+        p_i, p_q = pilot(0, k)
+        tones.append(Tone(0, k, pack_iq(amplitude * p_i, amplitude * p_q), True, position == len(CASE_ORDER) - 1))
+    out = partition.push(tones)
+    assert [tone.k for tone in out].count(0) == 2, "k = 0 not returned twice"
+    assert partition.corr_done, "partition not done after its pilot symbol"
+    d_i, d_q, _, _ = correlation_fields(partition.corr_read(0), 0)
+    assert (d_i, d_q) == (2 * amplitude, 0), f"group 0 direct sum {(d_i, d_q)}, expected {(2 * amplitude, 0)}"
+
+
+# correlation grouping
+
+@test
+def timing_offset_keeps_group_sums():
+    channel = Channel(21, rx_imbalance=0.05, tx_imbalance=0.05, delay=0.97)
+    top = collect(channel, FULL_ORDER)
+    worst = np.inf
+    for antenna in range(ANTENNAS):
+        partition = top.partitions[antenna // 8]
+        for group in range(GROUPS):
+            word = partition.corr_read((antenna % 8) * GROUPS + group)
+            centre = group * 128 + 64 - (FFT_SIZE if group >= 16 else 0)
+            for stream in range(STREAMS):
+                d_i, d_q, _, _ = correlation_fields(word, stream)
+                expected = abs(channel.h[antenna, stream, index_of(centre)]) * channel.level
+                worst = min(worst, abs(complex(d_i, d_q)) / expected)
+    print(f"    smallest direct sum over its expected size, d = 0.97: {worst:.3f}")
+    assert worst > 0.8, "a group's direct sum collapsed under the timing offset"
+
+
+# combining
+
+@test
+def receive_word_same_for_h_one_and_h_j():
+    words = []
+    for value in (1, 1j):
+        channel = flat_channel(31, value, rx_imbalance=0.1, tx_imbalance=0.0)
+        words.append(collect(channel, refined=True).try_frame().rx_words)
+    worst_difference = worst_error = 0.0
+    for antenna in range(ANTENNAS):
+        beta = channel.beta[antenna, index_of(1)]
+        for group in (0, 31):
+            one, quarter = (word_coefficient(w[antenna * GROUPS + group]) for w in words)
+            worst_difference = max(worst_difference, abs(one - quarter))
+            worst_error = max(worst_error, abs(one + beta), abs(quarter + beta))
+    print(f"    largest difference between H = 1 and H = j: {worst_difference * ONE:.0f} LSB")
+    print(f"    largest distance of b from -beta: {worst_error * ONE:.0f} LSB, beta up to {np.abs(channel.beta).max():.3f}")
+    assert worst_difference < 0.005, "receive words differ between H = 1 and H = j"
+    assert worst_error < 0.005, "receive word is not -beta"
+
+
+@test
+def words_independent_of_signal_level():
+    words = []
+    for factor in (1.0, 0.5):
+        channel = Channel(41, rx_imbalance=0.1, tx_imbalance=0.05).scale(factor)
+        frame = collect(channel).try_frame()
+        words.append(frame.rx_words + frame.tx_words)
+    difference = word_difference(words[0], words[1])
+    print(f"    words at two levels 6 dB apart differ by at most {difference} LSB")
+    assert difference <= 8, f"words differ by {difference} LSB"
+
+
+@test
+def words_independent_of_opposite_channel_phase():
+    reference = Channel(42, rx_imbalance=0.1, tx_imbalance=0.05)
+    frame = collect(reference).try_frame()
+    flipped = Channel(42, rx_imbalance=0.1, tx_imbalance=0.05)
+    flipped.h[16:] = -flipped.h[16:]
+    other = collect(flipped).try_frame()
+    difference = word_difference(frame.rx_words + frame.tx_words, other.rx_words + other.tx_words)
+    print(f"    words with antennas 16 to 31 in opposite phase differ by at most {difference} LSB")
+    assert difference <= 8, f"words differ by {difference} LSB"
+
+
+@test
+def image_suppression():
+    channel = Channel(4, rx_imbalance=0.2, tx_imbalance=0.1, rx_slope=0.2)
+    top = collect(channel, FULL_ORDER, refined=True)
+    frame = top.try_frame()
+    rx_before, rx_after = rx_image_rejection(top, channel, 5)
+    tx_before, tx_after = tx_image_rejection(channel, frame.tx_words, 6)
+    print(f"    receive image rejection, mean of 32 antennas: {rx_before.mean():.1f} dB before, {rx_after.mean():.1f} dB after")
+    print(f"    receive image rejection, worst antenna: {rx_before.min():.1f} dB before, {rx_after.min():.1f} dB after")
+    print(f"    transmit image rejection, mean of 4 streams: {tx_before.mean():.1f} dB before, {tx_after.mean():.1f} dB after")
+    print(f"    transmit image rejection, worst stream: {tx_before.min():.1f} dB before, {tx_after.min():.1f} dB after")
+
+    floor = Channel(4, rx_imbalance=0.0, tx_imbalance=0.0)
+    floor_top = collect(floor, FULL_ORDER, refined=True)
+    floor_frame = floor_top.try_frame()
+    _, rx_floor = rx_image_rejection(floor_top, floor, 5)
+    _, tx_floor = tx_image_rejection(floor, floor_frame.tx_words, 6)
+    print(f"    without imbalance the words leave {rx_floor.mean():.1f} dB (receive) and {tx_floor.mean():.1f} dB (transmit)")
+
+    assert rx_after.mean() >= rx_before.mean() + 3, "receive compensation gains less than 3 dB"
+    assert tx_after.mean() >= tx_before.mean() + 3, "transmit precompensation gains less than 3 dB"
+
+
+# collection and frame start
+
+@test
+def partition_without_antennas_does_not_stop_frame():
+    channel = Channel(51)
+    top = collect(channel, enable=(0xFF, 0xFF, 0xFF, 0x00))
+    assert not top.partitions[3].corr_done and not top.partitions[3].corr_enabled
+    assert top.frame_can_start(), "frame held by a partition with no enabled antenna"
+    frame = top.run_frame()
+    assert all(frame.rx_words[antenna * GROUPS + g] == IDENTITY_WORD for antenna in range(24, 32) for g in range(GROUPS))
+
+    reference = Channel(51)
+    reference.h[24:] = 0
+    reference.beta[24:] = 0
+    expected = collect(reference).try_frame()
+    assert frame.tx_words == expected.tx_words, "disabled antennas entered the transmit sums"
+
+
+@test
+def frame_start_condition():
+    top = collect(Channel(52), enable=(0,) * 4)
+    assert not top.frame_can_start(), "frame started with no enabled antenna"
+    top = collect(Channel(52))
+    top.solver_enable = False
+    assert not top.frame_can_start(), "frame started with the solver disabled"
+    top = Top()
+    top.partitions[0].set_enable(1)
+    top.solver_enable = True
+    assert not top.frame_can_start(), "frame started before the enabled antenna completed a pilot symbol"
+
+
+@test
+def released_words_do_not_return():
+    channel = Channel(61, rx_imbalance=0.1, tx_imbalance=0.05)
+    top = collect(channel)
+    top.try_frame()
+    for partition, mask in zip(top.partitions, (0xFF, 0xFF, 0xFF, 0x0F)):
+        partition.set_enable(mask)
+    other_groups = [k for magnitude in range(128, 256) for k in (magnitude, -magnitude)]
+    samples = channel.samples(pilot_symbol())
+    for link, partition in enumerate(top.partitions):
+        partition.push(link_tones(samples, link, other_groups, True))
+    second = top.try_frame()
+    fresh = collect(channel, other_groups, enable=(0xFF, 0xFF, 0xFF, 0x0F)).try_frame()
+    assert second.tx_words == fresh.tx_words, "words from the previous collection entered the sums"
+    assert second.rx_words == fresh.rx_words
+
+
+@test
+def held_memories_skip_pilot_symbol():
+    top = collect(Channel(71), enable=(0x7F, 0xFF, 0xFF, 0xFF))
+    partition = top.partitions[0]
+    assert partition.corr_done
+    partition.set_enable(0xFF)
+    samples = Channel(72).samples(pilot_symbol())
+    partition.push(link_tones(samples, 0, CASE_ORDER, True))
+    assert partition.skipped_symbols == 8, f"SKIPPED_SYMBOLS {partition.skipped_symbols}, expected 8"
+    assert partition.corr_read(7 * GROUPS) == 0, "antenna 7 accumulated while the memories were held"
+    expected = collect(Channel(71), enable=(0x7F, 0xFF, 0xFF, 0xFF)).partitions[0].corr_read(0)
+    assert partition.corr_read(0) == expected, "antenna 0 accumulated a second pilot symbol"
+
+
+@test
+def commit_switches_at_next_symbol_start():
+    channel = Channel(81, rx_imbalance=0.1)
+    top = collect(channel)
+    partition = top.partitions[0]
+    tones = link_tones(channel.samples(pilot_symbol()), 0, CASE_ORDER, False)
+    out = partition.push(tones[:100])
+    frame = top.try_frame()
+    out += partition.push(tones[100:])
+    size = len(CASE_ORDER)
+    assert [tone.data for tone in out[:size]] == [tone.data for tone in tones[:size]], "antenna 0 switched inside its symbol"
+    expected = []
+    for position in range(size, 2 * size):
+        tone = tones[position]
+        word = frame.rx_words[1 * GROUPS + (tone.k & 0xFFF) // 128]
+        partner = tones[position ^ 1]
+        expected.append(pack_iq(*compensate(word, unpack_iq(tone.data), unpack_iq(partner.data))))
+    assert [tone.data for tone in out[size:2 * size]] == expected, "antenna 1 did not switch at its symbol start"
+    assert partition.pass_through == [True] + [False] * 7, "pass-through bits after the switch"
+    assert partition.active == [0] + [1] * 7 and partition.pending[0], "bank bits after the switch"
+
+
+@test
+def transmit_stream_alternates_banks():
+    channel = Channel(91, tx_imbalance=0.05)
+    top = collect(channel)
+    first = top.try_frame()
+    assert [index for index, _ in first.stream] == list(range(STREAMS * GROUPS)), "stream order"
+    assert [word for _, word in first.stream] == first.tx_words
+    samples = Channel(92, tx_imbalance=0.05).samples(pilot_symbol())
+    for link, partition in enumerate(top.partitions):
+        partition.push(link_tones(samples, link, CASE_ORDER, True))
+    second = top.try_frame()
+    assert top.tx_active == 0 and top.tx_banks[1] == first.tx_words, "banks did not alternate"
+    assert [word for _, word in second.stream] == second.tx_words != first.tx_words
+
+
+# generated cases
+
+@test
+def saturation_case_saturates():
+    result = gen_cases.run_case("saturation")
+    statistics = result["top"].statistics
+    print("    " + ", ".join(f"{key} {value}" for key, value in sorted(statistics.items())))
+    for key in ("closing_saturations", "solve_saturations", "division_limits", "output_saturations"):
+        assert statistics.get(key, 0) > 0, f"no {key.replace('_', ' ')}"
+
+
+@test
+def committed_cases_are_current():
+    committed = pathlib.Path(gen_cases.ROOT) / "tests" / "cases"
+    for name in gen_cases.CASES:
+        files = gen_cases.case_files(name, gen_cases.run_case(name))
+        for file, text in files.items():
+            path = committed / name / file
+            assert path.exists(), f"{path} missing"
+            assert path.read_text() == text, f"{path} differs from the model"
+
+
+def main():
+    passed = failed = 0
+    for function in TESTS:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {function.__name__}: {error}")
+            if not isinstance(error, AssertionError):
+                traceback.print_exc()
+        else:
+            passed += 1
+            print(f"PASS {function.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
