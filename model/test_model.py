@@ -230,6 +230,14 @@ def words_independent_of_opposite_channel_phase():
     print(f"    words with antennas 16 to 31 in opposite phase differ by at most {difference} LSB")
     assert difference <= 8, f"words differ by {difference} LSB"
 
+    # the pilot's mirror leakage turns with twice the channel phase, so a quarter turn is not checked
+    turned = Channel(42, rx_imbalance=0.1, tx_imbalance=0.05)
+    turned.h = turned.h * 1j
+    other = collect(turned).try_frame()
+    rx = word_difference(frame.rx_words, other.rx_words)
+    tx = word_difference(frame.tx_words, other.tx_words)
+    print(f"    after a quarter turn of every channel: receive words move up to {rx} LSB, transmit words {tx} LSB")
+
 
 @test
 def image_suppression():
