@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R11 come
+from three readings (ordinary operation, limits and errors, budgets), and
+S1 to S6 from a second reading of the arithmetic and the control. Every
+finding was shown by a failing case, and the Solleret-IQC specification and
+the Solleret-IQC interface specification were corrected before the RTL was
+written. Testbench runs are named by their plusargs, model checks by their
+name in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The solve was linear in the correlation, so a user 6 dB closer doubled
+       b, two antennas in opposite channel phase cancelled in the mean over
+       32 antennas, and idle antennas' stale words entered the mean.
+     - The solve gives the widely linear response (h, w), and each word is a
+       ratio of sums of products with h, over the four streams for receive
+       words and over the enabled antennas for transmit words, with one
+       reciprocal per word. Words with the first-touch bit clear and disabled
+       antennas add nothing. The specification changed (Solver).
+     - model: ``words_independent_of_signal_level``,
+       ``words_independent_of_opposite_channel_phase``,
+       ``image_suppression``; test=imbalance, test=partial
+   * - R2
+     - high
+     - Port budgets counted from the ``clk`` pin: ``tone_out`` registers
+       clocked about 515 ps after the pin could not meet 405 ps of output
+       delay, and ``tone_in`` missed hold by about 200 ps.
+     - Budgets count from the mean register arrival, the pin note states that
+       arrival and the condition on the FFT and detector clocks, port
+       registers of all four placements and the band sit in the window around
+       the mean, partition budgets have a minimum as well as a maximum, and
+       hold padding on the west edge is budgeted.
+     - sign-off ``slack`` and ``clocks`` at both levels; the flat port-budget
+       script in all four placements, setup and hold
+   * - R3
+     - high
+     - The band's clock branch was balanced to the partition clock pins, so
+       band sinks at about 300 ps met partition sinks at 460 to 540 ps: 240 ps
+       of skew and about 100 ps of hold lost on the 85 coefficient and address
+       bits into each partition.
+     - The band branch is delayed to the mean sink arrival of the partitions.
+       Skew is budgeted as 45 + 20 + 15 ps with 20 ps of margin.
+     - the flat insertion-delay and skew script from the ``clk`` pin; flat
+       hold on band-to-partition paths at the fast corner
+   * - R4
+     - high
+     - Two 84 um correlation SRAMs in one column need 168 um in a 125 um
+       partition.
+     - They stand side by side near the east edge, mirrored so that their pin
+       edges face a shared channel that holds the read-modify-write
+       registers.
+     - the floorplan check in CI (macro positions, orientation, keep-outs);
+       sign-off ``macros`` and ``placement`` on the partition
+   * - R5
+     - high
+     - With enables reset to 0 every partition was done at once and the solver
+       committed power-up contents. With enables reset to 1 a partial first
+       pilot symbol started a solve before the matrices were loaded.
+     - The solver enable resets to 0 and is set over the ring. A partition is
+       done only with at least one enabled antenna and every enabled antenna
+       through a whole pilot symbol seen from its first tone. First-touch bits
+       act as valid bits. The specification changed (Collection and
+       ``corr_done``).
+     - test=reset_core, test=reset_both from a random start state;
+       model: ``frame_start_condition``, ``released_words_do_not_return``
+   * - R6
+     - medium
+     - With one R0 abstract the pins sat at the same offset in every row, so
+       the east strip carried two partitions' 341 signals (682) against about
+       655 usable tracks in 25 um.
+     - Rows 2 and 3 are placed MX, ``corr_`` and ``coef_`` pins sit at the
+       north end of the east edge, ring and scan pins on the west edge.
+     - top global route with no overflow in the east strip; the floorplan
+       check in CI (orientations, pin sides)
+   * - R7
+     - medium
+     - The ring node did not see a core reset alone. A write accepted during
+       ``rst_n`` was executed after release, or repeated when the
+       acknowledge was cleared under a raised request.
+     - The core reset is synchronized into the node. A packet met by it gets
+       status 1 and is never executed later, and the ring reset ends the core
+       side's handshake likewise.
+     - test=reset_core, test=reset_ring, test=reset_both (each cycle of a
+       transfer, minimum length, an access in the first cycle after)
+   * - R8
+     - medium
+     - A pause inside a pair broke the latency limit: k at edge 0 and -k at
+       edge 5 put y(k) at edge 15.
+     - A pair transfers on consecutive cycles, ready falls only between
+       pairs, and a broken pair is an error with a stated outcome.
+     - test=workload (``tone_latency_cycles``), test=broken_pair;
+       model: ``broken_pair_drops_first_tone``
+   * - R9
+     - medium
+     - A registered egress ready made the output advance on a stale value,
+       dropping a tone when ready fell and repeating one when it rose.
+     - Ready inputs drive the output handshake directly, the one exception to
+       registered partition ports.
+     - test=backpressure
+   * - R10
+     - medium
+     - A matrix write held until the frame ended (2,050 ring cycles) stalled
+       the top node and later packets were dropped. The macro has no write
+       mask.
+     - A ring write takes a free matrix SRAM cycle during a frame, the node
+       assembles a whole word first, and the interface specification states
+       which matrix a frame uses (Requests that meet).
+     - test=matrix_during_frame
+   * - R11
+     - medium
+     - A commit 1,000 tones into antenna 5's symbol ended pass-through, and its
+       remaining tones used bank 0, which was never written.
+     - Each antenna has its own pass-through bit, cleared when that antenna
+       first switches bank.
+     - test=commit_mid_symbol; model: ``commit_switches_at_next_symbol_start``
+   * - S1
+     - high
+     - A receive-only imbalance gave b = -beta for H = 1 and b = +beta for
+       H = j, because the receive numerator took conj(w) conj(h), which turns
+       with twice the channel phase.
+     - The receive ratio pairs conj(w) with h of the same group, and the
+       transmit ratio pairs conj(w) with conj(h) of the mirror group. The six
+       products take 20 multiplies a stream step, so the combining stage got
+       four multipliers to keep pace with six in the array. The specification
+       changed (Combining, Order and rate).
+     - model: ``receive_word_same_for_h_one_and_h_j``; test=imbalance
+   * - S2
+     - high
+     - With groups by ``|k| >> 6``, a timing offset of d = 0.97 samples turns
+       H(k) and H(-k) apart until they cancel near ``|k|`` = 1056, so group 16
+       summed to almost zero and its words were noise.
+     - Groups are the signed index ``k[11:7]``, which keeps k and -k apart.
+       The two tones of a pair then lie in different groups, so the
+       compensator reads a coefficient word for every tone, not once per
+       pair. The specification changed (Correlation, Compensation).
+     - model: ``timing_offset_keeps_group_sums``; test=imbalance
+       (``data_out.hex`` uses the words of groups 0 and 31)
+   * - S3
+     - high
+     - A partition whose eight antennas were all disabled never raised
+       ``corr_done``, so a unit with one link unused never started a frame.
+     - The partition drives ``corr_enabled``, and a frame starts when every
+       partition is done or has no enabled antenna and at least one has one.
+       The interface specification gained the port (Partition ports).
+     - model: ``partition_without_antennas_does_not_stop_frame``;
+       test=partial
+   * - S4
+     - low
+     - k = 0 arrives twice as the pair (0, 0), and correlating both tones
+       gave tone 0 double weight in group 0.
+     - Both tones are returned and only the first is correlated. The pair
+       (-2048, -2048) is treated the same way.
+     - model: ``k_zero_returned_twice_correlated_once``; test=imbalance
+   * - S5
+     - medium
+     - With two asynchronously cleared flip-flops, the synchronizer output
+       fell at any point of the cycle, so registers with a synchronous reset
+       could enter reset one edge apart and leave a pipeline half cleared.
+     - A third, plain flip-flop makes the assertion synchronous as well. A
+       port accepts transfers from the third edge after the reset pin rises,
+       and each reset lasts at least 4 ``ring_clk`` cycles. The specification
+       changed (Clocks and resets).
+     - test=reset_core, test=reset_ring, test=reset_both; the four-state reset
+       simulation
+   * - S6
+     - medium
+     - A frame that ended while the detector held ``tx_coef_ready`` low in the
+       previous stream swapped the transmit banks under it, so one stream
+       carried words of two frames.
+     - The frame end waits for the last word of the previous stream before it
+       releases, commits and swaps. The specification changed (Frame end).
+     - test=stream_stall; model: ``transmit_stream_alternates_banks``
+
+Open
+----
+
+The reference model found one more fault after the review, and the
+specification has no fix for it yet. The pilots' mirror sum over a group is
+the same for every pair of streams and reaches 0.046 of the direct sum, so
+each mirror correlation carries about -27 dB of the mirror group's direct
+response summed over the four streams. A matrix for one stream and group can
+remove only that stream's share. The receive words then move with a common
+rotation of the channels, by up to 4,072 LSB for a quarter turn, and receive
+compensation averages about 30 dB of image rejection at best. Two fixes are
+possible: a pilot whose mirror sum vanishes over every group, or a solver that
+removes ``(G / 2N)`` times the conjugate of the mirror group's summed direct
+response, which it reads in the same antenna step. The figures are in
+Reference model (Figures, Limit of the estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - Every channel turned by 90 degrees: the receive words move by up to
+       4,072 LSB and the transmit words by 611 LSB. Without any imbalance the
+       words leave 30.3 dB of receive and 46.5 dB of transmit image
+       rejection.
+     - none yet
+     - model: ``pilot_mirror_leakage_bound``, ``image_suppression``,
+       ``words_independent_of_opposite_channel_phase`` (figures printed)
