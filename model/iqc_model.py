@@ -48,10 +48,6 @@ def pack_matrix(entries):
     return word
 
 
-def unpack_matrix(word):
-    return [signed(word >> (16 * index), 16) for index in range(16)]
-
-
 def identity_matrix():
     return [ONE if i == j else 0 for i in range(4) for j in range(4)]
 
@@ -141,7 +137,6 @@ class Partition:
         self.direct = [None] * 256
         self.mirror = [None] * 256
         self.banks = [[None] * 256, [None] * 256]
-        self.enable = 0
         self.reset()
 
     def reset(self):
