@@ -275,7 +275,8 @@ module iqc_correlator (
 
   assign any_enabled = |antenna_enable;
   assign all_complete = (antenna_enable & ~complete) == 8'd0;
-  assign drained = ~front_accumulate & (sum_valid == 2'b00) & (flush == 2'b00) & (collecting == 8'd0) & writeback_idle;
+  // an antenna that is still collecting holds an open sum, which is never flushed
+  assign drained = ~front_accumulate & (sum_valid == 2'b00) & (flush == 2'b00) & writeback_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n || release_pin) begin

@@ -82,7 +82,9 @@ module iqc_correlator_writeback #(
     end
   end
 
-  assign idle = (queue_count == 4'd0) & ~write_request;
+  // the last write is sampled on the edge that can raise corr_done, and a crossbar read
+  // reaches the macro two edges after that at the earliest
+  assign idle = queue_count == 4'd0;
 
   // crossbar read
   logic       read_pin;
