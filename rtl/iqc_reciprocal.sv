@@ -1,0 +1,174 @@
+module iqc_reciprocal #(
+  parameter int DIVIDERS    = 4,
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push_valid,
+  input  logic        push_transmit,
+  input  logic [4:0]  push_index,
+  input  logic [4:0]  push_group,
+  input  logic [39:0] push_real,
+  input  logic [39:0] push_imag,
+  input  logic [39:0] push_denominator,
+  output logic        write_valid,
+  output logic        write_transmit,
+  output logic [4:0]  write_index,
+  output logic [4:0]  write_group,
+  output logic [63:0] write_word,
+  output logic        idle
+);
+
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  // Sums are bounded by 32 antennas of 2^31, so numerators fit in 38 bits
+  // signed and denominators in 37 bits.
+  typedef struct packed {
+    logic        transmit;
+    logic [4:0]  index;
+    logic [4:0]  group;
+    logic [37:0] real_sum;
+    logic [37:0] imag_sum;
+    logic [36:0] denominator;
+  } entry_t;
+
+  entry_t queue [QUEUE_DEPTH];
+  entry_t head;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    pop;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue[write_pointer] <= '{
+        transmit:    push_transmit,
+        index:       push_index,
+        group:       push_group,
+        real_sum:    push_real[37:0],
+        imag_sum:    push_imag[37:0],
+        denominator: push_denominator[36:0]
+      };
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push_valid) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS+1)'(push_valid) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  assign head = queue[read_pointer];
+
+  // dispatch to the lowest free divider
+  logic [DIVIDERS-1:0] divider_busy;
+  logic [DIVIDERS-1:0] divider_done;
+  logic [DIVIDERS-1:0] divider_start;
+  logic [15:0]         divider_real [DIVIDERS];
+  logic [15:0]         divider_imag [DIVIDERS];
+  logic [10:0]         divider_target [DIVIDERS];
+
+  always_comb begin
+    divider_start = '0;
+    for (int divider = DIVIDERS - 1; divider >= 0; divider--) begin
+      if (!divider_busy[divider]) begin
+        divider_start    = '0;
+        divider_start[divider] = 1'b1;
+      end
+    end
+    if (count == '0) begin
+      divider_start = '0;
+    end
+  end
+
+  assign pop = |divider_start;
+
+  logic [36:0] real_magnitude;
+  logic [36:0] imag_magnitude;
+  logic        real_negative;
+  logic        imag_negative;
+
+  assign real_negative  = head.real_sum[37];
+  assign imag_negative  = head.imag_sum[37];
+  assign real_magnitude = real_negative ? 37'(-head.real_sum) : head.real_sum[36:0];
+  assign imag_magnitude = imag_negative ? 37'(-head.imag_sum) : head.imag_sum[36:0];
+
+  for (genvar divider = 0; divider < DIVIDERS; divider++) begin : g_divider
+    iqc_reciprocal_divider u_divider (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .start          (divider_start[divider]),
+      .real_magnitude (real_magnitude),
+      .real_negative  (real_negative),
+      .imag_magnitude (imag_magnitude),
+      .imag_negative  (imag_negative),
+      .denominator    (head.denominator),
+      .start_target   ({head.transmit, head.index, head.group}),
+      .busy           (divider_busy[divider]),
+      .done           (divider_done[divider]),
+      .real_result    (divider_real[divider]),
+      .imag_result    (divider_imag[divider]),
+      .target         (divider_target[divider])
+    );
+  end
+
+  // Dispatch is one word a cycle and every division takes the same time,
+  // so at most one divider finishes in a cycle.
+  logic [15:0] finished_real;
+  logic [15:0] finished_imag;
+  logic [10:0] finished_target;
+
+  always_comb begin
+    finished_real   = '0;
+    finished_imag   = '0;
+    finished_target = '0;
+    for (int divider = 0; divider < DIVIDERS; divider++) begin
+      if (divider_done[divider]) begin
+        finished_real   = finished_real | divider_real[divider];
+        finished_imag   = finished_imag | divider_imag[divider];
+        finished_target = finished_target | divider_target[divider];
+      end
+    end
+  end
+
+  // written word: a = 16384, b from the divider
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= |divider_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|divider_done) begin
+      write_transmit <= finished_target[10];
+      write_index    <= finished_target[9:5];
+      write_group    <= finished_target[4:0];
+      write_word     <= {16'd16384, 16'd0, finished_real, finished_imag};
+    end
+  end
+
+  assign idle = (count == '0) && !(|divider_busy) && !(|divider_done) && !write_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_valid && (count == (POINTER_BITS+1)'(QUEUE_DEPTH)) && !pop))
+        else $error("reciprocal queue overflow");
+      assert ($onehot0(divider_done))
+        else $error("two divisions finished in one cycle");
+    end
+  end
+
+endmodule

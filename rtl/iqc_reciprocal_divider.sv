@@ -1,0 +1,98 @@
+module iqc_reciprocal_divider (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [36:0] real_magnitude,
+  input  logic        real_negative,
+  input  logic [36:0] imag_magnitude,
+  input  logic        imag_negative,
+  input  logic [36:0] denominator,
+  input  logic [10:0] start_target,
+  output logic        busy,
+  output logic        done,
+  output logic [15:0] real_result,
+  output logic [15:0] imag_result,
+  output logic [10:0] target
+);
+
+  logic [3:0]  steps_left;
+  logic [37:0] remainder_real;
+  logic [37:0] remainder_imag;
+  logic [36:0] divisor;
+  logic [14:0] quotient_real;
+  logic [14:0] quotient_imag;
+  logic        overflow_real;
+  logic        overflow_imag;
+  logic        divisor_zero;
+  logic        negative_real;
+  logic        negative_imag;
+  logic        first_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steps_left <= '0;
+      done       <= 1'b0;
+    end else begin
+      done <= (steps_left == 4'd1);
+      if (start) begin
+        steps_left <= 4'd15;
+      end else if (steps_left != 4'd0) begin
+        steps_left <= steps_left - 4'd1;
+      end
+    end
+  end
+
+  assign busy = (steps_left != 4'd0);
+
+  // compare-subtract, one quotient bit a cycle
+  logic [38:0] difference_real;
+  logic [38:0] difference_imag;
+  logic        fits_real;
+  logic        fits_imag;
+
+  assign difference_real = {1'b0, remainder_real} - {2'b00, divisor};
+  assign difference_imag = {1'b0, remainder_imag} - {2'b00, divisor};
+  assign fits_real       = !difference_real[38];
+  assign fits_imag       = !difference_imag[38];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remainder_real <= {1'b0, real_magnitude};
+      remainder_imag <= {1'b0, imag_magnitude};
+      divisor        <= denominator;
+      divisor_zero   <= (denominator == '0);
+      negative_real  <= real_negative;
+      negative_imag  <= imag_negative;
+      target         <= start_target;
+      first_step     <= 1'b1;
+    end else if (busy) begin
+      remainder_real <= {fits_real ? difference_real[36:0] : remainder_real[36:0], 1'b0};
+      remainder_imag <= {fits_imag ? difference_imag[36:0] : remainder_imag[36:0], 1'b0};
+      quotient_real  <= {quotient_real[13:0], fits_real};
+      quotient_imag  <= {quotient_imag[13:0], fits_imag};
+      first_step     <= 1'b0;
+      // a numerator of twice the divisor or more saturates the quotient
+      if (first_step) begin
+        overflow_real <= remainder_real >= {divisor, 1'b0};
+        overflow_imag <= remainder_imag >= {divisor, 1'b0};
+      end
+    end
+  end
+
+  // b = -sign(num) q, and 0 for a zero denominator
+  function automatic logic [15:0] signed_result(input logic zero, input logic overflow, input logic negative, input logic [14:0] quotient);
+    logic [15:0] magnitude;
+    if (zero) begin
+      magnitude = '0;
+    end else if (overflow) begin
+      magnitude = 16'd32767;
+    end else begin
+      magnitude = {1'b0, quotient};
+    end
+    return negative ? magnitude : 16'(-magnitude);
+  endfunction
+
+  assign real_result = signed_result(divisor_zero, overflow_real, negative_real, quotient_real);
+  assign imag_result = signed_result(divisor_zero, overflow_imag, negative_imag, quotient_imag);
+
+endmodule

@@ -1,0 +1,453 @@
+module iqc_solver #(
+  parameter int SOLVER_MULTIPLIERS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reg_request,
+  input  logic         reg_write,
+  input  logic [7:0]   reg_address,
+  input  logic [31:0]  reg_wdata,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_error,
+  input  logic [3:0]   partition_done,
+  input  logic [3:0]   partition_enabled,
+  output logic         corr_read_request,
+  output logic [1:0]   corr_read_partition,
+  output logic [7:0]   corr_read_address,
+  input  logic [255:0] corr_read_data,
+  input  logic         corr_read_valid,
+  output logic         coef_write_request,
+  output logic [1:0]   coef_write_partition,
+  output logic [7:0]   coef_write_address,
+  output logic [63:0]  coef_write_data,
+  output logic         frame_end,
+  output logic         tx_write,
+  output logic [6:0]   tx_write_address,
+  output logic [63:0]  tx_write_data,
+  input  logic         tx_stream_busy
+);
+
+  if (SOLVER_MULTIPLIERS < 2 || SOLVER_MULTIPLIERS > 6) begin : g_multipliers_out_of_range
+    $error("SOLVER_MULTIPLIERS is %0d, the legal range is 2 to 6", SOLVER_MULTIPLIERS);
+  end
+
+  localparam int STEP_CYCLES    = (32 + SOLVER_MULTIPLIERS - 1) / SOLVER_MULTIPLIERS;
+  localparam int ANTENNA_CYCLES = 4 * STEP_CYCLES;
+
+  // Crossbar words arrive seven cycles after the request register, so the
+  // pair for the next antenna is requested eight cycles before its first step.
+  localparam int READ_LEAD       = 8;
+  localparam int READ_POSITION   = ANTENNA_CYCLES - READ_LEAD;
+  localparam int READ_A_STREAM   = READ_POSITION / STEP_CYCLES;
+  localparam int READ_A_CYCLE    = READ_POSITION % STEP_CYCLES;
+  localparam int READ_B_STREAM   = (READ_POSITION + 1) / STEP_CYCLES;
+  localparam int READ_B_CYCLE    = (READ_POSITION + 1) % STEP_CYCLES;
+
+  // four dividers keep pace with six multipliers, fewer multipliers need fewer
+  localparam int DIVIDERS    = (SOLVER_MULTIPLIERS < 4) ? SOLVER_MULTIPLIERS : 4;
+  localparam int QUEUE_DEPTH = 4;
+
+  // The partitions' corr_done takes a few cycles to fall after corr_release,
+  // so a new frame is not considered until this many cycles after frame end.
+  localparam int SETTLE_CYCLES = 8;
+
+  // top registers
+  logic         solver_enable;
+  logic [6:0]   matrix_address;
+  logic [255:0] matrix_data;
+  logic         matrix_write;
+  logic         frame_running;
+
+  iqc_top_registers u_registers (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_request    (reg_request),
+    .reg_write      (reg_write),
+    .reg_address    (reg_address),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .reg_error      (reg_error),
+    .solver_enable  (solver_enable),
+    .matrix_address (matrix_address),
+    .matrix_data    (matrix_data),
+    .matrix_write   (matrix_write),
+    .frame_running  (frame_running),
+    .stream_running (tx_stream_busy),
+    .frame_end      (frame_end)
+  );
+
+  // frame control
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    SETTLE
+  } state_t;
+
+  state_t     state;
+  logic       frame_start;
+  logic       start_condition;
+  logic       sequence_last;
+  logic       combine_done;
+  logic       reciprocal_idle;
+  logic [3:0] settle_count;
+
+  assign start_condition = solver_enable
+                        && (&(partition_done | ~partition_enabled))
+                        && (|partition_enabled);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      frame_start  <= 1'b0;
+      frame_end    <= 1'b0;
+      settle_count <= '0;
+    end else begin
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start_condition) begin
+            state       <= RUN;
+            frame_start <= 1'b1;
+          end
+        end
+        RUN: begin
+          if (sequence_last) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (combine_done && reciprocal_idle && !tx_stream_busy) begin
+            state        <= SETTLE;
+            frame_end    <= 1'b1;
+            settle_count <= 4'(SETTLE_CYCLES - 1);
+          end
+        end
+        default: begin
+          settle_count <= settle_count - 4'd1;
+          if (settle_count == '0) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign frame_running = (state != IDLE);
+
+  // datapath clock, also running in reset so that its synchronous resets act
+  logic datapath_clk;
+
+  iqc_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (frame_running || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (datapath_clk)
+  );
+
+  // Step sequencer. A lead-in antenna step without work fetches the first
+  // crossbar and matrix words.
+  logic       sequence_running;
+  logic       lead_in;
+  logic [3:0] sequence_pair;
+  logic [4:0] sequence_antenna;
+  logic [1:0] sequence_stream;
+  logic [3:0] sequence_cycle;
+  logic       step_end;
+  logic       antenna_end;
+
+  assign step_end      = (sequence_cycle == 4'(STEP_CYCLES - 1));
+  assign antenna_end   = step_end && (sequence_stream == 2'd3);
+  assign sequence_last = sequence_running && !lead_in && antenna_end
+                      && (sequence_antenna == 5'd31) && (sequence_pair == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_running <= 1'b0;
+      lead_in          <= 1'b0;
+      sequence_pair    <= '0;
+      sequence_antenna <= '0;
+      sequence_stream  <= '0;
+      sequence_cycle   <= '0;
+    end else if (state == IDLE) begin
+      if (start_condition) begin
+        sequence_running <= 1'b1;
+        lead_in          <= 1'b1;
+        sequence_pair    <= '0;
+        sequence_antenna <= '0;
+        sequence_stream  <= 2'(READ_A_STREAM);
+        sequence_cycle   <= 4'(READ_A_CYCLE);
+      end
+    end else if (sequence_running) begin
+      if (sequence_last) begin
+        sequence_running <= 1'b0;
+      end
+      sequence_cycle <= step_end ? 4'd0 : sequence_cycle + 4'd1;
+      if (step_end) begin
+        sequence_stream <= sequence_stream + 2'd1;
+      end
+      if (antenna_end) begin
+        lead_in <= 1'b0;
+        if (!lead_in) begin
+          sequence_antenna <= sequence_antenna + 5'd1;
+          if (sequence_antenna == 5'd31) begin
+            sequence_pair <= sequence_pair + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // next antenna step, for the crossbar reads
+  logic [3:0] next_antenna_pair;
+  logic [4:0] next_antenna;
+  logic       next_antenna_exists;
+
+  always_comb begin
+    next_antenna_pair   = sequence_pair;
+    next_antenna        = sequence_antenna + 5'd1;
+    next_antenna_exists = 1'b1;
+    if (lead_in) begin
+      next_antenna_pair = '0;
+      next_antenna      = '0;
+    end else if (sequence_antenna == 5'd31) begin
+      next_antenna_pair   = sequence_pair + 4'd1;
+      next_antenna_exists = (sequence_pair != 4'd15);
+    end
+  end
+
+  // next stream step, for the matrix reads
+  logic [3:0] next_step_pair;
+  logic [1:0] next_step_stream;
+  logic       next_step_exists;
+
+  always_comb begin
+    next_step_stream = sequence_stream + 2'd1;
+    next_step_pair   = sequence_pair;
+    next_step_exists = 1'b1;
+    if ((sequence_stream == 2'd3) && !lead_in) begin
+      next_step_pair   = next_antenna_pair;
+      next_step_exists = next_antenna_exists;
+    end
+  end
+
+  // crossbar requests: group g first, then g'
+  logic read_a;
+  logic read_b;
+
+  assign read_a = sequence_running && next_antenna_exists
+               && (sequence_stream == 2'(READ_A_STREAM)) && (sequence_cycle == 4'(READ_A_CYCLE));
+  assign read_b = sequence_running && next_antenna_exists
+               && (sequence_stream == 2'(READ_B_STREAM)) && (sequence_cycle == 4'(READ_B_CYCLE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_read_request <= 1'b0;
+    end else begin
+      corr_read_request <= read_a || read_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_a || read_b) begin
+      corr_read_partition <= next_antenna[4:3];
+      corr_read_address   <= {next_antenna[2:0], read_a ? {1'b0, next_antenna_pair} : 5'd31 - {1'b0, next_antenna_pair}};
+    end
+  end
+
+  logic         capture_second;
+  logic [255:0] corr_low;
+  logic [255:0] corr_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      capture_second <= 1'b0;
+    end else if (corr_read_valid) begin
+      capture_second <= !capture_second;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (corr_read_valid && !capture_second) begin
+      corr_low <= corr_read_data;
+    end
+    if (corr_read_valid && capture_second) begin
+      corr_high <= corr_read_data;
+    end
+  end
+
+  // Matrix memories: streams 0-1 and 2-3, address {stream[0], group}.
+  // Reads take the last two cycles of a step and a ring write any other cycle.
+  // The node takes far longer than two cycles between accesses, so the data
+  // registers are still those of the write when it is performed.
+  logic         matrix_read_a;
+  logic         matrix_read_b;
+  logic         write_pending;
+  logic         write_go;
+  logic [6:0]   write_target;
+  logic [6:0]   pending_address;
+  logic [1:0]   matrix_ce;
+  logic         matrix_we;
+  logic [5:0]   matrix_sram_address;
+  logic [255:0] matrix_rdata [2];
+  logic         capture_matrix_a;
+  logic         capture_matrix_b;
+  logic         capture_matrix_source;
+  logic         read_matrix_a;
+  logic         read_matrix_b;
+  logic         read_matrix_source;
+  logic [255:0] matrix_low;
+  logic [255:0] matrix_high;
+
+  logic matrix_step;
+
+  assign matrix_step   = sequence_running && next_step_exists && (!lead_in || (sequence_stream == 2'd3));
+  assign matrix_read_a = matrix_step && (sequence_cycle == 4'(STEP_CYCLES - 3));
+  assign matrix_read_b = matrix_step && (sequence_cycle == 4'(STEP_CYCLES - 2));
+  assign write_go      = (matrix_write || write_pending) && !matrix_read_a && !matrix_read_b;
+  assign write_target  = write_pending ? pending_address : matrix_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending    <= 1'b0;
+      matrix_ce        <= '0;
+      matrix_we        <= 1'b0;
+      read_matrix_a    <= 1'b0;
+      read_matrix_b    <= 1'b0;
+      capture_matrix_a <= 1'b0;
+      capture_matrix_b <= 1'b0;
+    end else begin
+      write_pending <= (matrix_write || write_pending) && !write_go;
+      matrix_ce        <= '0;
+      matrix_we        <= write_go;
+      read_matrix_a    <= matrix_read_a;
+      read_matrix_b    <= matrix_read_b;
+      capture_matrix_a <= read_matrix_a;
+      capture_matrix_b <= read_matrix_b;
+      if (matrix_read_a || matrix_read_b) begin
+        matrix_ce[next_step_stream[1]] <= 1'b1;
+      end else if (write_go) begin
+        matrix_ce[write_target[6]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (matrix_read_a) begin
+      matrix_sram_address <= {next_step_stream[0], 1'b0, next_step_pair};
+    end else if (matrix_read_b) begin
+      matrix_sram_address <= {next_step_stream[0], 5'd31 - {1'b0, next_step_pair}};
+    end else if (write_go) begin
+      matrix_sram_address <= write_target[5:0];
+    end
+    if (matrix_write) begin
+      pending_address <= matrix_address;
+    end
+    read_matrix_source    <= next_step_stream[1];
+    capture_matrix_source <= read_matrix_source;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_matrix
+    iqc_sram_64x256 u_matrix (
+      .clk     (clk),
+      .ce      (matrix_ce[bank]),
+      .we      (matrix_we),
+      .address (matrix_sram_address),
+      .wdata   (matrix_data),
+      .rdata   (matrix_rdata[bank])
+    );
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (capture_matrix_a) begin
+      matrix_low <= matrix_rdata[capture_matrix_source];
+    end
+    if (capture_matrix_b) begin
+      matrix_high <= matrix_rdata[capture_matrix_source];
+    end
+  end
+
+  // multiplier array and combining stage
+  logic [7:0][15:0] theta_set;
+  logic             theta_ready;
+
+  iqc_solver_array #(
+    .MULTIPLIERS (SOLVER_MULTIPLIERS)
+  ) u_array (
+    .clk           (datapath_clk),
+    .rst_n         (rst_n),
+    .select_valid  (sequence_running && !lead_in),
+    .select_cycle  (sequence_cycle),
+    .select_stream (sequence_stream),
+    .matrix_low    (matrix_low),
+    .matrix_high   (matrix_high),
+    .corr_low      (corr_low),
+    .corr_high     (corr_high),
+    .theta_set     (theta_set),
+    .theta_ready   (theta_ready)
+  );
+
+  logic        push_valid;
+  logic        push_transmit;
+  logic [4:0]  push_index;
+  logic [4:0]  push_group;
+  logic [39:0] push_real;
+  logic [39:0] push_imag;
+  logic [39:0] push_denominator;
+
+  iqc_solver_combine u_combine (
+    .clk              (datapath_clk),
+    .rst_n            (rst_n),
+    .frame_start      (frame_start),
+    .theta_set        (theta_set),
+    .theta_ready      (theta_ready),
+    .push_valid       (push_valid),
+    .push_transmit    (push_transmit),
+    .push_index       (push_index),
+    .push_group       (push_group),
+    .push_real        (push_real),
+    .push_imag        (push_imag),
+    .push_denominator (push_denominator),
+    .combine_done     (combine_done)
+  );
+
+  // reciprocal unit and word writes
+  logic        write_valid;
+  logic        write_transmit;
+  logic [4:0]  write_index;
+  logic [4:0]  write_group;
+  logic [63:0] write_word;
+
+  iqc_reciprocal #(
+    .DIVIDERS    (DIVIDERS),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_reciprocal (
+    .clk              (datapath_clk),
+    .rst_n            (rst_n),
+    .push_valid       (push_valid),
+    .push_transmit    (push_transmit),
+    .push_index       (push_index),
+    .push_group       (push_group),
+    .push_real        (push_real),
+    .push_imag        (push_imag),
+    .push_denominator (push_denominator),
+    .write_valid      (write_valid),
+    .write_transmit   (write_transmit),
+    .write_index      (write_index),
+    .write_group      (write_group),
+    .write_word       (write_word),
+    .idle             (reciprocal_idle)
+  );
+
+  // receive words to partition r / 8 at (r mod 8) x 32 + g, transmit words to s x 32 + g
+  assign coef_write_request   = write_valid && !write_transmit;
+  assign coef_write_partition = write_index[4:3];
+  assign coef_write_address   = {write_index[2:0], write_group};
+  assign coef_write_data      = write_word;
+  assign tx_write             = write_valid && write_transmit;
+  assign tx_write_address     = {write_index[1:0], write_group};
+  assign tx_write_data        = write_word;
+
+endmodule
