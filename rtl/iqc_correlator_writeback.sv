@@ -60,7 +60,11 @@ module iqc_correlator_writeback #(
   logic [7:0]  add_address;
   logic        forward;
 
-  assign issue = (write_pointer != issue_pointer) & ~read_request & ~add_stage;
+  logic unissued;
+
+  // with nothing older waiting, a pushed entry is issued on its own push edge
+  assign unissued = write_pointer != issue_pointer;
+  assign issue = (unissued | push) & ~read_request & ~add_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,8 +136,10 @@ module iqc_correlator_writeback #(
   always_ff @(posedge clk) begin
     if (add_stage) begin
       sram_address <= add_address;
-    end else if (issue) begin
+    end else if (issue & unissued) begin
       sram_address <= entry_address[issue_pointer[2:0]];
+    end else if (issue) begin
+      sram_address <= push_address;
     end else begin
       sram_address <= address_pin;
     end
