@@ -49,8 +49,9 @@ module iqc_correlator_writeback #(
 
   // engine stages
   // A read is issued at most every other cycle and never when the add stage will claim
-  // the port for its write on the same edge. The read of the next entry then always
-  // precedes the write of the one before it by exactly one edge, which the forward covers.
+  // the port for its write on the same edge. A read issued two cycles after the previous
+  // one reaches the macro one edge before that entry's write, so the forward covers it.
+  logic        unissued;
   logic        issue;
   logic        read_request;
   logic        read_data;
@@ -59,8 +60,6 @@ module iqc_correlator_writeback #(
   logic [7:0]  data_address;
   logic [7:0]  add_address;
   logic        forward;
-
-  logic unissued;
 
   // with nothing older waiting, a pushed entry is issued on its own push edge
   assign unissued = write_pointer != issue_pointer;
