@@ -1,9 +1,10 @@
 module iqc_reciprocal #(
-  parameter int DIVIDERS    = 4,
-  parameter int QUEUE_DEPTH = 4
+  parameter int DIVIDERS    = 2,
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push_valid,
   input  logic        push_transmit,
   input  logic [4:0]  push_index,
@@ -19,19 +20,27 @@ module iqc_reciprocal #(
   output logic        idle
 );
 
+  if (QUEUE_DEPTH < 2) begin : g_queue_too_small
+    $error("QUEUE_DEPTH must be 2 or more");
+  end
+
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
-  // Sums are bounded by 32 antennas of 2^31, so numerators fit in 38 bits
-  // signed and denominators in 37 bits.
+  // Sums are bounded by 32 antennas of 2^31, so magnitudes fit in 37 bits.
+  // Signs, magnitudes and the zero test are taken on the way in.
   typedef struct packed {
     logic        transmit;
     logic [4:0]  index;
     logic [4:0]  group;
-    logic [37:0] real_sum;
-    logic [37:0] imag_sum;
+    logic        real_negative;
+    logic [36:0] real_magnitude;
+    logic        imag_negative;
+    logic [36:0] imag_magnitude;
     logic [36:0] denominator;
+    logic        denominator_zero;
   } entry_t;
 
+  entry_t entry_in;
   entry_t queue [QUEUE_DEPTH];
   entry_t head;
 
@@ -40,16 +49,30 @@ module iqc_reciprocal #(
   logic [POINTER_BITS:0]   count;
   logic                    pop;
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      queue[write_pointer] <= '{
-        transmit:    push_transmit,
-        index:       push_index,
-        group:       push_group,
-        real_sum:    push_real[37:0],
-        imag_sum:    push_imag[37:0],
-        denominator: push_denominator[36:0]
-      };
+  assign entry_in = '{
+    transmit:         push_transmit,
+    index:            push_index,
+    group:            push_group,
+    real_negative:    push_real[39],
+    real_magnitude:   push_real[39] ? 37'(-push_real) : push_real[36:0],
+    imag_negative:    push_imag[39],
+    imag_magnitude:   push_imag[39] ? 37'(-push_imag) : push_imag[36:0],
+    denominator:      push_denominator[36:0],
+    denominator_zero: (push_denominator == '0)
+  };
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_valid && (write_pointer == POINTER_BITS'(slot))),
+      .test_enable (scan_en),
+      .clk_gated   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue[slot] <= entry_in;
     end
   end
 
@@ -83,7 +106,7 @@ module iqc_reciprocal #(
     divider_start = '0;
     for (int divider = DIVIDERS - 1; divider >= 0; divider--) begin
       if (!divider_busy[divider]) begin
-        divider_start    = '0;
+        divider_start          = '0;
         divider_start[divider] = 1'b1;
       end
     end
@@ -94,32 +117,24 @@ module iqc_reciprocal #(
 
   assign pop = |divider_start;
 
-  logic [36:0] real_magnitude;
-  logic [36:0] imag_magnitude;
-  logic        real_negative;
-  logic        imag_negative;
-
-  assign real_negative  = head.real_sum[37];
-  assign imag_negative  = head.imag_sum[37];
-  assign real_magnitude = real_negative ? 37'(-head.real_sum) : head.real_sum[36:0];
-  assign imag_magnitude = imag_negative ? 37'(-head.imag_sum) : head.imag_sum[36:0];
-
   for (genvar divider = 0; divider < DIVIDERS; divider++) begin : g_divider
     iqc_reciprocal_divider u_divider (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .start          (divider_start[divider]),
-      .real_magnitude (real_magnitude),
-      .real_negative  (real_negative),
-      .imag_magnitude (imag_magnitude),
-      .imag_negative  (imag_negative),
-      .denominator    (head.denominator),
-      .start_target   ({head.transmit, head.index, head.group}),
-      .busy           (divider_busy[divider]),
-      .done           (divider_done[divider]),
-      .real_result    (divider_real[divider]),
-      .imag_result    (divider_imag[divider]),
-      .target         (divider_target[divider])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .start            (divider_start[divider]),
+      .real_magnitude   (head.real_magnitude),
+      .imag_magnitude   (head.imag_magnitude),
+      .denominator      (head.denominator),
+      .real_negative    (head.real_negative),
+      .imag_negative    (head.imag_negative),
+      .denominator_zero (head.denominator_zero),
+      .start_target     ({head.transmit, head.index, head.group}),
+      .busy             (divider_busy[divider]),
+      .done             (divider_done[divider]),
+      .real_result      (divider_real[divider]),
+      .imag_result      (divider_imag[divider]),
+      .target           (divider_target[divider])
     );
   end
 
@@ -142,7 +157,7 @@ module iqc_reciprocal #(
     end
   end
 
-  // written word: a = 16384, b from the divider
+  // written word: a = 16384 and b
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -151,14 +166,16 @@ module iqc_reciprocal #(
     end
   end
 
+  logic [31:0] write_b;
+
   always_ff @(posedge clk) begin
-    if (|divider_done) begin
-      write_transmit <= finished_target[10];
-      write_index    <= finished_target[9:5];
-      write_group    <= finished_target[4:0];
-      write_word     <= {16'd16384, 16'd0, finished_real, finished_imag};
-    end
+    write_transmit <= finished_target[10];
+    write_index    <= finished_target[9:5];
+    write_group    <= finished_target[4:0];
+    write_b        <= {finished_real, finished_imag};
   end
+
+  assign write_word = {16'd16384, 16'd0, write_b};
 
   assign idle = (count == '0) && !(|divider_busy) && !(|divider_done) && !write_valid;
 

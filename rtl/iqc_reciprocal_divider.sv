@@ -1,12 +1,14 @@
 module iqc_reciprocal_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [36:0] real_magnitude,
-  input  logic        real_negative,
   input  logic [36:0] imag_magnitude,
-  input  logic        imag_negative,
   input  logic [36:0] denominator,
+  input  logic        real_negative,
+  input  logic        imag_negative,
+  input  logic        denominator_zero,
   input  logic [10:0] start_target,
   output logic        busy,
   output logic        done,
@@ -15,18 +17,8 @@ module iqc_reciprocal_divider (
   output logic [10:0] target
 );
 
-  logic [3:0]  steps_left;
-  logic [37:0] remainder_real;
-  logic [37:0] remainder_imag;
-  logic [36:0] divisor;
-  logic [14:0] quotient_real;
-  logic [14:0] quotient_imag;
-  logic        overflow_real;
-  logic        overflow_imag;
-  logic        divisor_zero;
-  logic        negative_real;
-  logic        negative_imag;
-  logic        first_step;
+  logic [3:0] steps_left;
+  logic       first_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,7 +36,37 @@ module iqc_reciprocal_divider (
 
   assign busy = (steps_left != 4'd0);
 
+  always_ff @(posedge clk) begin
+    first_step <= start;
+  end
+
+  // operands held for the whole division
+  logic        hold_clk;
+  logic [36:0] divisor;
+  logic        negative_real;
+  logic        negative_imag;
+  logic        divisor_zero;
+
+  iqc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_gated   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    divisor       <= denominator;
+    negative_real <= real_negative;
+    negative_imag <= imag_negative;
+    divisor_zero  <= denominator_zero;
+    target        <= start_target;
+  end
+
   // compare-subtract, one quotient bit a cycle
+  logic [37:0] remainder_real;
+  logic [14:0] real_quotient;
+  logic [14:0] imag_quotient;
+  logic [37:0] remainder_imag;
   logic [38:0] difference_real;
   logic [38:0] difference_imag;
   logic        fits_real;
@@ -59,27 +81,32 @@ module iqc_reciprocal_divider (
     if (start) begin
       remainder_real <= {1'b0, real_magnitude};
       remainder_imag <= {1'b0, imag_magnitude};
-      divisor        <= denominator;
-      divisor_zero   <= (denominator == '0);
-      negative_real  <= real_negative;
-      negative_imag  <= imag_negative;
-      target         <= start_target;
-      first_step     <= 1'b1;
-    end else if (busy) begin
+    end else begin
       remainder_real <= {fits_real ? difference_real[36:0] : remainder_real[36:0], 1'b0};
       remainder_imag <= {fits_imag ? difference_imag[36:0] : remainder_imag[36:0], 1'b0};
-      quotient_real  <= {quotient_real[13:0], fits_real};
-      quotient_imag  <= {quotient_imag[13:0], fits_imag};
-      first_step     <= 1'b0;
-      // a numerator of twice the divisor or more saturates the quotient
-      if (first_step) begin
-        overflow_real <= remainder_real >= {divisor, 1'b0};
-        overflow_imag <= remainder_imag >= {divisor, 1'b0};
-      end
     end
+    real_quotient <= {real_quotient[13:0], fits_real};
+    imag_quotient <= {imag_quotient[13:0], fits_imag};
   end
 
-  // b = -sign(num) q, and 0 for a zero denominator
+  // a numerator of twice the divisor or more saturates the quotient
+  logic real_overflow;
+  logic imag_overflow;
+  logic overflow_clk;
+
+  iqc_clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (first_step),
+    .test_enable (scan_en),
+    .clk_gated   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk) begin
+    real_overflow <= remainder_real >= {divisor, 1'b0};
+    imag_overflow <= remainder_imag >= {divisor, 1'b0};
+  end
+
+  // b = -sign(num) q, limited to 32767, and 0 for a zero denominator
   function automatic logic [15:0] signed_result(input logic zero, input logic overflow, input logic negative, input logic [14:0] quotient);
     logic [15:0] magnitude;
     if (zero) begin
@@ -92,7 +119,7 @@ module iqc_reciprocal_divider (
     return negative ? magnitude : 16'(-magnitude);
   endfunction
 
-  assign real_result = signed_result(divisor_zero, overflow_real, negative_real, quotient_real);
-  assign imag_result = signed_result(divisor_zero, overflow_imag, negative_imag, quotient_imag);
+  assign real_result = signed_result(divisor_zero, real_overflow, negative_real, real_quotient);
+  assign imag_result = signed_result(divisor_zero, imag_overflow, negative_imag, imag_quotient);
 
 endmodule

@@ -44,9 +44,11 @@ module iqc_solver #(
   localparam int READ_B_STREAM   = (READ_POSITION + 1) / STEP_CYCLES;
   localparam int READ_B_CYCLE    = (READ_POSITION + 1) % STEP_CYCLES;
 
-  // four dividers keep pace with six multipliers, fewer multipliers need fewer
-  localparam int DIVIDERS    = (SOLVER_MULTIPLIERS < 4) ? SOLVER_MULTIPLIERS : 4;
-  localparam int QUEUE_DEPTH = 4;
+  // Two dividers keep pace with six multipliers. The eight transmit sums of a
+  // group pair arrive within one antenna step and wait in the queue, whose
+  // depth is the largest backlog of the fixed schedule.
+  localparam int DIVIDERS    = 2;
+  localparam int QUEUE_DEPTH = (SOLVER_MULTIPLIERS <= 2) ? 4 : (SOLVER_MULTIPLIERS <= 4) ? 6 : 8;
 
   // The partitions' corr_done takes a few cycles to fall after corr_release,
   // so a new frame is not considered until this many cycles after frame end.
@@ -62,6 +64,7 @@ module iqc_solver #(
   iqc_top_registers u_registers (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .reg_request    (reg_request),
     .reg_write      (reg_write),
     .reg_address    (reg_address),
@@ -269,13 +272,29 @@ module iqc_solver #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (corr_read_valid && !capture_second) begin
-      corr_low <= corr_read_data;
-    end
-    if (corr_read_valid && capture_second) begin
-      corr_high <= corr_read_data;
-    end
+  logic corr_low_clk;
+  logic corr_high_clk;
+
+  iqc_clock_gate u_corr_low_gate (
+    .clk         (datapath_clk),
+    .enable      (corr_read_valid && !capture_second),
+    .test_enable (scan_en),
+    .clk_gated   (corr_low_clk)
+  );
+
+  iqc_clock_gate u_corr_high_gate (
+    .clk         (datapath_clk),
+    .enable      (corr_read_valid && capture_second),
+    .test_enable (scan_en),
+    .clk_gated   (corr_high_clk)
+  );
+
+  always_ff @(posedge corr_low_clk) begin
+    corr_low <= corr_read_data;
+  end
+
+  always_ff @(posedge corr_high_clk) begin
+    corr_high <= corr_read_data;
   end
 
   // Matrix memories: streams 0-1 and 2-3, address {stream[0], group}.
@@ -360,13 +379,32 @@ module iqc_solver #(
     );
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (capture_matrix_a) begin
-      matrix_low <= matrix_rdata[capture_matrix_source];
-    end
-    if (capture_matrix_b) begin
-      matrix_high <= matrix_rdata[capture_matrix_source];
-    end
+  logic [255:0] matrix_word;
+  logic         matrix_low_clk;
+  logic         matrix_high_clk;
+
+  assign matrix_word = matrix_rdata[capture_matrix_source];
+
+  iqc_clock_gate u_matrix_low_gate (
+    .clk         (datapath_clk),
+    .enable      (capture_matrix_a),
+    .test_enable (scan_en),
+    .clk_gated   (matrix_low_clk)
+  );
+
+  iqc_clock_gate u_matrix_high_gate (
+    .clk         (datapath_clk),
+    .enable      (capture_matrix_b),
+    .test_enable (scan_en),
+    .clk_gated   (matrix_high_clk)
+  );
+
+  always_ff @(posedge matrix_low_clk) begin
+    matrix_low <= matrix_word;
+  end
+
+  always_ff @(posedge matrix_high_clk) begin
+    matrix_high <= matrix_word;
   end
 
   // multiplier array and combining stage
@@ -378,6 +416,7 @@ module iqc_solver #(
   ) u_array (
     .clk           (datapath_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .select_valid  (sequence_running && !lead_in),
     .select_cycle  (sequence_cycle),
     .select_stream (sequence_stream),
@@ -400,6 +439,7 @@ module iqc_solver #(
   iqc_solver_combine u_combine (
     .clk              (datapath_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .theta_set        (theta_set),
     .theta_ready      (theta_ready),
@@ -426,6 +466,7 @@ module iqc_solver #(
   ) u_reciprocal (
     .clk              (datapath_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .push_valid       (push_valid),
     .push_transmit    (push_transmit),
     .push_index       (push_index),

@@ -3,6 +3,7 @@ module iqc_solver_array #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                select_valid,
   input  logic [3:0]          select_cycle,
   input  logic [1:0]          select_stream,
@@ -84,8 +85,6 @@ module iqc_solver_array #(
   assign stream_low  = stream_low_slices[select_stream];
   assign stream_high = stream_high_slices[select_stream];
 
-  logic signed [15:0] lane_multiplicand [MULTIPLIERS];
-  logic signed [15:0] lane_multiplier [MULTIPLIERS];
   logic signed [31:0] lane_product [LANES];
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
@@ -105,17 +104,10 @@ module iqc_solver_array #(
     assign matrix_entry = index[4] ? matrix_high[16*index[3:0] +: 16] : matrix_low[16*index[3:0] +: 16];
     assign corr_value   = index[4] ? stream_high[48 - 16*index[1:0] +: 16] : stream_low[48 - 16*index[1:0] +: 16];
 
-    always_ff @(posedge clk) begin
-      if (select_valid) begin
-        lane_multiplicand[lane] <= matrix_entry;
-        lane_multiplier[lane]   <= corr_value;
-      end
-    end
-
     iqc_solver_multiplier u_multiplier (
       .clk          (clk),
-      .multiplicand (lane_multiplicand[lane]),
-      .multiplier   (lane_multiplier[lane]),
+      .multiplicand (matrix_entry),
+      .multiplier   (corr_value),
       .product      (lane_product[lane])
     );
   end
@@ -124,8 +116,8 @@ module iqc_solver_array #(
     assign lane_product[LANES-1] = '0;
   end
 
-  // cycle tags follow the products: operands, three multiply stages, pair sums, group sums, totals
-  localparam int TAG_STAGES = 7;
+  // cycle tags follow the products: three multiply stages, pair sums, group sums, totals
+  localparam int TAG_STAGES = 6;
 
   logic [TAG_STAGES:1]       tag_valid;
   logic [TAG_STAGES:1][3:0]  tag_cycle;
@@ -146,9 +138,32 @@ module iqc_solver_array #(
   cycle_plan_t plan_group;
   cycle_plan_t plan_total;
 
-  assign plan_product = plan_table[tag_cycle[4]];
-  assign plan_group   = plan_table[tag_cycle[6]];
-  assign plan_total   = plan_table[tag_cycle[7]];
+  assign plan_product = plan_table[tag_cycle[3]];
+  assign plan_group   = plan_table[tag_cycle[5]];
+  assign plan_total   = plan_table[tag_cycle[6]];
+
+  function automatic logic plan_uses_b();
+    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
+      if (plan_cycle(cycle).lane_b != '0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic plan_uses_carry();
+    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
+      if (plan_cycle(cycle).a_carry_in) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // With 4 multipliers every theta lies in one cycle, and with 2 it never
+  // shares a cycle, so those builds have no group B or no open sum.
+  localparam logic USES_B     = plan_uses_b();
+  localparam logic USES_CARRY = plan_uses_carry();
 
   // pair sums
   logic signed [32:0] pair_a [PAIRS];
@@ -157,17 +172,26 @@ module iqc_solver_array #(
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic signed [31:0] even_a;
     logic signed [31:0] odd_a;
-    logic signed [31:0] even_b;
-    logic signed [31:0] odd_b;
 
     assign even_a = plan_product.lane_a[2*pair] ? lane_product[2*pair] : '0;
     assign odd_a  = plan_product.lane_a[2*pair+1] ? lane_product[2*pair+1] : '0;
-    assign even_b = plan_product.lane_b[2*pair] ? lane_product[2*pair] : '0;
-    assign odd_b  = plan_product.lane_b[2*pair+1] ? lane_product[2*pair+1] : '0;
 
     always_ff @(posedge clk) begin
       pair_a[pair] <= 33'(even_a) + 33'(odd_a);
-      pair_b[pair] <= 33'(even_b) + 33'(odd_b);
+    end
+
+    if (USES_B) begin : g_b
+      logic signed [31:0] even_b;
+      logic signed [31:0] odd_b;
+
+      assign even_b = plan_product.lane_b[2*pair] ? lane_product[2*pair] : '0;
+      assign odd_b  = plan_product.lane_b[2*pair+1] ? lane_product[2*pair+1] : '0;
+
+      always_ff @(posedge clk) begin
+        pair_b[pair] <= 33'(even_b) + 33'(odd_b);
+      end
+    end else begin : g_no_b
+      assign pair_b[pair] = '0;
     end
   end
 
@@ -188,23 +212,34 @@ module iqc_solver_array #(
 
   always_ff @(posedge clk) begin
     group_a <= group_a_sum;
-    group_b <= group_b_sum;
-  end
-
-  // The theta left open by one cycle is closed by group A of the next cycle,
-  // so one register of the previous open sum is enough.
-  logic signed [33:0] open_sum;
-
-  always_ff @(posedge clk) begin
-    open_sum <= plan_group.a_complete ? group_b : group_a;
   end
 
   logic signed [33:0] total_a;
   logic signed [33:0] total_b;
 
-  always_ff @(posedge clk) begin
-    total_a <= group_a + (plan_group.a_carry_in ? open_sum : 34'sd0);
-    total_b <= group_b;
+  if (USES_B) begin : g_group_b
+    always_ff @(posedge clk) begin
+      group_b <= group_b_sum;
+      total_b <= group_b;
+    end
+  end else begin : g_no_group_b
+    assign group_b = '0;
+    assign total_b = '0;
+  end
+
+  // The theta left open by one cycle is closed by group A of the next cycle,
+  // so one register of the previous open sum is enough.
+  if (USES_CARRY) begin : g_carry
+    logic signed [33:0] open_sum;
+
+    always_ff @(posedge clk) begin
+      open_sum <= plan_group.a_complete ? group_b : group_a;
+      total_a  <= group_a + (plan_group.a_carry_in ? open_sum : 34'sd0);
+    end
+  end else begin : g_no_carry
+    always_ff @(posedge clk) begin
+      total_a <= group_a;
+    end
   end
 
   // round, saturate and collect
@@ -222,35 +257,55 @@ module iqc_solver_array #(
     end
   endfunction
 
-  logic [15:0]        theta_a_value;
-  logic [15:0]        theta_b_value;
-  logic               write_a;
-  logic               write_b;
-  logic               step_last;
-  logic [7:0][15:0]   theta_work;
-  logic [7:0][15:0]   theta_next;
+  logic [15:0]      theta_a_value;
+  logic [15:0]      theta_b_value;
+  logic [2:0]       theta_b;
+  logic             write_a;
+  logic             write_b;
+  logic             step_last;
+  logic [7:0][15:0] theta_work;
+  logic [7:0][15:0] theta_next;
 
   assign theta_a_value = round_theta(total_a);
   assign theta_b_value = round_theta(total_b);
-  assign write_a       = tag_valid[7] && plan_total.a_complete;
-  assign write_b       = tag_valid[7] && plan_total.b_complete;
-  assign step_last     = tag_valid[7] && (tag_cycle[7] == 4'(STEP_CYCLES - 1));
+  assign theta_b       = plan_total.theta_a + 3'd1;
+  assign write_a       = tag_valid[6] && plan_total.a_complete;
+  assign write_b       = tag_valid[6] && plan_total.b_complete;
+  assign step_last     = tag_valid[6] && (tag_cycle[6] == 4'(STEP_CYCLES - 1));
 
-  always_comb begin
-    theta_next = theta_work;
-    if (write_a) begin
-      theta_next[plan_total.theta_a] = theta_a_value;
-    end
-    if (write_b) begin
-      theta_next[plan_total.theta_a + 3'd1] = theta_b_value;
+  for (genvar index = 0; index < 8; index++) begin : g_theta
+    logic select_a;
+    logic select_b;
+    logic theta_clk;
+
+    assign select_a          = write_a && (plan_total.theta_a == 3'(index));
+    assign select_b          = write_b && (theta_b == 3'(index));
+    assign theta_next[index] = select_a ? theta_a_value : select_b ? theta_b_value : theta_work[index];
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select_a || select_b),
+      .test_enable (scan_en),
+      .clk_gated   (theta_clk)
+    );
+
+    always_ff @(posedge theta_clk) begin
+      theta_work[index] <= select_a ? theta_a_value : theta_b_value;
     end
   end
 
-  always_ff @(posedge clk) begin
-    theta_work <= theta_next;
-    if (step_last) begin
-      theta_set <= theta_next;
-    end
+  // the set is taken with the last thetas of the step, which arrive in its last cycle
+  logic set_clk;
+
+  iqc_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (step_last),
+    .test_enable (scan_en),
+    .clk_gated   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    theta_set <= theta_next;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module iqc_solver_combine (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              frame_start,
   input  logic [7:0][15:0]  theta_set,
   input  logic              theta_ready,
@@ -67,40 +68,31 @@ module iqc_solver_combine (
     '{3'd0, 3'd1, 3'd1, 3'd0}
   };
 
-  logic signed [15:0] lane_multiplicand [4];
-  logic signed [15:0] lane_multiplier [4];
   logic signed [31:0] lane_product [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (select_valid) begin
-        lane_multiplicand[lane] <= theta[MULTIPLICAND_INDEX[select_code][lane]];
-        lane_multiplier[lane]   <= theta[MULTIPLIER_INDEX[select_code][lane]];
-      end
-    end
-
     iqc_solver_multiplier u_multiplier (
       .clk          (clk),
-      .multiplicand (lane_multiplicand[lane]),
-      .multiplier   (lane_multiplier[lane]),
+      .multiplicand (theta[MULTIPLICAND_INDEX[select_code][lane]]),
+      .multiplier   (theta[MULTIPLIER_INDEX[select_code][lane]]),
       .product      (lane_product[lane])
     );
   end
 
-  // operation tags through operands and the three multiply stages
-  logic [4:1]       tag_valid;
-  logic [4:1][2:0]  tag_code;
+  // operation tags through the three multiply stages
+  logic [3:1]       tag_valid;
+  logic [3:1][2:0]  tag_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[3:1], select_valid};
+      tag_valid <= {tag_valid[2:1], select_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_code <= {tag_code[3:1], select_code};
+    tag_code <= {tag_code[2:1], select_code};
   end
 
   // pair sums
@@ -111,20 +103,20 @@ module iqc_solver_combine (
   logic               subtract_first;
   logic               subtract_second;
 
-  assign subtract_first  = (tag_code[4] == 3'd3) || (tag_code[4] == 3'd4);
-  assign subtract_second = (tag_code[4] == 3'd0) || (tag_code[4] == 3'd1);
+  assign subtract_first  = (tag_code[3] == 3'd3) || (tag_code[3] == 3'd4);
+  assign subtract_second = (tag_code[3] == 3'd0) || (tag_code[3] == 3'd1);
 
   always_ff @(posedge clk) begin
     value_first  <= subtract_first ? 33'(lane_product[0]) - 33'(lane_product[1]) : 33'(lane_product[0]) + 33'(lane_product[1]);
     value_second <= subtract_second ? 33'(lane_product[2]) - 33'(lane_product[3]) : 33'(lane_product[2]) + 33'(lane_product[3]);
-    value_code   <= tag_code[4];
+    value_code   <= tag_code[3];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       value_valid <= 1'b0;
     end else begin
-      value_valid <= tag_valid[4];
+      value_valid <= tag_valid[3];
     end
   end
 
@@ -132,11 +124,18 @@ module iqc_solver_combine (
   logic signed [32:0] energy_low;
   logic signed [32:0] energy_high;
 
-  always_ff @(posedge clk) begin
-    if (value_valid && (value_code == 3'd2)) begin
-      energy_low  <= value_first;
-      energy_high <= value_second;
-    end
+  logic energy_clk;
+
+  iqc_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (value_valid && (value_code == 3'd2)),
+    .test_enable (scan_en),
+    .clk_gated   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    energy_low  <= value_first;
+    energy_high <= value_second;
   end
 
   // accumulate step counters, in frame order
@@ -179,12 +178,17 @@ module iqc_solver_combine (
   // Accumulators. Side 0 is group g, side 1 is group g'.
   //   receive  g' : P and E     receive  g : P' and E'
   //   transmit g' : T and E'    transmit g : T' and E
-  logic signed [39:0] receive_real [2];
-  logic signed [39:0] receive_imag [2];
-  logic signed [39:0] receive_denominator [2];
-  logic signed [39:0] transmit_real [4][2];
-  logic signed [39:0] transmit_imag [4][2];
-  logic signed [39:0] transmit_denominator [4][2];
+  typedef struct packed {
+    logic signed [1:0][39:0] real_sum;
+    logic signed [1:0][39:0] imag_sum;
+    logic signed [1:0][39:0] denominator;
+  } sums_t;
+
+  sums_t receive;
+  sums_t transmit [4];
+  sums_t current;
+
+  assign current = transmit[step_stream];
 
   logic signed [39:0] source_first;
   logic signed [39:0] source_second;
@@ -203,28 +207,28 @@ module iqc_solver_combine (
     operand_second = value_second;
     case (accumulate_code)
       3'd0: begin
-        source_first  = clear_receive ? 40'sd0 : receive_real[1];
-        source_second = clear_receive ? 40'sd0 : receive_imag[1];
+        source_first  = clear_receive ? 40'sd0 : receive.real_sum[1];
+        source_second = clear_receive ? 40'sd0 : receive.imag_sum[1];
       end
       3'd1: begin
-        source_first  = clear_receive ? 40'sd0 : receive_real[0];
-        source_second = clear_receive ? 40'sd0 : receive_imag[0];
+        source_first  = clear_receive ? 40'sd0 : receive.real_sum[0];
+        source_second = clear_receive ? 40'sd0 : receive.imag_sum[0];
       end
       3'd2: begin
-        source_first  = clear_receive ? 40'sd0 : receive_denominator[1];
-        source_second = clear_receive ? 40'sd0 : receive_denominator[0];
+        source_first  = clear_receive ? 40'sd0 : receive.denominator[1];
+        source_second = clear_receive ? 40'sd0 : receive.denominator[0];
       end
       3'd3: begin
-        source_first  = clear_transmit ? 40'sd0 : transmit_real[step_stream][1];
-        source_second = clear_transmit ? 40'sd0 : transmit_imag[step_stream][1];
+        source_first  = clear_transmit ? 40'sd0 : current.real_sum[1];
+        source_second = clear_transmit ? 40'sd0 : current.imag_sum[1];
       end
       3'd4: begin
-        source_first  = clear_transmit ? 40'sd0 : transmit_real[step_stream][0];
-        source_second = clear_transmit ? 40'sd0 : transmit_imag[step_stream][0];
+        source_first  = clear_transmit ? 40'sd0 : current.real_sum[0];
+        source_second = clear_transmit ? 40'sd0 : current.imag_sum[0];
       end
       default: begin
-        source_first   = clear_transmit ? 40'sd0 : transmit_denominator[step_stream][0];
-        source_second  = clear_transmit ? 40'sd0 : transmit_denominator[step_stream][1];
+        source_first   = clear_transmit ? 40'sd0 : current.denominator[0];
+        source_second  = clear_transmit ? 40'sd0 : current.denominator[1];
         operand_first  = energy_low;
         operand_second = energy_high;
       end
@@ -256,20 +260,18 @@ module iqc_solver_combine (
   end
 
   always_ff @(posedge clk) begin
-    if (accumulate_valid) begin
-      add_code            <= accumulate_code;
-      add_stream          <= step_stream;
-      add_antenna         <= step_antenna;
-      add_pair            <= step_pair;
-      add_receive_done    <= (accumulate_code == 3'd2) && (step_stream == 2'd3);
-      add_transmit_done   <= (accumulate_code == 3'd5) && (step_antenna == 5'd31);
-      add_final           <= (accumulate_code == 3'd5) && step_final;
-      add_source_first    <= source_first;
-      add_source_second   <= source_second;
-      add_operand_first   <= operand_first;
-      add_operand_second  <= operand_second;
-      add_subtract_second <= (accumulate_code == 3'd3) || (accumulate_code == 3'd4);
-    end
+    add_code            <= accumulate_code;
+    add_stream          <= step_stream;
+    add_antenna         <= step_antenna;
+    add_pair            <= step_pair;
+    add_receive_done    <= (accumulate_code == 3'd2) && (step_stream == 2'd3);
+    add_transmit_done   <= (accumulate_code == 3'd5) && (step_antenna == 5'd31);
+    add_final           <= (accumulate_code == 3'd5) && step_final;
+    add_source_first    <= source_first;
+    add_source_second   <= source_second;
+    add_operand_first   <= operand_first;
+    add_operand_second  <= operand_second;
+    add_subtract_second <= (accumulate_code == 3'd3) || (accumulate_code == 3'd4);
   end
 
   logic signed [39:0] sum_first;
@@ -278,39 +280,69 @@ module iqc_solver_combine (
   assign sum_first  = add_source_first + 40'(add_operand_first);
   assign sum_second = add_subtract_second ? add_source_second - 40'(add_operand_second) : add_source_second + 40'(add_operand_second);
 
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      case (add_code)
-        3'd0: begin
-          receive_real[1] <= sum_first;
-          receive_imag[1] <= sum_second;
-        end
-        3'd1: begin
-          receive_real[0] <= sum_first;
-          receive_imag[0] <= sum_second;
-        end
-        3'd2: begin
-          receive_denominator[1] <= sum_first;
-          receive_denominator[0] <= sum_second;
-        end
-        3'd3: begin
-          transmit_real[add_stream][1] <= sum_first;
-          transmit_imag[add_stream][1] <= sum_second;
-        end
-        3'd4: begin
-          transmit_real[add_stream][0] <= sum_first;
-          transmit_imag[add_stream][0] <= sum_second;
-        end
-        default: begin
-          transmit_denominator[add_stream][0] <= sum_first;
-          transmit_denominator[add_stream][1] <= sum_second;
-        end
-      endcase
+  // one clock gate for each pair of fields written together
+  logic [5:0] write_code;
+  logic [2:0] receive_clk;
+
+  for (genvar code = 0; code < 6; code++) begin : g_write_code
+    assign write_code[code] = add_valid && (add_code == 3'(code));
+  end
+
+  for (genvar code = 0; code < 3; code++) begin : g_receive_gate
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_code[code]),
+      .test_enable (scan_en),
+      .clk_gated   (receive_clk[code])
+    );
+  end
+
+  always_ff @(posedge receive_clk[0]) begin
+    receive.real_sum[1] <= sum_first;
+    receive.imag_sum[1] <= sum_second;
+  end
+
+  always_ff @(posedge receive_clk[1]) begin
+    receive.real_sum[0] <= sum_first;
+    receive.imag_sum[0] <= sum_second;
+  end
+
+  always_ff @(posedge receive_clk[2]) begin
+    receive.denominator[1] <= sum_first;
+    receive.denominator[0] <= sum_second;
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_transmit
+    logic [2:0] transmit_clk;
+
+    for (genvar code = 0; code < 3; code++) begin : g_gate
+      iqc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_code[code + 3] && (add_stream == 2'(stream))),
+        .test_enable (scan_en),
+        .clk_gated   (transmit_clk[code])
+      );
+    end
+
+    always_ff @(posedge transmit_clk[0]) begin
+      transmit[stream].real_sum[1] <= sum_first;
+      transmit[stream].imag_sum[1] <= sum_second;
+    end
+
+    always_ff @(posedge transmit_clk[1]) begin
+      transmit[stream].real_sum[0] <= sum_first;
+      transmit[stream].imag_sum[0] <= sum_second;
+    end
+
+    always_ff @(posedge transmit_clk[2]) begin
+      transmit[stream].denominator[0] <= sum_first;
+      transmit[stream].denominator[1] <= sum_second;
     end
   end
 
   // Completed sums wait in their accumulators until pushed, one a cycle.
-  // Receive sums must leave within three cycles, transmit sums within an antenna step.
+  // Receive sums must leave before the next antenna's first add, transmit sums
+  // before the next group pair reaches their stream.
   logic [1:0] receive_pending;
   logic [1:0] transmit_pending;
   logic [4:0] receive_antenna;
@@ -320,6 +352,7 @@ module iqc_solver_combine (
   logic       final_seen;
   logic [1:0] push_select;
   logic       push_any;
+  sums_t      finished;
 
   always_comb begin
     push_any    = 1'b1;
@@ -374,41 +407,18 @@ module iqc_solver_combine (
     end
   end
 
+  assign finished = push_select[1] ? transmit[transmit_stream] : receive;
+
   always_comb begin
-    case (push_select)
-      2'd0: begin
-        push_transmit    = 1'b0;
-        push_index       = receive_antenna;
-        push_group       = 5'd31 - {1'b0, receive_pair};
-        push_real        = receive_real[1];
-        push_imag        = receive_imag[1];
-        push_denominator = receive_denominator[1];
-      end
-      2'd1: begin
-        push_transmit    = 1'b0;
-        push_index       = receive_antenna;
-        push_group       = {1'b0, receive_pair};
-        push_real        = receive_real[0];
-        push_imag        = receive_imag[0];
-        push_denominator = receive_denominator[0];
-      end
-      2'd2: begin
-        push_transmit    = 1'b1;
-        push_index       = {3'd0, transmit_stream};
-        push_group       = 5'd31 - {1'b0, transmit_pair};
-        push_real        = transmit_real[transmit_stream][1];
-        push_imag        = transmit_imag[transmit_stream][1];
-        push_denominator = transmit_denominator[transmit_stream][1];
-      end
-      default: begin
-        push_transmit    = 1'b1;
-        push_index       = {3'd0, transmit_stream};
-        push_group       = {1'b0, transmit_pair};
-        push_real        = transmit_real[transmit_stream][0];
-        push_imag        = transmit_imag[transmit_stream][0];
-        push_denominator = transmit_denominator[transmit_stream][0];
-      end
-    endcase
+    push_transmit    = push_select[1];
+    push_index       = push_select[1] ? {3'd0, transmit_stream} : receive_antenna;
+    push_group       = push_select[1] ? {1'b0, transmit_pair} : {1'b0, receive_pair};
+    push_real        = finished.real_sum[!push_select[0]];
+    push_imag        = finished.imag_sum[!push_select[0]];
+    push_denominator = finished.denominator[!push_select[0]];
+    if (!push_select[0]) begin
+      push_group = 5'd31 - push_group;
+    end
   end
 
   assign push_valid   = push_any;

@@ -1,6 +1,7 @@
 module iqc_top_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         reg_request,
   input  logic         reg_write,
   input  logic [7:0]   reg_address,
@@ -30,27 +31,42 @@ module iqc_top_registers (
   assign data_word     = reg_address[4:2];
 
   // writes
+  logic write_request;
+
+  assign write_request = reg_request && reg_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       solver_enable  <= 1'b0;
       matrix_address <= '0;
-      matrix_data    <= '0;
       matrix_write   <= 1'b0;
     end else begin
-      matrix_write <= 1'b0;
-      if (reg_request && reg_write) begin
-        if (reg_address == SOLVER_CONTROL) begin
-          solver_enable <= reg_wdata[0];
-        end
-        if (reg_address == MATRIX_ADDRESS) begin
-          matrix_address <= reg_wdata[6:0];
-        end
-        if (data_selected) begin
-          matrix_data[32*data_word +: 32] <= reg_wdata;
-        end
-        if (reg_address == MATRIX_DATA7) begin
-          matrix_write <= 1'b1;
-        end
+      matrix_write <= write_request && (reg_address == MATRIX_DATA7);
+      if (write_request && (reg_address == SOLVER_CONTROL)) begin
+        solver_enable <= reg_wdata[0];
+      end
+      if (write_request && (reg_address == MATRIX_ADDRESS)) begin
+        matrix_address <= reg_wdata[6:0];
+      end
+    end
+  end
+
+  // the gates stay open in reset so that the data words clear
+  for (genvar word = 0; word < 8; word++) begin : g_data
+    logic data_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_request && data_selected && (data_word == 3'(word))) || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        matrix_data[32*word +: 32] <= '0;
+      end else begin
+        matrix_data[32*word +: 32] <= reg_wdata;
       end
     end
   end
