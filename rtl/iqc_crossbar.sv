@@ -1,6 +1,7 @@
 module iqc_crossbar (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                read_request,
   input  logic [1:0]          read_partition,
   input  logic [7:0]          read_address,
@@ -55,21 +56,37 @@ module iqc_crossbar (
       end
     end
 
+    logic coef_clk;
+    logic word_clk;
+
     always_ff @(posedge clk) begin
       if (read_selected[partition]) begin
         corr_address[partition] <= read_address;
       end
-      if (write_selected[partition]) begin
-        coef_address[partition] <= write_address;
-        coef_data[partition]    <= write_data;
-      end
+    end
+
+    iqc_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (write_selected[partition]),
+      .test_enable (scan_en),
+      .clk_gated   (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      coef_address[partition] <= write_address;
+      coef_data[partition]    <= write_data;
     end
 
     // from the partition
-    always_ff @(posedge clk) begin
-      if (read_pending[CAPTURE_DELAY-2][partition]) begin
-        corr_word[partition] <= corr_data[partition];
-      end
+    iqc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (read_pending[CAPTURE_DELAY-2][partition]),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      corr_word[partition] <= corr_data[partition];
     end
   end
 
