@@ -20,44 +20,62 @@ module iqc_solver_array #(
   localparam int LANES       = 2 * PAIRS;
 
   // Product n = cycle * MULTIPLIERS + lane of a stream step feeds theta n / 4.
-  // A cycle holds at most two thetas: group A (the lower) and group B.
+  // A cycle holds parts of at most two thetas, the lower and the upper.
   typedef struct packed {
-    logic [LANES-1:0] lane_a;
-    logic [LANES-1:0] lane_b;
-    logic [2:0]       theta_a;
-    logic             a_carry_in;
-    logic             a_complete;
-    logic             b_complete;
+    logic [LANES-1:0] lane_lower;
+    logic [LANES-1:0] lane_upper;
+    logic [2:0]       theta_lower;
+    logic             lower_carried;
+    logic             lower_complete;
+    logic             upper_complete;
   } cycle_plan_t;
 
   function automatic cycle_plan_t plan_cycle(input int cycle);
     cycle_plan_t plan;
     int first;
     int last;
-    int theta_a;
+    int theta_lower;
     plan  = '0;
     first = cycle * MULTIPLIERS;
     last  = first + MULTIPLIERS - 1;
     if (last > 31) begin
       last = 31;
     end
-    theta_a = first / 4;
+    theta_lower = first / 4;
     if (first <= 31) begin
-      plan.theta_a    = 3'(theta_a);
-      plan.a_carry_in = (4 * theta_a) < first;
-      plan.a_complete = (4 * theta_a + 3) <= last;
-      plan.b_complete = (4 * theta_a + 7) <= last;
+      plan.theta_lower    = 3'(theta_lower);
+      plan.lower_carried = (4 * theta_lower) < first;
+      plan.lower_complete = (4 * theta_lower + 3) <= last;
+      plan.upper_complete = (4 * theta_lower + 7) <= last;
       for (int lane = 0; lane < MULTIPLIERS; lane++) begin
         if (first + lane <= 31) begin
-          if ((first + lane) / 4 == theta_a) begin
-            plan.lane_a[lane] = 1'b1;
+          if ((first + lane) / 4 == theta_lower) begin
+            plan.lane_lower[lane] = 1'b1;
           end else begin
-            plan.lane_b[lane] = 1'b1;
+            plan.lane_upper[lane] = 1'b1;
           end
         end
       end
     end
     return plan;
+  endfunction
+
+  function automatic logic plan_uses_upper();
+    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
+      if (plan_cycle(cycle).lane_upper != '0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic plan_carries();
+    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
+      if (plan_cycle(cycle).lower_carried) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic logic [4:0] product_index(input int cycle, input int lane);
@@ -116,7 +134,7 @@ module iqc_solver_array #(
     assign lane_product[LANES-1] = '0;
   end
 
-  // cycle tags follow the products: three multiply stages, pair sums, group sums, totals
+  // cycle tags follow the products: three multiply stages, pair sums, part sums, totals
   localparam int TAG_STAGES = 6;
 
   logic [TAG_STAGES:1]       tag_valid;
@@ -135,110 +153,92 @@ module iqc_solver_array #(
   end
 
   cycle_plan_t plan_product;
-  cycle_plan_t plan_group;
+  cycle_plan_t plan_part;
   cycle_plan_t plan_total;
 
   assign plan_product = plan_table[tag_cycle[3]];
-  assign plan_group   = plan_table[tag_cycle[5]];
+  assign plan_part    = plan_table[tag_cycle[5]];
   assign plan_total   = plan_table[tag_cycle[6]];
 
-  function automatic logic plan_uses_b();
-    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
-      if (plan_cycle(cycle).lane_b != '0) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic logic plan_uses_carry();
-    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
-      if (plan_cycle(cycle).a_carry_in) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // With 4 multipliers every theta lies in one cycle, and with 2 it never
-  // shares a cycle, so those builds have no group B or no open sum.
-  localparam logic USES_B     = plan_uses_b();
-  localparam logic USES_CARRY = plan_uses_carry();
+  // shares a cycle, so those builds have no upper theta or no open sum.
+  localparam logic USES_UPPER = plan_uses_upper();
+  localparam logic CARRIES    = plan_carries();
 
   // pair sums
-  logic signed [32:0] pair_a [PAIRS];
-  logic signed [32:0] pair_b [PAIRS];
+  logic signed [32:0] pair_lower [PAIRS];
+  logic signed [32:0] pair_upper [PAIRS];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic signed [31:0] even_a;
-    logic signed [31:0] odd_a;
+    logic signed [31:0] even_lower;
+    logic signed [31:0] odd_lower;
 
-    assign even_a = plan_product.lane_a[2*pair] ? lane_product[2*pair] : '0;
-    assign odd_a  = plan_product.lane_a[2*pair+1] ? lane_product[2*pair+1] : '0;
+    assign even_lower = plan_product.lane_lower[2*pair] ? lane_product[2*pair] : '0;
+    assign odd_lower  = plan_product.lane_lower[2*pair+1] ? lane_product[2*pair+1] : '0;
 
     always_ff @(posedge clk) begin
-      pair_a[pair] <= 33'(even_a) + 33'(odd_a);
+      pair_lower[pair] <= 33'(even_lower) + 33'(odd_lower);
     end
 
-    if (USES_B) begin : g_b
-      logic signed [31:0] even_b;
-      logic signed [31:0] odd_b;
+    if (USES_UPPER) begin : g_upper
+      logic signed [31:0] even_upper;
+      logic signed [31:0] odd_upper;
 
-      assign even_b = plan_product.lane_b[2*pair] ? lane_product[2*pair] : '0;
-      assign odd_b  = plan_product.lane_b[2*pair+1] ? lane_product[2*pair+1] : '0;
+      assign even_upper = plan_product.lane_upper[2*pair] ? lane_product[2*pair] : '0;
+      assign odd_upper  = plan_product.lane_upper[2*pair+1] ? lane_product[2*pair+1] : '0;
 
       always_ff @(posedge clk) begin
-        pair_b[pair] <= 33'(even_b) + 33'(odd_b);
+        pair_upper[pair] <= 33'(even_upper) + 33'(odd_upper);
       end
-    end else begin : g_no_b
-      assign pair_b[pair] = '0;
+    end else begin : g_no_upper
+      assign pair_upper[pair] = '0;
     end
   end
 
-  // group sums
-  logic signed [33:0] group_a_sum;
-  logic signed [33:0] group_b_sum;
-  logic signed [33:0] group_a;
-  logic signed [33:0] group_b;
+  // part sums
+  logic signed [33:0] part_lower_sum;
+  logic signed [33:0] part_upper_sum;
+  logic signed [33:0] part_lower;
+  logic signed [33:0] part_upper;
 
   always_comb begin
-    group_a_sum = '0;
-    group_b_sum = '0;
+    part_lower_sum = '0;
+    part_upper_sum = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      group_a_sum = group_a_sum + 34'(pair_a[pair]);
-      group_b_sum = group_b_sum + 34'(pair_b[pair]);
+      part_lower_sum = part_lower_sum + 34'(pair_lower[pair]);
+      part_upper_sum = part_upper_sum + 34'(pair_upper[pair]);
     end
   end
 
   always_ff @(posedge clk) begin
-    group_a <= group_a_sum;
+    part_lower <= part_lower_sum;
   end
 
-  logic signed [33:0] total_a;
-  logic signed [33:0] total_b;
+  logic signed [33:0] total_lower;
+  logic signed [33:0] total_upper;
 
-  if (USES_B) begin : g_group_b
+  if (USES_UPPER) begin : g_part_upper
     always_ff @(posedge clk) begin
-      group_b <= group_b_sum;
-      total_b <= group_b;
+      part_upper  <= part_upper_sum;
+      total_upper <= part_upper;
     end
-  end else begin : g_no_group_b
-    assign group_b = '0;
-    assign total_b = '0;
+  end else begin : g_no_part_upper
+    assign part_upper  = '0;
+    assign total_upper = '0;
   end
 
-  // The theta left open by one cycle is closed by group A of the next cycle,
-  // so one register of the previous open sum is enough.
-  if (USES_CARRY) begin : g_carry
+  // The theta left open by one cycle is closed as the lower theta of the
+  // next cycle, so one register of the previous open sum is enough.
+  if (CARRIES) begin : g_open
     logic signed [33:0] open_sum;
 
     always_ff @(posedge clk) begin
-      open_sum <= plan_group.a_complete ? group_b : group_a;
-      total_a  <= group_a + (plan_group.a_carry_in ? open_sum : 34'sd0);
+      open_sum    <= plan_part.lower_complete ? part_upper : part_lower;
+      total_lower <= part_lower + (plan_part.lower_carried ? open_sum : 34'sd0);
     end
-  end else begin : g_no_carry
+  end else begin : g_no_open
     always_ff @(posedge clk) begin
-      total_a <= group_a;
+      total_lower <= part_lower;
     end
   end
 
@@ -257,40 +257,40 @@ module iqc_solver_array #(
     end
   endfunction
 
-  logic [15:0]      theta_a_value;
-  logic [15:0]      theta_b_value;
-  logic [2:0]       theta_b;
-  logic             write_a;
-  logic             write_b;
+  logic [15:0]      lower_value;
+  logic [15:0]      upper_value;
+  logic [2:0]       theta_upper;
+  logic             write_lower;
+  logic             write_upper;
   logic             step_last;
   logic [7:0][15:0] theta_work;
   logic [7:0][15:0] theta_next;
 
-  assign theta_a_value = round_theta(total_a);
-  assign theta_b_value = round_theta(total_b);
-  assign theta_b       = plan_total.theta_a + 3'd1;
-  assign write_a       = tag_valid[6] && plan_total.a_complete;
-  assign write_b       = tag_valid[6] && plan_total.b_complete;
-  assign step_last     = tag_valid[6] && (tag_cycle[6] == 4'(STEP_CYCLES - 1));
+  assign lower_value = round_theta(total_lower);
+  assign upper_value = round_theta(total_upper);
+  assign theta_upper = plan_total.theta_lower + 3'd1;
+  assign write_lower = tag_valid[6] && plan_total.lower_complete;
+  assign write_upper = tag_valid[6] && plan_total.upper_complete;
+  assign step_last   = tag_valid[6] && (tag_cycle[6] == 4'(STEP_CYCLES - 1));
 
   for (genvar index = 0; index < 8; index++) begin : g_theta
-    logic select_a;
-    logic select_b;
+    logic pick_lower;
+    logic pick_upper;
     logic theta_clk;
 
-    assign select_a          = write_a && (plan_total.theta_a == 3'(index));
-    assign select_b          = write_b && (theta_b == 3'(index));
-    assign theta_next[index] = select_a ? theta_a_value : select_b ? theta_b_value : theta_work[index];
+    assign pick_lower        = write_lower && (plan_total.theta_lower == 3'(index));
+    assign pick_upper        = write_upper && (theta_upper == 3'(index));
+    assign theta_next[index] = pick_lower ? lower_value : pick_upper ? upper_value : theta_work[index];
 
     iqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (select_a || select_b),
+      .enable      (pick_lower || pick_upper),
       .test_enable (scan_en),
       .clk_gated   (theta_clk)
     );
 
     always_ff @(posedge theta_clk) begin
-      theta_work[index] <= select_a ? theta_a_value : theta_b_value;
+      theta_work[index] <= pick_lower ? lower_value : upper_value;
     end
   end
 

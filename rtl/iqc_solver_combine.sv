@@ -51,7 +51,8 @@ module iqc_solver_combine (
     end
   end
 
-  // lane operands as theta indices, one row per operation
+  // Lane operands as theta indices. The rows run from operation 4 down to 0
+  // and each row from lane 3 down to 0, as packed literals do.
   localparam logic [4:0][3:0][2:0] MULTIPLICAND_INDEX = '{
     '{3'd7, 3'd6, 3'd7, 3'd6},
     '{3'd3, 3'd2, 3'd3, 3'd2},
@@ -120,11 +121,10 @@ module iqc_solver_combine (
     end
   end
 
-  // energies kept for the transmit denominators
+  // E and E' kept for the transmit denominators
   logic signed [32:0] energy_low;
   logic signed [32:0] energy_high;
-
-  logic energy_clk;
+  logic               energy_clk;
 
   iqc_clock_gate u_energy_gate (
     .clk         (clk),

@@ -6,12 +6,12 @@ module iqc_solver_multiplier (
 );
 
   // stage 1: radix-4 Booth recoding of the multiplier
-  logic [17:0] window;
+  logic [16:0] window;
   logic [7:0]  digit_negative;
   logic [7:0]  digit_one;
   logic [7:0]  digit_two;
 
-  assign window = {multiplier[15], multiplier, 1'b0};
+  assign window = {multiplier, 1'b0};
 
   logic [15:0] multiplicand_q;
   logic [7:0]  negative_q;
