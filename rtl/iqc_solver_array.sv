@@ -69,6 +69,17 @@ module iqc_solver_array #(
     return 1'b0;
   endfunction
 
+  function automatic logic pair_used(input int pair, input logic upper);
+    logic [LANES-1:0] lanes;
+    for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
+      lanes = upper ? plan_cycle(cycle).lane_upper : plan_cycle(cycle).lane_lower;
+      if (lanes[2*pair +: 2] != 2'b00) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic plan_carries();
     for (int cycle = 0; cycle < STEP_CYCLES; cycle++) begin
       if (plan_cycle(cycle).lower_carried) begin
@@ -165,30 +176,34 @@ module iqc_solver_array #(
   localparam logic USES_UPPER = plan_uses_upper();
   localparam logic CARRIES    = plan_carries();
 
-  // pair sums
+  // pair sums, for the pairs that ever hold part of such a theta
   logic signed [32:0] pair_lower [PAIRS];
   logic signed [32:0] pair_upper [PAIRS];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic signed [31:0] even_lower;
-    logic signed [31:0] odd_lower;
+    if (pair_used(pair, 1'b0)) begin : g_lower
+      logic signed [31:0] even;
+      logic signed [31:0] odd;
 
-    assign even_lower = plan_product.lane_lower[2*pair] ? lane_product[2*pair] : '0;
-    assign odd_lower  = plan_product.lane_lower[2*pair+1] ? lane_product[2*pair+1] : '0;
-
-    always_ff @(posedge clk) begin
-      pair_lower[pair] <= 33'(even_lower) + 33'(odd_lower);
-    end
-
-    if (USES_UPPER) begin : g_upper
-      logic signed [31:0] even_upper;
-      logic signed [31:0] odd_upper;
-
-      assign even_upper = plan_product.lane_upper[2*pair] ? lane_product[2*pair] : '0;
-      assign odd_upper  = plan_product.lane_upper[2*pair+1] ? lane_product[2*pair+1] : '0;
+      assign even = plan_product.lane_lower[2*pair] ? lane_product[2*pair] : '0;
+      assign odd  = plan_product.lane_lower[2*pair+1] ? lane_product[2*pair+1] : '0;
 
       always_ff @(posedge clk) begin
-        pair_upper[pair] <= 33'(even_upper) + 33'(odd_upper);
+        pair_lower[pair] <= 33'(even) + 33'(odd);
+      end
+    end else begin : g_no_lower
+      assign pair_lower[pair] = '0;
+    end
+
+    if (pair_used(pair, 1'b1)) begin : g_upper
+      logic signed [31:0] even;
+      logic signed [31:0] odd;
+
+      assign even = plan_product.lane_upper[2*pair] ? lane_product[2*pair] : '0;
+      assign odd  = plan_product.lane_upper[2*pair+1] ? lane_product[2*pair+1] : '0;
+
+      always_ff @(posedge clk) begin
+        pair_upper[pair] <= 33'(even) + 33'(odd);
       end
     end else begin : g_no_upper
       assign pair_upper[pair] = '0;
