@@ -79,7 +79,8 @@ module iqc_top_registers (
     end
   end
 
-  // read data and error are ready at the second edge after the request
+  // Read data and error are ready at the second edge after the request. A
+  // write returns its own data, which the node puts into the response.
   logic [31:0] read_value;
   logic        unknown;
 
@@ -103,7 +104,7 @@ module iqc_top_registers (
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else if (reg_request) begin
-      reg_rdata <= (reg_write || unknown) ? 32'd0 : read_value;
+      reg_rdata <= reg_write ? reg_wdata : read_value;
       reg_error <= unknown;
     end
   end
