@@ -1,7 +1,10 @@
 CHECKS := build/checks
 CHECK_ENV = SIM_RUN="$(SIM_RUN)"
 
-.PHONY: xcheck-rtl xcheck-netlist xcheck-bad
+# scan chains are read from this stage of the flow's databases
+SCAN_STAGE ?= 5_place
+
+.PHONY: xcheck-rtl xcheck-netlist xcheck-bad scan-shift scan-shift-group scan-shift-top scan-shift-bad
 
 # runs a check that must fail: $(1) command, $(2) its log, $(3) a line that the log must hold
 define expect_failure
@@ -26,3 +29,35 @@ xcheck-bad:
 	cp -r rtl $(XCHECK_BAD)/
 	patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck/egress_valid_without_reset.patch
 	$(call expect_failure,$(CHECK_ENV) scripts/xcheck_reset.sh $(XCHECK_BAD)/run $(addprefix $(XCHECK_BAD)/,$(RTL)),$(XCHECK_BAD)/run/sim.log,$(XCHECK_BAD_LINE))
+
+# scan shift through every chain of the placed netlists
+scan-shift: scan-shift-group scan-shift-top
+
+scan-shift-group: $(GROUP)/$(SCAN_STAGE).odb
+	mkdir -p $(CHECKS)/scan_group
+	SCAN_DB=$< SCAN_NETLIST=$(CHECKS)/scan_group/iqc_group.v $(PNR_RUN) scripts/scan_shift.tcl > $(CHECKS)/scan_group/netlist.log
+	$(CHECK_ENV) scripts/scan_shift.sh $(CHECKS)/scan_group iqc_scan_group_tb \
+	  $(GROUP)/reports/scan_chains.rpt -- $(CHECKS)/scan_group/iqc_group.v
+
+# every top chain runs through the four partitions and the band's own segment
+scan-shift-top: $(TOP)/$(SCAN_STAGE).odb $(GROUP)/$(SCAN_STAGE).odb
+	mkdir -p $(CHECKS)/scan_top
+	SCAN_DB=$(TOP)/$(SCAN_STAGE).odb SCAN_NETLIST=$(CHECKS)/scan_top/iqc_top.v $(PNR_RUN) scripts/scan_shift.tcl > $(CHECKS)/scan_top/netlist.log
+	SCAN_DB=$(GROUP)/$(SCAN_STAGE).odb SCAN_NETLIST=$(CHECKS)/scan_top/iqc_group.v $(PNR_RUN) scripts/scan_shift.tcl >> $(CHECKS)/scan_top/netlist.log
+	$(CHECK_ENV) scripts/scan_shift.sh $(CHECKS)/scan_top iqc_scan_top_tb \
+	  $(TOP)/reports/scan_chains.rpt $(foreach row,0 1 2 3,$(GROUP)/reports/scan_chains.rpt) \
+	  -- $(CHECKS)/scan_top/iqc_top.v $(CHECKS)/scan_top/iqc_group.v
+
+# a chain list one flop short, and a netlist with a scan input left open
+SCAN_BAD := $(CHECKS)/scan_bad
+SHORT_LIST_LINE := chain 3 expected [0-9]* flops, pattern out after
+BROKEN_LINK_LINE := chain 5 expected [0-9]* flops, pattern never came out
+
+scan-shift-bad: $(GROUP)/$(SCAN_STAGE).odb
+	rm -rf $(SCAN_BAD)
+	mkdir -p $(SCAN_BAD)/short_list $(SCAN_BAD)/broken_link
+	SCAN_DB=$< SCAN_NETLIST=$(SCAN_BAD)/short_list/iqc_group.v $(PNR_RUN) scripts/scan_shift.tcl > $(SCAN_BAD)/short_list/netlist.log
+	awk -f tests/cases/scan/short_list.awk $(GROUP)/reports/scan_chains.rpt > $(SCAN_BAD)/short_list/scan_chains.rpt
+	$(call expect_failure,$(CHECK_ENV) scripts/scan_shift.sh $(SCAN_BAD)/short_list iqc_scan_group_tb $(SCAN_BAD)/short_list/scan_chains.rpt -- $(SCAN_BAD)/short_list/iqc_group.v,$(SCAN_BAD)/short_list/sim.log,$(SHORT_LIST_LINE))
+	SCAN_DB=$< SCAN_NETLIST=$(SCAN_BAD)/broken_link/iqc_group.v $(PNR_RUN) tests/cases/scan/broken_link.tcl > $(SCAN_BAD)/broken_link/netlist.log
+	$(call expect_failure,$(CHECK_ENV) scripts/scan_shift.sh $(SCAN_BAD)/broken_link iqc_scan_group_tb $(GROUP)/reports/scan_chains.rpt -- $(SCAN_BAD)/broken_link/iqc_group.v,$(SCAN_BAD)/broken_link/sim.log,$(BROKEN_LINK_LINE))
