@@ -3,7 +3,8 @@ set ring_period [get_property [get_clocks ring_clk] period]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 3 [get_ports tone_in?_ready]
+# the FFT's ready input is 3 fF, but every mode but function asks 4 fF of each port, so 4 fF serves both
+set_load 4 [get_ports tone_in?_ready]
 set_load 8 [get_ports {tone_out?_data* tone_out?_antenna* tone_out?_tone* tone_out?_pilot tone_out?_last tone_out?_valid}]
 set_load 8 [get_ports {tx_coef_data* tx_coef_index* tx_coef_valid}]
 set_load 4 [get_ports {ring_out_data* ring_out_start ring_out_valid scan_out*}]
