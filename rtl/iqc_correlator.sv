@@ -64,8 +64,8 @@ module iqc_correlator (
   assign ends_symbol = in_symbol & ~ts_first & ts_last;
   assign skipped = ts_valid & ts_symbol_start & ts_pilot & antenna_enable[ts_antenna] & (corr_done | complete[ts_antenna]);
 
-  // the second tone of the pair (0, 0) repeats the first
-  assign self_pair = ~ts_first & (ts_tone == 12'd0);
+  // the second tone of (0, 0) or (-2048, -2048) repeats the first
+  assign self_pair = ~ts_first & (ts_tone[10:0] == 11'd0);
   assign ts_accumulate = in_symbol & ~self_pair;
 
   always_ff @(posedge clk) begin
