@@ -203,6 +203,11 @@ a cycle.
 
 ``coef_write`` writes ``coef_data`` to the inactive receive bank of antenna
 ``coef_address[7:5]`` at group ``coef_address[4:0]``, one write a cycle.
+Because each antenna selects its own bank, one antenna's inactive bank can be
+another's active bank. Tone reads then go first, writes wait in a queue of
+four, and ingest lowers ready between pairs while two or more writes wait.
+Writes are performed in the order they arrive, and a commit takes effect only
+after every write that arrived before it.
 
 Ring packets
 ------------
@@ -417,10 +422,11 @@ each node sees the ring reset through two flip-flops and ends any handshake in
 progress: an access already accepted by the core is completed there, and its
 response is lost.
 
-Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). A port
-accepts transfers from the first edge after its domain's synchronous reset
-ends, which is the third edge of the domain's clock after the reset pin
-rises.
+Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). The
+domain's synchronous reset ends at the third edge of its clock after the reset
+pin rises. ``tone_in_ready`` is registered, so it rises after the fourth edge
+and the first tone can transfer at the fifth. The ring node takes a packet
+from the first ``ring_clk`` edge after the ring domain's reset ends.
 
 Scan
 ----

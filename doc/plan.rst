@@ -144,13 +144,16 @@ one:
    dI = pI xI + pQ xQ          mI = pI mxI - pQ mxQ
    dQ = pI xQ - pQ xI          mQ = -pI mxQ - pQ mxI
 
-where x = x(t) and mx = x(-t). Each value lies within 17 bits. In the pair
-(0, 0) only the first tone is correlated.
+where x = x(t) and mx = x(-t). Each value lies within 17 bits. In the pairs
+(0, 0) and (-2048, -2048) only the first tone is correlated, and the second
+neither opens nor closes a sum.
 
 The correlation group of a tone is its signed index shifted right by seven,
 ``g = k[11:7]``, read as 0 to 31. Group 0 holds k = 0 to 127 and group 31 holds
 k = -128 to -1. The mirror group of g is ``31 - g``. The word address is
-antenna x 32 + g. Grouping by the signed index keeps k and -k apart, so a
+antenna x 32 + g. The mirror of every tone of group g lies in group 31 - g,
+except k = 128g, whose mirror falls in group 32 - g. Grouping by the signed
+index keeps k and -k apart, so a
 timing offset, which rotates H(k) and H(-k) in opposite directions, cannot
 cancel a group's sum.
 
