@@ -1,0 +1,169 @@
+# SYNTH_RUN LEVEL OUT_DIR writes OUT_DIR/synth.v, PNR_RUN SCRIPT runs one flow script
+include tools/tools.mk
+OPENROAD ?= openroad
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 4
+export FLOW_HOME FLOW_THREADS
+
+OUT := build/flow
+GROUP := $(OUT)/iqc_group
+TOP := $(OUT)/iqc_top
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+RTL := $(sort $(wildcard rtl/*.sv))
+TOOL_FILES := $(sort $(wildcard tools/*.tcl tools/*.mk))
+GROUP_SDC := constraints/iqc_group_func.sdc
+TOP_SDC := constraints/iqc_top_func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+COMMON := flow/settings_common.tcl
+GROUP_SETTINGS := $(COMMON) flow/settings_group.tcl
+TOP_SETTINGS := $(COMMON) flow/settings_top.tcl
+SCAN := flow/scan_procs.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-group synth-top floorplan-group place-group abstract-group \
+  floorplan-top place-top ci-flow floorplan-check floorplan-check-bad early-group \
+  early-top pictures clean-flow
+
+all: place-top
+
+# A stage reruns when the content of its inputs changes. Each key file holds a hash of
+# those inputs and of the key before it, and is rewritten only when the hash differs,
+# so a touched file or a fresh checkout does not start the flow again.
+define key_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) script, $(2) log name
+define run_stage
+@mkdir -p $(@D)/logs
+@echo "$(FLOW_LEVEL) $(2)"
+@start=$$(date +%s); \
+if ! $(PNR_RUN) flow/$(1).tcl > $(@D)/logs/$(2).log 2>&1; then \
+  grep -E "^(Error|\[ERROR)" $(@D)/logs/$(2).log | tail -20; \
+  echo "$(FLOW_LEVEL) $(2) failed, see $(@D)/logs/$(2).log"; exit 1; \
+fi; \
+echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+endef
+
+$(GROUP)/%: export FLOW_LEVEL := group
+$(GROUP)/%: export FLOW_OUT := $(GROUP)
+$(GROUP)/%: export FLOW_NETLIST := $(GROUP)/synth.v
+$(GROUP)/%: export FLOW_SDC := $(GROUP_SDC)
+$(TOP)/%: export FLOW_LEVEL := top
+$(TOP)/%: export FLOW_OUT := $(TOP)
+$(TOP)/%: export FLOW_NETLIST := $(TOP)/synth.v
+$(TOP)/%: export FLOW_SDC := $(TOP_SDC)
+$(TOP)/%: export FLOW_PARTITION := $(GROUP)
+
+# synthesis
+$(eval $(call key_rule,$(GROUP)/synth.key,$(RTL) $(CONSTRAINTS) $(TOOL_FILES)))
+$(eval $(call key_rule,$(TOP)/synth.key,$(RTL) $(CONSTRAINTS) $(TOOL_FILES)))
+
+$(GROUP)/synth.v: $(GROUP)/synth.key
+	@mkdir -p $(@D)/logs
+	$(SYNTH_RUN) iqc_group $(@D) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	@mkdir -p $(@D)/logs
+	$(SYNTH_RUN) iqc_top $(@D) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+
+# partition
+$(eval $(call key_rule,$(GROUP)/1_floorplan.key,$(GROUP)/synth.v $(CONSTRAINTS) $(GROUP_SETTINGS) flow/floorplan_group.tcl))
+$(eval $(call key_rule,$(GROUP)/2_scan_swap.key,$(GROUP)/1_floorplan.key $(GROUP_SETTINGS) $(SCAN) flow/scan_swap.tcl))
+$(eval $(call key_rule,$(GROUP)/3_pdn.key,$(GROUP)/2_scan_swap.key $(GROUP_SETTINGS) flow/pdn_group.tcl))
+$(eval $(call key_rule,$(GROUP)/4_scan_stitch.key,$(GROUP)/3_pdn.key $(GROUP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
+$(eval $(call key_rule,$(GROUP)/5_place.key,$(GROUP)/4_scan_stitch.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/place.tcl))
+$(eval $(call key_rule,$(GROUP)/abstract.key,$(GROUP)/5_place.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/abstract.tcl))
+
+$(GROUP)/1_floorplan.odb: $(GROUP)/1_floorplan.key $(GROUP)/synth.v
+	$(call run_stage,floorplan_group,1_floorplan)
+$(GROUP)/2_scan_swap.odb: $(GROUP)/2_scan_swap.key $(GROUP)/1_floorplan.odb
+	$(call run_stage,scan_swap,2_scan_swap)
+$(GROUP)/3_pdn.odb: $(GROUP)/3_pdn.key $(GROUP)/2_scan_swap.odb
+	$(call run_stage,pdn_group,3_pdn)
+$(GROUP)/4_scan_stitch.odb: $(GROUP)/4_scan_stitch.key $(GROUP)/3_pdn.odb
+	$(call run_stage,scan_stitch,4_scan_stitch)
+$(GROUP)/5_place.odb: $(GROUP)/5_place.key $(GROUP)/4_scan_stitch.odb
+	$(call run_stage,place,5_place)
+
+# one session per corner, so that each view holds its own corner's delays
+$(GROUP)/iqc_group_%.lib: $(GROUP)/abstract.key $(GROUP)/5_place.odb
+	$(call run_stage,abstract,abstract_$*)
+$(GROUP)/iqc_group_%.lib: export FLOW_CORNER = $*
+$(GROUP)/iqc_group.lef: $(GROUP)/iqc_group_SS.lib
+
+# top
+$(eval $(call key_rule,$(TOP)/1_floorplan.key,$(TOP)/synth.v $(GROUP)/abstract.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/floorplan_top.tcl))
+$(eval $(call key_rule,$(TOP)/2_scan_swap.key,$(TOP)/1_floorplan.key $(TOP_SETTINGS) $(SCAN) flow/scan_swap.tcl))
+$(eval $(call key_rule,$(TOP)/3_pdn.key,$(TOP)/2_scan_swap.key $(TOP_SETTINGS) flow/pdn_top.tcl))
+$(eval $(call key_rule,$(TOP)/4_scan_stitch.key,$(TOP)/3_pdn.key $(TOP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
+$(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl))
+
+GROUP_VIEWS := $(GROUP)/iqc_group.lef $(GROUP)/iqc_group_SS.lib $(GROUP)/iqc_group_FF.lib $(GROUP)/iqc_group_TT.lib
+
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.key $(TOP)/synth.v $(GROUP_VIEWS)
+	$(call run_stage,floorplan_top,1_floorplan)
+$(TOP)/2_scan_swap.odb: $(TOP)/2_scan_swap.key $(TOP)/1_floorplan.odb
+	$(call run_stage,scan_swap,2_scan_swap)
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.key $(TOP)/2_scan_swap.odb
+	$(call run_stage,pdn_top,3_pdn)
+$(TOP)/4_scan_stitch.odb: $(TOP)/4_scan_stitch.key $(TOP)/3_pdn.odb
+	$(call run_stage,scan_stitch,4_scan_stitch)
+$(TOP)/5_place.odb: $(TOP)/5_place.key $(TOP)/4_scan_stitch.odb
+	$(call run_stage,place,5_place)
+
+synth-group: $(GROUP)/synth.v
+synth-top: $(TOP)/synth.v
+floorplan-group: $(GROUP)/3_pdn.odb
+place-group: $(GROUP)/5_place.odb
+abstract-group: $(GROUP_VIEWS)
+floorplan-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/5_place.odb
+
+# checks
+ci-flow: place-group
+	$(MAKE) floorplan-check floorplan-check-bad
+
+floorplan-check: $(GROUP)/5_place.odb
+	@FLOW_LEVEL=group FLOW_OUT=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $(GROUP)/logs/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|floorplan check|Error)" $(GROUP)/logs/floorplan_check.log; exit $$status
+
+# Each case breaks one rule of the placed partition or its settings, and the check whose
+# name starts the file name must fail on it.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.tcl))
+
+floorplan-check-bad: $(GROUP)/5_place.odb
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .tcl); check=$${name%%-*}; log=$(GROUP)/logs/case_$$name.log; \
+	  if FLOORPLAN_CASE=$$case FLOW_LEVEL=group FLOW_OUT=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$check " $$log; then \
+	    echo "$$name: $$check did not fail, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$name: $$(grep "^FAIL $$check " $$log)"; \
+	done
+
+early-group: $(GROUP)/5_place.odb
+	signoff run signoff/iqc_group.toml --early $(GROUP)/placed.def
+
+early-top: $(TOP)/5_place.odb
+	signoff run signoff/iqc_top.toml --early $(TOP)/placed.def
+
+# pictures
+$(OUT)/%.png: $(OUT)/%/5_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/$*/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+	  PICTURE_LEFS="$(wildcard $(PLATFORM_LEF)/fakeram*.lef) $(wildcard $(GROUP)/iqc_group.lef)" \
+	  $(OPENROAD) -exit flow/picture.tcl > $(OUT)/$*/logs/picture.log 2>&1
+
+pictures: $(OUT)/iqc_group.png $(OUT)/iqc_top.png
+
+clean-flow:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,58 @@
+set design iqc_group
+
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_lefs {}
+set macro_libs {ss {} ff {} tt {}}
+foreach master $macro_masters {
+  lappend macro_lefs [file join $lef_dir $master.lef]
+  foreach corner {ss ff tt} {
+    dict lappend macro_libs $corner [file join $lib_dir $master.lib]
+  }
+}
+
+# outline
+set die_side 125.0
+set core_margin 1.08
+set utilization_range {0.45 0.62}
+
+# macros
+set correlation_master fakeram_256x128
+set coefficient_master fakeram_256x64
+set rmw_channel 14.0
+set coefficient_channel 8.0
+set coefficient_west 28.0
+set macro_halo 2.0
+set facing_pairs [list correlation $correlation_master coefficient $coefficient_master]
+set macro_edges {correlation east 0.5 coefficient north 0.5}
+
+# rows and taps
+set tap_distance 25
+
+# pins by edge
+set pin_sides {
+  west {tone_in_* clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in_* ring_out_* scan_in* scan_out*}
+  east {tone_out_* corr_* coef_*}
+}
+set pin_rules {
+  clk {mid_height 1.0}
+  {corr_* coef_*} {north_of tone_out_*}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_corner_keepout 4.0
+set tone_out_span 10.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set sram_grid_halo 1.0
+
+# scan
+set scan_chains {clk 8 ring_clk 1}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.62
