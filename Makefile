@@ -10,6 +10,7 @@ OUT := build/flow
 GROUP := $(OUT)/iqc_group
 TOP := $(OUT)/iqc_top
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_LEF)/$(macro).lef)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 TOOL_FILES := $(sort $(wildcard tools/*.tcl tools/*.mk))
@@ -158,7 +159,7 @@ early-top: $(TOP)/5_place.odb
 # pictures
 $(OUT)/%.png: $(OUT)/%/5_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/$*/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
-	  PICTURE_LEFS="$(wildcard $(PLATFORM_LEF)/fakeram*.lef) $(wildcard $(GROUP)/iqc_group.lef)" \
+	  PICTURE_LEFS="$(MACRO_LEFS) $(wildcard $(GROUP)/iqc_group.lef)" \
 	  $(OPENROAD) -exit flow/picture.tcl > $(OUT)/$*/logs/picture.log 2>&1
 
 pictures: $(OUT)/iqc_group.png $(OUT)/iqc_top.png

@@ -24,8 +24,8 @@ optimize_mirroring
 estimate_parasitics -placement
 
 set report [file join $report_dir place]
-report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report.setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $report.hold_ff.rpt
+report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report.setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -sort_by_slack -digits 1 > $report.hold_ff.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,3 +1,8 @@
+# buffers and inverters, the kinds that repair puts on a net
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc net_driver {net} {
   if {$net eq "NULL"} {
     return ""
@@ -18,7 +23,7 @@ proc source_cell {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![is_buffer $inst]} {
       return $inst
     }
     set input ""
@@ -52,7 +57,7 @@ proc clock_root {inst} {
     set master [[$cell getMaster] getName]
     if {[regexp {^ICG} $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[is_buffer $cell]} {
       set net ""
       foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal]} {

@@ -11,7 +11,7 @@ foreach master $macro_masters {
 }
 
 # outline
-set die_side 125.0
+set die_side 126.9
 set core_margin 1.08
 set utilization_range {0.45 0.62}
 

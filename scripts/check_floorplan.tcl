@@ -336,7 +336,7 @@ proc next_scan_pin {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -353,7 +353,7 @@ proc scan_out_net {bterm} {
   set net [$bterm getNet]
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       return $net
     }
     foreach iterm [[$driver getInst] getITerms] {
@@ -449,7 +449,7 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE"} {
       incr enable_pins
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[is_buffer $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend pending [$output getNet]
