@@ -60,6 +60,16 @@ if {$level eq "iqc_top"} {
 lappend reference --remove-port scan_out
 exec {*}$reference {*}[lsort [glob rtl/*.sv]] >@ stdout 2>@ stderr
 
+# an x that the reference holds (a read past an array's end, say) lets the netlist take any
+# value there, as synthesis may
+set file [open [file join $inputs ref.found]]
+set findings [read $file]
+close $file
+set golden_x free
+if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} $findings]} {
+    set golden_x dont_care
+}
+
 # job
 # scan_en is held low because the RTL has no scan muxes, and the glitch rule is off because it
 # refuses two asynchronous clocks; crossings are left to sign-off's own check
@@ -75,7 +85,7 @@ puts $job "verilog_design1_top: '$level'"
 puts $job "verilog_design2_top: '$level'"
 puts $job "liberty_files: \[[join [lmap lib $libs {string cat ' $lib '}] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk, ring_clk\]"
 puts $job "constants: {scan_en: 0}"
