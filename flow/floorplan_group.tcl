@@ -100,7 +100,8 @@ set_io_pin_constraint -pin_names [port_names tone_out_*] \
 set_io_pin_constraint -pin_names [port_names corr_* coef_*] \
   -region right:$tone_out_high-[expr {$die_side - 1.0}]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 report_design_area
 save_stage 1_floorplan

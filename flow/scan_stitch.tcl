@@ -83,6 +83,31 @@ proc output_net {inst} {
   return $net
 }
 
+proc chain_start_net {chain} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# At the top the chains already run through the partitions, and the band's segment of
+# each chain is cut in ahead of the partition in the splice row.
+set splice_partition ""
+if {[info exists scan_splice_row]} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend rows [list $inst [lindex [$inst getLocation] 1]]
+    }
+  }
+  set splice_partition [lindex [lsort -integer -index 1 $rows] $scan_splice_row 0]
+  puts "scan stitch: band segments enter ahead of [$splice_partition getName]"
+}
+
 set report [open [file join $report_dir scan_chains.rpt] w]
 set chain 0
 set stitched {}
@@ -109,10 +134,12 @@ dict for {domain count} $scan_chains {
       lappend order $moved
     }
 
-    set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$scan_in_net eq "NULL"} {
-      set scan_in_net [odb::dbNet_create $block "scan_in_$chain"]
-      [$block findBTerm "scan_in\[$chain\]"] connect $scan_in_net
+    if {$splice_partition eq ""} {
+      set scan_in_net [chain_start_net $chain]
+    } else {
+      set splice_pin [$splice_partition findITerm "scan_in\[$chain\]"]
+      set scan_in_net [$splice_pin getNet]
+      $splice_pin disconnect
     }
     set previous $scan_in_net
     foreach inst $order {
@@ -121,7 +148,11 @@ dict for {domain count} $scan_chains {
       $si connect $previous
       set previous [output_net $inst]
     }
-    take_port_net "scan_out\[$chain\]" $previous
+    if {$splice_partition eq ""} {
+      take_port_net "scan_out\[$chain\]" $previous
+    } else {
+      $splice_pin connect $previous
+    }
     lappend stitched {*}$order
 
     puts $report [format "chain %d %s %d %s %s" $chain $domain [llength $order] \

@@ -24,9 +24,6 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
-set signal_layers M2-M6
-set clock_layers M4-M6
-
 proc cell_libraries {corner} {
   global lib_dir corner_lib_tag
   set tag [dict get $corner_lib_tag $corner]

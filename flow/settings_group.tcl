@@ -37,7 +37,10 @@ set pin_rules {
   clk {mid_height 1.0}
   {corr_* coef_*} {north_of tone_out_*}
 }
-set pin_layers_horizontal {M4 M6}
+# Signal pins stay on M4 alone, one per track. The M4 and M6 track offsets differ
+# by 4 nm, so no mirrored placement can put pins of both layers on the top's tracks.
+set pin_layers_horizontal {M4}
+set pin_spacing_tracks 1
 set pin_layers_vertical {M5}
 set pin_corner_keepout 4.0
 set tone_out_span 10.0
@@ -56,3 +59,5 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.62
+set signal_layers M2-M6
+set clock_layers M4-M6

@@ -1,0 +1,46 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings_common.tcl]
+source [file join $flow_dir settings_top.tcl]
+
+read_physical $macro_lefs
+read_db [file join $out_dir 2_scan_swap.odb]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the band and strips as in the partition, with M7 to M9 across the whole column;
+# the M9 straps are the top's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[dict_args $strap_m5]
+add_pdn_stripe -grid core -layer M6 {*}[dict_args $strap_m6]
+add_pdn_stripe -grid core -layer M7 {*}[dict_args $strap_m7]
+add_pdn_stripe -grid core -layer M8 {*}[dict_args $strap_m8]
+add_pdn_stripe -grid core -layer M9 {*}[dict_args $strap_m9]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# wider via pitches keep the cuts above M6 at the spacing that the rule deck asks
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# partitions join on their M6 supply pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
+  -halo [lrepeat 4 $partition_halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# M5 straps across the SRAMs' M4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [lrepeat 4 $sram_grid_halo]
+add_pdn_stripe -grid sram -layer M5 {*}[dict_args $sram_strap_m5]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+supply_check
+save_stage 3_pdn

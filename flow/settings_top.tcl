@@ -1,0 +1,76 @@
+set design iqc_top
+set partition_master iqc_group
+set partition_dir $::env(FLOW_PARTITION)
+
+set macro_masters {fakeram7_64x256 fakeram7_128x64}
+set macro_lefs [list [file join $partition_dir $partition_master.lef]]
+set macro_libs {}
+foreach corner {ss ff tt} {
+  dict set macro_libs $corner [list [file join $partition_dir ${partition_master}_[string toupper $corner].lib]]
+}
+foreach master $macro_masters {
+  lappend macro_lefs [file join $lef_dir $master.lef]
+  foreach corner {ss ff tt} {
+    dict lappend macro_libs $corner [file join $lib_dir $master.lib]
+  }
+}
+
+# outline: one column of partitions with the band between rows 1 and 2
+set core_margin 1.08
+set west_strip 8.0
+set east_strip 25.0
+set south_strip 8.0
+set north_strip 3.08
+set row_channel 10.0
+set band_height 87.48
+set row_orientations {R0 R0 MX MX}
+set utilization_range {0.45 0.70}
+
+# band macros
+set matrix_master fakeram7_64x256
+set transmit_master fakeram7_128x64
+set matrix_channel 16.0
+set transmit_gap 2.0
+set macro_halo 2.0
+set partition_halo 2.0
+set facing_pairs [list matrix $matrix_master]
+set macro_edges {}
+
+# rows and taps
+set tap_distance 25
+
+# pins by edge
+set pin_sides {
+  west {tone_in*}
+  east {tone_out* tx_coef_*}
+  south {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in_* ring_out_* scan_in* scan_out*}
+}
+set pin_rules {
+  clk {near_origin 10.0}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 2.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set sram_grid_halo 1.0
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# scan: the band's own segment of each chain enters ahead of the row-2 partition
+set scan_chains {clk 8 ring_clk 1}
+set scan_splice_row 2
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.6
+set signal_layers M2-M7
+set clock_layers M4-M7
