@@ -24,7 +24,7 @@ SCAN := flow/scan_procs.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-group synth-top floorplan-group place-group abstract-group \
-  floorplan-top place-top ci-flow floorplan-check floorplan-check-bad early-group \
+  floorplan-top place-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad early-group \
   early-top pictures clean-flow
 
 all: place-top
@@ -133,6 +133,10 @@ ci-flow: place-group
 floorplan-check: $(GROUP)/5_place.odb
 	@FLOW_LEVEL=group FLOW_OUT=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $(GROUP)/logs/floorplan_check.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|floorplan check|Error)" $(GROUP)/logs/floorplan_check.log; exit $$status
+
+floorplan-check-top: $(TOP)/5_place.odb
+	@FLOW_LEVEL=top FLOW_OUT=$(TOP) FLOW_PARTITION=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $(TOP)/logs/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|floorplan check|Error)" $(TOP)/logs/floorplan_check.log; exit $$status
 
 # Each case breaks one rule of the placed partition or its settings, and the check whose
 # name starts the file name must fail on it.

@@ -22,9 +22,10 @@ set east_strip 25.0
 set south_strip 8.0
 set north_strip 3.08
 set row_channel 10.0
+set channel_limit 12.0
 set band_height 87.48
 set row_orientations {R0 R0 MX MX}
-set utilization_range {0.45 0.70}
+set utilization_range {0.60 0.80}
 
 # band macros
 set matrix_master fakeram7_64x256

@@ -180,6 +180,46 @@ foreach {role side distance} $macro_edges {
 }
 result orientation [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : [join $checked ", "]}]
 
+# partitions: one column from the south, mirrored as planned, channels within the limit
+if {[info exists partition_master]} {
+  set problems {}
+  set rows {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend rows [list $inst [[$inst getBBox] yMin]]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 1 $rows] {lindex $entry 0}]
+  if {[llength $rows] != [llength $row_orientations]} {
+    lappend problems "[llength $rows] partitions, planned [llength $row_orientations]"
+  }
+  set gaps {}
+  foreach inst $rows orientation $row_orientations index [lsearch -all $rows *] {
+    if {$inst eq ""} {
+      continue
+    }
+    if {[$inst getOrient] ne $orientation} {
+      lappend problems "row $index [$inst getName] is [$inst getOrient], planned $orientation"
+    }
+    if {[[$inst getBBox] xMin] != [[[lindex $rows 0] getBBox] xMin]} {
+      lappend problems "row $index [$inst getName] leaves the column"
+    }
+    if {$index > 0} {
+      lappend gaps [um [expr {[[$inst getBBox] yMin] - [[[lindex $rows [expr {$index - 1}]] getBBox] yMax]}]]
+    }
+  }
+  foreach gap $gaps planned [list $row_channel $band_height $row_channel] {
+    if {abs($gap - $planned) > 0.1} {
+      lappend problems "gap of $gap um, planned $planned"
+    }
+    if {$planned == $row_channel && $gap > $channel_limit} {
+      lappend problems "channel of $gap um, limit $channel_limit"
+    }
+  }
+  result partitions [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "[llength $rows] rows [join $row_orientations /], gaps [join $gaps { }] um"}]
+}
+
 # pins: each port on its edge
 proc pin_edge {bterm} {
   global die
