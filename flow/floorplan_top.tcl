@@ -71,6 +71,12 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The strips and channels beside the partitions carry the clock trunk, the links
+# between rows and the buses of rows 0 and 3. Soft blockages keep the band's logic
+# out of them and still let the repair buffers of those long nets land there.
+create_blockage -region [list 0 0 $die_width $band_bottom] -soft
+create_blockage -region [list 0 $band_top $die_width $die_height] -soft
+
 # pins
 proc port_names {args} {
   set names {}
