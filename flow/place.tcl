@@ -9,10 +9,6 @@ read_constraints $::env(FLOW_SDC)
 set_parasitic_model
 set_dont_use $dont_use_cells
 
-# 5% on-chip variation on cells and nets
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
