@@ -5,16 +5,11 @@ module iqc_reset_sync (
   output logic rst_n
 );
 
-  logic       clear_n;
   logic [1:0] stage;
   logic       release_q;
 
-  // test_mode also blocks the pin's asynchronous clear, so a reset pulse
-  // during scan can never disturb the non-scan synchronizer flops
-  assign clear_n = rst_n_async | test_mode;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
       stage <= 2'b00;
     end else begin
       stage <= {stage[0], 1'b1};
