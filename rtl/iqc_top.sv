@@ -365,6 +365,7 @@ module iqc_top (
   iqc_crossbar u_crossbar (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .read_request      (corr_read_request),
     .read_partition    (corr_read_partition),
     .read_address      (corr_read_address),
