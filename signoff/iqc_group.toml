@@ -29,3 +29,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# partition budgets: the top and the outside take 70% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
