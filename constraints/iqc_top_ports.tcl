@@ -47,7 +47,14 @@ set_input_delay {*}$clk_edge -min 0 $clk_scan
 set_input_delay {*}$ring_edge -max [expr {0.5 * $ring_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[8]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$clk_edge -max [expr {0.5 * $clk_period}] $clk_scan_out
+# the chains end in the far partition, about 600 um from the south edge, so the tester's
+# strobe is taken at 10% of the period in every mode
+set_output_delay {*}$clk_edge -max [expr {0.1 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_edge -min 0 $clk_scan_out
 set_output_delay {*}$ring_edge -max [expr {0.5 * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
+
+# partition reset pins
+# the partitions' timing views carry no check on their reset pins, which reach only each
+# partition's own reset synchronizers, so the same bound as at the top's synchronizers ends there
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]

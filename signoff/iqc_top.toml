@@ -44,19 +44,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# scan ports in function mode are held quiet, but keep a budget
+# scan ports: the chains end about 600 um from the south edge, so the strobe takes 10%
 [[timing.port]]
-name = "scan_*"
-modes = ["func"]
+name = "scan_in*"
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+name = "scan_out*"
+output_pct = [0.0, 10.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
