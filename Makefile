@@ -172,3 +172,6 @@ clean-flow:
 	rm -rf $(OUT)
 
 FORCE:
+
+include flow/checks.mk
+include flow/ci.mk
