@@ -90,7 +90,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "iqc_group"
   ],
   "platform": "asap7",
   "flow": {
