@@ -6,17 +6,24 @@ source [file join $flow_dir settings_group.tcl]
 set corner [string tolower $::env(FLOW_CORNER)]
 read_physical $macro_lefs
 read_timing [list $corner] $macro_libs
-read_db [file join $out_dir 5_place.odb]
+read_db [file join $out_dir final.odb]
 
 # the constraints leave the clock port without a driving cell for the views, since
 # its delay would otherwise be counted into every arc
 set ::env(IQC_MODEL_VIEWS) 1
+set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set_parasitic_model
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 
 write_timing_model -corner $corner -library_name ${design}_$::env(FLOW_CORNER) \
   [file join $out_dir ${design}_$::env(FLOW_CORNER).lib]
+# the top delays its band's tree to this mean register arrival behind the clock pin
+set stream [open [file join $out_dir ${design}_clock_$::env(FLOW_CORNER).txt] w]
+puts $stream [format %.2f [mean_clock_arrival clk $corner]]
+close $stream
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $out_dir $design.lef]
 }

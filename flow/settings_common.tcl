@@ -75,7 +75,10 @@ proc read_constraints {sdc} {
   if {$failed} {
     error "constraints: $message"
   }
-  set problems [regexp -all -inline -line {^\[(WARNING|ERROR)[^\n]*} $text]
+  # Once the tree is built the constraints time the design while they are read, and the
+  # library's own notes on arcs that it passes by (STA-1122) come out then. They say
+  # nothing about the constraints.
+  set problems [regexp -all -inline -line {^\[(WARNING (?!STA-1122)|ERROR)[^\n]*} $text]
   if {[llength $problems] > 0} {
     foreach {line kind} $problems {
       puts $line
@@ -150,4 +153,146 @@ proc threshold_mix {} {
   dict for {flavor count} $counts {
     puts [format "cells %-3s %7d  %5.1f%%" $flavor $count [expr {100.0 * $count / max($total, 1)}]]
   }
+}
+
+# SRAM clock pins, taken off before the tree and hung on the register tree after it
+proc detach_macro_clocks {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend held [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+  return $held
+}
+
+# nets of the tree below a source net, through the buffers that the tree builder added
+proc clock_tree_nets {source_net} {
+  set block [ord::get_db_block]
+  set found [list $source_net]
+  set queue [list [$block findNet $source_net]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [$output getNet]
+          if {[lsearch -exact $found [$next getName]] < 0} {
+            lappend found [$next getName]
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# An SRAM clock pin loads as much as 50 registers, so each SRAM gets a buffer of its own,
+# driven from the net above the nearest register leaf, which keeps it at the leaves' arrival.
+proc attach_macro_clocks {held} {
+  set block [ord::get_db_block]
+  foreach item $held {
+    lassign $item iterm source_net
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance inf
+    foreach name [clock_tree_nets $source_net] {
+      set net [$block findNet $name]
+      foreach sink [$net getITerms] {
+        if {[[$sink getMTerm] getName] ne "CLK" || [regexp {^(BUF|ICG)} [[[$sink getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$sink getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no register clock net below $source_net for [$macro getName]"
+    }
+
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # beside the pin, outside the keep-out, so that legalizing moves it little
+    set macro_box [$macro getBBox]
+    set step [expr {3 * [$block getDbUnitsPerMicron]}]
+    if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+      set x [expr {[$macro_box xMin] - $step}]
+    } else {
+      set x [expr {[$macro_box xMax] + $step}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "[$macro getName]/clk on [$net getName], from [$parent getName] above [$best getName]"
+  }
+}
+
+# insertion delay and skew of every clock, at each corner
+proc report_clock_tree_summary {report} {
+  global corners
+  set stream [open $report.clock.rpt w]
+  close $stream
+  foreach corner $corners {
+    report_clock_latency -corner $corner -digits 1 >> $report.clock.rpt
+    report_clock_skew -setup -corner $corner -digits 1 >> $report.clock.rpt
+    report_clock_skew -hold -corner $corner -digits 1 >> $report.clock.rpt
+  }
+}
+
+set filler_masters {DECAPx10_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# worst slack of one corner, from the first path that the timer reports
+proc corner_slack {corner kind} {
+  with_output_to_variable text {report_checks -path_delay $kind -corner $corner -group_path_count 1 -digits 1}
+  set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text]
+  set worst inf
+  foreach {line slack} $slacks {
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+proc report_routed_timing {report} {
+  global corners
+  report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report.setup_ss.rpt
+  report_checks -path_delay min -corner ff -group_path_count 20 -sort_by_slack -digits 1 > $report.hold_ff.rpt
+  report_checks -path_delay min -corner ss -group_path_count 10 -sort_by_slack -digits 1 > $report.hold_ss.rpt
+  foreach corner $corners {
+    puts [format "slack %s setup %s hold %s" $corner [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_clock_tree_summary $report
+  report_design_area
+  threshold_mix
 }

@@ -61,3 +61,18 @@ set scan_enable_fanout 24
 set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# clock tree
+set cts_options {
+  buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  root_buf BUFx12f_ASAP7_75t_SL
+  sink_clustering_size 24
+  sink_clustering_max_diameter 40
+  max_skew 30
+}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set routing_adjustments {M2 0.3 M3 0.2}
