@@ -255,6 +255,12 @@ module iqc_tb;
   int  core_resets_seen;
   int  ring_resets_seen;
 
+  // a pin low from time zero gives no falling edge, so the first reset clears the synchronizer on the first
+  // clock edge instead and acts one edge later
+  function automatic int reset_acted_edge(int resets_seen);
+    return resets_seen == 0 ? 4 : 3;
+  endfunction
+
   // stimulus and pairing, one set per link
   stimulus_t stimulus [LINKS][$];
   stimulus_t driven [LINKS];
@@ -734,10 +740,10 @@ module iqc_tb;
       core_edges_high++;
     end
     // the synchronous reset ends at the third edge after the pin rises, and the registered ready rises after the fourth
-    core_in_reset = (rst_n !== 1'b1) ? (core_edges_low >= 3) : (core_edges_high <= 4);
+    core_in_reset = (rst_n !== 1'b1) ? (core_edges_low >= reset_acted_edge(core_resets_seen)) : (core_edges_high <= 4);
 
     // the synchronous reset has acted by the third edge: flush everything in flight
-    if (rst_n !== 1'b1 && core_edges_low == 3) begin
+    if (rst_n !== 1'b1 && core_edges_low == reset_acted_edge(core_resets_seen)) begin
       core_checks_on = 1;
       core_resets_seen++;
       for (int link = 0; link < LINKS; link++) begin
@@ -910,9 +916,9 @@ module iqc_tb;
       end
       ring_edges_high++;
     end
-    ring_in_reset = (ring_rst_n !== 1'b1) ? (ring_edges_low >= 3) : (ring_edges_high <= 3);
+    ring_in_reset = (ring_rst_n !== 1'b1) ? (ring_edges_low >= reset_acted_edge(ring_resets_seen)) : (ring_edges_high <= 3);
 
-    if (ring_rst_n !== 1'b1 && ring_edges_low == 3) begin
+    if (ring_rst_n !== 1'b1 && ring_edges_low == reset_acted_edge(ring_resets_seen)) begin
       ring_checks_on = 1;
       ring_resets_seen++;
       ring_collecting = 0;
@@ -2006,6 +2012,10 @@ module iqc_tb;
     join
   endtask
 
+  int sweep_lost;
+  int sweep_refused;
+  int sweep_performed;
+
   // one register write met by a reset that falls a given number of clk cycles after its first byte
   task automatic sweep_point(bit core, bit ring, int hop, logic [7:0] address, logic [31:0] value,
                              logic [31:0] old_value, int offset, output logic [31:0] readback);
@@ -2036,6 +2046,15 @@ module iqc_tb;
     response = last_response_cycle;
     wait_ready();
     ring_read(hop, address, readback);
+
+    if (!answered) begin
+      sweep_lost++;
+    end else if (status == STATUS_IN_RESET) begin
+      sweep_refused++;
+    end
+    if (readback === value) begin
+      sweep_performed++;
+    end
 
     // the node holds the whole request about hop + 7 ring cycles after the first byte
     held = real'(send) + real'(hop + 7) * ratio;
@@ -2087,13 +2106,16 @@ module iqc_tb;
     int point;
     int hop;
     ratio = int'(ring_period_ns / clk_period_ns);
+    sweep_lost = 0;
+    sweep_refused = 0;
+    sweep_performed = 0;
     ring_read(4, REG_COEF_ADDRESS, value);
     round_trip = last_response_cycle - last_send_cycle;
     for (int node = 0; node < 5; node++) begin
       ring_read(node, node == HOP_TOP ? REG_MATRIX_ADDRESS : REG_COEF_ADDRESS, last_value[node]);
     end
     point = 0;
-    for (int offset = 6 * ratio; offset <= 12 * ratio; offset++) begin
+    for (int offset = 5 * ratio; offset <= 14 * ratio; offset++) begin
       hop = 1;
       value = 32'(1 + (point * 37) % 127);
       if (value === last_value[hop]) begin
@@ -2103,7 +2125,8 @@ module iqc_tb;
       last_value[hop] = readback;
       point++;
     end
-    for (int offset = 0; offset <= round_trip + 16; offset += 9) begin
+    // the coarse part runs past the response's last byte
+    for (int offset = 0; offset <= round_trip + 8 * ratio + 16; offset += 9) begin
       hop = point % 5;
       address = hop == HOP_TOP ? REG_MATRIX_ADDRESS : REG_COEF_ADDRESS;
       value = 32'(1 + (point * 37) % 127);
@@ -2118,7 +2141,8 @@ module iqc_tb;
       coef_address_shadow[link] = last_value[hop_of_link(link)];
     end
     matrix_address_shadow = last_value[HOP_TOP];
-    note($sformatf("reset sweep: %0d points over a round trip of %0d cycles", point, round_trip));
+    note($sformatf("reset sweep: %0d points over a round trip of %0d cycles: %0d responses lost, %0d answered status 1, %0d writes performed",
+                   point, round_trip, sweep_lost, sweep_refused, sweep_performed));
   endtask
 
   // accesses while a core reset lasts
