@@ -10,6 +10,9 @@ OUT := build/flow
 GROUP := $(OUT)/iqc_group
 TOP := $(OUT)/iqc_top
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KLAYOUT ?= klayout
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_LEF)/$(macro).lef)
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -23,11 +26,11 @@ TOP_SETTINGS := $(COMMON) flow/settings_top.tcl
 SCAN := flow/scan_procs.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-group synth-top floorplan-group place-group abstract-group \
-  floorplan-top place-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad early-group \
+.PHONY: FORCE all synth-group synth-top floorplan-group place-group cts-group route-group final-group abstract-group \
+  floorplan-top place-top cts-top route-top final-top signoff-group signoff-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad early-group \
   early-top pictures clean-flow
 
-all: place-top
+all: final-top
 
 # A stage reruns when the content of its inputs changes. Each key file holds a hash of
 # those inputs and of the key before it, and is rewritten only when the hash differs,
@@ -49,6 +52,18 @@ if ! $(PNR_RUN) flow/$(1).tcl > $(@D)/logs/$(2).log 2>&1; then \
   echo "$(FLOW_LEVEL) $(2) failed, see $(@D)/logs/$(2).log"; exit 1; \
 fi; \
 echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+endef
+
+# $(1) macro LEFs, $(2) drawn cells; the fakeram macros have no layout in the kit and stay empty
+define stream_gds
+@echo "$(FLOW_LEVEL) gds"
+@start=$$(date +%s); \
+if ! $(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(@D)/final.def -rd gds=$@ \
+  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd empty='fakeram.*' \
+  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(1)" -rd cells="$(2)" > $(@D)/logs/gds.log 2>&1; then \
+  tail -5 $(@D)/logs/gds.log; rm -f $@; exit 1; \
+fi; \
+echo "gds $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
 endef
 
 $(GROUP)/%: export FLOW_LEVEL := group
@@ -79,7 +94,11 @@ $(eval $(call key_rule,$(GROUP)/2_scan_swap.key,$(GROUP)/1_floorplan.key $(GROUP
 $(eval $(call key_rule,$(GROUP)/3_pdn.key,$(GROUP)/2_scan_swap.key $(GROUP_SETTINGS) flow/pdn_group.tcl))
 $(eval $(call key_rule,$(GROUP)/4_scan_stitch.key,$(GROUP)/3_pdn.key $(GROUP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
 $(eval $(call key_rule,$(GROUP)/5_place.key,$(GROUP)/4_scan_stitch.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/place.tcl))
-$(eval $(call key_rule,$(GROUP)/abstract.key,$(GROUP)/5_place.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/abstract.tcl))
+$(eval $(call key_rule,$(GROUP)/6_cts.key,$(GROUP)/5_place.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/cts_group.tcl))
+$(eval $(call key_rule,$(GROUP)/8_route.key,$(GROUP)/6_cts.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/route.tcl))
+$(eval $(call key_rule,$(GROUP)/final.key,$(GROUP)/8_route.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(GROUP)/gds.key,$(GROUP)/final.key flow/gds_merge.py))
+$(eval $(call key_rule,$(GROUP)/abstract.key,$(GROUP)/final.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/abstract.tcl))
 
 $(GROUP)/1_floorplan.odb: $(GROUP)/1_floorplan.key $(GROUP)/synth.v
 	$(call run_stage,floorplan_group,1_floorplan)
@@ -91,9 +110,17 @@ $(GROUP)/4_scan_stitch.odb: $(GROUP)/4_scan_stitch.key $(GROUP)/3_pdn.odb
 	$(call run_stage,scan_stitch,4_scan_stitch)
 $(GROUP)/5_place.odb: $(GROUP)/5_place.key $(GROUP)/4_scan_stitch.odb
 	$(call run_stage,place,5_place)
+$(GROUP)/6_cts.odb: $(GROUP)/6_cts.key $(GROUP)/5_place.odb
+	$(call run_stage,cts_group,6_cts)
+$(GROUP)/8_route.odb: $(GROUP)/8_route.key $(GROUP)/6_cts.odb
+	$(call run_stage,route,8_route)
+$(GROUP)/final.odb: $(GROUP)/final.key $(GROUP)/8_route.odb
+	$(call run_stage,finish,final)
+$(GROUP)/final.gds: $(GROUP)/gds.key $(GROUP)/final.odb
+	$(call stream_gds,$(MACRO_LEFS),$(CELL_GDS))
 
 # one session per corner, so that each view holds its own corner's delays
-$(GROUP)/iqc_group_%.lib: $(GROUP)/abstract.key $(GROUP)/5_place.odb
+$(GROUP)/iqc_group_%.lib: $(GROUP)/abstract.key $(GROUP)/final.odb
 	$(call run_stage,abstract,abstract_$*)
 $(GROUP)/iqc_group_%.lib: export FLOW_CORNER = $*
 $(GROUP)/iqc_group.lef: $(GROUP)/iqc_group_SS.lib
@@ -104,6 +131,10 @@ $(eval $(call key_rule,$(TOP)/2_scan_swap.key,$(TOP)/1_floorplan.key $(TOP_SETTI
 $(eval $(call key_rule,$(TOP)/3_pdn.key,$(TOP)/2_scan_swap.key $(TOP_SETTINGS) flow/pdn_top.tcl))
 $(eval $(call key_rule,$(TOP)/4_scan_stitch.key,$(TOP)/3_pdn.key $(TOP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
 $(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl))
+$(eval $(call key_rule,$(TOP)/6_cts.key,$(TOP)/5_place.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/cts_top.tcl))
+$(eval $(call key_rule,$(TOP)/8_route.key,$(TOP)/6_cts.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/route.tcl))
+$(eval $(call key_rule,$(TOP)/final.key,$(TOP)/8_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(TOP)/gds.key,$(TOP)/final.key $(GROUP)/gds.key flow/gds_merge.py))
 
 GROUP_VIEWS := $(GROUP)/iqc_group.lef $(GROUP)/iqc_group_SS.lib $(GROUP)/iqc_group_FF.lib $(GROUP)/iqc_group_TT.lib
 
@@ -117,14 +148,29 @@ $(TOP)/4_scan_stitch.odb: $(TOP)/4_scan_stitch.key $(TOP)/3_pdn.odb
 	$(call run_stage,scan_stitch,4_scan_stitch)
 $(TOP)/5_place.odb: $(TOP)/5_place.key $(TOP)/4_scan_stitch.odb
 	$(call run_stage,place,5_place)
+$(TOP)/6_cts.odb: $(TOP)/6_cts.key $(TOP)/5_place.odb
+	$(call run_stage,cts_top,6_cts)
+$(TOP)/8_route.odb: $(TOP)/8_route.key $(TOP)/6_cts.odb
+	$(call run_stage,route,8_route)
+$(TOP)/final.odb: $(TOP)/final.key $(TOP)/8_route.odb
+	$(call run_stage,finish,final)
+# the partitions come in from their own layout, mirrored as the DEF places them
+$(TOP)/final.gds: $(TOP)/gds.key $(TOP)/final.odb $(GROUP)/final.gds
+	$(call stream_gds,$(GROUP)/iqc_group.lef $(MACRO_LEFS),$(CELL_GDS) $(GROUP)/final.gds)
 
 synth-group: $(GROUP)/synth.v
 synth-top: $(TOP)/synth.v
 floorplan-group: $(GROUP)/3_pdn.odb
 place-group: $(GROUP)/5_place.odb
+cts-group: $(GROUP)/6_cts.odb
+route-group: $(GROUP)/8_route.odb
+final-group: $(GROUP)/final.gds $(GROUP_VIEWS)
 abstract-group: $(GROUP_VIEWS)
 floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/5_place.odb
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/final.gds
 
 # checks
 ci-flow: place-group
@@ -153,6 +199,13 @@ floorplan-check-bad: $(GROUP)/5_place.odb
 	  fi; \
 	  echo "$$name: $$(grep "^FAIL $$check " $$log)"; \
 	done
+
+# whole sign-off of each level, on the final layout
+signoff-group: $(GROUP)/final.gds $(GROUP_VIEWS)
+	signoff run signoff/iqc_group.toml
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/iqc_top.toml
 
 early-group: $(GROUP)/5_place.odb
 	signoff run signoff/iqc_group.toml --early $(GROUP)/placed.def

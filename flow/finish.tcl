@@ -10,6 +10,14 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_parasitic_model
 
+# The scan enable tree names its buffers as their nets, which a netlist reader refuses.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
+
 # the deck reads a DEF written before extraction, which drops the router's patches
 save_stage final 1
 write_verilog [file join $out_dir final.v]

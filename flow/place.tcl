@@ -13,6 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# every port that switches gets a buffer of its own, which sign-off asks for
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement

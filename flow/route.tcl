@@ -17,7 +17,7 @@ set report [file join $report_dir route]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report.congestion.rpt
+global_route -verbose -congestion_report_file $report.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -27,7 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+global_route -end_incremental -verbose -congestion_report_file $report.congestion_repair.rpt
 global_connect
 check_placement -verbose
 save_stage 7_global_route

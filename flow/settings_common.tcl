@@ -76,9 +76,9 @@ proc read_constraints {sdc} {
     error "constraints: $message"
   }
   # Once the tree is built the constraints time the design while they are read, and the
-  # library's own notes on arcs that it passes by (STA-1122) come out then. They say
-  # nothing about the constraints.
-  set problems [regexp -all -inline -line {^\[(WARNING (?!STA-1122)|ERROR)[^\n]*} $text]
+  # libraries' own notes come out then: arcs passed by (STA-1122) and a partition view's
+  # pins that switch together (STA-3792). They say nothing about the constraints.
+  set problems [regexp -all -inline -line {^\[(WARNING (?!STA-1122|STA-3792)|ERROR)[^\n]*} $text]
   if {[llength $problems] > 0} {
     foreach {line kind} $problems {
       puts $line

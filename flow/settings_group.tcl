@@ -72,7 +72,7 @@ set cts_options {
 }
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2}

@@ -75,3 +75,27 @@ set scan_enable_fanout 24
 set place_density 0.6
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock trunk in the west strip, placed by script
+set trunk_x 3.0
+set trunk_spacing 60.0
+set trunk_buffer_master BUFx12f_ASAP7_75t_SL
+set band_tap_offset 1.0
+set band_delay_master BUFx2_ASAP7_75t_SL
+set band_delay_step 15.0
+set band_delay_limit 20
+
+# tree below the band tap
+set cts_options {
+  buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  root_buf BUFx12f_ASAP7_75t_SL
+  sink_clustering_size 24
+  sink_clustering_max_diameter 40
+  max_skew 30
+}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set routing_adjustments {M2 0.3 M3 0.2}
