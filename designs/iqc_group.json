@@ -93,7 +93,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/iqc_group/config.mk",
+    "config": "flow/settings_group.tcl",
     "sdc": [
       "constraints/iqc_group_func.sdc"
     ]

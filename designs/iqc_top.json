@@ -95,7 +95,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/iqc_top/config.mk",
+    "config": "flow/settings_top.tcl",
     "sdc": [
       "constraints/iqc_top_func.sdc"
     ]
