@@ -64,9 +64,9 @@ module iqc_reciprocal_divider (
 
   // compare-subtract, one quotient bit a cycle
   logic [37:0] remainder_real;
+  logic [37:0] remainder_imag;
   logic [14:0] real_quotient;
   logic [14:0] imag_quotient;
-  logic [37:0] remainder_imag;
   logic [38:0] difference_real;
   logic [38:0] difference_imag;
   logic        fits_real;
