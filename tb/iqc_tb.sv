@@ -286,7 +286,7 @@ module iqc_tb;
   int        ready_percent [LINKS];
   bit        out_held [LINKS];
   logic [31:0] held_data [LINKS];
-  logic [17:0] held_fields [LINKS];
+  logic [16:0] held_fields [LINKS];
 
   // receive coefficient banks as the ring and the solver wrote them
   logic [63:0] bank_word [LINKS][2][256];
@@ -2237,6 +2237,28 @@ module iqc_tb;
     ring_expect(HOP_TOP, REG_RING_DROPPED, 32'h0000_FFFF, 32'h0, "RING_DROPPED after its clear");
   endtask
 
+  // an address with no register answers status 2, reads 0 and takes no write
+  task automatic missing_register();
+    int status;
+    logic [31:0] value;
+    bit answered;
+    for (int hop = 0; hop < 5; hop++) begin
+      ring_transaction(hop, 1, 8'h40, 32'hFFFF_FFFF, 0, status, value, answered);
+      if (status != STATUS_NO_REGISTER) begin
+        fail($sformatf("write of 0x40 at hop %0d answers status %0d", hop, status));
+      end
+      ring_transaction(hop, 0, 8'h40, 32'h0, 0, status, value, answered);
+      if (status != STATUS_NO_REGISTER || value !== 32'h0) begin
+        fail($sformatf("read of 0x40 at hop %0d answers status %0d, %08h", hop, status, value));
+      end
+    end
+    ring_transaction(hop_of_link(0), 1, 8'h24, 32'h1, 0, status, value, answered);
+    if (status != STATUS_NO_REGISTER) begin
+      fail($sformatf("write of 0x24 at hop 0 answers status %0d", status));
+    end
+    ring_expect(hop_of_link(0), REG_ANTENNA_ENABLE, 32'hFFFF_FFFF, 32'h0, "ANTENNA_ENABLE after writes to missing registers");
+  endtask
+
   // a request with a hop count beyond the last node comes back as a request
   task automatic past_last_node();
     int status;
@@ -2291,6 +2313,7 @@ module iqc_tb;
       start_feed(KIND_RANDOM);
       busy_node_drop();
       past_last_node();
+      missing_register();
       reset_sweep(0, 1);
       ring_reset_coefficient();
       check_nothing_dropped();
@@ -2323,6 +2346,7 @@ module iqc_tb;
 
   initial begin
     watchdog_cycles = 600000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     reset_length_ns = 4.0 * ring_period_ns + 0.06;
     pair_gap_percent = 0;
     pair_gap_most = 1;
