@@ -102,14 +102,26 @@ module iqc_crossbar (
     end
   end
 
-  // one partition returns at a time
+  // One partition returns at a time. read_data keeps the word of the last
+  // return until the next one, because the solver reads its second word of
+  // an antenna step from here.
+  logic [3:0] read_source;
+
   assign read_returned = read_pending[CAPTURE_DELAY-1];
   assign read_valid    = |read_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_source <= '0;
+    end else if (|read_pending[CAPTURE_DELAY-2]) begin
+      read_source <= read_pending[CAPTURE_DELAY-2];
+    end
+  end
 
   always_comb begin
     read_data = '0;
     for (int partition = 0; partition < 4; partition++) begin
-      if (read_returned[partition]) begin
+      if (read_source[partition]) begin
         read_data = read_data | corr_word[partition];
       end
     end

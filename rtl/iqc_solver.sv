@@ -35,7 +35,7 @@ module iqc_solver #(
   localparam int STEP_CYCLES    = (32 + SOLVER_MULTIPLIERS - 1) / SOLVER_MULTIPLIERS;
   localparam int ANTENNA_CYCLES = 4 * STEP_CYCLES;
 
-  // Crossbar words arrive seven cycles after the request register, so the
+  // Crossbar words arrive six cycles after the request register, so the
   // pair for the next antenna is requested eight cycles before its first step.
   localparam int READ_LEAD       = 8;
   localparam int READ_POSITION   = ANTENNA_CYCLES - READ_LEAD;
@@ -236,7 +236,9 @@ module iqc_solver #(
     end
   end
 
-  // crossbar requests: group g first, then g'
+  // Crossbar requests: group g' first, then g. The g' word is kept here and
+  // the g word stays on the crossbar's read data until the next antenna's
+  // first word replaces it in the last cycle of the step, which needs g' only.
   logic read_a;
   logic read_b;
 
@@ -256,13 +258,13 @@ module iqc_solver #(
   always_ff @(posedge clk) begin
     if (read_a || read_b) begin
       corr_read_partition <= next_antenna[4:3];
-      corr_read_address   <= {next_antenna[2:0], read_a ? {1'b0, next_antenna_pair} : 5'd31 - {1'b0, next_antenna_pair}};
+      corr_read_address   <= {next_antenna[2:0], read_a ? 5'd31 - {1'b0, next_antenna_pair} : {1'b0, next_antenna_pair}};
     end
   end
 
   logic         capture_second;
-  logic [255:0] corr_low;
   logic [255:0] corr_high;
+  logic         corr_high_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
@@ -272,26 +274,12 @@ module iqc_solver #(
     end
   end
 
-  logic corr_low_clk;
-  logic corr_high_clk;
-
-  iqc_clock_gate u_corr_low_gate (
+  iqc_clock_gate u_corr_high_gate (
     .clk         (datapath_clk),
     .enable      (corr_read_valid && !capture_second),
     .test_enable (scan_en),
-    .clk_gated   (corr_low_clk)
-  );
-
-  iqc_clock_gate u_corr_high_gate (
-    .clk         (datapath_clk),
-    .enable      (corr_read_valid && capture_second),
-    .test_enable (scan_en),
     .clk_gated   (corr_high_clk)
   );
-
-  always_ff @(posedge corr_low_clk) begin
-    corr_low <= corr_read_data;
-  end
 
   always_ff @(posedge corr_high_clk) begin
     corr_high <= corr_read_data;
@@ -422,7 +410,7 @@ module iqc_solver #(
     .select_stream (sequence_stream),
     .matrix_low    (matrix_low),
     .matrix_high   (matrix_high),
-    .corr_low      (corr_low),
+    .corr_low      (corr_read_data),
     .corr_high     (corr_high),
     .theta_set     (theta_set),
     .theta_ready   (theta_ready)
