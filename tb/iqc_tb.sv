@@ -742,7 +742,7 @@ module iqc_tb;
     // the synchronous reset ends at the third edge after the pin rises, and the registered ready rises after the fourth
     core_in_reset = (rst_n !== 1'b1) ? (core_edges_low >= reset_acted_edge(core_resets_seen)) : (core_edges_high <= 4);
 
-    // the synchronous reset has acted by the third edge: flush everything in flight
+    // flush everything in flight once the synchronous reset has acted
     if (rst_n !== 1'b1 && core_edges_low == reset_acted_edge(core_resets_seen)) begin
       core_checks_on = 1;
       core_resets_seen++;
@@ -1206,7 +1206,7 @@ module iqc_tb;
     end
   endtask
 
-  // STATUS fields that the bench can know: pass-through and active banks, and the collection state
+  // bank bits of STATUS
   task automatic check_banks(int link);
     logic [7:0] through_bits;
     logic [7:0] active_bits;
@@ -1329,7 +1329,7 @@ module iqc_tb;
     end
   endfunction
 
-  // tones that never pair: ascending positive indices, antennas and pilot flags mixed, some gaps
+  // tones that never pair
   function automatic void expand_lone(command_t command);
     stimulus_t item;
     int link;
@@ -1588,7 +1588,7 @@ module iqc_tb;
     expect_frame(1);
     start_feed(KIND_CASE_DATA);
 
-    // ready patterns change every few hundred cycles: long stalls, sparse, dense
+    // ready patterns change every few hundred cycles
     start = cycle;
     while (streams_done < 1 || !all_switched()) begin
       for (int link = 0; link < LINKS; link++) begin
@@ -1622,7 +1622,7 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
-  // broken pairs: a pair's first tone followed by a gap, a wrong index, a wrong antenna or a wrong pilot flag
+  // a tone that breaks the pair begun by first
   function automatic stimulus_t breaking_tone(stimulus_t first, int how);
     stimulus_t item;
     item = first;
@@ -1630,12 +1630,12 @@ module iqc_tb;
     item.mark = 0;
     item.source = 2'(SOURCE_OWN);
     item.data = next_random(stimulus_random_state);
+    item.tone = 12'(-first.tone);
     case (how)
       0: item.tone = first.tone + 12'd3;
       1: item.antenna = first.antenna + 3'd1;
       default: item.pilot = !first.pilot;
     endcase
-    item.tone = (how == 1 || how == 2) ? 12'(-first.tone) : item.tone;
     return item;
   endfunction
 
