@@ -15,6 +15,15 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+# the top's SRAMs, for the testbench that runs the partition inside the top
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iqc_group_func.sdc"]
