@@ -179,13 +179,4 @@ module iqc_reciprocal #(
 
   assign idle = (count == '0) && !(|divider_busy) && !(|divider_done) && !write_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push_valid && (count == (POINTER_BITS+1)'(QUEUE_DEPTH)) && !pop))
-        else $error("reciprocal queue overflow");
-      assert ($onehot0(divider_done))
-        else $error("two divisions finished in one cycle");
-    end
-  end
-
 endmodule

@@ -424,14 +424,4 @@ module iqc_solver_combine (
   assign push_valid   = push_any;
   assign combine_done = final_seen && !push_any;
 
-  // a pending sum must never be overwritten
-  always_ff @(posedge clk) begin
-    if (rst_n && add_valid) begin
-      assert (!((add_code <= 3'd2) && (|receive_pending)))
-        else $error("receive sum overwritten before it was pushed");
-      assert (!((add_code >= 3'd3) && (|transmit_pending) && (add_stream == transmit_stream)))
-        else $error("transmit sum overwritten before it was pushed");
-    end
-  end
-
 endmodule

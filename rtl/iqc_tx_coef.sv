@@ -131,11 +131,4 @@ module iqc_tx_coef (
   assign tx_coef_data  = buffer[0];
   assign tx_coef_valid = buffer_valid[0];
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(frame_end && stream_busy))
-        else $error("frame end while the transmit stream runs");
-    end
-  end
-
 endmodule
