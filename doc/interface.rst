@@ -412,7 +412,9 @@ Resets
 ``rst_n`` alone resets every ``clk`` register of the level: the pipelines,
 FIFOs, correlator state, bank and pass-through bits, solver and registers.
 Memory contents are kept, but the first-touch bits clear, so no word from
-before the reset is used. While the core domain is in reset, ``tone_in_ready``
+before the reset is used. The reset takes effect at the second ``clk`` edge
+after ``rst_n`` falls, so ``tone_in_ready``, ``tone_out_valid`` and
+``tx_coef_valid`` are low from the third edge on. While the core domain is in reset, ``tone_in_ready``
 is low, ``tone_out_valid`` and ``tx_coef_valid`` are low, and every ring
 request to a register of the node is answered with status 1.
 
