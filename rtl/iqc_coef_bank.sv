@@ -319,9 +319,6 @@ module iqc_coef_bank (
     second_word <= sram_word;
   end
 
-  // the crossbar and the ring keep within the queue
-  assert property (@(posedge clk) disable iff (!rst_n) !(crossbar_write && queue_count == 3'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ring_write && ring_pending));
 
   // ingest holds back new pairs while writes wait
   always_ff @(posedge clk) begin

@@ -105,8 +105,6 @@ module iqc_egress (
     assign storage[i] = entry;
   end
 
-  // ingest's credit keeps the FIFO within its 16 tones
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && !advance && count == 4'(STORAGE_DEPTH)));
 
   // the credit goes back to ingest one cycle after the transfer
   always_ff @(posedge clk) begin

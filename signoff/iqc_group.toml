@@ -1,4 +1,4 @@
-include = "signoff/iqc_group.limits.toml"
+include = ["signoff/iqc_group.limits.toml", "signoff/iqc_crossings.toml"]
 design = "designs/iqc_group.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = "signoff/iqc_top.limits.toml"
+include = ["signoff/iqc_top.limits.toml", "signoff/iqc_crossings.toml"]
 design = "designs/iqc_top.json"
 patience = 4
 
