@@ -166,6 +166,14 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+# The scan enable tree is kept from repairs, but its last group gathers the clock gates'
+# test enables and the partitions' scan_en pins from all over the die. Its nets are
+# freed here so that repair_design can buffer them for slew, and its cells stay kept.
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
