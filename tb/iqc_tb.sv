@@ -958,6 +958,43 @@ module iqc_tb;
     end
   end
 
+  // Reset pins move only well away from every clock edge. A pin that changes in the time step of an
+  // edge leaves the edge count to the simulator's event order, which differs between the RTL and the
+  // netlist that the synthesis front end writes.
+  realtime clk_edge_last;
+  realtime clk_edge_before;
+  realtime ring_edge_last;
+  realtime ring_edge_before;
+
+  initial begin
+    clk_edge_last = 0.0;
+    clk_edge_before = 0.0;
+    ring_edge_last = 0.0;
+    ring_edge_before = 0.0;
+  end
+
+  always @(clk) begin
+    clk_edge_before = clk_edge_last;
+    clk_edge_last = $realtime;
+  end
+
+  always @(ring_clk) begin
+    ring_edge_before = ring_edge_last;
+    ring_edge_last = $realtime;
+  end
+
+  function automatic bit near_edge(realtime last, realtime previous);
+    realtime now;
+    now = $realtime;
+    return (now - last < 0.03) || (last + (last - previous) - now < 0.03);
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(clk_edge_last, clk_edge_before) || near_edge(ring_edge_last, ring_edge_before)) begin
+      #0.04;
+    end
+  endtask
+
   // ring master, driving on falling edges so that nothing races the monitors
   task automatic ring_send(logic [55:0] packet, output longint send_cycle);
     @(negedge ring_clk);
@@ -1480,8 +1517,10 @@ module iqc_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(5.0 * ring_period_ns + 0.31);
+    clear_of_edges();
     rst_n = 1'b1;
     #(0.57);
+    clear_of_edges();
     ring_rst_n = 1'b1;
     wait_ready();
   endtask
@@ -1999,14 +2038,18 @@ module iqc_tb;
   task automatic pulse_reset(bit core, bit ring, real ring_delay_ns);
     fork
       if (core) begin
+        clear_of_edges();
         rst_n = 1'b0;
         #(reset_length_ns);
+        clear_of_edges();
         rst_n = 1'b1;
       end
       if (ring) begin
         #(ring_delay_ns);
+        clear_of_edges();
         ring_rst_n = 1'b0;
         #(reset_length_ns);
+        clear_of_edges();
         ring_rst_n = 1'b1;
       end
     join
@@ -2150,6 +2193,7 @@ module iqc_tb;
     int status;
     logic [31:0] value;
     bit answered;
+    clear_of_edges();
     rst_n = 1'b0;
     wait_cycles(40);
     ring_transaction(0, 0, REG_STATUS, 32'h0, 0, status, value, answered);
@@ -2172,6 +2216,7 @@ module iqc_tb;
     if (!(status == STATUS_DONE && value === GROUP_NODE_ID) && status != STATUS_IN_RESET) begin
       fail($sformatf("NODE_ID read during a core reset answers status %0d, %08h", status, value));
     end
+    clear_of_edges();
     rst_n = 1'b1;
     wait_ready();
     ring_expect(hop_of_link(1), REG_COEF_ADDRESS, 32'hFFFF_FFFF, 32'h0, "COEF_ADDRESS written during the core reset");
