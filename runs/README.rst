@@ -1,0 +1,75 @@
+Layout runs
+===========
+
+Each row is one run of the flow from placement to GDS, with the sign-off
+figures where the whole sign-off ran on it. Slacks are at SS for setup and
+at FF for hold, in the function mode, with extracted parasitics. Overflow is
+that of the final global route, and the DRC count is the router's own
+markers after detailed routing (the kit's deck reports only rules that stock
+blocks also break, which sign-off does not judge). Area is the standard cell
+area without fillers, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``iqc_group``
+     - first route, leaf-hung SRAM clocks replaced by own buffers
+     - GDS, sign-off (15 checks failed)
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,159
+   * - ``iqc_group``
+     - port buffers, hold margin 20 ps, scan enable names
+     - GDS, views, sign-off (3 checks failed)
+     - +5.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,356
+   * - ``iqc_top``
+     - band tree below the gate nets
+     - clock tree, stopped
+     - -102.9
+     - -17,777
+     - -121.8
+     - not routed
+     - not routed
+     - 
+   * - ``iqc_top``
+     - band tree from a pin at the root, partitions' routed views
+     - GDS, sign-off
+     - +24.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 
+   * - ``iqc_top``
+     - scan enable nets freed for repair
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+- ``group_route.rst``: SRAM clocks, port buffers and the hold margin of the
+  partition.
+- ``top_trunk.rst``: how the band's tree is built below the top's trunk.
