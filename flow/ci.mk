@@ -14,7 +14,7 @@ function-group:
 function-top:
 	signoff run signoff/iqc_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_top
 
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 # the last netlist of the CI flow against the RTL
 $(GROUP)/placed.v: $(GROUP)/5_place.odb

@@ -56,3 +56,12 @@ name = "scan_out*"
 output_pct = [0.0, 10.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# shift mode: every other port keeps at least 40% of the 10 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
