@@ -1199,9 +1199,10 @@ module iqc_tb;
     matrix_data_shadow[7] = word[255:224];
   endtask
 
-  // the case symbols touch groups 0 and 31 only, so only their matrices matter
+  // the case symbols touch groups 0 and 31 only, so only their matrices matter; the matrix of the
+  // higher streams goes first, so that a write to one matrix macro that also lands in the other shows
   task automatic load_case_matrices();
-    for (int stream = 0; stream < 4; stream++) begin
+    for (int stream = 3; stream >= 0; stream--) begin
       write_matrix(stream * 32, case_matrix[stream * 32]);
       write_matrix(stream * 32 + 31, case_matrix[stream * 32 + 31]);
     end
@@ -1309,6 +1310,7 @@ module iqc_tb;
   localparam int SHAPE_TONES = 0;
   localparam int SHAPE_BROKEN = 1;
   localparam int SHAPE_LONE = 2;
+  localparam int SHAPE_SCATTERED = 3;
 
   command_t commands [$];
 
@@ -1350,6 +1352,10 @@ module iqc_tb;
     queue_command(link, 0, KIND_RANDOM, 0, 0, count, 0, SHAPE_LONE, 0, 0);
   endfunction
 
+  function automatic void push_scattered_symbol(int link, int antenna);
+    queue_command(link, antenna, KIND_RANDOM, 0, 0, SYMBOL_TONES, 0, SHAPE_SCATTERED, 0, 0);
+  endfunction
+
   function automatic void expand_tones(command_t command);
     stimulus_t item;
     int link;
@@ -1378,6 +1384,21 @@ module iqc_tb;
     end
   endfunction
 
+  // a symbol whose pairs alternate between groups 0 and 1 (mirrors in 31 and 30), so no tone finds
+  // its coefficient word in the cache
+  function automatic void expand_scattered(command_t command);
+    stimulus_t item;
+    int link;
+    int magnitude;
+    link = int'(command.link);
+    for (int position = 0; position < SYMBOL_TONES; position++) begin
+      magnitude = position / 4 + 1 + (position % 4 >= 2 ? 128 : 0);
+      item = make_tone(link, int'(command.antenna), position, KIND_RANDOM, 0);
+      item.tone = position % 2 == 0 ? 12'(magnitude) : 12'(-magnitude);
+      stimulus[link].push_back(item);
+    end
+  endfunction
+
   // background feed of whole symbols, antennas in turn
   bit feeding;
   int feed_kind;
@@ -1392,6 +1413,7 @@ module iqc_tb;
       case (int'(command.shape))
         SHAPE_BROKEN: expand_broken(command);
         SHAPE_LONE: expand_lone(command);
+        SHAPE_SCATTERED: expand_scattered(command);
         default: expand_tones(command);
       endcase
     end
@@ -1815,6 +1837,46 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
+  // A ring write to a bank that another antenna reads on every cycle must still land before the
+  // next symbol of its own antenna: antenna 2 reads bank 0 with every tone, while the word for
+  // antenna 5, which still reads bank 1, goes to bank 0 at group 0.
+  task automatic starved_coefficient_write();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    old_word = 64'h3A00_0500_FD00_0240;
+    new_word = 64'h2600_F900_0380_FE40;
+    for (int group = 0; group < 32; group++) begin
+      if (group < 2 || group > 29) begin
+        write_coefficient(0, 2 * 32 + group, {next_random(stimulus_random_state), 32'h0100_FF00}, 0);
+      end
+    end
+    write_coefficient(0, 5 * 32 + 31, 64'h4000_0000_0000_0000, 0);
+    write_coefficient(0, 5 * 32, old_word, 0);
+    commit_link(0);
+    push_symbol(0, 2, KIND_RANDOM, 0, 0);
+    wait_drained(4000);
+    if (active_bank[0][2] != 0 || active_bank[0][5] != 1) begin
+      fail("starved write: antennas 2 and 5 of link 0 do not read different banks");
+    end
+
+    ring_write(hop_of_link(0), REG_COEF_DATA_LOW, new_word[31:0]);
+    coef_low_shadow[0] = new_word[31:0];
+    for (int index = 0; index < 4; index++) begin
+      push_scattered_symbol(0, 2);
+    end
+    push_symbol(0, 5, KIND_RANDOM, 0, 0);
+    wait_cycles(8);
+    write_coefficient(0, 5 * 32, new_word, 0);
+    if (stimulus[0].size() < SYMBOL_TONES + 64) begin
+      fail("starved write: the scattered symbols ended before the write was answered");
+    end
+    wait_drained(6000);
+    if (switched_count[0][5] != 2) begin
+      fail("starved write: antenna 5 of link 0 did not switch at its symbol");
+    end
+    check_banks(0);
+  endtask
+
   task automatic test_commit_mid_symbol();
     longint commit_sent [LINKS];
     logic [31:0] shared_low;
@@ -1888,6 +1950,7 @@ module iqc_tb;
     for (int link = 0; link < LINKS; link++) begin
       check_banks(link);
     end
+    starved_coefficient_write();
     check_pair_errors();
     check_nothing_dropped();
   endtask
@@ -1954,7 +2017,7 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
-  task automatic test_case_frame(string name, logic [7:0] mask3);
+  task automatic test_case_frame(string name, logic [7:0] mask3, bit second_frame);
     load_case(name);
     power_on();
     check_node_ids();
@@ -1970,6 +2033,20 @@ module iqc_tb;
     check_case_frame_words();
     for (int link = 0; link < LINKS; link++) begin
       check_banks(link);
+    end
+
+    // a second collection of the same pilots, after the crossbar has read every partition, gives the same words
+    if (second_frame) begin
+      for (int link = 0; link < LINKS; link++) begin
+        push_round(link, KIND_CASE_PILOT, 1, 0);
+      end
+      expect_frame(1);
+      start_feed(KIND_CASE_DATA);
+      wait_frame_applied(2, 120000);
+      stop_feed_and_drain();
+      if (streams_done != 2) begin
+        fail($sformatf("%0d streams where 2 are owed", streams_done));
+      end
     end
     if (mask3 == 8'h00) begin
       ring_expect(hop_of_link(3), REG_STATUS, 32'hFF00_0003, 32'h0000_0000, "STATUS of the partition with no enabled antenna");
@@ -2188,6 +2265,48 @@ module iqc_tb;
                    point, round_trip, sweep_lost, sweep_refused, sweep_performed));
   endtask
 
+  // a read that the core has sampled keeps its value and status when a core reset follows before the
+  // response; the points alternate between a register and an address with none
+  task automatic read_sweep();
+    int status;
+    logic [31:0] value;
+    bit answered;
+    bit missing;
+    logic [7:0] address;
+    int ratio;
+    int done;
+    ratio = int'(ring_period_ns / clk_period_ns);
+    done = 0;
+    for (int offset = 6 * ratio; offset <= 13 * ratio; offset += 2) begin
+      missing = offset % 4 == 2;
+      address = missing ? 8'h40 : REG_COEF_ADDRESS;
+      if (!missing) begin
+        ring_write(0, REG_COEF_ADDRESS, 32'h0000_005A);
+      end
+      fork
+        ring_transaction(0, 0, address, 32'h0, 0, status, value, answered);
+        begin
+          wait (ring_in_start === 1'b1 && ring_in_valid === 1'b1);
+          repeat (offset) @(negedge clk);
+          #((offset % 7) * clk_period_ns / 7.0);
+          pulse_reset(1, 0, 0.0);
+        end
+      join
+      wait_ready();
+      if (status == STATUS_IN_RESET) begin
+        continue;
+      end
+      done++;
+      if (missing && (status != STATUS_NO_REGISTER || value !== 32'h0)) begin
+        fail($sformatf("offset %0d: a read of 0x40 met by a core reset answers status %0d, %08h", offset, status, value));
+      end else if (!missing && (status != STATUS_DONE || value !== 32'h0000_005A)) begin
+        fail($sformatf("offset %0d: a read of COEF_ADDRESS met by a core reset answers status %0d, %08h", offset,
+                       status, value));
+      end
+    end
+    note($sformatf("read sweep: %0d of the reads met by a core reset were performed", done));
+  endtask
+
   // accesses while a core reset lasts
   task automatic core_reset_accesses();
     int status;
@@ -2256,30 +2375,128 @@ module iqc_tb;
     start_feed(KIND_RANDOM);
   endtask
 
+  // byte streams that the master never sends: back-to-back packets, cut packets and trailing bytes
+  logic [8:0] ring_stream [$];
+
+  function automatic logic [55:0] request_packet(int hop, bit write, logic [7:0] address, logic [31:0] data);
+    return {write ? data : 32'h0, address, 7'h00, write, 8'(hop)};
+  endfunction
+
+  function automatic void stream_packet(logic [55:0] packet, int length, logic [7:0] filler);
+    for (int index = 0; index < length; index++) begin
+      ring_stream.push_back({index == 0, index < 7 ? packet[8 * index +: 8] : filler});
+    end
+  endfunction
+
+  task automatic ring_send_stream(int first_edge);
+    @(negedge ring_clk);
+    while (!(ring_rst_n === 1'b1 && ring_edges_high >= first_edge - 1)) begin
+      @(negedge ring_clk);
+    end
+    while (ring_stream.size() > 0) begin
+      {ring_in_start, ring_in_data} = ring_stream.pop_front();
+      ring_in_valid = 1'b1;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  // the response to a request that the stream carried, status done
+  task automatic expect_response(logic [55:0] request, string what);
+    logic [55:0] response;
+    longint arrival;
+    bit answered;
+    ring_receive(0, answered, response, arrival);
+    if (!answered) begin
+      return;
+    end
+    if (response[23:0] !== {request[23:16], 8'h80 | 8'(request[8]), 8'h00}
+        || (request[8] && response[55:24] !== request[55:24])) begin
+      fail($sformatf("%s: response %014h to request %014h", what, response, request));
+    end
+  endtask
+
+  task automatic expect_silence(int ring_cycles, string what);
+    repeat (ring_cycles) @(negedge ring_clk);
+    if (ring_packets.size() > 0) begin
+      fail($sformatf("%s: %0d packets left the ring, the first %014h", what, ring_packets.size(), ring_packets[0]));
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+    end
+  endtask
+
+  // every node: a packet that reaches it while busy is dropped and counted, and its bytes change nothing
+  // of the access in progress; a packet cut by the start of another is not performed, and the cutting
+  // packet meets a busy node
   task automatic busy_node_drop();
     logic [55:0] first;
     logic [55:0] second;
-    logic [55:0] response;
-    longint sent;
-    longint arrival;
-    bit answered;
-    first = {32'h0, REG_SOLVER_STATUS, 8'h00, 8'(HOP_TOP)};
-    second = {32'h0, REG_NODE_ID, 8'h00, 8'd4};
-    ring_send(first, sent);
-    ring_send(second, sent);
-    ring_receive(0, answered, response, arrival);
-    if (!answered || response[7:0] !== 8'h00 || response[23:16] !== REG_SOLVER_STATUS) begin
-      fail($sformatf("busy node: the first packet's response is %014h", response));
-    end
-    ring_receive(1, answered, response, arrival);
-    if (answered) begin
-      fail($sformatf("busy node: a packet that met a busy node was answered (%014h)", response));
+    for (int hop = 0; hop < 5; hop++) begin
+      first = request_packet(hop, 0, REG_STATUS, 32'h0);
+      second = request_packet(4, 1, REG_COEF_ADDRESS, 32'hA5C3_5A3C);
+      stream_packet(first, 7, 8'h00);
+      stream_packet(second, 7, 8'h00);
+      ring_send_stream(4);
+      expect_response(first, $sformatf("busy node at hop %0d", hop));
+      expect_silence(60, $sformatf("a packet that met the busy node at hop %0d", hop));
+
+      stream_packet(request_packet(hop, 1, REG_RING_DROPPED, 32'h0), 4, 8'h00);
+      stream_packet(request_packet(4, 1, REG_COEF_ADDRESS, 32'h0000_00C3), 7, 8'h00);
+      ring_send_stream(4);
+      expect_silence(60, $sformatf("a packet cut at hop %0d", hop));
     end
     for (int hop = 0; hop < 5; hop++) begin
-      ring_expect(hop, REG_RING_DROPPED, 32'h0000_FFFF, hop == HOP_TOP ? 32'h1 : 32'h0, "RING_DROPPED after a busy node");
+      ring_expect(hop, REG_RING_DROPPED, 32'h0000_FFFF, 32'h2, "RING_DROPPED after a busy packet and a cut packet");
+      ring_expect(hop, hop == HOP_TOP ? REG_MATRIX_ADDRESS : REG_COEF_ADDRESS, 32'hFFFF_FFFF, 32'h0,
+                  "an address register after dropped writes to it");
     end
-    ring_write(HOP_TOP, REG_RING_DROPPED, 32'h0);
-    ring_expect(HOP_TOP, REG_RING_DROPPED, 32'h0000_FFFF, 32'h0, "RING_DROPPED after its clear");
+  endtask
+
+  // bytes after the seventh, with valid and without start, belong to no packet and are ignored
+  task automatic trailing_bytes();
+    logic [55:0] request;
+    for (int hop = 0; hop < 5; hop++) begin
+      request = request_packet(hop, 0, REG_STATUS, 32'h0);
+      stream_packet(request, 12, 8'h5C);
+      ring_send_stream(4);
+      expect_response(request, $sformatf("a request with five trailing bytes at hop %0d", hop));
+      expect_silence(30, $sformatf("trailing bytes at hop %0d", hop));
+    end
+  endtask
+
+  // a response entering the ring passes every node unchanged
+  task automatic passing_responses();
+    logic [55:0] packet;
+    logic [55:0] response;
+    longint arrival;
+    bit answered;
+    for (int index = 0; index < 3; index++) begin
+      packet = {32'h8C3E_01F7 ^ 32'(index * 32'h1111_1111), index == 1 ? 8'hFC : 8'h08, 8'h80 | 8'(index << 4) | 8'(index & 1), 8'h00};
+      stream_packet(packet, 7, 8'h00);
+      ring_send_stream(4);
+      ring_receive(0, answered, response, arrival);
+      if (answered && response !== packet) begin
+        fail($sformatf("a response entering the ring as %014h leaves it as %014h", packet, response));
+      end
+    end
+    expect_silence(20, "responses entering the ring");
+  endtask
+
+  // the ring domain takes a packet from the fourth ring edge after the pin rises, not the third
+  task automatic ring_release_edge();
+    logic [55:0] request;
+    request = request_packet(0, 0, REG_NODE_ID, 32'h0);
+    pulse_reset(0, 1, 0.0);
+    stream_packet(request, 7, 8'h00);
+    ring_send_stream(3);
+    expect_silence(40, "a packet at the third ring edge after the ring reset");
+    pulse_reset(0, 1, 0.0);
+    stream_packet(request, 7, 8'h00);
+    ring_send_stream(4);
+    expect_response(request, "a packet at the fourth ring edge after the ring reset");
+    expect_silence(10, "a packet at the fourth ring edge after the ring reset");
   endtask
 
   // an address with no register answers status 2, reads 0 and takes no write
@@ -2357,6 +2574,9 @@ module iqc_tb;
     if (ring && !core) begin
       start_feed(KIND_RANDOM);
       busy_node_drop();
+      trailing_bytes();
+      passing_responses();
+      ring_release_edge();
       past_last_node();
       missing_register();
       reset_sweep(0, 1);
@@ -2369,6 +2589,7 @@ module iqc_tb;
     stale_collection();
     reset_sweep(core, ring);
     if (!ring) begin
+      read_sweep();
       core_reset_accesses();
     end
     solve_after_reset();
@@ -2413,8 +2634,8 @@ module iqc_tb;
       "saturation": test_saturation();
       "matrix_during_frame": test_matrix_during_frame();
       "commit_mid_symbol": test_commit_mid_symbol();
-      "imbalance": test_case_frame("imbalance", 8'hFF);
-      "partial": test_case_frame("partial", 8'h00);
+      "imbalance": test_case_frame("imbalance", 8'hFF, 1);
+      "partial": test_case_frame("partial", 8'h00, 0);
       "reset_core": test_reset(1, 0);
       "reset_ring": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
