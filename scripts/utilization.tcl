@@ -93,11 +93,13 @@ if {$netlist ne ""} {
     puts "FAIL utilization $level: [llength $missing] cells of $netlist have no LEF, such as [lindex $missing 0]"
     exit 1
   }
-  puts [format "note start %s: %.1f%%, %.0f um2 of synthesized cells and the macros over the core" \
-    $level [expr {100 * ($synth_area + $macro_area) / $core_area}] $synth_area]
+  set die [$block getDieArea]
+  set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  puts [format "note start %s: %.1f%% of the core and %.1f%% of the outline, with %.0f um2 of synthesized cells" \
+    $level [expr {100 * ($synth_area + $macro_area) / $core_area}] [expr {100 * ($synth_area + $macro_area) / $die_area}] $synth_area]
 }
 
 set ok [expr {$utilization >= $low && $utilization <= $high}]
-puts [format "%s utilization %s: %.1f%%, allowed %.0f%% to %.0f%%" [expr {$ok ? "PASS" : "FAIL"}] $level \
+puts [format "%s utilization %s: %.2f%% of the core, allowed %.0f%% to %.0f%%" [expr {$ok ? "PASS" : "FAIL"}] $level \
   [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 exit [expr {!$ok}]
