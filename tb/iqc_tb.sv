@@ -1624,6 +1624,9 @@ module iqc_tb;
       ring_expect(hop_of_link(link), REG_STATUS, 32'hFFFF_FF03, 32'h00FF_0002,
                   "STATUS after the frame (done, enabled, pass-through, active, complete)");
     end
+    for (int link = 0; link < LINKS; link++) begin
+      ring_expect(hop_of_link(link), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'd8, "SKIPPED_SYMBOLS read a second time");
+    end
     check_pair_errors();
     ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0001_0000, "SOLVER_STATUS after one frame");
     check_nothing_dropped();
@@ -1852,8 +1855,13 @@ module iqc_tb;
     end
     write_coefficient(0, 5 * 32 + 31, 64'h4000_0000_0000_0000, 0);
     write_coefficient(0, 5 * 32, old_word, 0);
-    commit_link(0);
+
+    // the symbol that switches antenna 2 begins with the pair (1, -1), whose mirror word the
+    // cache held from the antenna's last symbol in the other bank
     push_symbol(0, 2, KIND_RANDOM, 0, 0);
+    wait_drained(4000);
+    commit_link(0);
+    push_tones(0, 2, KIND_RANDOM, 0, 2, SYMBOL_TONES, 0);
     wait_drained(4000);
     if (active_bank[0][2] != 0 || active_bank[0][5] != 1) begin
       fail("starved write: antennas 2 and 5 of link 0 do not read different banks");
