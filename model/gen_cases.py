@@ -49,13 +49,23 @@ CASES = {
         matrix="double",
     ),
     "partial": dict(
-        description="joint imbalance, antennas 24 to 31 disabled",
+        description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
         data_seed=1013,
         channel=lambda: Channel(seed=13, rx_imbalance=0.1, tx_imbalance=0.05),
         enable=[0xFF, 0xFF, 0xFF, 0x00],
-        matrix="identity",
+        matrix="streams",
     ),
 }
+
+
+def stream_matrix(stream, pairs):
+    # the refined matrix with a mirror term of its own for each stream, so that no two streams
+    # share a matrix word
+    entries = refined_matrix(stream, pairs)
+    offset = 160 * (stream + 1)
+    entries[8] -= offset
+    entries[13] += offset
+    return entries
 
 
 def case_matrices(kind):
@@ -65,6 +75,8 @@ def case_matrices(kind):
         for group in range(GROUPS):
             if kind == "refined" and group in pairs:
                 matrices.append(refined_matrix(stream, pairs[group]))
+            elif kind == "streams" and group in pairs:
+                matrices.append(stream_matrix(stream, pairs[group]))
             elif kind == "double":
                 matrices.append([32767 if i == j else 0 for i in range(4) for j in range(4)])
             else:
