@@ -1305,6 +1305,7 @@ module iqc_tb;
     logic [1:0]  shape;
     logic [6:0]  breaks_percent;
     logic        mark;
+    logic        dense;
   } command_t;
 
   localparam int SHAPE_TONES = 0;
@@ -1327,6 +1328,7 @@ module iqc_tb;
     command.shape = 2'(shape);
     command.breaks_percent = 7'(breaks_percent);
     command.mark = mark;
+    command.dense = 0;
     commands.push_back(command);
   endfunction
 
@@ -1350,6 +1352,14 @@ module iqc_tb;
 
   function automatic void push_lone_tones(int link, int count);
     queue_command(link, 0, KIND_RANDOM, 0, 0, count, 0, SHAPE_LONE, 0, 0);
+  endfunction
+
+  // lone tones on every cycle, queued 500 at a time
+  function automatic void push_tone_flood(int link, int count);
+    for (int done = 0; done < count; done += 500) begin
+      queue_command(link, 0, KIND_RANDOM, 0, 0, count - done < 500 ? count - done : 500, 0, SHAPE_LONE, 0, 0);
+      commands[commands.size() - 1].dense = 1;
+    end
   endfunction
 
   function automatic void push_scattered_symbol(int link, int antenna);
@@ -1379,7 +1389,7 @@ module iqc_tb;
     link = int'(command.link);
     for (int index = 0; index < int'(command.to); index++) begin
       item = make_tone(link, index % ANTENNAS, 2 * (index % 100) + 2, KIND_RANDOM, index % 3 == 0);
-      item.gap = 16'(index % 4 == 0 ? 1 : 0);
+      item.gap = 16'(index % 4 == 0 && !command.dense ? 1 : 0);
       stimulus[link].push_back(item);
     end
   endfunction
@@ -1774,6 +1784,18 @@ module iqc_tb;
     wait_frame_applied(1, 120000);
     stop_feed_and_drain();
     check_case_frame_words();
+    check_pair_errors();
+
+    // PAIR_ERRORS saturates at 0xFFFF
+    for (int link = 0; link < LINKS; link++) begin
+      push_tone_flood(link, 65600);
+    end
+    wait_drained(90000);
+    for (int link = 0; link < LINKS; link++) begin
+      if (pair_errors_model[link] != 65535) begin
+        fail($sformatf("link %0d: the flood of lone tones counts only %0d pair errors", link, pair_errors_model[link]));
+      end
+    end
     check_pair_errors();
     check_nothing_dropped();
   endtask
