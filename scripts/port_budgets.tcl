@@ -162,6 +162,36 @@ proc pin_time {pin property} {
   return $values
 }
 
+# slacks at the loads of a partition output: cells of the top, inputs of another
+# partition, and output ports of the top
+proc outside_slacks {pin_name side} {
+  set slacks {}
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    set name [get_full_name $pin]
+    if {$name eq $pin_name || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin is_hierarchical]} {
+      foreach inner [get_pins -of_objects [get_nets $name]] {
+        if {[get_property $inner direction] eq "input"} {
+          lappend loads $inner
+        }
+      }
+    } else {
+      lappend loads $pin
+    }
+  }
+  foreach object [concat $loads [get_ports -quiet -of_objects $net]] {
+    set slack [get_property $object slack_$side]
+    if {[string is double -strict $slack]} {
+      lappend slacks $slack
+    }
+  }
+  return $slacks
+}
+
 set report [file normalize $::env(BUDGET_REPORT)]
 file mkdir [file dirname $report]
 set stream [open $report w]
@@ -191,30 +221,24 @@ foreach partition $partitions {
         lappend times {*}[pin_time $pin arrival_$side]
       }
     } else {
-      # the required time at the driver along the worst path through the pin, so
-      # that paths inside the partition from the same driver do not count
-      foreach end [find_timing_paths -through [get_pins $partition/$name] -path_delay $side \
-          -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set slack [get_property $end slack]
-        if {![string is double -strict $slack]} {
+      # The required time at the driver is read through the loads outside the partition
+      # (arrival at the driver plus the slack at each load), so that paths inside the
+      # partition from the same driver do not count.
+      set arrivals {}
+      foreach pin [get_pins -of_objects [get_nets $partition/$name]] {
+        if {[get_property $pin direction] ne "output"} {
           continue
         }
-        set inside ""
-        foreach point [get_property $end points] {
-          if {[string match $partition/* [get_full_name [get_property $point pin]]]} {
-            set inside $point
-          } elseif {$inside ne ""} {
-            break
-          }
-        }
-        if {$inside ne ""} {
-          set arrival [get_property $inside arrival]
-          lappend times [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-        }
-      }
-      foreach pin [get_pins -of_objects [get_nets $partition/$name]] {
-        if {[get_property $pin direction] eq "output" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
           set held 1
+          continue
+        }
+        lappend arrivals {*}[pin_time $pin arrival_$side]
+      }
+      if {[llength $arrivals] > 0} {
+        set arrival [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+        foreach slack [outside_slacks $partition/$name $side] {
+          lappend times [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
         }
       }
     }
