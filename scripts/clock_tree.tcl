@@ -68,7 +68,6 @@ foreach partition $partitions {
   }
   puts $stream [format "%-10s clock pin %.1f ps" $partition [tcl::mathfunc::min {*}$times]]
 }
-set band_mean [lindex [lsort -real -index 0 [dict get $arrivals band]] 0 0]
 close $stream
 
 set all [lsort -real -index 0 $all]
