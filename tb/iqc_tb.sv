@@ -958,7 +958,7 @@ module iqc_tb;
     end
   end
 
-  // Reset pins move only well away from every clock edge. A pin that changes in the time step of an
+  // reset pins move only well away from every clock edge. A pin that changes in the time step of an
   // edge leaves the edge count to the simulator's event order, which differs between the RTL and the
   // netlist that the synthesis front end writes.
   realtime clk_edge_last;
@@ -1199,8 +1199,8 @@ module iqc_tb;
     matrix_data_shadow[7] = word[255:224];
   endtask
 
-  // the case symbols touch groups 0 and 31 only, so only their matrices matter; the matrix of the
-  // higher streams goes first, so that a write to one matrix macro that also lands in the other shows
+  // the case symbols touch groups 0 and 31 only, so only their matrices matter. The higher streams go
+  // first, so that a write to one matrix macro that also lands in the other shows.
   task automatic load_case_matrices();
     for (int stream = 3; stream >= 0; stream--) begin
       write_matrix(stream * 32, case_matrix[stream * 32]);
@@ -1862,9 +1862,9 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
-  // A ring write to a bank that another antenna reads on every cycle must still land before the
-  // next symbol of its own antenna: antenna 2 reads bank 0 with every tone, while the word for
-  // antenna 5, which still reads bank 1, goes to bank 0 at group 0.
+  // a ring write to a bank that another antenna reads on every cycle must still land before the next
+  // symbol of its own antenna. Antenna 2 reads bank 0 with every tone, while the word for antenna 5,
+  // which still reads bank 1, goes to bank 0 at group 0.
   task automatic starved_coefficient_write();
     logic [63:0] old_word;
     logic [63:0] new_word;
@@ -2296,7 +2296,7 @@ module iqc_tb;
   endtask
 
   // a read that the core has sampled keeps its value and status when a core reset follows before the
-  // response; the points alternate between a register and an address with none
+  // response. The points alternate between a register and an address with none.
   task automatic read_sweep();
     int status;
     logic [31:0] value;
@@ -2457,9 +2457,9 @@ module iqc_tb;
     end
   endtask
 
-  // every node: a packet that reaches it while busy is dropped and counted, and its bytes change nothing
-  // of the access in progress; a packet cut by the start of another is not performed, and the cutting
-  // packet meets a busy node
+  // at every node, a packet that reaches it while busy is dropped and counted, and its bytes change
+  // nothing of the access in progress. A packet cut by the start of another is not performed, and the
+  // cutting packet meets a busy node.
   task automatic busy_node_drop();
     logic [55:0] first;
     logic [55:0] second;
