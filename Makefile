@@ -228,3 +228,4 @@ FORCE:
 
 include flow/checks.mk
 include flow/ci.mk
+include flow/own.mk
