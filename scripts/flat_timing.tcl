@@ -112,14 +112,31 @@ proc verdict {ok name detail} {
 }
 
 # every net annotated
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# An output pin left open or driving no load, such as the unused carry of a full adder,
+# is listed too but has no wire to extract, so only drivers with a load count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> listed names partial]} {
   puts "FAIL parasitics: unread annotation report\n$annotation"
   exit 1
 }
-verdict [expr {$unannotated == 0 && $partial == 0}] "parasitics $corner" \
-  "$unannotated drivers without parasitics, $partial partly without"
+set unannotated {}
+foreach name [split [string trim $names] \n] {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {$loads == 0} {
+      continue
+    }
+  }
+  lappend unannotated $name
+}
+verdict [expr {[llength $unannotated] == 0 && $partial == 0}] "parasitics $corner" \
+  "[llength $unannotated] drivers without parasitics, $partial partly without, [expr {$listed - [llength $unannotated]}] outputs without a load aside[expr {[llength $unannotated] ? ", such as [join [lrange $unannotated 0 4] {, }]" : ""}]"
 
 # every endpoint timed
 with_output_to_variable setup_check {check_setup -verbose -no_clock -unconstrained_endpoints -loops}
@@ -140,13 +157,8 @@ foreach side {max min} {
   } else {
     puts "note $check $mode $corner: $detail"
   }
-  with_output_to_variable paths {
-    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
-      -fields {slew cap fanout} -digits 1
-  }
-  set stream [open $report.$check.rpt w]
-  puts $stream $paths
-  close $stream
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $report.$check.rpt
 }
 
 exit $failed
