@@ -22,6 +22,7 @@ BUDGET_RUNS := func-SS func-FF shift-SS shift-FF
   own-checks-bad own-bad-inputs own-bad-flat own-bad-clock-tree own-bad-budget own-bad-vt-share own-bad-utilization \
   $(addprefix own-flat-,$(FLAT_RUNS)) $(addprefix own-port-budgets-,$(BUDGET_RUNS))
 
+# make -k own-checks runs every check past a miss, and -j2 keeps to two sessions
 own-checks: own-flat own-clock-tree own-port-budgets own-vt-share own-utilization
 
 # prints the verdict lines of a run and keeps its exit status: $(1) command, $(2) log
