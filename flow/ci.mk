@@ -26,3 +26,8 @@ equivalence-group: $(GROUP)/placed.v
 early-ci: $(GROUP)/5_place.odb $(TOP)/synth.v
 	signoff run signoff/iqc_group.toml --early $(GROUP)/placed.def --out $(CI_OUT)/early_group
 	signoff run signoff/iqc_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/early_top
+
+# every level from a clean checkout to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
