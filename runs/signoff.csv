@@ -15,3 +15,19 @@ iqc_group,setup_slack_ns,0.005737
 iqc_group,synth_cells,27020
 iqc_group,timed_endpoints,29581
 iqc_group,wire_length_um,294239
+iqc_top,bench_solve_cycles,16493
+iqc_top,bench_tone_latency_cycles,9
+iqc_top,bench_tones_per_kcycle,1000
+iqc_top,cell_area_um2,5461.89
+iqc_top,core_area_um2,98421.3
+iqc_top,die_area_um2,100123
+iqc_top,excepted_endpoints,370
+iqc_top,exceptions,11
+iqc_top,hold_slack_ns,0.0031
+iqc_top,max_delays_ns,0.8
+iqc_top,period_ns,0.8138
+iqc_top,power_mw,42.5069
+iqc_top,setup_slack_ns,0.022006
+iqc_top,synth_cells,22401
+iqc_top,timed_endpoints,31259
+iqc_top,wire_length_um,481224
