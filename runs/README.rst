@@ -76,6 +76,11 @@ Records
 
 In the last top run the sign-off measured 396 ps of clock latency and 21 ps
 of skew over the top's own registers, 40 ps of clock slew and 1.80% of
-static drop. Its three failed checks are in ``signoff/pending``. Flat timing
-across both levels, the own clock tree check and the port budget check were
-not run on these layouts.
+static drop. Its three failed checks are in ``signoff/pending``.
+
+The own checks read both sign-off runs. Flat timing of the function mode
+across both levels gave +18.1 ps of setup at SS and +3.1 ps of hold at FF,
+with no endpoint failing. The clock tree check found 405.1 ps of insertion
+and 22.4 ps of skew at SS from the top's ``clk`` pin over 34,448 sinks, with
+the band's mean 3.3 ps from the partitions' mean. The shift mode's flat
+timing and the port budget check were not run on these layouts.
