@@ -202,10 +202,10 @@ floorplan-check-bad: $(GROUP)/5_place.odb
 
 # whole sign-off of each level, on the final layout
 signoff-group: $(GROUP)/final.gds $(GROUP_VIEWS)
-	signoff run signoff/iqc_group.toml --out build/route/so_group
+	signoff run signoff/iqc_group.toml
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/iqc_top.toml --out build/route/so_top
+	signoff run signoff/iqc_top.toml
 
 early-group: $(GROUP)/5_place.odb
 	signoff run signoff/iqc_group.toml --early $(GROUP)/placed.def

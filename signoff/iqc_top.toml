@@ -28,8 +28,8 @@ name = "iqc_group"
 lef = "build/flow/iqc_group/iqc_group.lef"
 gds = "build/flow/iqc_group/final.gds"
 lib = { slow = "build/flow/iqc_group/iqc_group_SS.lib", typical = "build/flow/iqc_group/iqc_group_TT.lib", fast = "build/flow/iqc_group/iqc_group_FF.lib" }
-# the partition's own whole run, made by make signoff-group
-report = "build/route/so_group/report.json"
+# the partition's own whole run, where make signoff-group leaves it
+report = "build/signoff/iqc_group/report.json"
 
 [[mode]]
 name = "func"
