@@ -71,9 +71,13 @@ module iqc_reciprocal #(
       .clk_gated   (slot_clk)
     );
 
+    entry_t stored;
+
     always_ff @(posedge slot_clk) begin
-      queue[slot] <= entry_in;
+      stored <= entry_in;
     end
+
+    assign queue[slot] = stored;
   end
 
   always_ff @(posedge clk) begin

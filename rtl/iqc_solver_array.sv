@@ -188,9 +188,13 @@ module iqc_solver_array #(
       assign even = plan_product.lane_lower[2*pair] ? lane_product[2*pair] : '0;
       assign odd  = plan_product.lane_lower[2*pair+1] ? lane_product[2*pair+1] : '0;
 
+      logic signed [32:0] sum;
+
       always_ff @(posedge clk) begin
-        pair_lower[pair] <= 33'(even) + 33'(odd);
+        sum <= 33'(even) + 33'(odd);
       end
+
+      assign pair_lower[pair] = sum;
     end else begin : g_no_lower
       assign pair_lower[pair] = '0;
     end
@@ -202,9 +206,13 @@ module iqc_solver_array #(
       assign even = plan_product.lane_upper[2*pair] ? lane_product[2*pair] : '0;
       assign odd  = plan_product.lane_upper[2*pair+1] ? lane_product[2*pair+1] : '0;
 
+      logic signed [32:0] sum;
+
       always_ff @(posedge clk) begin
-        pair_upper[pair] <= 33'(even) + 33'(odd);
+        sum <= 33'(even) + 33'(odd);
       end
+
+      assign pair_upper[pair] = sum;
     end else begin : g_no_upper
       assign pair_upper[pair] = '0;
     end

@@ -312,8 +312,10 @@ module iqc_solver_combine (
     receive.denominator[0] <= sum_second;
   end
 
+  // each stream's sums live in its own block, so the four are registers and never one memory
   for (genvar stream = 0; stream < 4; stream++) begin : g_transmit
     logic [2:0] transmit_clk;
+    sums_t      stored;
 
     for (genvar code = 0; code < 3; code++) begin : g_gate
       iqc_clock_gate u_gate (
@@ -325,19 +327,21 @@ module iqc_solver_combine (
     end
 
     always_ff @(posedge transmit_clk[0]) begin
-      transmit[stream].real_sum[1] <= sum_first;
-      transmit[stream].imag_sum[1] <= sum_second;
+      stored.real_sum[1] <= sum_first;
+      stored.imag_sum[1] <= sum_second;
     end
 
     always_ff @(posedge transmit_clk[1]) begin
-      transmit[stream].real_sum[0] <= sum_first;
-      transmit[stream].imag_sum[0] <= sum_second;
+      stored.real_sum[0] <= sum_first;
+      stored.imag_sum[0] <= sum_second;
     end
 
     always_ff @(posedge transmit_clk[2]) begin
-      transmit[stream].denominator[0] <= sum_first;
-      transmit[stream].denominator[1] <= sum_second;
+      stored.denominator[0] <= sum_first;
+      stored.denominator[1] <= sum_second;
     end
+
+    assign transmit[stream] = stored;
   end
 
   // Completed sums wait in their accumulators until pushed, one a cycle.
