@@ -42,9 +42,9 @@ sdc = ["constraints/iqc_top_shift.sdc"]
 # scan flops are swapped in and stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_group2/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched by location after global placement, and the band's segment of each chain is cut in ahead of u_group2"
 
 # scan ports: the chains end about 600 um from the south edge, so the strobe takes 10%
 [[timing.port]]
@@ -67,3 +67,11 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the partitions' own reset pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases its resets through its own iqc_reset_sync, whose structure the partition's sign-off checks"
