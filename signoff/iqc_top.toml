@@ -41,8 +41,8 @@ sdc = ["constraints/iqc_top_shift.sdc"]
 
 # scan flops are swapped in and stitched after placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_group2/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_group2/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, and the band's segment of each chain is cut in ahead of u_group2"
 
