@@ -1,5 +1,5 @@
 module iqc_solver #(
-  parameter int SOLVER_MULTIPLIERS = 4
+  parameter int SOLVER_MULTIPLIERS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
