@@ -292,12 +292,14 @@ Order and rate
 The frame loops over the group pair (16), then the antenna (32), then the
 stream (4). Each antenna step reads two crossbar words, and each stream step
 reads two matrix words and makes the 32 multiplies of two solves. The array
-has ``SOLVER_MULTIPLIERS`` multipliers, planned at 4 and accepted from 2 to 6,
+has ``SOLVER_MULTIPLIERS`` multipliers, accepted from 2 to 6 and set to 2,
 so a stream step takes ceil(32 / SOLVER_MULTIPLIERS) cycles. The combining
 stage has four multipliers for its 20 products, so it keeps pace at 6. A
 frame therefore takes about 2048 x ceil(32 / SOLVER_MULTIPLIERS) cycles plus
 the pipeline fill: 16,384 at 4 and 32,768 at 2, against 43,868 cycles in one
-35.7 us symbol.
+35.7 us symbol. The first synthesis gave the top's own logic 22,401 cells at
+4 against a plan of 17,000, and 2 multipliers save about 1,900 of them, so the
+design uses 2.
 
 Frame end
 ~~~~~~~~~
