@@ -1,5 +1,5 @@
 name,figure,value
-iqc_group,bench_solve_cycles,16493
+iqc_group,bench_solve_cycles,32848
 iqc_group,bench_tone_latency_cycles,9
 iqc_group,bench_tones_per_kcycle,1000
 iqc_group,cell_area_um2,5356.18
