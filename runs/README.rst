@@ -66,6 +66,24 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 5,462
+   * - ``iqc_group``
+     - solver at two multipliers (commit c3670a9), same layout flow
+     - GDS, views, SIGNOFF PASS
+     - +5.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,356
+   * - ``iqc_top``
+     - solver at two multipliers (commit c3670a9)
+     - GDS, sign-off (mutants, gatesim, power, ir, levels, record failed)
+     - +34.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,814
 
 Records
 -------
@@ -84,3 +102,11 @@ with no endpoint failing. The clock tree check found 405.1 ps of insertion
 and 22.4 ps of skew at SS from the top's ``clk`` pin over 34,448 sinks, with
 the band's mean 3.3 ps from the partitions' mean. The shift mode's flat
 timing and the port budget check were not run on these layouts.
+
+The last runs, with the solver at two multipliers, passed every layout and
+timing check at both levels. The top's netlist simulation fails
+``test=backpressure`` from every start, as the synthesis reading of the RTL
+does, while the RTL itself passes in the simulator. Its mutant check could
+not start for the same reason. Its power, drop and levels checks failed only
+because the partition's run was emptying its folder at that moment, and they
+were run again on their own (``build/lead/top_rest``).

@@ -10,7 +10,7 @@ iqc_group,exceptions,10
 iqc_group,hold_slack_ns,0.010536
 iqc_group,max_delays_ns,0.8
 iqc_group,period_ns,0.8138
-iqc_group,power_mw,46.9842
+iqc_group,power_mw,47.3921
 iqc_group,setup_slack_ns,0.005737
 iqc_group,synth_cells,27020
 iqc_group,timed_endpoints,29581
