@@ -77,7 +77,7 @@ area without fillers, taps and macros.
      - 5,356
    * - ``iqc_top``
      - solver at two multipliers (commit c3670a9)
-     - GDS, sign-off (mutants, gatesim, power, ir, levels, record failed)
+     - GDS, sign-off (mutants, gatesim, ir, record failed)
      - +34.7
      - 0
      - +10.0
@@ -107,6 +107,14 @@ The last runs, with the solver at two multipliers, passed every layout and
 timing check at both levels. The top's netlist simulation fails
 ``test=backpressure`` from every start, as the synthesis reading of the RTL
 does, while the RTL itself passes in the simulator. Its mutant check could
-not start for the same reason. Its power, drop and levels checks failed only
-because the partition's run was emptying its folder at that moment, and they
-were run again on their own (``build/lead/top_rest``).
+not start for the same reason. Its power, drop and levels checks first failed
+because the partition's run was emptying its folder at that moment. Run again
+on their own (``build/lead/top_rest``), power and levels passed, and the
+static drop read 2.71% on VDD and 2.55% on VSS against the top's 2.0%, with
+232 mW in all once each partition carries its own measured power.
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 357 s
+           fail drop/VDD: 2.7083 % (at most 2), 19 mV at u_group0 (71.451, 69.393)
+           fail drop/VSS: 2.5453 % (at most 2), 17.8 mV at u_group3 (71.45, 559.419)
