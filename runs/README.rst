@@ -109,7 +109,7 @@ timing check at both levels. The top's netlist simulation fails
 does, while the RTL itself passes in the simulator. Its mutant check could
 not start for the same reason. Its power, drop and levels checks first failed
 because the partition's run was emptying its folder at that moment. Run again
-on their own (``build/lead/top_rest``), power and levels passed, and the
+on their own with ``--only power,ir,levels``, power and levels passed, and the
 static drop read 2.71% on VDD and 2.55% on VSS against the top's 2.0%, with
 232 mW in all once each partition carries its own measured power.
 
