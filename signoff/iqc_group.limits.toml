@@ -43,3 +43,8 @@ fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_tones_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 126.9 um square, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16104

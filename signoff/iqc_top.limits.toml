@@ -99,3 +99,8 @@ min = 1000
 [[goal]]
 figure = "bench_tone_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 159.9 by 626.16 um, four partitions in one column
+[[goal]]
+figure = "die_area_um2"
+max = 100123
