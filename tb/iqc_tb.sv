@@ -180,8 +180,32 @@ module iqc_tb;
     return state[31:0];
   endfunction
 
+  // The feed and the test share the stimulus state, so they must never act in one time step:
+  // the simulator may run them in either order, and the stimulus would then depend on the build.
+  localparam int OWNER_FEED = 1;
+  localparam int OWNER_TEST = 2;
+
+  bit      in_feed;
+  realtime stimulus_claim_time = -1.0;
+  int      stimulus_claim_owner;
+
+  function automatic void claim_stimulus();
+    int owner;
+    owner = in_feed ? OWNER_FEED : OWNER_TEST;
+    if ($realtime == stimulus_claim_time && owner != stimulus_claim_owner) begin
+      fail("stimulus touched by the feed and the test in one time step");
+    end
+    stimulus_claim_time = $realtime;
+    stimulus_claim_owner = owner;
+  endfunction
+
+  function automatic logic [31:0] stimulus_word();
+    claim_stimulus();
+    return next_random(stimulus_random_state);
+  endfunction
+
   function automatic int stimulus_random(int range);
-    return int'(next_random(stimulus_random_state) % 32'(range));
+    return int'(stimulus_word() % 32'(range));
   endfunction
 
   // case files
@@ -1288,7 +1312,7 @@ module iqc_tb;
       KIND_CASE_PILOT: item.data = case_tones[case_index(link, antenna, position)];
       KIND_CASE_DATA: item.data = case_data[case_index(link, antenna, position)];
       KIND_FULL_SCALE: item.data = {full_scale_value(), full_scale_value()};
-      default: item.data = next_random(stimulus_random_state);
+      default: item.data = stimulus_word();
     endcase
     return item;
   endfunction
@@ -1329,6 +1353,7 @@ module iqc_tb;
     command.breaks_percent = 7'(breaks_percent);
     command.mark = mark;
     command.dense = 0;
+    claim_stimulus();
     commands.push_back(command);
   endfunction
 
@@ -1416,8 +1441,12 @@ module iqc_tb;
   int feed_symbol_gap;
   bit feed_link [LINKS];
 
+  // a quarter period after the falling edge, apart from the test's steps at the edge
   always @(negedge clk) begin
     command_t command;
+    #(clk_period_ns / 4.0);
+    in_feed = 1;
+    claim_stimulus();
     while (commands.size() > 0) begin
       command = commands.pop_front();
       case (int'(command.shape))
@@ -1441,9 +1470,11 @@ module iqc_tb;
         feed_antenna[link] = (feed_antenna[link] + 1) % ANTENNAS;
       end
     end
+    in_feed = 0;
   end
 
   task automatic start_feed(int kind);
+    claim_stimulus();
     feed_kind = kind;
     feeding = 1;
   endtask
@@ -1524,6 +1555,10 @@ module iqc_tb;
     end
     for (int link = 0; link < LINKS; link++) begin
       out_mark[link] = tones_out[link];
+      if (ready_mode[link] == 2 || (ready_mode[link] == 1 && ready_percent[link] == 0)) begin
+        fail($sformatf("link %0d: a whole round awaited with tone_out ready held low", link));
+        return;
+      end
     end
     done = 0;
     while (!done) begin
@@ -1540,6 +1575,7 @@ module iqc_tb;
   endtask
 
   task automatic stop_feed_and_drain();
+    claim_stimulus();
     feeding = 0;
     wait_cycles(2);
     wait_drained(20000);
@@ -1682,6 +1718,13 @@ module iqc_tb;
         break;
       end
     end
+
+    // the last draw may have stopped a link, and a whole round needs each link to move
+    for (int link = 0; link < LINKS; link++) begin
+      if (ready_percent[link] < 25) begin
+        ready_percent[link] = 25;
+      end
+    end
     wait_frame_applied(1, 200000);
     stop_feed_and_drain();
     for (int link = 0; link < LINKS; link++) begin
@@ -1703,7 +1746,7 @@ module iqc_tb;
     item.last = 0;
     item.mark = 0;
     item.source = 2'(SOURCE_OWN);
-    item.data = next_random(stimulus_random_state);
+    item.data = stimulus_word();
     item.tone = 12'(-first.tone);
     case (how)
       0: item.tone = first.tone + 12'd3;
@@ -1872,7 +1915,7 @@ module iqc_tb;
     new_word = 64'h2600_F900_0380_FE40;
     for (int group = 0; group < 32; group++) begin
       if (group < 2 || group > 29) begin
-        write_coefficient(0, 2 * 32 + group, {next_random(stimulus_random_state), 32'h0100_FF00}, 0);
+        write_coefficient(0, 2 * 32 + group, {stimulus_word(), 32'h0100_FF00}, 0);
       end
     end
     write_coefficient(0, 5 * 32 + 31, 64'h4000_0000_0000_0000, 0);
@@ -1917,10 +1960,10 @@ module iqc_tb;
 
     // a distinct word for each antenna and group, with one low half for each partition
     for (int link = 0; link < LINKS; link++) begin
-      shared_low = next_random(stimulus_random_state);
+      shared_low = stimulus_word();
       for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
         for (int side = 0; side < 2; side++) begin
-          word = {next_random(stimulus_random_state), shared_low};
+          word = {stimulus_word(), shared_low};
           write_coefficient(link, antenna * 32 + 31 * side, word, 0);
         end
       end
@@ -2025,7 +2068,7 @@ module iqc_tb;
     ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'h0000_0001, 32'h0000_0001, "SOLVER_STATUS after the writes");
 
     // words of groups that no pilot touched change nothing
-    junk = {8{next_random(stimulus_random_state)}};
+    junk = {8{stimulus_word()}};
     for (int stream = 0; stream < 4; stream++) begin
       write_matrix(stream * 32 + 7, junk);
       write_matrix(stream * 32 + 20, junk);
