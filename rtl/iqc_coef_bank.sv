@@ -319,6 +319,25 @@ module iqc_coef_bank (
     second_word <= sram_word;
   end
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the crossbar and the ring keep within the queue
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(crossbar_write && queue_count == 3'(QUEUE_DEPTH)))
+    else $error("coefficient write queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(ring_write && ring_pending))
+    else $error("ring coefficient write while one waits");
 
   // ingest holds back new pairs while writes wait
   always_ff @(posedge clk) begin

@@ -105,6 +105,25 @@ module iqc_egress (
     assign storage[i] = entry;
   end
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // ingest's credit keeps the FIFO within its 16 tones
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(in_valid && !advance && count == 4'(STORAGE_DEPTH)))
+    else $error("egress FIFO overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    tone_out_valid && !tone_out_ready |=> tone_out_valid && $stable(head))
+    else $error("tone_out changed while waiting for ready");
 
   // the credit goes back to ingest one cycle after the transfer
   always_ff @(posedge clk) begin

@@ -183,4 +183,27 @@ module iqc_reciprocal #(
 
   assign idle = (count == '0) && !(|divider_busy) && !(|divider_done) && !write_valid;
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(push_valid && !pop && count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
+    else $error("reciprocal queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(pop && count == '0))
+    else $error("reciprocal queue underflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $onehot0(divider_done))
+    else $error("two divisions finished in one cycle");
+
 endmodule

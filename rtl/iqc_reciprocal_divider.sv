@@ -122,4 +122,19 @@ module iqc_reciprocal_divider (
   assign real_result = signed_result(divisor_zero, real_overflow, negative_real, real_quotient);
   assign imag_result = signed_result(divisor_zero, imag_overflow, negative_imag, imag_quotient);
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(start && busy))
+    else $error("division started on a busy divider");
+
 endmodule

@@ -479,4 +479,24 @@ module iqc_solver #(
   assign tx_write_address     = {write_index[1:0], write_group};
   assign tx_write_data        = write_word;
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    sequence_running == (state == RUN))
+    else $error("step sequencer out of step with the frame state");
+
+  // the ring node assembles a matrix word in far more than the two read cycles
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(matrix_write && write_pending))
+    else $error("matrix write while the last one waits");
+
 endmodule

@@ -428,4 +428,24 @@ module iqc_solver_combine (
   assign push_valid   = push_any;
   assign combine_done = final_seen && !push_any;
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a pending sum must never be overwritten
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(add_valid && (add_code <= 3'd2) && (|receive_pending)))
+    else $error("receive sum overwritten before it was pushed");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(add_valid && (add_code >= 3'd3) && (|transmit_pending) && (add_stream == transmit_stream)))
+    else $error("transmit sum overwritten before it was pushed");
+
 endmodule

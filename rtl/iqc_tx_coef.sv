@@ -131,4 +131,27 @@ module iqc_tx_coef (
   assign tx_coef_data  = buffer[0];
   assign tx_coef_valid = buffer_valid[0];
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(frame_end && stream_busy))
+    else $error("frame end while the transmit stream runs");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(read_returning && shifted_count == 2'(BUFFER_WORDS)))
+    else $error("transmit prefetch overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    tx_coef_valid && !tx_coef_ready |=> tx_coef_valid && $stable(tx_coef_data) && $stable(tx_coef_index))
+    else $error("tx_coef changed while waiting for ready");
+
 endmodule
