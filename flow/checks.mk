@@ -4,7 +4,7 @@ CHECK_ENV = SIM_RUN="$(SIM_RUN)"
 # scan chains are read from this stage of the flow's databases
 SCAN_STAGE ?= 5_place
 
-.PHONY: xcheck-rtl xcheck-netlist xcheck-bad scan-shift scan-shift-group scan-shift-top scan-shift-bad
+.PHONY: xcheck-rtl xcheck-netlist xcheck-bad scan-shift scan-shift-group scan-shift-top scan-shift-bad assertions-bad
 
 # runs a check that must fail: $(1) command, $(2) its log, $(3) a line that the log must hold
 define expect_failure
@@ -29,6 +29,17 @@ xcheck-bad:
 	cp -r rtl $(XCHECK_BAD)/
 	patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck/egress_valid_without_reset.patch
 	$(call expect_failure,$(CHECK_ENV) scripts/xcheck_reset.sh $(XCHECK_BAD)/run $(addprefix $(XCHECK_BAD)/,$(RTL)),$(XCHECK_BAD)/run/sim.log,$(XCHECK_BAD_LINE))
+
+# each case breaks one invariant of the RTL, and a bench run must stop on its assertion
+ASSERTION_CASES := $(patsubst tests/cases/assertions/%.patch,%,$(sort $(wildcard tests/cases/assertions/*.patch)))
+ASSERTIONS_BAD := $(CHECKS)/assertions_bad
+
+.PHONY: $(addprefix assertions-bad-,$(ASSERTION_CASES))
+
+assertions-bad: $(addprefix assertions-bad-,$(ASSERTION_CASES))
+
+$(addprefix assertions-bad-,$(ASSERTION_CASES)): assertions-bad-%:
+	@$(CHECK_ENV) scripts/assertion_case.sh $(ASSERTIONS_BAD)/$* tests/cases/assertions/$*.patch
 
 # scan shift through every chain of the placed netlists
 scan-shift: scan-shift-group scan-shift-top

@@ -1,0 +1,43 @@
+#!/bin/bash
+# assertion_case.sh WORK_DIR CASE.patch
+# The patch's first two lines name the bench run (test:) and the assertion message that
+# it must raise (expect:). SIM_RUN holds the simulator command.
+set -euo pipefail
+
+work=$1
+case_file=$2
+: "${SIM_RUN:?SIM_RUN must hold the simulator command}"
+name=$(basename "$case_file" .patch)
+test=$(sed -n 's/^test: *//p' "$case_file" | head -1)
+expect=$(sed -n 's/^expect: *//p' "$case_file" | head -1)
+if [[ -z $test || -z $expect ]]; then
+  echo "$name: the case names no test or no expected message"
+  exit 1
+fi
+
+# patched copy of the RTL
+rm -rf "$work"
+mkdir -p "$work"
+cp -r rtl "$work/"
+if ! patch -s -d "$work" -p1 < "$case_file"; then
+  echo "$name: the patch does not apply to the RTL"
+  exit 1
+fi
+
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+list=$work/files.f
+ls "$work"/rtl/*.sv > "$list"
+ls tb/iqc_tb_pkg.sv tb/iqc_tb.sv sim/macros/*.sv "$cells"/asap7sc7p5t_*.v >> "$list"
+
+# the run must stop on the expected assertion, whatever else it reports
+status=0
+$SIM_RUN -f "$list" --top iqc_tb "+test=$test" > "$work/sim.log" 2>&1 || status=$?
+if [[ $status -eq 0 ]]; then
+  echo "$name: the run passed the broken design, see $work/sim.log"
+  exit 1
+fi
+if ! grep -qF "$expect" "$work/sim.log"; then
+  echo "$name: the run failed without \"$expect\", see $work/sim.log"
+  exit 1
+fi
+echo "$name: fired ($expect)"
