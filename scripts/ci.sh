@@ -31,6 +31,7 @@ step early make early-ci
 step floorplan_top make floorplan-check-top
 step reset_xcheck make xcheck-rtl
 step reset_xcheck_bad make xcheck-bad
+step assertions_bad make assertions-bad
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
