@@ -30,7 +30,7 @@ xcheck-bad:
 	patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck/egress_valid_without_reset.patch
 	$(call expect_failure,$(CHECK_ENV) scripts/xcheck_reset.sh $(XCHECK_BAD)/run $(addprefix $(XCHECK_BAD)/,$(RTL)),$(XCHECK_BAD)/run/sim.log,$(XCHECK_BAD_LINE))
 
-# each case breaks one invariant of the RTL, and a bench run must stop on its assertion
+# each case breaks one invariant of the RTL, and a bench run must fail on its assertion
 ASSERTION_CASES := $(patsubst tests/cases/assertions/%.patch,%,$(sort $(wildcard tests/cases/assertions/*.patch)))
 ASSERTIONS_BAD := $(CHECKS)/assertions_bad
 

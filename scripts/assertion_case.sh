@@ -29,7 +29,7 @@ list=$work/files.f
 ls "$work"/rtl/*.sv > "$list"
 ls tb/iqc_tb_pkg.sv tb/iqc_tb.sv sim/macros/*.sv "$cells"/asap7sc7p5t_*.v >> "$list"
 
-# the run must stop on the expected assertion, whatever else it reports
+# the run must fail on the expected assertion, whatever else it reports
 status=0
 $SIM_RUN -f "$list" --top iqc_tb "+test=$test" > "$work/sim.log" 2>&1 || status=$?
 if [[ $status -eq 0 ]]; then
