@@ -200,12 +200,13 @@ floorplan-check-bad: $(GROUP)/5_place.odb
 	  echo "$$name: $$(grep "^FAIL $$check " $$log)"; \
 	done
 
-# whole sign-off of each level, on the final layout
+# whole sign-off of each level, on the final layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-group: $(GROUP)/final.gds $(GROUP_VIEWS)
-	signoff run signoff/iqc_group.toml
+	signoff run signoff/iqc_group.toml $(SIGNOFF_ARGS)
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/iqc_top.toml
+	signoff run signoff/iqc_top.toml $(SIGNOFF_ARGS)
 
 early-group: $(GROUP)/5_place.odb
 	signoff run signoff/iqc_group.toml --early $(GROUP)/placed.def
