@@ -125,10 +125,10 @@ def word_coefficient(word):
     return complex(*unpack_word(word)[2:]) / ONE
 
 
-def rx_image_rejection(top, channel, seed):
-    # a symbol on k > 0 only, so everything that reaches k < 0 is image
+def rx_image_rejection(top, channel, seed, side=1):
+    # a symbol on one side only (k > 0 for side 1), so everything that reaches the other side is image
     rng = np.random.default_rng(seed)
-    wanted = qpsk_symbol(rng, ANTENNAS) * (TONES > 0)
+    wanted = qpsk_symbol(rng, ANTENNAS) * (side * TONES > 0)
     samples = quantize(add_image(wanted, channel.beta) * channel.level)
     before = []
     after = []
@@ -137,17 +137,17 @@ def rx_image_rejection(top, channel, seed):
         for antenna in range(ANTENNAS_PER_PARTITION):
             row = link * ANTENNAS_PER_PARTITION + antenna
             x = samples[0][row] + 1j * samples[1][row]
-            before.append(image_rejection(x[TONES > 0], x[TONES < 0]))
+            before.append(image_rejection(x[side * TONES > 0], x[side * TONES < 0]))
             tones = out[antenna * len(FULL_ORDER):(antenna + 1) * len(FULL_ORDER)]
             y = np.array([complex(*unpack_iq(tone.data)) for tone in tones])
             k = np.array([tone.k for tone in tones])
-            after.append(image_rejection(y[k > 0], y[k < 0]))
+            after.append(image_rejection(y[side * k > 0], y[side * k < 0]))
     return np.array(before), np.array(after)
 
 
-def tx_image_rejection(channel, tx_words, seed):
+def tx_image_rejection(channel, tx_words, seed, side=1):
     rng = np.random.default_rng(seed)
-    wanted = qpsk_symbol(rng) * (TONES > 0)
+    wanted = qpsk_symbol(rng) * (side * TONES > 0)
     words = np.zeros((STREAMS, FFT_SIZE), complex)
     for stream in range(STREAMS):
         for position, k in enumerate(TONES):
@@ -157,7 +157,7 @@ def tx_image_rejection(channel, tx_words, seed):
     for precompensation, result in ((None, before), (words, after)):
         sent = channel.transmit(wanted, precompensation)
         for stream in range(STREAMS):
-            result.append(image_rejection(sent[stream, TONES > 0], sent[stream, TONES < 0]))
+            result.append(image_rejection(sent[stream, side * TONES > 0], sent[stream, side * TONES < 0]))
     return np.array(before), np.array(after)
 
 

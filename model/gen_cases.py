@@ -43,7 +43,7 @@ CASES = {
         channel=lambda: image_heavy(
             Channel(seed=12, rx_imbalance=0.3, tx_imbalance=0.2, level=20000),
             [8 * link + antenna for link in range(PARTITIONS) for antenna in (6, 7)],
-            4.0,
+            2.5,
         ),
         enable=[0xFF, 0xFF, 0xFF, 0xFF],
         matrix="double",

@@ -68,14 +68,18 @@ def parity(value):
 
 def pilot(stream, k):
     k &= 0xFFF
+    size = -k & 0xFFF if k >> 11 else k
 
     def bit(position):
-        return (k >> position) & 1
+        return (size >> position) & 1
 
-    c_i = parity(k & 0x6B5) ^ (bit(3) & bit(8)) ^ (bit(0) & bit(6))
-    c_q = parity(k & 0xD2E) ^ (bit(2) & bit(9)) ^ (bit(5) & bit(10))
+    code_i = parity(size & 0x6B5) ^ (bit(3) & bit(8)) ^ (bit(0) & bit(6))
+    code_q = parity(size & 0x52E) ^ (bit(2) & bit(9)) ^ (bit(5) & bit(10))
+    if k >> 11:
+        flip = bit(2) ^ bit(3)
+        code_i, code_q = code_q ^ flip, code_i ^ flip
     walsh = parity(stream & k & 3)
-    return 1 - 2 * (c_i ^ walsh), 1 - 2 * (c_q ^ walsh)
+    return 1 - 2 * (code_i ^ walsh), 1 - 2 * (code_q ^ walsh)
 
 
 def correlation_products(k, x, mx):
@@ -511,8 +515,8 @@ def correlated_pairs(order):
 
 
 def refined_matrix(stream, pairs):
-    # the pilot's own mirror leakage G = sum conj(p(-t) p(t)) puts (G / 2N) conj(h)
-    # into the mirror sum, and this matrix takes it out for a channel even in k
+    # the pilot's own mirror sum G = sum conj(p(-t) p(t)) puts (G / 2N) conj(h) into the
+    # mirror sum. G is zero over a whole group, so only a group cut short needs this matrix
     leakage = 0j
     for k, partner in pairs:
         leakage += (complex(*pilot(stream, partner)) * complex(*pilot(stream, k))).conjugate()

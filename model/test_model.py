@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import functools
 import pathlib
 import sys
 import traceback
@@ -90,17 +91,21 @@ def pilot_streams_orthogonal():
 
 
 @test
-def pilot_mirror_leakage_bound():
+def pilot_mirror_cross_sum_zero():
     worst = 0.0
     for group, pairs in correlated_pairs(FULL_ORDER).items():
         for stream in range(STREAMS):
             for other in range(STREAMS):
-                leakage = sum(
-                    (complex(*pilot(other, partner)) * complex(*pilot(stream, k))).conjugate() for k, partner in pairs
-                )
-                worst = max(worst, abs(leakage) / (2 * len(pairs)))
-    print(f"    largest mirror leakage |G| / 2N over groups and stream pairs: {worst:.4f}")
-    assert worst < 0.05, "pilot mirror leakage above 0.05"
+                total = sum(complex(*pilot(other, partner)) * complex(*pilot(stream, k)) for k, partner in pairs)
+                worst = max(worst, abs(total) / (2 * len(pairs)))
+    cut = correlated_pairs(CASE_ORDER)[31]
+    short = max(
+        abs(sum(complex(*pilot(other, partner)) * complex(*pilot(stream, k)) for k, partner in cut)) / (2 * len(cut))
+        for stream in range(STREAMS)
+        for other in range(STREAMS)
+    )
+    print(f"    largest mirror cross-sum |G| / 2N over whole groups: {worst:.4f}, over group 31 without -128: {short:.4f}")
+    assert worst == 0, f"mirror cross-sum {worst:.4f} of 2N in a whole group"
 
 
 @test
@@ -230,14 +235,6 @@ def words_independent_of_opposite_channel_phase():
     print(f"    words with antennas 16 to 31 in opposite phase differ by at most {difference} LSB")
     assert difference <= 8, f"words differ by {difference} LSB"
 
-    # the pilot's mirror leakage turns with twice the channel phase, so a quarter turn is not checked
-    turned = Channel(42, rx_imbalance=0.1, tx_imbalance=0.05)
-    turned.h = turned.h * 1j
-    other = collect(turned).try_frame()
-    rx = word_difference(frame.rx_words, other.rx_words)
-    tx = word_difference(frame.tx_words, other.tx_words)
-    print(f"    after a quarter turn of every channel: receive words move up to {rx} LSB, transmit words {tx} LSB")
-
 
 @test
 def image_suppression():
@@ -251,15 +248,137 @@ def image_suppression():
     print(f"    transmit image rejection, mean of 4 streams: {tx_before.mean():.1f} dB before, {tx_after.mean():.1f} dB after")
     print(f"    transmit image rejection, worst stream: {tx_before.min():.1f} dB before, {tx_after.min():.1f} dB after")
 
-    floor = Channel(4, rx_imbalance=0.0, tx_imbalance=0.0)
-    floor_top = collect(floor, FULL_ORDER, refined=True)
-    floor_frame = floor_top.try_frame()
-    _, rx_floor = rx_image_rejection(floor_top, floor, 5)
-    _, tx_floor = tx_image_rejection(floor, floor_frame.tx_words, 6)
-    print(f"    without imbalance the words leave {rx_floor.mean():.1f} dB (receive) and {tx_floor.mean():.1f} dB (transmit)")
+    # one side's imbalance alone, to show how much of the other side's words it moves
+    for rx_imbalance, tx_imbalance in ((0.2, 0.0), (0.0, 0.1)):
+        alone = Channel(4, rx_imbalance=rx_imbalance, tx_imbalance=tx_imbalance, rx_slope=0.2)
+        alone_top = collect(alone, FULL_ORDER, refined=True)
+        alone_frame = alone_top.try_frame()
+        _, rx_alone = rx_image_rejection(alone_top, alone, 5)
+        _, tx_alone = tx_image_rejection(alone, alone_frame.tx_words, 6)
+        print(
+            f"    |beta| up to {rx_imbalance}, |nu| up to {tx_imbalance}: "
+            f"{rx_alone.mean():.1f} dB receive, {tx_alone.mean():.1f} dB transmit after compensation"
+        )
 
     assert rx_after.mean() >= rx_before.mean() + 3, "receive compensation gains less than 3 dB"
     assert tx_after.mean() >= tx_before.mean() + 3, "transmit precompensation gains less than 3 dB"
+
+
+# limit of the estimate
+
+ANGLES = (30, 45, 90)
+
+
+def turned(channel, angle):
+    channel.h = channel.h * np.exp(1j * np.pi * angle / 180)
+    return channel
+
+
+def correlation_sizes(top):
+    # direct and mirror estimates of every antenna, stream and group, read before the frame releases them
+    sizes = {}
+    for antenna in range(ANTENNAS):
+        partition = top.partitions[antenna // 8]
+        for group in range(GROUPS):
+            word = partition.corr_read((antenna % 8) * GROUPS + group)
+            for stream in range(STREAMS):
+                d_i, d_q, m_i, m_q = correlation_fields(word, stream)
+                sizes[antenna, stream, group] = (abs(complex(d_i, d_q)), abs(complex(m_i, m_q)))
+    return sizes
+
+
+@functools.cache
+def rotated_frame(rx_imbalance, tx_imbalance, angle):
+    top = collect(turned(Channel(42, rx_imbalance=rx_imbalance, tx_imbalance=tx_imbalance), angle), FULL_ORDER)
+    sizes = correlation_sizes(top)
+    return sizes, top.try_frame()
+
+
+def rounding_bound(terms, word):
+    # every field is within 1.5 LSB of its unrounded value in each of the two runs
+    error = 1.5 * np.sqrt(2)
+    b = abs(word_coefficient(word))
+    direct = sum(z for z, _ in terms)
+    mirror = sum(w for _, w in terms)
+    energy = sum(z * z for z, _ in terms)
+    count = len(terms)
+    numerator = error * (direct + mirror) + count * error**2 + b * (2 * error * direct + count * error**2)
+    denominator = energy - 2 * error * direct
+    if denominator <= 0:
+        return np.inf
+    return 1 + 2 * ONE * numerator / denominator
+
+
+def rotation_movement(rx_imbalance, tx_imbalance, angle):
+    sizes, first = rotated_frame(rx_imbalance, tx_imbalance, 0)
+    _, second = rotated_frame(rx_imbalance, tx_imbalance, angle)
+    rx_moves = []
+    for antenna in range(ANTENNAS):
+        for group in range(GROUPS):
+            index = antenna * GROUPS + group
+            terms = [sizes[antenna, stream, GROUPS - 1 - group] for stream in range(STREAMS)]
+            moved = word_difference([first.rx_words[index]], [second.rx_words[index]])
+            rx_moves.append((moved, rounding_bound(terms, first.rx_words[index])))
+    tx_moves = []
+    for stream in range(STREAMS):
+        for group in range(GROUPS):
+            index = stream * GROUPS + group
+            terms = [(sizes[r, stream, group][0], sizes[r, stream, GROUPS - 1 - group][1]) for r in range(ANTENNAS)]
+            moved = word_difference([first.tx_words[index]], [second.tx_words[index]])
+            tx_moves.append((moved, rounding_bound(terms, first.tx_words[index])))
+    return rx_moves, tx_moves
+
+
+def worst_rejection(channel):
+    top = collect(channel, FULL_ORDER)
+    frame = top.try_frame()
+    rx = min(rx_image_rejection(top, channel, 5, side)[1].min() for side in (1, -1))
+    tx = min(tx_image_rejection(channel, frame.tx_words, 6, side)[1].min() for side in (1, -1))
+    return rx, tx
+
+
+@test
+def estimate_floor_without_imbalance():
+    _, frame = rotated_frame(0.0, 0.0, 0)
+    moved = [word for word in frame.rx_words + frame.tx_words if word != IDENTITY_WORD]
+    assert not moved, f"{len(moved)} words are not a = 1, b = 0 without imbalance"
+    for angle in ANGLES:
+        rx_moves, tx_moves = rotation_movement(0.0, 0.0, angle)
+        largest = max(moved for moved, _ in rx_moves + tx_moves)
+        print(f"    flat channels without imbalance, turned by {angle} degrees: words move up to {largest} LSB")
+        over = [moved for moved, limit in rx_moves + tx_moves if moved > limit]
+        assert not over, f"turned by {angle} degrees: {len(over)} words past the rounding bound, up to {max(over)} LSB"
+        if angle % 90 == 0:
+            assert largest == 0, f"turned by {angle} degrees: words move by {largest} LSB"
+
+    figures = []
+    for name, options in (("d = 0.97", dict(delay=0.97)), ("3 taps", dict(taps=3))):
+        rx, tx = worst_rejection(Channel(4, rx_imbalance=0.0, tx_imbalance=0.0, **options))
+        figures.append((name, rx, tx))
+        print(f"    without imbalance, {name}: worst image rejection {rx:.1f} dB receive, {tx:.1f} dB transmit")
+    for name, rx, tx in figures:
+        assert rx >= 45 and tx >= 45, f"{name}: the estimate leaves an image at {min(rx, tx):.1f} dB"
+
+
+@test
+def words_follow_common_rotation():
+    for angle in ANGLES:
+        rx_moves, _ = rotation_movement(0.1, 0.0, angle)
+        _, tx_moves = rotation_movement(0.0, 0.05, angle)
+        rx = max(moved for moved, _ in rx_moves)
+        tx = max(moved for moved, _ in tx_moves)
+        bound = min(limit for _, limit in rx_moves + tx_moves)
+        print(f"    turned by {angle} degrees: receive words move up to {rx} LSB, transmit words {tx} LSB, smallest bound {bound:.0f} LSB")
+        over = [moved for moved, limit in rx_moves + tx_moves if moved > limit]
+        assert not over, f"turned by {angle} degrees: {len(over)} words past the rounding bound, up to {max(over)} LSB"
+
+    # each ratio also takes the other side's imbalance, which turns with twice the channel phase, so these
+    # figures are printed and not checked
+    for rx_imbalance, tx_imbalance in ((0.1, 0.0), (0.0, 0.05), (0.1, 0.05)):
+        rx_moves, tx_moves = rotation_movement(rx_imbalance, tx_imbalance, 90)
+        rx = max(moved for moved, _ in rx_moves)
+        tx = max(moved for moved, _ in tx_moves)
+        print(f"    |beta| up to {rx_imbalance}, |nu| up to {tx_imbalance}, quarter turn: receive words move {rx} LSB, transmit words {tx} LSB")
 
 
 # collection and frame start
