@@ -72,9 +72,11 @@ Choices where the specification is silent
        antenna is skipped and counted
    * - refined matrix
      - the inverse of the map from (h, w) to the correlation of one stream,
-       in which the pilot's own mirror leakage ``G = sum conj(p(-t) p(t))``
-       adds ``(G / 2N) conj(h)`` to the mirror sum, assuming the same channel
-       at k and -k
+       in which the pilot's own mirror sum ``G = sum conj(p(-t) p(t))`` adds
+       ``(G / 2N) conj(h)`` to the mirror sum, assuming the same channel at k
+       and -k. G is zero over a whole group, so the matrix is 16384 I there
+       and differs only in a group cut short, such as group 31 of the test
+       cases
 
 Synthetic channel
 -----------------
@@ -114,7 +116,7 @@ Running
    python3 model/test_model.py
    python3 model/gen_cases.py [--out DIR] [CASE ...]
 
-The checks take about 30 seconds and end with the line ``N passed, N
+The checks take about 100 seconds and end with the line ``N passed, N
 failed``. The exit status is non-zero when one fails. ``gen_cases.py`` writes
 to ``tests/cases/`` unless ``--out`` is given, and the check
 ``committed_cases_are_current`` fails when the committed cases no longer match
@@ -179,9 +181,9 @@ The expected results assume this sequence after both resets:
      - \|beta\| up to 0.1 with a slope of 0.2, \|nu\| up to 0.05, flat
        channels, level 3000
      - 0xFF on every partition
-     - refined in groups 0 and 31, 16384 I elsewhere
+     - refined in group 31, which lacks tone -128, 16384 I elsewhere
    * - ``saturation``
-     - \|beta\| up to 0.3, \|nu\| up to 0.2, level 20000, and \|beta\| = 4
+     - \|beta\| up to 0.3, \|nu\| up to 0.2, level 20000, and \|beta\| = 2.5
        at antennas 6 and 7 of every link
      - 0xFF on every partition
      - 32767 on the diagonal
@@ -205,8 +207,8 @@ The expected results assume this sequence after both resets:
      - none
    * - ``saturation``
      - 32768
-     - 4472 of 16384
-     - 16 closed sums, 138 solve results, 6 quotients, 2065 output tones
+     - 3776 of 16384
+     - 11 closed sums, 121 solve results, 4 quotients, 1696 output tones
    * - ``partial``
      - 9634
      - 0
@@ -236,9 +238,10 @@ copy of the model.
    * - ``pilot_streams_orthogonal``
      - the four pilots are orthogonal over every aligned block of four tones
      - Walsh factor on ``k[0]`` only
-   * - ``pilot_mirror_leakage_bound``
-     - \|G\| / 2N is below 0.05 in every group and stream pair
-     - nonlinear terms removed from cI
+   * - ``pilot_mirror_cross_sum_zero``
+     - the mirror cross-sum G is zero over every whole group for every pair
+       of streams
+     - the earlier pilot, coded from k rather than \|k\|
    * - ``restoring_division_is_floor``
      - division equals the floor, limit and sign of the specification
      - last quotient bit skipped
@@ -267,6 +270,17 @@ copy of the model.
    * - ``image_suppression``
      - receive and transmit image rejection gain at least 3 dB
      - sign of b reversed
+   * - ``estimate_floor_without_imbalance``
+     - without imbalance every word is a = 1, b = 0 for flat channels at
+       every rotation, and at least 45 dB of image rejection is left under a
+       timing offset of 0.97 and under 3 taps
+     - the earlier pilot
+   * - ``words_follow_common_rotation``
+     - words move by no more than the rounding bound of the specification
+       (Limit of the estimate) when every channel turns by 30, 45 or 90
+       degrees, receive words under receive imbalance and transmit words
+       under transmit imbalance
+     - the earlier pilot
    * - ``partition_without_antennas_does_not_stop_frame``
      - a partition with no enabled antenna neither stops the frame nor adds
        to the sums
@@ -299,11 +313,12 @@ Figures
 -------
 
 All figures are printed by ``python3 model/test_model.py``. The image
-rejection is measured with a symbol on k > 0 only, so that all power at k < 0
-is image. The receive figure goes through the bit-exact partitions with the
-committed words, the transmit figure through the transmitter of the channel
-with the streamed words as precompensation. The channel has full-band tones,
-\|beta\| up to 0.2, \|nu\| up to 0.1 and refined matrices.
+rejection is measured with a symbol on one half of the band only, so that all
+power on the other half is image. The receive figure goes through the
+bit-exact partitions with the committed words, the transmit figure through the
+transmitter of the channel with the streamed words as precompensation. The
+channel has full-band tones, \|beta\| up to 0.2, \|nu\| up to 0.1 and refined
+matrices, and the symbol is on k > 0.
 
 .. list-table::
    :header-rows: 1
@@ -313,50 +328,67 @@ with the streamed words as precompensation. The channel has full-band tones,
      - With compensation
    * - receive image rejection, mean of 32 antennas
      - 16.1 dB
-     - 25.9 dB
+     - 28.0 dB
    * - receive image rejection, worst antenna
      - 13.4 dB
-     - 17.8 dB
+     - 21.8 dB
    * - transmit image rejection, mean of 4 streams
      - 22.9 dB
-     - 32.6 dB
+     - 32.2 dB
    * - transmit image rejection, worst stream
      - 21.1 dB
-     - 25.4 dB
-   * - residual image with no imbalance at all
-     - 
-     - 30.3 dB receive, 46.5 dB transmit
+     - 26.5 dB
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - largest pilot mirror leakage \|G\| / 2N
-     - 0.0456
+   * - largest pilot mirror cross-sum \|G\| / 2N, whole groups
+     - 0
+   * - the same over group 31 of the test cases, which lacks tone -128
+     - 0.0079
    * - smallest group direct sum at d = 0.97, relative to the channel
-     - 0.976
+     - 0.970
    * - words at two levels 6 dB apart, largest difference
-     - 7 LSB
+     - 8 LSB
    * - words with half the antennas in opposite phase, largest difference
-     - 2 LSB
+     - 4 LSB
    * - receive words for H = 1 and H = j, largest difference
-     - 47 LSB
-   * - receive words after a quarter turn of every channel, largest change
-     - 4072 LSB (transmit 611 LSB)
+     - 9 LSB
+   * - words without imbalance, flat channels turned by 30, 45 or 90 degrees
+     - a = 1, b = 0 exactly
+   * - worst image rejection without imbalance, d = 0.97, either half
+     - 48.4 dB receive, 55.6 dB transmit
+   * - the same with 3 taps
+     - 48.0 dB receive, 52.6 dB transmit
+   * - receive words after a quarter turn, receive imbalance only
+     - 4 LSB (rounding bound at least 18 LSB)
+   * - transmit words after a quarter turn, transmit imbalance only
+     - 1 LSB
+   * - receive words after a quarter turn, transmit imbalance only
+     - 1331 LSB
+   * - transmit words after a quarter turn, receive imbalance only
+     - 604 LSB
 
 Limit of the estimate
 ---------------------
 
-The residual image in the table above comes from the pilot, not from the
-arithmetic. Over a full group the mirror sum of the pilots,
-``G = sum conj(p(s', -t) p(s, t))``, is the same for every pair of streams and
-is up to 0.046 of ``2N``. Every stream's mirror sum therefore carries
-``(G / 2N) conj(h_0 + h_1 + h_2 + h_3)`` of the mirror group, which is of the
-size of a 27 dB image. A matrix for one stream and group can remove only that
-stream's own part, and only when the channel is the same at k and -k. The rest
-turns with twice the channel phase, so the receive words move with a common
-phase rotation of the channels (the quarter-turn figure above), and an
-antenna whose own image is already below about -30 dB can get more image back
-than it had. Under a timing offset the refined matrix removes the wrong
-channel's share as well.
+The pilot's mirror cross-sum is zero over every whole group, so the estimate
+leaves no image of its own for flat channels and a word follows its own
+imbalance through a common rotation of the channels within the rounding bound
+of the specification (Limit of the estimate). The earlier pilot, coded from k
+alone, left a cross-sum of up to 0.046 of 2N, the same for every pair of
+streams. It put ``(G / 2N) conj(h0 + h1 + h2 + h3)`` of the mirror group into
+every mirror sum, left 20.4 dB of receive and 27.3 dB of transmit image
+rejection (worst antenna and stream, either half of the band) without any
+imbalance, and moved the receive words by up to 4,120 LSB in a quarter turn.
+
+What remains is the crossing of the two imbalances in the ratios. A receive
+word averages the transmit imbalance over only four streams and a transmit word
+the receive imbalance over the enabled antennas, and both remainders turn with
+twice the channel phase. They set the compensated figures in the first table
+above. A receive-only imbalance of \|beta\| up to 0.2 is compensated to 65.8 dB
+(mean of 32 antennas) and a transmit-only imbalance of \|nu\| up to 0.1 to
+84.5 dB (mean of 4 streams), while the other side's words then add an image of
+about 28 dB (receive) and 33 dB (transmit) where there was none.

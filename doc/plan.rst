@@ -115,20 +115,80 @@ Pilot generator
 ---------------
 
 Each of the four streams s has a QPSK pilot on every tone, a function of k and
-s alone so that tones may come in any order:
+s alone so that tones may come in any order. The code is taken from the
+magnitude u = \|k\| (``u[10:0]``, so k = -2048 gives u = 0), and a negative
+tone carries the code of its mirror with I and Q exchanged:
 
 .. code-block:: text
 
-   cI(k) = parity(k & 0x6B5) ^ (k[3] & k[8]) ^ (k[0] & k[6])
-   cQ(k) = parity(k & 0xD2E) ^ (k[2] & k[9]) ^ (k[5] & k[10])
+   cI(u) = parity(u & 0x6B5) ^ (u[3] & u[8]) ^ (u[0] & u[6])
+   cQ(u) = parity(u & 0x52E) ^ (u[2] & u[9]) ^ (u[5] & u[10])
+   f(u)  = u[2] ^ u[3]
+   qI(k) = cI(u),  qQ(k) = cQ(u)                for k[11] = 0
+   qI(k) = cQ(u) ^ f(u),  qQ(k) = cI(u) ^ f(u)  for k[11] = 1
    w(s,k) = parity(s & k[1:0])
-   pI(s,k) = 1 - 2 (cI(k) ^ w(s,k))
-   pQ(s,k) = 1 - 2 (cQ(k) ^ w(s,k))
+   pI(s,k) = 1 - 2 (qI(k) ^ w(s,k))
+   pQ(s,k) = 1 - 2 (qQ(k) ^ w(s,k))
 
-k is taken as its 12-bit pattern. The Walsh factor w makes the four streams
-orthogonal over every aligned block of four tones, so they are orthogonal over
-each correlation group. The two nonlinear terms keep c(k) and c(-k)
-uncorrelated.
+The Walsh factor w makes the four streams orthogonal over every aligned block
+of four tones, so the direct products of two streams cancel over each
+correlation group.
+
+A negative tone's code is j conj(c(u)) times (-1)^f(u), so the product
+p(s,k) p(s',-k) is 2j (-1)^f(u) times a Walsh sign that depends only on
+``k[1:0]``. Over the 32 tones of one group that share ``k[1:0]``, f takes the
+signs + - - + in every run of four, so the mirror cross-sum
+
+.. code-block:: text
+
+   G(s, s', g) = sum over the tones t of group g of conj(p(s,t) p(s',-t))
+
+is exactly zero for every group and every pair of streams. This holds for the
+groups as the correlator forms them (Correlation): the tone 128g, whose mirror
+lies in group 32 - g, belongs to group g, and the pairs (0, 0) and
+(-2048, -2048) are correlated once. The mirror product of stream s therefore
+takes no share of the mirror group's direct response, whatever the channel's
+phase, as long as the channel is flat across the group. The same signs also
+cancel a linear phase slope across each run of tones, so a timing offset leaves
+only the part carried by the tones at multiples of 128. A group cut short at
+a band edge, so that it holds the tones up to some \|k\|, keeps a cross-sum of
+at most two pilots for each value of ``k[1:0]``.
+
+The mirror group's share could also be removed in the solver, by subtracting
+``(G / 2N) conj(D0 + D1 + D2 + D3)`` of the mirror group from every mirror sum.
+G of the earlier pilots was the same for every pair of streams, so that takes
+one complex constant per group. The pilot was chosen because it costs almost
+nothing and leaves the frame as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pilot without mirror cross-sum
+     - Solver correction of the earlier pilot
+   * - added logic
+     - an 11-bit negation and two multiplexers in each pilot generator
+     - 8 multiplies and about 28 additions per antenna step, 32 loaded
+       constants
+   * - solve frame with 2 multipliers
+     - 32,848 cycles, unchanged
+     - 34,896 cycles on the array, or two more multipliers
+   * - words moved by a quarter turn of flat channels without imbalance
+     - 0 LSB
+     - 6 LSB
+   * - receive words moved by a quarter turn, receive imbalance only
+     - 4 LSB
+     - 36 LSB
+   * - worst image left without imbalance, flat channels
+     - none
+     - 74.6 dB receive
+   * - worst image left without imbalance, d = 0.97
+     - 48.4 dB receive, 55.6 dB transmit
+     - 43.3 dB receive, 49.5 dB transmit
+
+The correction rounds G to 16 bits and subtracts it from rounded sums, so it
+never cancels exactly, and it would add multiplies to the solver's inner loop,
+whose rate sets the length of the frame.
 
 Correlation
 -----------
@@ -239,7 +299,8 @@ w the conjugate of the mirror response in group 31 - g. A word that was never
 written reads as zero, so it gives theta = 0 and adds nothing to any sum. The
 matrices are loaded over the ring. With M = 16384 I the solve passes c
 through; a refined M is the inverse of the pilots' widely linear Gram matrix
-for that stream and group. The ratios below do not depend on the scale of M.
+for that stream and group, which is a multiple of I for a group whose tones
+are all correlated. The ratios below do not depend on the scale of M.
 
 Combining
 ~~~~~~~~~
@@ -309,6 +370,81 @@ previous transmit stream has sent its last word. It then pulses
 ``corr_release`` and ``coef_commit`` to every partition, swaps the transmit
 banks and starts the stream of the 128 new words. Holding the frame end keeps
 every streamed set from one frame, whatever the detector's back-pressure.
+
+Limit of the estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+With flat channels and no imbalance, every correlation's mirror sum is zero and
+every word is a = 16384, b = 0 exactly, so the estimate adds no image. A
+channel that changes across a group leaves a small mirror sum. The figures
+below are the worst antenna or stream of the reference model, over a symbol on
+either half of the band, with all 4096 tones correlated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel without imbalance
+     - Receive image rejection
+     - Transmit image rejection
+   * - flat
+     - no image
+     - no image
+   * - timing offset d = 0.97
+     - 48.4 dB
+     - 55.6 dB
+   * - 3 taps
+     - 48.0 dB
+     - 52.6 dB
+
+A common rotation of every channel turns the unrounded correlations of a flat
+channel exactly, so a word's own imbalance can move it only through rounding.
+Each correlation field lies within 1.5 LSB of its unrounded value (1 LSB from
+the 128 rounded samples of a group, 0.5 LSB from the closing shift), the solve
+with M = 16384 I adds nothing, the combining is exact and the division floors.
+For a word with ratio b over n terms (the streams for a receive word, the
+enabled antennas for a transmit word), with direct estimates z and mirror
+estimates w and e = 1.5 sqrt(2), the ratio of each run is within
+
+.. code-block:: text
+
+   delta = (e (S + W) + n e^2 + |b| (2 e S + n e^2)) / (E - 2 e S)
+   S = sum |z|,   W = sum |w|,   E = sum |z|^2
+
+of its unrounded value, so two rotations of one channel give words that differ
+by at most 1 + 2 x 16384 x delta LSB in each part. A rotation must not move a
+word by more than this bound while only its own side's imbalance is present.
+For the model's channel
+(level 3000, \|beta\| up to 0.1 with \|nu\| = 0, then \|nu\| up to 0.05 with
+\|beta\| = 0) the bound is at least 18 LSB for every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rotation of every channel
+     - Receive words, receive imbalance only
+     - Transmit words, transmit imbalance only
+   * - 30 degrees
+     - 5 LSB
+     - 1 LSB
+   * - 45 degrees
+     - 7 LSB
+     - 1 LSB
+   * - 90 degrees
+     - 4 LSB
+     - 1 LSB
+
+Each ratio also collects the other side's imbalance. A receive word takes
+``sum nu_s h_s h'_s / sum |h_s|^2`` over the four streams and a transmit word
+``sum beta_r conj(h_r h'_r) / sum |h'_r|^2`` over the antennas, where h' is
+the channel of the mirror group. These terms turn with twice the channel
+phase and shrink only as the streams or antennas average them. A quarter turn
+moves the receive words by up to 1,331 LSB under transmit imbalance alone
+(\|nu\| up to 0.05) and the transmit words by up to 604 LSB under receive
+imbalance alone (\|beta\| up to 0.1). With both, a symbol with \|beta\| up to
+0.2 and \|nu\| up to 0.1 is compensated from 16.1 dB to 28.0 dB of receive
+image rejection (mean of 32 antennas) and from 22.9 dB to 32.2 dB of
+transmit image rejection (mean of 4 streams). Removing this part takes a joint
+solve of beta and nu over the antennas and streams of a group pair.
 
 Tone latency
 ------------
