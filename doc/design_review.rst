@@ -182,22 +182,40 @@ name in ``model/test_model.py``.
      - The frame end waits for the last word of the previous stream before it
        releases, commits and swaps. The specification changed (Frame end).
      - test=stream_stall; model: ``transmit_stream_alternates_banks``
+   * - M1
+     - high
+     - Found by the reference model after the review. Without any
+       imbalance the words left 30.3 dB of receive and 46.5 dB of transmit
+       image rejection (mean, symbol on k > 0), and every channel turned by
+       90 degrees moved the receive words by up to 4,120 LSB. The pilots'
+       mirror cross-sum over a group reached 0.046 of 2N for every pair of
+       streams, so each mirror sum carried the mirror group's direct response
+       summed over the four streams. With both imbalances the quarter turn
+       moved the receive words by 4,072 LSB and the transmit words by 611
+       LSB (tones 0 to 127 and their mirrors). Over all 4096 tones the fix
+       takes the receive figure from 4,408 to 1,319 LSB and leaves the
+       transmit figure at 603 LSB, and these remain as M2.
+     - The pilot is coded from \|k\|, and a negative tone carries j conj()
+       of its mirror's code with the sign of ``u[2] ^ u[3]``, so the mirror
+       cross-sum is zero over every group for every pair of streams. A
+       correction in the solver was rejected for its multiplies and its
+       inexact cancellation. The specification changed (Pilot generator,
+       Limit of the estimate).
+     - model: ``pilot_mirror_cross_sum_zero``,
+       ``estimate_floor_without_imbalance``,
+       ``words_follow_common_rotation``; test=imbalance, test=partial and
+       test=saturation on the regenerated cases, at both levels
 
 Open
 ----
 
-The reference model found one more fault after the review, and the
-specification has no fix for it yet. The pilots' mirror sum over a group is
-the same for every pair of streams and reaches 0.046 of the direct sum, so
-each mirror correlation carries about -27 dB of the mirror group's direct
-response summed over the four streams. A matrix for one stream and group can
-remove only that stream's share. The receive words then move with a common
-rotation of the channels, by up to 4,072 LSB for a quarter turn, and receive
-compensation averages about 30 dB of image rejection at best. Two fixes are
-possible: a pilot whose mirror sum vanishes over every group, or a solver that
-removes ``(G / 2N)`` times the conjugate of the mirror group's summed direct
-response, which it reads in the same antenna step. The figures are in
-Reference model (Figures, Limit of the estimate).
+The reference model shows one more fault once M1 is fixed. Each ratio of the
+combining stage also collects the other side's imbalance, which turns with
+twice the channel phase and is averaged only over the four streams (receive
+words) or the enabled antennas (transmit words). The figures are in the
+Solleret-IQC specification (Limit of the estimate). A fix needs a joint solve
+of the receive and transmit imbalance over the antennas and streams of a group
+pair.
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +226,15 @@ Reference model (Figures, Limit of the estimate).
      - Failing case
      - Fix
      - Covered by
-   * - M1
+   * - M2
      - high
-     - Every channel turned by 90 degrees: the receive words move by up to
-       4,072 LSB and the transmit words by 611 LSB. Without any imbalance the
-       words leave 30.3 dB of receive and 46.5 dB of transmit image
-       rejection.
+     - Every channel turned by 90 degrees with transmit imbalance alone
+       (\|nu\| up to 0.05): the receive words move by up to 1,331 LSB. With
+       receive imbalance alone (\|beta\| up to 0.1) the transmit words move by
+       up to 604 LSB. With \|beta\| up to 0.2 and \|nu\| up to 0.1, receive
+       compensation reaches 28.0 dB and transmit precompensation 32.2 dB
+       (means), and transmit imbalance alone makes receive compensation add
+       an image at 28.1 dB.
      - none yet
-     - model: ``pilot_mirror_leakage_bound``, ``image_suppression``,
-       ``words_independent_of_opposite_channel_phase`` (figures printed)
+     - model: ``words_follow_common_rotation``, ``image_suppression``
+       (figures printed)
