@@ -57,8 +57,10 @@ set pin_corner_keepout 2.0
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# the drop analysis loads each partition at the middle of its M6 pins, so M7 straps
+# every 5.4 um keep that current short on M6, and M8 every 10.8 um feeds them
+set strap_m7 {width 0.544 spacing 0.256 pitch 5.4 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set sram_grid_halo 1.0
