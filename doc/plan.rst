@@ -167,7 +167,8 @@ nothing and leaves the frame as it is:
      - Pilot without mirror cross-sum
      - Solver correction of the earlier pilot
    * - added logic
-     - an 11-bit negation and two multiplexers in each pilot generator
+     - an 11-bit negation, two multiplexers and three exclusive-ors in each
+       pilot generator (60 generic gates against 28)
      - 8 multiplies and about 28 additions per antenna step, 32 loaded
        constants
    * - solve frame with 2 multipliers
