@@ -2437,6 +2437,24 @@ module iqc_tb;
     check_case_frame_words();
   endtask
 
+  // A core reset cuts the frame on the stale sums while the crossbar still points at a word that the
+  // next collection writes. At about 700 cycles into the frame, the last word read from partition 0 is
+  // that of antenna 7 at group 0, for any accepted SOLVER_MULTIPLIERS.
+  task automatic reset_in_frame(bit ring);
+    longint sent;
+    enable_solver();
+    sent = last_send_cycle;
+    wait_frame_running(2000);
+    while (cycle < sent + 800) begin
+      @(negedge clk);
+    end
+    pulse_reset(1, ring, 0.0);
+    wait_ready();
+    if (streams_started != 0) begin
+      fail("a transmit stream from the frame that the core reset cut");
+    end
+  endtask
+
   // correlation sums left in the memories before the resets
   task automatic stale_collection();
     enable_antennas(8'hFF, 8'hFF, 8'hFF, 8'hFF);
@@ -2660,6 +2678,7 @@ module iqc_tb;
     end
     load_case_matrices();
     stale_collection();
+    reset_in_frame(ring);
     reset_sweep(core, ring);
     if (!ring) begin
       read_sweep();
