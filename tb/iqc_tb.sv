@@ -2124,9 +2124,22 @@ module iqc_tb;
     if (mask3 == 8'h00) begin
       ring_expect(hop_of_link(3), REG_STATUS, 32'hFF00_0003, 32'h0000_0000, "STATUS of the partition with no enabled antenna");
       ring_expect(hop_of_link(3), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'h0, "SKIPPED_SYMBOLS with no enabled antenna");
+      skipped_by_enable();
     end
     check_pair_errors();
     check_nothing_dropped();
+  endtask
+
+  // With antennas 0, 3 and 6 of partition 0 enabled, two pilot rounds complete them and then skip
+  // exactly their three symbols. The disabled antennas beside them count nothing.
+  task automatic skipped_by_enable();
+    ring_write(hop_of_link(0), REG_ANTENNA_ENABLE, 32'h49);
+    ring_write(hop_of_link(0), REG_SKIPPED_SYMBOLS, 32'h0);
+    push_round(0, KIND_RANDOM, 1, 0);
+    push_round(0, KIND_RANDOM, 1, 0);
+    wait_drained(20000);
+    ring_expect(hop_of_link(0), REG_STATUS, 32'hFF00_0003, 32'h4900_0003, "STATUS with antennas 0, 3 and 6 complete");
+    ring_expect(hop_of_link(0), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'd3, "SKIPPED_SYMBOLS of antennas 0, 3 and 6");
   endtask
 
   task automatic test_stream_stall();
