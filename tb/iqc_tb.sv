@@ -335,6 +335,10 @@ module iqc_tb;
   localparam int COMMIT_LEAD = 8;
   localparam int COMMIT_LAG = 8;
 
+  // refused offers while a test watches a link
+  bit      stall_watch [LINKS];
+  longint  stall_edges [LINKS];
+
   // figures
   bit      measure;
   longint  offered_edges [LINKS];
@@ -426,6 +430,8 @@ module iqc_tb;
       ready_percent[link] = 100;
       offered_edges[link] = 0;
       accepted_edges[link] = 0;
+      stall_watch[link] = 0;
+      stall_edges[link] = 0;
       for (int bank = 0; bank < 2; bank++) begin
         for (int address = 0; address < 256; address++) begin
           bank_known[link][bank][address] = 0;
@@ -809,6 +815,10 @@ module iqc_tb;
             fail($sformatf("link %0d: a tone offered through the reset is not taken at the fifth edge after it", link));
           end
           first_access_due[link] = 0;
+        end
+
+        if (stall_watch[link] && in_valid[link] && in_ready[link] !== 1'b1) begin
+          stall_edges[link]++;
         end
 
         if (measure && all_offered) begin
@@ -1440,6 +1450,7 @@ module iqc_tb;
   int feed_antenna [LINKS];
   int feed_symbol_gap;
   bit feed_link [LINKS];
+  bit feed_scattered [LINKS];
 
   // a quarter period after the falling edge, apart from the test's steps at the edge
   always @(negedge clk) begin
@@ -1466,7 +1477,11 @@ module iqc_tb;
         command.to = 9'(SYMBOL_TONES);
         command.first_gap = 16'(feed_symbol_gap > 0 ? stimulus_random(feed_symbol_gap + 1) : 0);
         command.mark = 0;
-        expand_tones(command);
+        if (feed_scattered[link]) begin
+          expand_scattered(command);
+        end else begin
+          expand_tones(command);
+        end
         feed_antenna[link] = (feed_antenna[link] + 1) % ANTENNAS;
       end
     end
@@ -2044,6 +2059,8 @@ module iqc_tb;
 
   task automatic test_matrix_during_frame();
     logic [255:0] junk;
+    longint registered;
+    longint watch_start;
     load_case("imbalance");
     power_on();
     load_case_matrices();
@@ -2078,11 +2095,32 @@ module iqc_tb;
     check_case_frame_words();
 
     // the next collection's frame must use the zero matrices: every word is the identity
+    registered = cycle;
     for (int link = 0; link < LINKS; link++) begin
-      push_round(link, KIND_CASE_PILOT, 1, 0);
+      push_round(link, KIND_CASE_PILOT, 1, 1);
     end
     expect_frame(0);
+
+    // Every antenna of link 0 now reads bank 1 and the frame writes bank 0, so its writes never wait
+    // and the link takes a tone on every cycle, even with a macro read on each.
+    feed_scattered[0] = 1;
     start_feed(KIND_CASE_DATA);
+    while (mark_cycle[0] < registered) begin
+      @(negedge clk);
+    end
+    wait_cycles(32);
+    stall_watch[0] = 1;
+    watch_start = cycle;
+    while (streams_started < 2 && cycle < registered + 120000) begin
+      @(negedge clk);
+    end
+    stall_watch[0] = 0;
+    feed_scattered[0] = 0;
+    note($sformatf("link 0 watched for %0d cycles of the second frame with a macro read on every tone", cycle - watch_start));
+    if (stall_edges[0] != 0) begin
+      fail($sformatf("link 0 refused %0d offered tones during a frame whose writes go to the bank no antenna reads",
+                     stall_edges[0]));
+    end
     wait_frame_applied(2, 120000);
     stop_feed_and_drain();
     ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0002_0000, "SOLVER_STATUS after two frames");
@@ -2727,6 +2765,7 @@ module iqc_tb;
     for (int link = 0; link < LINKS; link++) begin
       feed_antenna[link] = 0;
       feed_link[link] = 1;
+      feed_scattered[link] = 0;
       for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
         switched_count[link][antenna] = 0;
       end
