@@ -316,6 +316,7 @@ module iqc_tb;
   logic [63:0] bank_word [LINKS][2][256];
   bit          bank_known [LINKS][2][256];
   bit          bank_from_case [LINKS][2][256];
+  bit          bank_paired [LINKS][2][256];
   bit          active_bank [LINKS][ANTENNAS];
   bit          passthrough [LINKS][ANTENNAS];
   bit          commit_pending [LINKS][ANTENNAS];
@@ -436,6 +437,7 @@ module iqc_tb;
         for (int address = 0; address < 256; address++) begin
           bank_known[link][bank][address] = 0;
           bank_from_case[link][bank][address] = 0;
+          bank_paired[link][bank][address] = 0;
           bank_word[link][bank][address] = '0;
         end
       end
@@ -467,6 +469,40 @@ module iqc_tb;
     bank_word[link][bank][address] = word;
     bank_known[link][bank][address] = 1;
     bank_from_case[link][bank][address] = from_case;
+    bank_paired[link][bank][address] = 0;
+  endfunction
+
+  // Words that a frame derives from identical pilots on links 0 and 1 are not known to the bench, but
+  // must be equal, so the two links' outputs for identical tones are compared with each other.
+  logic [31:0] paired_value [$];
+  logic [11:0] paired_tone [$];
+  int          paired_link [$];
+  int          paired_compared;
+
+  function automatic bit uses_paired_word(int link, expected_t entry);
+    int antenna;
+    int address;
+    antenna = int'(entry.antenna);
+    address = antenna * 32 + int'(group_of(entry.tone));
+    return !passthrough[link][antenna] && bank_paired[link][active_bank[link][antenna]][address];
+  endfunction
+
+  function automatic void compare_paired(int link, expected_t entry, logic [31:0] got);
+    if (paired_value.size() > 0 && paired_link[0] != link) begin
+      if (paired_tone[0] !== entry.tone || paired_value[0] !== got) begin
+        fail($sformatf("link %0d antenna %0d tone %0d: output %08h, where link %0d gave %08h for tone %0d of the same input",
+                       link, entry.antenna, $signed(entry.tone), got, paired_link[0], paired_value[0],
+                       $signed(paired_tone[0])));
+      end
+      void'(paired_value.pop_front());
+      void'(paired_tone.pop_front());
+      void'(paired_link.pop_front());
+      paired_compared++;
+    end else begin
+      paired_value.push_back(got);
+      paired_tone.push_back(entry.tone);
+      paired_link.push_back(link);
+    end
   endfunction
 
   function automatic void register_commit(int link, longint low, longint high, bit high_known);
@@ -588,6 +624,8 @@ module iqc_tb;
         symbol_undecided[link][antenna] = 0;
         kept_cycle[link][antenna] = symbol_in_cycle[link][antenna];
       end
+    end else if (!now_known && uses_paired_word(link, entry)) begin
+      compare_paired(link, entry, got);
     end else if (!now_known) begin
       fail($sformatf("link %0d antenna %0d tone %0d: the active bank holds a word never written",
                      link, antenna, $signed(entry.tone)));
@@ -2162,10 +2200,57 @@ module iqc_tb;
     if (mask3 == 8'h00) begin
       ring_expect(hop_of_link(3), REG_STATUS, 32'hFF00_0003, 32'h0000_0000, "STATUS of the partition with no enabled antenna");
       ring_expect(hop_of_link(3), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'h0, "SKIPPED_SYMBOLS with no enabled antenna");
+      paired_pilot_frame();
       skipped_by_enable();
     end
     check_pair_errors();
     check_nothing_dropped();
+  endtask
+
+  // One symbol of antenna 2 at 128 < |k| < 256, the same on links 0 and 1. Tone -128 is left out
+  // because it falls in group 31.
+  function automatic void push_paired_symbol(bit pilot);
+    stimulus_t item;
+    int magnitude;
+    for (int position = 0; position < SYMBOL_TONES; position++) begin
+      magnitude = 129 + (position / 2) % 127;
+      item = make_tone(0, 2, position, KIND_RANDOM, pilot);
+      item.tone = position % 2 == 0 ? 12'(magnitude) : 12'(-magnitude);
+      stimulus[0].push_back(item);
+      stimulus[1].push_back(item);
+    end
+  endfunction
+
+  // A frame on identical pilots of antenna 2 in partitions 0 and 1, at tones whose magnitude reaches
+  // bit 7, with the case's matrices of groups 0 and 31 written to groups 1 and 30. The bench does not
+  // compute the words, but both partitions must apply the same ones to the same tones.
+  task automatic paired_pilot_frame();
+    for (int stream = 0; stream < 4; stream++) begin
+      write_matrix(stream * 32 + 1, case_matrix[stream * 32]);
+      write_matrix(stream * 32 + 30, case_matrix[stream * 32 + 31]);
+    end
+    enable_antennas(8'h04, 8'h04, 8'h00, 8'h00);
+    claim_stimulus();
+    push_paired_symbol(1);
+    expect_frame(0);
+    stream_expect_known[stream_expect_known.size() - 1] = 0;
+    for (int link = 0; link < 2; link++) begin
+      for (int group = 1; group < 31; group += 29) begin
+        bank_known[link][active_bank[link][2] ? 0 : 1][2 * 32 + group] = 0;
+        bank_paired[link][active_bank[link][2] ? 0 : 1][2 * 32 + group] = 1;
+      end
+    end
+    start_feed(KIND_RANDOM);
+    wait_frame_applied(2, 120000);
+    stop_feed_and_drain();
+    paired_compared = 0;
+    claim_stimulus();
+    push_paired_symbol(0);
+    wait_drained(4000);
+    if (paired_compared != SYMBOL_TONES || paired_value.size() != 0) begin
+      fail($sformatf("only %0d tones of links 0 and 1 were compared, %0d left without a partner", paired_compared,
+                     paired_value.size()));
+    end
   endtask
 
   // With antennas 0, 3 and 6 of partition 0 enabled, two pilot rounds complete them and then skip
