@@ -83,9 +83,11 @@ checks on its layout read:
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 205 s
    pass drop/VDD: 1.3931 % (at most 2), 9.75 mV at u_group0 (71.451, 69.393)
    pass drop/VSS: 1.2537 % (at most 2), 8.78 mV at u_group2 (71.45, 422.523)
+
+   PASS  power        4 of 4 items passed, 207 s
+   PASS  ir           2 of 2 items passed, 365 s
    PASS  levels       1 of 1 items passed, 0 s
 
 .. list-table::
@@ -193,7 +195,8 @@ specification's 3%. The partition's figure takes its M6 pins as ideal, and
 the top's takes each partition as a load at the middle of its pins. Neither
 level sees the other's grid, so the sum is an estimate. The SRAM power rests
 on abstract models, so both figures are estimates. Current density was not
-judged.
+judged. The largest current in one segment of VDD fell from 4.96 mA to
+2.62 mA.
 
 Runs
 ----
@@ -214,9 +217,9 @@ settings, and the partition's views and GDS of its signed-off run.
    * - whole top flow with the taken grid
      - ``make OUT=build/ir/flow FLOW_THREADS=4 final-top``
      - ``build/ir/flow``
-   * - drop on the taken grid
+   * - drop on the taken grid, then again without the open item
      - ``signoff run <copy of the top configuration> --only power,ir,levels``
-     - ``build/ir/so_1``
+     - ``build/ir/so_1``, ``build/ir/so_3``
    * - layout checks on the taken grid
      - ``signoff run <copy of the top configuration> --only routing,drc,lvs,slack``
      - ``build/ir/so_2``
