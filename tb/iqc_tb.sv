@@ -339,6 +339,9 @@ module iqc_tb;
   // refused offers while a test watches a link
   bit      stall_watch [LINKS];
   longint  stall_edges [LINKS];
+  longint  stall_run [LINKS];
+  longint  stall_run_most [LINKS];
+  longint  stall_starts [LINKS][$];
 
   // figures
   bit      measure;
@@ -433,6 +436,8 @@ module iqc_tb;
       accepted_edges[link] = 0;
       stall_watch[link] = 0;
       stall_edges[link] = 0;
+      stall_run[link] = 0;
+      stall_run_most[link] = 0;
       for (int bank = 0; bank < 2; bank++) begin
         for (int address = 0; address < 256; address++) begin
           bank_known[link][bank][address] = 0;
@@ -857,6 +862,15 @@ module iqc_tb;
 
         if (stall_watch[link] && in_valid[link] && in_ready[link] !== 1'b1) begin
           stall_edges[link]++;
+          stall_run[link]++;
+          if (stall_run[link] == 1) begin
+            stall_starts[link].push_back(cycle);
+          end
+          if (stall_run[link] > stall_run_most[link]) begin
+            stall_run_most[link] = stall_run[link];
+          end
+        end else if (fire) begin
+          stall_run[link] = 0;
         end
 
         if (measure && all_offered) begin
@@ -1489,6 +1503,7 @@ module iqc_tb;
   int feed_symbol_gap;
   bit feed_link [LINKS];
   bit feed_scattered [LINKS];
+  bit feed_single [LINKS];
 
   // a quarter period after the falling edge, apart from the test's steps at the edge
   always @(negedge clk) begin
@@ -1520,7 +1535,9 @@ module iqc_tb;
         end else begin
           expand_tones(command);
         end
-        feed_antenna[link] = (feed_antenna[link] + 1) % ANTENNAS;
+        if (!feed_single[link]) begin
+          feed_antenna[link] = (feed_antenna[link] + 1) % ANTENNAS;
+        end
       end
     end
     in_feed = 0;
@@ -2265,6 +2282,205 @@ module iqc_tb;
     ring_expect(hop_of_link(0), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'd3, "SKIPPED_SYMBOLS of antennas 0, 3 and 6");
   endtask
 
+  // On partitions 1 and 2, antenna 0 alone reads bank 0, on every tone, and the frame writes the words
+  // of antennas 1 to 7 into that bank. An antenna's two words then wait until the second one lowers
+  // ready and the reads stop. A one-cycle gap in the tones that meets the first word lets it pass, and
+  // the second word waits alone with ready high. The gap is placed from the ready drops of the earlier
+  // antenna steps, one offset at a time, until a step shows no drop. Placed at antenna 7, it leaves
+  // that antenna's second word waiting until the next group pair, which the bench takes to be the
+  // pair's own group g, and a ring write to that word must be performed after it.
+  int  gap_offsets [$];
+  int  gap_tried;
+  bit  gap_found;
+  int  gap_offset;
+  int  lone_group [LINKS];
+  bit  preload_busy;
+
+  longint frame_first_drop;
+  longint watch_start [LINKS];
+
+  function automatic bit stalled_near(int link, longint at);
+    for (int index = 0; index < stall_starts[link].size(); index++) begin
+      if (stall_starts[link][index] >= at - 4 && stall_starts[link][index] <= at + 4) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the first ready drop of a burst of antenna steps, after at least 400 quiet cycles
+  task automatic wait_burst(int link, output longint first, output longint step);
+    int seen;
+    longint previous;
+    seen = stall_starts[link].size();
+    first = -1;
+    while (first < 0) begin
+      @(negedge clk);
+      while (seen < stall_starts[link].size()) begin
+        previous = seen > 0 ? stall_starts[link][seen - 1] : watch_start[link];
+        if (stall_starts[link][seen] - previous >= 400) begin
+          first = stall_starts[link][seen];
+        end
+        seen++;
+        if (first >= 0) begin
+          break;
+        end
+      end
+    end
+    while (stall_starts[link].size() <= seen) begin
+      @(negedge clk);
+    end
+    step = stall_starts[link][seen] - first;
+  endtask
+
+  // a one-cycle gap before the first tone of a pair, at the pins at cycle at or at + 1
+  task automatic gap_at(int link, longint at, output longint placed);
+    int index;
+    while (cycle < at - 18) begin
+      @(negedge clk);
+    end
+    index = int'(at - cycle - 1);
+    claim_stimulus();
+    while (stimulus[link][index].position % 2 != 0) begin
+      index++;
+    end
+    stimulus[link][index].gap = 1;
+    placed = cycle + 1 + index;
+  endtask
+
+  task automatic preload_coefficient(int link, int address, logic [31:0] low);
+    preload_busy = 1;
+    ring_write(hop_of_link(link), REG_COEF_ADDRESS, 32'(address));
+    coef_address_shadow[link] = 32'(address);
+    ring_write(hop_of_link(link), REG_COEF_DATA_LOW, low);
+    coef_low_shadow[link] = low;
+    preload_busy = 0;
+  endtask
+
+  task automatic lone_write(int link);
+    longint first;
+    longint step;
+    longint burst;
+    longint predicted;
+    longint placed;
+    logic [63:0] word;
+    int offset;
+    int pair;
+    lone_group[link] = -1;
+    wait_burst(link, first, step);
+    if (link == 1) begin
+      frame_first_drop = first;
+    end
+    burst = first;
+    pair = int'((first - frame_first_drop - 8 * (link - 1) * step + 16 * step) / (32 * step));
+    for (int attempt = 0; attempt < 12 && pair < 16 && lone_group[link] < 0; attempt++) begin
+      word = {16'h2A00 + 16'(link * 16 + pair), 16'h0C00, 16'hF600, 16'(pair * 64)};
+      preload_busy = 1;
+      fork
+        preload_coefficient(link, 7 * 32 + pair, word[31:0]);
+      join_none
+      for (int antenna = 2; antenna < 8; antenna++) begin
+        if (antenna == 7 && !gap_found) begin
+          break;
+        end
+        if (antenna < 7 && gap_found) begin
+          continue;
+        end
+        predicted = burst + step * (antenna - 1);
+        if (gap_found) begin
+          offset = gap_offset;
+        end else if (gap_tried < gap_offsets.size()) begin
+          offset = gap_offsets[gap_tried];
+        end else begin
+          break;
+        end
+        if (predicted + offset - 18 <= cycle) begin
+          continue;
+        end
+        gap_at(link, predicted + offset, placed);
+
+        // the tones may put a second tone where the gap is due, and the offset is then tried again
+        if (!gap_found && placed == predicted + offset) begin
+          gap_tried++;
+        end
+        while (cycle < predicted + 6) begin
+          @(negedge clk);
+        end
+        if (!stalled_near(link, predicted)) begin
+          gap_found = 1;
+          gap_offset = int'(placed - predicted);
+          if (antenna == 7) begin
+            while (preload_busy) begin
+              @(negedge clk);
+            end
+            ring_write(hop_of_link(link), REG_COEF_DATA_HIGH, word[63:32]);
+            write_bank(link, 7 * 32 + pair, word, 0);
+            lone_group[link] = pair;
+          end
+        end
+      end
+      while (preload_busy) begin
+        @(negedge clk);
+      end
+      burst = burst + 32 * step;
+      pair++;
+    end
+    if (lone_group[link] < 0) begin
+      fail($sformatf("link %0d: no ready drop was ever avoided, so no crossbar write was left waiting alone", link));
+    end else begin
+      note($sformatf("link %0d: the group %0d word of antenna 7 waited alone, with the gap %0d cycles from the drop",
+                     link, lone_group[link], gap_offset));
+    end
+  endtask
+
+  task automatic starved_frame_writes();
+    longint start;
+    for (int link = 1; link < 3; link++) begin
+      commit_link(link);
+      feed_antenna[link] = 0;
+      feed_single[link] = 1;
+      feed_scattered[link] = 1;
+    end
+    start_feed(KIND_CASE_DATA);
+    start = cycle;
+    while ((switched_count[1][0] < 2 || switched_count[2][0] < 2) && cycle < start + 4000) begin
+      @(negedge clk);
+    end
+    if (active_bank[1][0] != 0 || active_bank[2][0] != 0) begin
+      fail("antenna 0 of partitions 1 and 2 did not move to bank 0 alone");
+    end
+    expect_frame(0);
+    for (int link = 1; link < 3; link++) begin
+      stall_watch[link] = 1;
+      watch_start[link] = cycle;
+    end
+    gap_offsets.delete();
+    for (int distance = 0; distance <= 10; distance++) begin
+      gap_offsets.push_back(-8 - distance);
+      if (distance > 0 && distance <= 8) begin
+        gap_offsets.push_back(-8 + distance);
+      end
+    end
+    gap_tried = 0;
+    gap_found = 0;
+    enable_solver();
+    lone_write(1);
+    lone_write(2);
+  endtask
+
+  // one symbol of an antenna whose first tones fall in the given group
+  function automatic void push_group_symbol(int link, int antenna, int group);
+    stimulus_t item;
+    int magnitude;
+    claim_stimulus();
+    for (int position = 0; position < SYMBOL_TONES; position++) begin
+      magnitude = 128 * group + 1 + (position / 2) % 127;
+      item = make_tone(link, antenna, position, KIND_RANDOM, 0);
+      item.tone = position % 2 == 0 ? 12'(magnitude) : 12'(-magnitude);
+      stimulus[link].push_back(item);
+    end
+  endfunction
+
   task automatic test_stream_stall();
     longint registered;
     load_case("imbalance");
@@ -2293,12 +2509,20 @@ module iqc_tb;
 
     // a whole later frame, on zero matrices, runs while the stream stands still
     zero_touched_matrices();
+    ring_write(HOP_TOP, REG_SOLVER_CONTROL, 32'h0);
+    for (int link = 1; link < 3; link++) begin
+      for (int group = 0; group < 32; group++) begin
+        if (group < 2 || group > 29) begin
+          write_coefficient(link, group, {16'h3C00, 16'(group * 16), 16'(link * 256), 16'h0040}, 0);
+        end
+      end
+    end
     registered = cycle;
     for (int link = 0; link < LINKS; link++) begin
       push_round(link, KIND_CASE_PILOT, 1, 1);
     end
-    expect_frame(0);
-    start_feed(KIND_CASE_DATA);
+    wait_drained(20000);
+    starved_frame_writes();
     for (int link = 0; link < LINKS; link++) begin
       while (mark_cycle[link] < registered) begin
         @(negedge clk);
@@ -2309,7 +2533,28 @@ module iqc_tb;
       fail("the first stream ended while its ready was low");
     end
     tx_ready_mode = 0;
+    while (streams_started < 2 && cycle < registered + 120000) begin
+      @(negedge clk);
+    end
+    for (int link = 1; link < 3; link++) begin
+      stall_watch[link] = 0;
+      feed_single[link] = 0;
+      feed_scattered[link] = 0;
+      note($sformatf("link %0d: %0d refused offers in the starved frame, %0d at most in a row", link, stall_edges[link],
+                     stall_run_most[link]));
+      if (stall_run_most[link] > 40) begin
+        fail($sformatf("link %0d refused %0d offers in a row while no more than one coefficient write waited", link,
+                       stall_run_most[link]));
+      end
+    end
     wait_frame_applied(2, 120000);
+    stop_feed_and_drain();
+    for (int link = 1; link < 3; link++) begin
+      if (lone_group[link] >= 0) begin
+        push_group_symbol(link, 7, lone_group[link]);
+      end
+    end
+    wait_drained(4000);
     stop_feed_and_drain();
     if (streams_done != 2) begin
       fail($sformatf("%0d streams where 2 are owed", streams_done));
@@ -2851,6 +3096,7 @@ module iqc_tb;
       feed_antenna[link] = 0;
       feed_link[link] = 1;
       feed_scattered[link] = 0;
+      feed_single[link] = 0;
       for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
         switched_count[link][antenna] = 0;
       end
