@@ -2433,6 +2433,67 @@ module iqc_tb;
     end
   endtask
 
+  // A ring write that lands while both words of an antenna step wait must follow them. Its landing is
+  // timed from two ready drops, the one that a lone ring write into the read bank causes in the pause
+  // between bursts and the one of the aimed step, which the ring write should trail by three cycles.
+  int crowded_group [LINKS];
+
+  task automatic crowded_write(int link);
+    longint first;
+    longint step;
+    longint latency;
+    longint sent;
+    longint drop;
+    longint send;
+    int pair;
+    int seen;
+    logic [63:0] word;
+    crowded_group[link] = -1;
+    wait_burst(link, first, step);
+    pair = int'((first - frame_first_drop - 8 * (link - 1) * step + 16 * step) / (32 * step));
+    if (pair > 13) begin
+      fail($sformatf("link %0d: no group pair is left for a ring write among waiting crossbar writes", link));
+      return;
+    end
+    while (cycle < first + 7 * step + 16) begin
+      @(negedge clk);
+    end
+
+    // the word of group 15 is written again by the frame's last group pair
+    ring_write(hop_of_link(link), REG_COEF_ADDRESS, 32'(7 * 32 + 15));
+    coef_address_shadow[link] = 32'(7 * 32 + 15);
+    seen = stall_starts[link].size();
+    ring_write(hop_of_link(link), REG_COEF_DATA_HIGH, 32'h1800_0000);
+    sent = last_send_cycle;
+    while (stall_starts[link].size() <= seen && cycle < sent + 400) begin
+      @(negedge clk);
+    end
+    if (stall_starts[link].size() <= seen) begin
+      fail($sformatf("link %0d: a ring write into the read bank lowered no ready", link));
+      return;
+    end
+    latency = stall_starts[link][seen] - sent;
+
+    word = {16'h2E00 + 16'(link * 16 + pair), 16'hF400, 16'h0A00, 16'(pair * 32)};
+    ring_write(hop_of_link(link), REG_COEF_ADDRESS, 32'(5 * 32 + pair + 1));
+    coef_address_shadow[link] = 32'(5 * 32 + pair + 1);
+    ring_write(hop_of_link(link), REG_COEF_DATA_LOW, word[31:0]);
+    coef_low_shadow[link] = word[31:0];
+
+    // antenna 5 of the next group pair, sent on the ring edge that comes nearest
+    drop = first + 32 * step + 4 * step;
+    send = drop + 3 - latency;
+    send = sent + 8 * ((send - sent + 4) / 8);
+    while (cycle < send - 4) begin
+      @(negedge clk);
+    end
+    ring_write(hop_of_link(link), REG_COEF_DATA_HIGH, word[63:32]);
+    write_bank(link, 5 * 32 + pair + 1, word, 0);
+    crowded_group[link] = pair + 1;
+    note($sformatf("link %0d: ring write sent at cycle %0d for the step whose ready drops at %0d, %0d cycles from send to drop",
+                   link, last_send_cycle, drop, latency));
+  endtask
+
   task automatic starved_frame_writes();
     longint start;
     for (int link = 1; link < 3; link++) begin
@@ -2466,6 +2527,8 @@ module iqc_tb;
     enable_solver();
     lone_write(1);
     lone_write(2);
+    crowded_write(1);
+    crowded_write(2);
   endtask
 
   // one symbol of an antenna whose first tones fall in the given group
@@ -2552,6 +2615,9 @@ module iqc_tb;
     for (int link = 1; link < 3; link++) begin
       if (lone_group[link] >= 0) begin
         push_group_symbol(link, 7, lone_group[link]);
+      end
+      if (crowded_group[link] >= 0) begin
+        push_group_symbol(link, 5, crowded_group[link]);
       end
     end
     wait_drained(4000);
