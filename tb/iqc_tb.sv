@@ -1433,6 +1433,12 @@ module iqc_tb;
     end
   endfunction
 
+  function automatic void push_round_descending(int link, int kind, bit pilot, bit mark);
+    for (int antenna = ANTENNAS - 1; antenna >= 0; antenna--) begin
+      queue_command(link, antenna, kind, pilot, 0, SYMBOL_TONES, 0, SHAPE_TONES, 0, mark && antenna == 0);
+    end
+  endfunction
+
   function automatic void push_broken_symbol(int link, int antenna, int kind, bit pilot, int breaks_percent);
     queue_command(link, antenna, kind, pilot, 0, SYMBOL_TONES, 0, SHAPE_BROKEN, breaks_percent, 0);
   endfunction
@@ -2149,10 +2155,11 @@ module iqc_tb;
     stop_feed_and_drain();
     check_case_frame_words();
 
-    // the next collection's frame must use the zero matrices: every word is the identity
+    // The next collection's frame must use the zero matrices, so every word is the identity. Its
+    // pilots come from antenna 7 down to 0, and no antenna's symbol may be taken for another's.
     registered = cycle;
     for (int link = 0; link < LINKS; link++) begin
-      push_round(link, KIND_CASE_PILOT, 1, 1);
+      push_round_descending(link, KIND_CASE_PILOT, 1, 1);
     end
     expect_frame(0);
 
