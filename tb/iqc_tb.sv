@@ -2991,9 +2991,16 @@ module iqc_tb;
       stream_packet(request_packet(4, 1, REG_COEF_ADDRESS, 32'h0000_00C3), 7, 8'h00);
       ring_send_stream(4);
       expect_silence(60, $sformatf("a packet cut at hop %0d", hop));
+
+      // a busy packet bound past the last node would leave the ring if any byte of it went on
+      stream_packet(first, 7, 8'h00);
+      stream_packet(request_packet(HOP_PAST_LAST + 2, 0, REG_NODE_ID, 32'h0), 7, 8'h00);
+      ring_send_stream(4);
+      expect_response(first, $sformatf("busy node at hop %0d, with a packet bound past the last node", hop));
+      expect_silence(60, $sformatf("a packet bound past the last node that met the busy node at hop %0d", hop));
     end
     for (int hop = 0; hop < 5; hop++) begin
-      ring_expect(hop, REG_RING_DROPPED, 32'h0000_FFFF, 32'h2, "RING_DROPPED after a busy packet and a cut packet");
+      ring_expect(hop, REG_RING_DROPPED, 32'h0000_FFFF, 32'h3, "RING_DROPPED after two busy packets and a cut packet");
       ring_expect(hop, hop == HOP_TOP ? REG_MATRIX_ADDRESS : REG_COEF_ADDRESS, 32'hFFFF_FFFF, 32'h0,
                   "an address register after dropped writes to it");
     end
