@@ -26,9 +26,21 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+# The scan enable tree is kept from repairs, but its last group gathers the clock gates'
+# test enables from all over the partition on one 195 um net. Its slew was estimated at
+# 165 ps and extracted at 321 ps, over the 320 ps limit, so its nets are freed and long
+# wires are cut by length, and its cells stay kept.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+shift_port_hold $port_hold_margins $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

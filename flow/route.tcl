@@ -25,7 +25,14 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists port_hold_margins]} {
+  shift_port_hold $port_hold_margins $hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_hold_margins]} {
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $report.congestion_repair.rpt
 global_connect

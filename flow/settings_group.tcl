@@ -71,8 +71,32 @@ set cts_options {
   max_skew 30
 }
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set max_wire_length 100
 set setup_margin 5
-set hold_margin 20
+set hold_margin 10
+# Input ports get hold margins of their own, from how much their hold slack changed
+# between the global routes and extraction: up to 17 ps at the west edge and up to 6 ps
+# at the east edge, against 8 ps on register paths.
+set port_hold_margins {tone_in_* 20 ring_in_* 20 scan_in* 20 coef_* 6 corr_* 6 tone_out_ready 6}
+
+# The hold repair aims at one margin, so the minimum input delay of each matching port
+# is moved by the difference for the repair that follows. Reading the constraints again
+# restores it.
+proc shift_port_hold {margins common} {
+  foreach {pattern margin} $margins {
+    foreach port [all_inputs -no_clocks] {
+      if {![string match $pattern [get_name $port]]} {
+        continue
+      }
+      set path [find_timing_paths -from $port -path_delay min]
+      if {$path eq ""} {
+        continue
+      }
+      set clock [get_name [get_property $path startpoint_clock]]
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {$common - $margin}] $port
+    }
+  }
+}
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2}
