@@ -357,6 +357,8 @@ module iqc_tb;
   int          streams_started;
   int          streams_done;
   longint      stream_first_cycle;
+  longint      stream_start_cycle;
+  longint      stream_end_cycle;
   bit          tx_held;
   logic [70:0] tx_held_value;
   bit          solver_enable_sent;
@@ -420,6 +422,8 @@ module iqc_tb;
     streams_started = 0;
     streams_done = 0;
     stream_first_cycle = 0;
+    stream_start_cycle = 0;
+    stream_end_cycle = 0;
     tx_ready_mode = 0;
     tx_ready_percent = 100;
     case_loaded = 0;
@@ -742,6 +746,7 @@ module iqc_tb;
     tx_in_stream = 1;
     tx_next_index = 0;
     streams_started++;
+    stream_start_cycle = cycle;
     if (streams_started == 1) begin
       stream_first_cycle = cycle;
     end
@@ -773,6 +778,7 @@ module iqc_tb;
     if (tx_next_index == 128) begin
       tx_in_stream = 0;
       streams_done++;
+      stream_end_cycle = cycle;
     end
   endfunction
 
@@ -2501,6 +2507,19 @@ module iqc_tb;
                    link, last_send_cycle, drop, latency));
   endtask
 
+  // lower bound of the commit that a frame still owes, on every antenna
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  function automatic void commit_not_before(longint low);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+        if (commit_pending[link][antenna]) begin
+          commit_low[link][antenna] = low;
+        end
+      end
+    end
+  endfunction
+
   task automatic starved_frame_writes();
     longint start;
     for (int link = 1; link < 3; link++) begin
@@ -2518,6 +2537,7 @@ module iqc_tb;
       fail("antenna 0 of partitions 1 and 2 did not move to bank 0 alone");
     end
     expect_frame(0);
+    commit_not_before(NEVER);
     for (int link = 1; link < 3; link++) begin
       stall_watch[link] = 1;
       watch_start[link] = cycle;
@@ -2551,8 +2571,16 @@ module iqc_tb;
     end
   endfunction
 
+  // a frame is 2048 stream steps, each of ceil(32 / SOLVER_MULTIPLIERS) cycles, with 2 multipliers the slowest
+  localparam int FRAME_STREAM_STEPS = 16 * 32 * 4;
+  localparam int FEWEST_MULTIPLIERS = 2;
+  localparam int SLOWEST_FRAME_CYCLES = FRAME_STREAM_STEPS * ((32 + FEWEST_MULTIPLIERS - 1) / FEWEST_MULTIPLIERS);
+  localparam int FRAME_FILL_MARGIN = 1000;
+
   task automatic test_stream_stall();
     longint registered;
+    longint frame_begun;
+    int stalled_index;
     load_case("imbalance");
     power_on();
     load_case_matrices();
@@ -2574,6 +2602,7 @@ module iqc_tb;
     while (!all_switched()) begin
       @(negedge clk);
     end
+    stalled_index = tx_next_index;
     wait_cycles(4200);
     stop_feed_and_drain();
 
@@ -2598,13 +2627,33 @@ module iqc_tb;
         @(negedge clk);
       end
     end
-    wait_cycles(20000);
-    if (streams_done != 0) begin
-      fail("the first stream ended while its ready was low");
-    end
-    tx_ready_mode = 0;
-    while (streams_started < 2 && cycle < registered + 120000) begin
+
+    // The lone and crowded writes wait for the frame's crossbar bursts, so the frame has started by now.
+    // The stall then outlasts its work at the fewest accepted multipliers, and its end must wait.
+    frame_begun = cycle;
+    while (cycle < frame_begun + SLOWEST_FRAME_CYCLES + FRAME_FILL_MARGIN) begin
       @(negedge clk);
+    end
+    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0001_0003,
+                "SOLVER_STATUS with the frame's end held behind the stalled stream");
+    if (streams_done != 0 || streams_started != 1 || tx_next_index != stalled_index) begin
+      fail($sformatf("the stalled stream moved: %0d streams started, %0d done, word %0d owed after %0d",
+                     streams_started, streams_done, tx_next_index, stalled_index));
+    end
+    commit_not_before(cycle);
+    note($sformatf("ready held low from the frame's bursts at cycle %0d to cycle %0d", frame_begun, cycle));
+    tx_ready_mode = 0;
+    while (streams_started < 2 && cycle < registered + 160000) begin
+      @(negedge clk);
+    end
+    if (streams_started < 2) begin
+      fail("no stream after the stalled one");
+    end else if (stream_start_cycle - stream_end_cycle > 64) begin
+      fail($sformatf("the held frame's stream started %0d cycles after the stalled stream's last word, so the frame was not held",
+                     stream_start_cycle - stream_end_cycle));
+    end else begin
+      note($sformatf("the held frame's stream starts %0d cycles after the stalled stream's last word",
+                     stream_start_cycle - stream_end_cycle));
     end
     for (int link = 1; link < 3; link++) begin
       stall_watch[link] = 0;
