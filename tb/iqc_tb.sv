@@ -2226,6 +2226,7 @@ module iqc_tb;
       if (streams_done != 2) begin
         fail($sformatf("%0d streams where 2 are owed", streams_done));
       end
+      flat_pilot_frame();
     end
     if (mask3 == 8'h00) begin
       ring_expect(hop_of_link(3), REG_STATUS, 32'hFF00_0003, 32'h0000_0000, "STATUS of the partition with no enabled antenna");
@@ -2235,6 +2236,114 @@ module iqc_tb;
     end
     check_pair_errors();
     check_nothing_dropped();
+  endtask
+
+  // pilot of one stream as two sign bits (I, Q), set for -1
+  function automatic logic [1:0] pilot_signs(int stream, logic [11:0] tone);
+    logic [11:0] magnitude;
+    logic [10:0] u;
+    logic code_i;
+    logic code_q;
+    logic flip;
+    logic walsh;
+    magnitude = tone[11] ? -tone : tone;
+    u = magnitude[10:0];
+    code_i = ^(u & 11'h6B5) ^ (u[3] & u[8]) ^ (u[0] & u[6]);
+    code_q = ^(u & 11'h52E) ^ (u[2] & u[9]) ^ (u[5] & u[10]);
+    flip = u[2] ^ u[3];
+    walsh = ^(2'(stream) & tone[1:0]);
+    if (tone[11]) begin
+      return {code_q ^ flip ^ walsh, code_i ^ flip ^ walsh};
+    end
+    return {code_i ^ walsh, code_q ^ walsh};
+  endfunction
+
+  // every group from 1 to 15 on some antenna of every link, so pilot bits 7 to 10 take both values
+  function automatic int flat_group(int link, int antenna);
+    return 1 + (8 * link + antenna) % 15;
+  endfunction
+
+  // constant gain of each stream at each antenna, never zero
+  function automatic int flat_gain(int link, int antenna, int stream, bit imaginary);
+    int index;
+    index = 8 * link + antenna + (imaginary ? 2 * stream : stream);
+    if (imaginary) begin
+      return index % 3 - 1;
+    end
+    return index % 3 == 2 ? -1 : 1 + index % 3;
+  endfunction
+
+  // The four streams' pilots summed over flat channels, at 128g + 16 <= |k| < 128g + 128. Every word then
+  // holds whole aligned runs of 16 tones, over which the mirror cross-sum is zero. The run from 128g is
+  // left out because tone -128g falls in group 32 - g.
+  localparam int FLAT_PAIRS = 112;
+  localparam int FLAT_LEVEL = 1000;
+
+  function automatic void push_flat_pilot_symbol(int link, int antenna);
+    stimulus_t item;
+    int magnitude;
+    int value_i;
+    int value_q;
+    int gain_i;
+    int gain_q;
+    int pilot_i;
+    int pilot_q;
+    logic [1:0] signs;
+    for (int position = 0; position < 2 * FLAT_PAIRS; position++) begin
+      magnitude = 128 * flat_group(link, antenna) + 16 + position / 2;
+      item = make_tone(link, antenna, position, KIND_RANDOM, 1);
+      item.tone = position % 2 == 0 ? 12'(magnitude) : 12'(-magnitude);
+      item.last = position == 2 * FLAT_PAIRS - 1;
+      value_i = 0;
+      value_q = 0;
+      for (int stream = 0; stream < 4; stream++) begin
+        gain_i = flat_gain(link, antenna, stream, 0);
+        gain_q = flat_gain(link, antenna, stream, 1);
+        signs = pilot_signs(stream, item.tone);
+        pilot_i = signs[1] ? -1 : 1;
+        pilot_q = signs[0] ? -1 : 1;
+        value_i += gain_i * pilot_i - gain_q * pilot_q;
+        value_q += gain_i * pilot_q + gain_q * pilot_i;
+      end
+      item.data = {16'(FLAT_LEVEL * value_i), 16'(FLAT_LEVEL * value_q)};
+      stimulus[link].push_back(item);
+    end
+  endfunction
+
+  // Without imbalance and over flat channels, every receive and transmit word must be exactly a = 16384,
+  // b = 0. The matrices of the touched groups pass the correlations through.
+  task automatic flat_pilot_frame();
+    logic [255:0] identity;
+    identity = '0;
+    for (int row = 0; row < 4; row++) begin
+      identity[16 * (5 * row) +: 16] = 16'h4000;
+    end
+    for (int group = 1; group < 31; group++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        write_matrix(stream * 32 + group, identity);
+      end
+    end
+    claim_stimulus();
+    for (int link = 0; link < LINKS; link++) begin
+      for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+        push_flat_pilot_symbol(link, antenna);
+      end
+    end
+    expect_frame(0);
+    start_feed(KIND_CASE_DATA);
+    wait_frame_applied(3, 120000);
+    stop_feed_and_drain();
+    if (streams_done != 3) begin
+      fail($sformatf("%0d streams where 3 are owed", streams_done));
+    end
+
+    // compensated data at each antenna's groups g and 31 - g reads the receive words
+    for (int link = 0; link < LINKS; link++) begin
+      for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+        push_group_symbol(link, antenna, flat_group(link, antenna));
+      end
+    end
+    wait_drained(8000);
   endtask
 
   // One symbol of antenna 2 at 128 < |k| < 256, the same on links 0 and 1. Tone -128 is left out
