@@ -230,3 +230,4 @@ FORCE:
 include flow/checks.mk
 include flow/ci.mk
 include flow/own.mk
+include flow/handoff.mk
