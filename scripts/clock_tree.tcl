@@ -68,6 +68,70 @@ foreach partition $partitions {
   }
   puts $stream [format "%-10s clock pin %.1f ps" $partition [tcl::mathfunc::min {*}$times]]
 }
+
+# port registers, the first register behind an input and the last ahead of an output
+set register_time {}
+foreach items [dict values $arrivals] {
+  foreach item $items {
+    if {[file tail [lindex $item 2]] ne "clk"} {
+      dict set register_time [file dirname [lindex $item 2]] [lindex $item 0]
+    }
+  }
+}
+proc port_registers {pins} {
+  global register_time
+  set found {}
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "input"} {
+      set reached [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      set reached [get_fanin -to $pin -startpoints_only -flat]
+    }
+    foreach end $reached {
+      set cell [file dirname [get_full_name $end]]
+      if {[dict exists $register_time $cell]} {
+        dict set found $cell [dict get $register_time $cell]
+      }
+    }
+  }
+  return $found
+}
+
+# partition ports on clk, then the top's data ports by placement
+set other_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out* ring_in_* ring_out_*}
+set port_means {}
+puts $stream ""
+puts $stream [format "%-10s %-10s %9s %9s %9s %9s" placement ports registers earliest mean latest]
+foreach partition $partitions {
+  set pins {}
+  foreach pin [get_pins $partition/*] {
+    set name [string range [get_full_name $pin] [string length $partition/] end]
+    if {[lsearch -glob $other_ports $name] < 0} {
+      lappend pins $pin
+    }
+  }
+  dict set port_means $partition partition [port_registers $pins]
+}
+foreach port [get_ports {tone_in* tone_out* tx_coef_*}] {
+  foreach {cell time} [port_registers [list $port]] {
+    set place [expr {[regexp {^(u_group[0-3])/} $cell -> partition] ? $partition : "band"}]
+    dict set port_means $place top $cell $time
+  }
+}
+foreach place [concat $partitions band] {
+  foreach side {partition top} {
+    if {![dict exists $port_means $place $side]} {
+      continue
+    }
+    set times [lsort -real [dict values [dict get $port_means $place $side]]]
+    if {[llength $times] == 0} {
+      puts "FAIL clock_tree: no port register of clk in $place"
+      exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $stream [format "%-10s %-10s %9d %9.1f %9.1f %9.1f" $place $side [llength $times] [lindex $times 0] $mean [lindex $times end]]
+  }
+}
 close $stream
 
 set all [lsort -real -index 0 $all]
