@@ -2,107 +2,353 @@ Solleret-IQC integration notes
 ==============================
 
 These notes are for the owners of the upstream FFT, the MIMO detector and the
-chip that places ``iqc_top``. The ports and protocols are given in the
-interface specification, and the arithmetic in the specification.
+chip that places ``iqc_top``. The ports and protocols are specified in the
+interface specification, and the arithmetic in the specification. Figures
+below come from the second run of ``make signoff`` from a clean checkout, at
+commit 8b24180, unless a section says otherwise.
 
-Outline and pins
-----------------
+Outline
+-------
 
 ``iqc_top`` is a rectangle of 159.9 x 626.16 um with its core inset by
-1.08 um. The four partitions stand in one column on the west side,
-``u_group0`` at the south, with the top's own logic and SRAMs in a band
-between rows 1 and 2. Signals route on M2 to M7, and M8 and M9 carry power.
+1.08 um. The four partitions (``iqc_group``, 126.9 x 126.9 um each) stand in
+one column at x = 8 um, ``u_group0`` at the south. Rows 0 and 1 are placed
+unmirrored, and rows 2 and 3 mirrored about the x axis (MX), so the
+partitions' west and east edges stay in place. The top's own logic and its
+four SRAMs fill a band between rows 1 and 2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Neighbour
-   * - west
-     - ``tone_in0_*`` to ``tone_in3_*``, each link beside its own partition,
-       ``tone_in0_*`` at the south
-     - the FFT, which abuts
-   * - east
-     - ``tone_out0_*`` to ``tone_out3_*`` beside their partitions, and
-       ``tx_coef_*``
-     - the detector, across a channel
-   * - south
-     - ``clk`` within 10 um of the lower-left corner, ``ring_clk``,
-       ``rst_n``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - the clock generator and the ring master
+   * - Item
+     - x (um)
+     - y (um)
+   * - ``u_group0``, R0
+     - 8.0 to 134.9
+     - 8.016 to 134.916
+   * - ``u_group1``, R0
+     - 8.0 to 134.9
+     - 144.912 to 271.812
+   * - band
+     - 1.08 to 158.82
+     - 271.812 to 359.316
+   * - ``u_group2``, MX
+     - 8.0 to 134.9
+     - 359.316 to 486.216
+   * - ``u_group3``, MX
+     - 8.0 to 134.9
+     - 496.212 to 623.112
 
-The exact pin shapes are in the top's LEF, which ``make final-top`` writes
-beside the GDS.
+The west strip (8 um) carries the clock trunk and the ring and scan returns,
+and the east strip (25 um) the correlation and coefficient buses of rows 0
+and 3. Signals route on M2 to M7 and may cross the partitions on M7. M8 and M9
+carry power only.
+
+Pins
+----
+
+Pin positions are read from the top's final DEF. The top's LEF, which
+``make handoff`` writes with the other hand-off views, holds the pin shapes.
+The tone and coefficient pins alternate between M4 and M6 along the west and
+east edges, and the south pins use M5 and M7. Each tone link lies beside its
+own partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``tone_in0_*``
+     - 51
+     - west
+     - M4, M6
+     - y = 50.69 to 69.53
+   * - ``tone_in1_*``
+     - 51
+     - west
+     - M4, M6
+     - y = 187.58 to 206.37
+   * - ``tone_in2_*``
+     - 51
+     - west
+     - M4, M6
+     - y = 424.70 to 443.54
+   * - ``tone_in3_*``
+     - 51
+     - west
+     - M4, M6
+     - y = 561.66 to 580.44
+   * - ``tone_out0_*``
+     - 51
+     - east
+     - M4, M6
+     - y = 96.00 to 100.15
+   * - ``tone_out1_*``
+     - 51
+     - east
+     - M4, M6
+     - y = 232.83 to 237.09
+   * - ``tx_coef_*``
+     - 73
+     - east
+     - M4, M6
+     - y = 307.97 to 319.13
+   * - ``tone_out2_*``
+     - 51
+     - east
+     - M4, M6
+     - y = 393.98 to 398.24
+   * - ``tone_out3_*``
+     - 51
+     - east
+     - M4, M6
+     - y = 530.94 to 535.20
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x = 3.07 to 3.10
+   * - ``scan_in``, ``scan_out``, ``ring_in_*``, ``ring_out_*``
+     - 38
+     - south
+     - M5, M7
+     - x = 7.01 to 9.05
+   * - ``ring_rst_n``
+     - 1
+     - south
+     - M5
+     - x = 16.22 to 16.25
+   * - ``rst_n``
+     - 1
+     - south
+     - M5
+     - x = 36.67 to 36.70
+   * - ``ring_clk``
+     - 1
+     - south
+     - M5
+     - x = 42.05 to 42.07
+   * - ``test_mode``
+     - 1
+     - south
+     - M5
+     - x = 46.18 to 46.20
+   * - ``scan_en``
+     - 1
+     - south
+     - M7
+     - x = 83.07 to 83.10
+   * - ``VDD``
+     - 7 straps
+     - over the block
+     - M9
+     - x = 7.68 to 137.28 at 21.6 um pitch, y = 1.07 to 625.06
+   * - ``VSS``
+     - 8 straps
+     - over the block
+     - M9
+     - x = 5.08 to 156.28 at 21.6 um pitch, y = 1.07 to 625.06
+
+``clk`` is fixed within 10 um of the lower-left corner, beside the radio
+unit's clock generator. A tone link holds ``data[31:0]``, ``antenna[2:0]``,
+``tone[11:0]``, ``pilot``, ``last``, ``valid`` and ``ready``, and the
+coefficient port ``data[63:0]``, ``index[6:0]``, ``valid`` and ``ready``.
+
+Tone links
+----------
+
+A tone transfers on a rising edge of ``clk`` where ``valid`` and ``ready``
+are both high. The FFT sends each antenna's symbol contiguously on the link
+of its group, in mirror pairs: a tone k, then -k (the 12-bit negation) on the
+next cycle, with the same antenna and pilot flag. The ``last`` flag of a
+symbol is carried by the second tone of its last pair.
+
+Tone k = 0 has no mirror and is sent twice, as the pair (0, 0), and it
+returns twice on the egress. The index -2048 is sent the same way, as the
+pair (-2048, -2048).
+
+``tone_inN_ready`` changes only between pairs, so when it is high at a pair's
+first tone, it is high in the next cycle too. The FFT may lower ``valid`` only
+between pairs. A pair that breaks this rule loses its first tone, which is
+neither compensated nor correlated, and ``PAIR_ERRORS`` counts it. The tone
+that broke the pair starts a new pair. Tones in the FFT's natural order keep
+``ready`` high at one tone per clock.
+
+On the egress the detector may lower ``tone_outN_ready`` in any cycle, also
+inside a pair. Tones leave in the order they arrived, none lost or repeated.
+With the egress ready a tone takes 9 clock edges from the west pins to the
+east pins, against the specification's limit of 14.
+
+Transmit coefficient stream
+---------------------------
+
+After each solve frame the block streams the 128 new transmit mirror
+coefficient words on ``tx_coef_*``, in index order from 0 to 127, where the
+index is stream x 32 + group. Each word holds a and b as four Q2.14 values
+(``[63:48]`` a I, ``[47:32]`` a Q, ``[31:16]`` b I, ``[15:0]`` b Q).
+
+A word transfers when ``tx_coef_valid`` and ``tx_coef_ready`` are both high.
+While ``tx_coef_valid`` is high and ``tx_coef_ready`` low, the data and index
+are held. The detector may hold ``tx_coef_ready`` low for any time, but the
+end of the next solve frame then waits for the stream's last word, so that
+no stream mixes two frames. While that frame end waits, the correlation
+memories stay held, and pilot symbols that start meanwhile are not
+accumulated and are counted in ``SKIPPED_SYMBOLS``.
 
 Timing at the ports
 -------------------
 
-Port budgets count from the mean arrival of ``clk`` at the block's registers,
-not from the ``clk`` pin. The FFT's and the detector's budgets below hold
-only if their own clocks reach their registers at that same mean arrival, so
-the chip's clock tree must balance the three blocks to it. The arrival is
-reported by the sign-off run of the top as the figure
-``clock_arrival_clk_func_SS_ns``.
+Every budget counts from the mean arrival of ``clk`` at the block's
+registers, not from the ``clk`` pin. The FFT's and the detector's budgets
+hold only if their own clocks reach their registers at that same mean
+arrival, so the chip's clock tree must balance the three blocks to it.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Outside the block (max)
-     - Outside the block (min)
+     - Outside the block, maximum
+     - Outside the block, minimum
      - Driver and load
    * - ``tone_in*`` inputs, ``tone_in*_ready`` output
      - 325 ps (40% of the period)
      - 0
-     - BUFx4 drive, 3 fF load
+     - BUFx4 drive, 4 fF load
    * - ``tone_out*`` outputs, ``tone_out*_ready`` input
      - 405 ps (50%)
      - 0
      - BUFx4 drive, 8 fF load
-   * - ``tx_coef_*``
+   * - ``tx_coef_*`` outputs, ``tx_coef_ready`` input
      - 405 ps (50%)
      - 0
      - BUFx4 drive, 8 fF load
    * - ``ring_in_*``, ``ring_out_*``
-     - 45% of the ``ring_clk`` period
+     - 45% of the ``ring_clk`` period (2,930 ps)
      - 0
      - BUFx4 drive, 4 fF load
 
+The mean register arrival is reported by the top's sign-off as
+``clock_arrival_clk_func_SS_ns``, and the flat timing of both levels gives
+the mean at the registers behind each group of pins. The top has no register
+on the tone path, so the tone registers lie inside the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Mean arrival from ``clk`` at SS (ps)
+   * - every port register of the top, sign-off of ``iqc_top``
+     - 396.1 (305.8 at TT, 258.0 at FF)
+   * - tone registers of link 0 (``u_group0``), flat
+     - 388.7
+   * - tone registers of link 1 (``u_group1``), flat
+     - 387.9
+   * - tone registers of link 2 (``u_group2``), flat
+     - 384.4
+   * - tone registers of link 3 (``u_group3``), flat
+     - 383.7
+   * - transmit stream registers (band), flat
+     - 399.0
+
+The chip's clock must reach the FFT's and the detector's registers at the
+sign-off figure, 396.1 ps after it reaches ``clk`` at SS. The flat means of
+the tone registers lie 7.4 to 12.4 ps before it, and that of the transmit
+stream registers 2.9 ps after it. A neighbour clocked at the sign-off figure
+is thus slightly late against the tone registers, which takes from the setup
+margin of the tone inputs and adds to their hold margin. Against the
+partitions' own mean the tone inputs keep at least 118.3 ps on the maximum
+side at SS and only 2.9 ps on the minimum side at FF (see the record of the
+partition port budgets), so the FFT's clock must never arrive earlier than
+the mean of its link's tone registers.
+
 ``tone_out*_ready`` and ``tx_coef_ready`` act on the output handshake in the
 same cycle, so the detector's ready must arrive within its budget. Every other
-port is registered inside the block.
+port is registered inside the block. The minimum budgets are 0, so a
+neighbour must never drive a change before its own mean clock arrival.
 
-Protocol duties of the neighbours
----------------------------------
+Ring
+----
 
-The FFT sends each antenna's symbol contiguously, in mirror pairs on
-consecutive cycles (k, then -k, with k = 0 sent twice), and may lower valid
-only between pairs. A broken pair loses its first tone. Tones in the FFT's
-natural order keep ready high at one tone per clock.
+The ring carries register accesses from a master outside the block in
+``ring_clk`` (153.6 MHz, asynchronous to ``clk``). A packet is seven bytes on
+consecutive cycles, with ``start`` on the first byte and ``valid`` on all
+seven. It enters at ``ring_in_*``, visits ``u_group0``, ``u_group1``, the
+top's node, ``u_group2`` and ``u_group3`` (hop counts 0 to 4), and the
+responses leave at ``ring_out_*``. The master must wait for each response
+before it sends the next packet, and a packet that meets a busy node is
+dropped and counted in ``RING_DROPPED``.
 
-The detector may hold ``tone_out*_ready`` and ``tx_coef_ready`` low for any
-time. A stalled transmit stream holds back the end of the next solve frame,
-and with it the release of the correlation memories, so pilot symbols that
-arrive meanwhile are skipped and counted.
+Before the first solve the master loads the matrices, sets each partition's
+``ANTENNA_ENABLE`` and then the solver enable in ``SOLVER_CONTROL``.
 
-The ring master sends one packet at a time and waits for its response at
-``ring_out`` before it sends the next. Before the first solve it loads the
-matrices, sets each partition's ``ANTENNA_ENABLE`` and then the solver enable.
+Resets and test pins
+--------------------
 
-Resets
-------
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous and active low, and each must be held low for at least 4
+``ring_clk`` cycles (26.1 ns), which covers 32 ``clk`` cycles. Both must be
+asserted at power-up, since the state of each domain is unknown until it has
+been reset. Either may also be asserted alone.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must each be
-held for at least 4 ``ring_clk`` cycles (26.1 ns). Both must be asserted at
-power-up. ``test_mode`` must be 0 in function mode.
+While the core domain is in reset, ``tone_in*_ready``, ``tone_out*_valid``
+and ``tx_coef_valid`` are low, and ring requests to a node's registers are
+answered with status 1. After ``rst_n`` rises, ``tone_in*_ready`` rises after
+the fourth ``clk`` edge, and the first tone can transfer at the fifth. After
+``ring_rst_n`` rises, the ring takes a packet from the fourth ``ring_clk``
+edge. Packets on the ring during a ring reset are lost.
+
+``test_mode`` must be 0 and ``scan_en`` 0 in function mode. Scan shift runs
+at 100 MHz with eight chains on ``clk`` and one on ``ring_clk``
+(``scan_in[8]``, ``scan_out[8]``).
 
 Power
 -----
 
-The top's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch. The
-static drop limit of 3% is shared as 1.0% inside each partition and 2.0% at
-the top, so the chip's bumps must feed the M9 straps along the whole column.
-The macro power used for the drop analysis is an estimate on abstract SRAM
-models.
+The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch
+over the whole column (7 for VDD and 8 for VSS). The chip's grid and bumps
+must hold every strap at the supply along its whole length, since the drop
+analysis of the top takes each M9 strap as an ideal source.
+
+The specification allows 3% of static drop on each rail, shared as 1.0%
+inside each partition and 2.0% at the top. Both shares are measured from
+ideal M9 straps, so the specification leaves no share of the 3% to the
+chip's grid and bumps. The measured sum below leaves 1.24% on VDD and 1.44%
+on VSS of the 3% unused, which chip integration may give to its own grid as
+long as it treats the sum as an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Sum
+   * - VDD
+     - 0.37%
+     - 1.39%
+     - 1.76% (12.3 mV)
+   * - VSS
+     - 0.30%
+     - 1.25%
+     - 1.56% (10.9 mV)
+
+The block draws 232 mW at 0.7 V and TT on the workload test: 47.4 mW in
+each partition and 37.7 mW in the top's four SRAMs, with 5 mW in the top's
+own cells.
+
+Estimates
+---------
+
+These figures rest on abstract or typical-only SRAM models and are
+estimates:
+
+* every path into or out of an SRAM, since the SRAMs have a typical timing
+  view only, which the constraints derate by 10% at SS and FF;
+* the power of the block and of each partition, since the SRAM power is the
+  specification's figure per macro plus what the abstract Liberty model
+  states;
+* the static drop of each level and its sum, which rest on that power, and
+  the sum also because neither level's analysis sees the other's grid.
