@@ -84,6 +84,60 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 4,814
+   * - ``iqc_top``
+     - M7 straps at 5.4 um and M8 at 10.8 um (commit 5c476ba, see top_ir.rst)
+     - GDS, sign-off power, ir, levels, routing, drc, lvs, slack (all pass)
+     - +17.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not read
+   * - ``iqc_group``
+     - hold margins by kind of endpoint (see group_utilization.rst)
+     - GDS, views, sign-off (only record failed)
+     - +13.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,238
+   * - ``iqc_group``
+     - first clean checkout, commit 79cabfb
+     - GDS, views, SIGNOFF PASS
+     - +0.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,408
+   * - ``iqc_top``
+     - first clean checkout, commit 79cabfb
+     - GDS, sign-off (only record failed)
+     - +21.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 4,856
+   * - ``iqc_group``
+     - second clean checkout, commit 8b24180
+     - GDS, views, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,238
+   * - ``iqc_top``
+     - second clean checkout, commit 8b24180
+     - GDS, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,871
 
 Records
 -------
@@ -91,6 +145,15 @@ Records
 - ``group_route.rst``: SRAM clocks, port buffers and the hold margin of the
   partition.
 - ``top_trunk.rst``: how the band's tree is built below the top's trunk.
+- ``top_backpressure.rst``: the back-pressure run that failed on the
+  synthesis reading and the netlists, traced to a race in the testbench.
+- ``top_ir.rst``: where the top's static drop accrued, and the grid that
+  halved it.
+- ``group_utilization.rst``: hold buffers by stage and the hold margins
+  derived for each kind of endpoint.
+- ``group_setup.rst``: the partition's twenty worst setup paths.
+- ``clean_signoff.rst``: the two runs of ``make signoff`` from a clean
+  checkout.
 
 In the last top run the sign-off measured 396 ps of clock latency and 21 ps
 of skew over the top's own registers, 40 ps of clock slew and 1.80% of
@@ -118,3 +181,9 @@ static drop read 2.71% on VDD and 2.55% on VSS against the top's 2.0%, with
    FAIL  ir           0 of 2 items passed, 357 s
            fail drop/VDD: 2.7083 % (at most 2), 19 mV at u_group0 (71.451, 69.393)
            fail drop/VSS: 2.5453 % (at most 2), 17.8 mV at u_group3 (71.45, 559.419)
+
+The second run of ``make signoff`` from a clean checkout, at commit 8b24180,
+gave SIGNOFF PASS at both levels, and every own check, the scan shift
+simulation and the four-state reset check passed with it
+(``clean_signoff.rst``). Its figures are in ``signoff.csv``, written by that
+run with ``--record``, and the layout pictures are of its routed databases.

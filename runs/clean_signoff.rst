@@ -1,0 +1,155 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` was run twice from a fresh clone with an empty build
+folder, four threads for synthesis and layout, and ``SIGNOFF_ARGS=--record``.
+It rebuilds both levels to GDS, runs the sign-off command on the partition
+and then on the top, and then the project's own checks, the scan shift
+simulation and the four-state reset check, each with its bad input.
+
+First run
+---------
+
+Commit 79cabfb, with the new pilot generator, the restored assertions and the
+top's new grid, but the partition's earlier hold margin of 20 ps.
+
+.. code-block:: text
+
+   PASS layout_group (102 s)
+   PASS signoff_group (1085 s)
+   PASS layout_top (128 s)
+   FAIL signoff_top (883 s), see build/signoff_steps/signoff_top.log
+       FAIL  record       0 of 1 items passed, 0 s
+   FAIL own_checks (1330 s), see build/signoff_steps/own_checks.log
+       FAIL budget max func SS u_group0: worst scan_in[2], outside 596.6 ps against 569.7 ps, margin -27.0 ps, 4 ports over
+       FAIL utilization iqc_group: 62.36% of the core, allowed 45% to 62%
+   7 passed, 2 failed
+
+It took 3,993 s. The partition gave SIGNOFF PASS with +0.1 ps of setup at
+SS and +8.2 ps of hold at FF. The top passed 29 checks and failed only
+``record``, whose open item no longer had anything under it once the run
+recorded its figures. The row was removed.
+
+Two own checks failed. The partition filled 62.36% of its core, since the new
+pilot netlist took the same 20 ps hold margin everywhere (see the partition's
+utilization record). The scan inputs of ``u_group0``, which lies beside the
+scan pins at the south edge, reached the partition 27 ps after the 70% of
+the period that its budget leaves outside in the function mode. The
+partition's sign-off and the top's passed, since each times only its own
+side.
+
+Both moved with the partition's hold repair. With the margins derived for each
+kind of endpoint, the same top flow on the new partition gave +2.0 ps on that
+budget (an own check on a layout outside this run), and the utilization
+check passed at 61.27%.
+
+Second run
+----------
+
+Commit 8b24180, with the partition's derived hold margins and the testbench's
+later checks.
+
+.. code-block:: text
+
+   PASS layout_group (311 s)
+   PASS signoff_group (759 s)
+   PASS layout_top (119 s)
+   PASS signoff_top (910 s)
+   PASS own_checks (1535 s)
+   PASS own_checks_bad (535 s)
+   PASS scan_shift (4 s)
+   PASS scan_shift_bad (2 s)
+   PASS reset_xcheck_netlist (1 s)
+   9 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 4,176 s, with continuous integration running beside it for the first
+22 minutes. The partition's figures equal those of the layout on which the
+hold margins were derived, so the flow repeats exactly from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run, ``iqc_group``
+     - Second run, ``iqc_group``
+     - First run, ``iqc_top``
+     - Second run, ``iqc_top``
+   * - setup at SS (ps)
+     - +0.1
+     - +13.7
+     - +21.6
+     - +7.8
+   * - hold at FF (ps)
+     - +8.2
+     - +8.3
+     - +10.5
+     - +9.5
+   * - cell area (um2)
+     - 5,408
+     - 5,238
+     - 4,856
+     - 4,871
+   * - static drop
+     - 
+     - 0.37%
+     - 
+     - 1.39%
+   * - utilization of the core (own check)
+     - 62.36%
+     - 61.27%
+     - 74.58%
+     - 74.59%
+   * - worst port budget margin, function mode at SS (own check)
+     - 
+     - +2.0 ps
+     - -27.0 ps
+     - 
+   * - flat setup and hold, function mode (own check)
+     - +26.3, +10.5 ps
+     - +15.1, +8.2 ps
+     - 
+     - 
+
+The top's setup fell from +21.6 to +7.8 ps on the new partition views. Its
+worst path runs from the ``tx_coef_ready`` port into the transmit stream
+through hold buffers, as in the grid's record.
+
+Surviving mutants
+-----------------
+
+Both mutant checks pass their bars: 29 of 30 and 19 of 20 in the partition,
+29 of 30 and 18 of 20 at the top. The survivors and why the testbench does
+not reach them from the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why it is not seen
+   * - top, 20
+     - ``u_group1.u_ring_reset.stage[0]`` stuck at 1
+     - partition 1 releases its ring reset one ``ring_clk`` edge early, but
+       it only receives ring bytes from partition 0, which is still in reset
+       on that edge and idle afterwards
+   * - top, 94
+     - the top's ring node does not go idle after the seventh byte
+     - its input is partition 1's ring output, which only ever carries whole
+       packets; trailing bytes are stopped at partition 0, which
+       test=reset_ring checks
+   * - top, 108
+     - the register request of a ring node keeps no reset
+     - the request can only be high in the first cycle of a reset, since the
+       core is disarmed at the same edge, and all that it drives is in reset
+       then
+   * - partition, 18
+     - ``corr_enabled`` keeps no reset
+     - it falls one cycle late when reset is asserted, but the top's crossbar
+       samples it into a register held in reset in the same cycles
+   * - partition, 107
+     - the coefficient cache fills during pass-through tones
+     - pass-through tones still use the pass word and the cache is refilled
+       at every bank switch, so only an extra memory read results, which the
+       specification allows
