@@ -153,3 +153,18 @@ not reach them from the pins:
      - pass-through tones still use the pass word and the cache is refilled
        at every bank switch, so only an extra memory read results, which the
        specification allows
+
+Release bars
+------------
+
+On the databases of the second run, ``signoff run --release`` gave SIGNOFF
+PASS at both levels: 29 checks at the partition and 30 at the top, the
+``record`` check comparing every figure with ``signoff.csv`` (18 of 18 items
+at the top). Those runs were made in the same clean checkout, at commit
+8b24180; release 1.0 itself, with its own run at the release commit, is not
+cut yet.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
