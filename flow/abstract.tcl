@@ -24,6 +24,18 @@ set stream [open [file join $out_dir ${design}_clock_$::env(FLOW_CORNER).txt] w]
 puts $stream [format %.2f [mean_clock_arrival clk $corner]]
 close $stream
 
+# The top places the same abstract in R0 and MX rows, and the written LEF states no
+# symmetry, so mirroring about x is allowed here.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers [file join $out_dir $design.lef]
+  set lef_file [file join $out_dir $design.lef]
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set stream [open $lef_file]
+  set lef [read $stream]
+  close $stream
+  if {![regsub -line {^(\s*CLASS BLOCK ;)$} $lef "\\1\n  SYMMETRY X ;" lef]} {
+    error "no CLASS BLOCK line in $lef_file"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream $lef
+  close $stream
 }

@@ -67,12 +67,8 @@ endef
 $(HANDOFF_GROUP)/iqc_group.gds: FORCE
 	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/final.gds,cp $(HANDOFF_FLOW)/iqc_group/final.gds $@)
 
-# The abstract serves the R0 and the MX rows, so it must allow the mirror about x, which
-# the written LEF does not state.
 $(HANDOFF_GROUP)/iqc_group.lef: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/iqc_group.lef,\
-	  if grep -q "^ *SYMMETRY" $(HANDOFF_FLOW)/iqc_group/iqc_group.lef; then cp $(HANDOFF_FLOW)/iqc_group/iqc_group.lef $@; \
-	  else sed '/^ *CLASS BLOCK ;/a\  SYMMETRY X ;' $(HANDOFF_FLOW)/iqc_group/iqc_group.lef > $@; fi)
+	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/iqc_group.lef,cp $(HANDOFF_FLOW)/iqc_group/iqc_group.lef $@)
 
 $(HANDOFF_GROUP)/iqc_group.v: FORCE
 	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_group/layout/final.v,cp $(HANDOFF_SIGNOFF)/iqc_group/layout/final.v $@)
