@@ -1,10 +1,8 @@
 #!/bin/bash
 # runs every continuous-integration step, even after a failure, and ends with one count line
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -rf build/ci/results
+mkdir -p build/ci/results
 
 step() {
     local name=$1
@@ -12,26 +10,53 @@ step() {
     local log=build/ci/$name.log
     local start=$(date +%s)
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($(( $(date +%s) - start )) s)"
+        echo "PASS $name ($(( $(date +%s) - start )) s)" > build/ci/results/$name
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
-        tail -25 "$log" | sed 's/^/    /'
+        {
+            echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+            tail -25 "$log" | sed 's/^/    /'
+        } > build/ci/results/$name
     fi
 }
 
-step model make model-test
-step function_group make function-group
-step function_top make function-top
-step flow make ci-flow
-step equivalence make equivalence-group
-step early make early-ci
-step floorplan_top make floorplan-check-top
-step reset_xcheck make xcheck-rtl
-step reset_xcheck_bad make xcheck-bad
-step assertions_bad make assertions-bad
+# Three lanes run side by side, and the steps of one lane share no build folder with
+# another lane's. The flow lane keeps its order, since each step reads the one before.
+{
+    step function_top make function-top
+} &
+{
+    step function_group make function-group
+    step model make model-test
+    step reset_xcheck make xcheck-rtl
+    step reset_xcheck_bad make xcheck-bad
+    step assertions_bad make assertions-bad
+} &
+{
+    step flow make ci-flow
+    step equivalence make equivalence-group
+    step early make early-ci
+    step floorplan_top make floorplan-check-top
+} &
+wait
+
+passed=0
+failed=0
+failures=""
+for name in model function_group function_top flow equivalence early floorplan_top \
+    reset_xcheck reset_xcheck_bad assertions_bad; do
+    result=build/ci/results/$name
+    if [ ! -s $result ]; then
+        echo "FAIL $name (no result)"
+    else
+        cat $result
+    fi
+    if [ -s $result ] && head -1 $result | grep -q "^PASS "; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
