@@ -96,7 +96,8 @@ $(eval $(call key_rule,$(GROUP)/4_scan_stitch.key,$(GROUP)/3_pdn.key $(GROUP_SET
 $(eval $(call key_rule,$(GROUP)/5_place.key,$(GROUP)/4_scan_stitch.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/place.tcl))
 $(eval $(call key_rule,$(GROUP)/6_cts.key,$(GROUP)/5_place.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/cts_group.tcl))
 $(eval $(call key_rule,$(GROUP)/8_route.key,$(GROUP)/6_cts.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/route.tcl))
-$(eval $(call key_rule,$(GROUP)/final.key,$(GROUP)/8_route.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(GROUP)/9_eco.key,$(GROUP)/8_route.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/eco.tcl))
+$(eval $(call key_rule,$(GROUP)/final.key,$(GROUP)/9_eco.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/finish.tcl))
 $(eval $(call key_rule,$(GROUP)/gds.key,$(GROUP)/final.key flow/gds_merge.py))
 $(eval $(call key_rule,$(GROUP)/abstract.key,$(GROUP)/final.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/abstract.tcl))
 
@@ -114,7 +115,9 @@ $(GROUP)/6_cts.odb: $(GROUP)/6_cts.key $(GROUP)/5_place.odb
 	$(call run_stage,cts_group,6_cts)
 $(GROUP)/8_route.odb: $(GROUP)/8_route.key $(GROUP)/6_cts.odb
 	$(call run_stage,route,8_route)
-$(GROUP)/final.odb: $(GROUP)/final.key $(GROUP)/8_route.odb
+$(GROUP)/9_eco.odb: $(GROUP)/9_eco.key $(GROUP)/8_route.odb
+	$(call run_stage,eco,9_eco)
+$(GROUP)/final.odb: $(GROUP)/final.key $(GROUP)/9_eco.odb
 	$(call run_stage,finish,final)
 $(GROUP)/final.gds: $(GROUP)/gds.key $(GROUP)/final.odb
 	$(call stream_gds,$(MACRO_LEFS),$(CELL_GDS))
@@ -133,7 +136,8 @@ $(eval $(call key_rule,$(TOP)/4_scan_stitch.key,$(TOP)/3_pdn.key $(TOP_SETTINGS)
 $(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl))
 $(eval $(call key_rule,$(TOP)/6_cts.key,$(TOP)/5_place.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/cts_top.tcl))
 $(eval $(call key_rule,$(TOP)/8_route.key,$(TOP)/6_cts.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/route.tcl))
-$(eval $(call key_rule,$(TOP)/final.key,$(TOP)/8_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(TOP)/9_eco.key,$(TOP)/8_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/eco.tcl))
+$(eval $(call key_rule,$(TOP)/final.key,$(TOP)/9_eco.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
 $(eval $(call key_rule,$(TOP)/gds.key,$(TOP)/final.key $(GROUP)/gds.key flow/gds_merge.py))
 
 GROUP_VIEWS := $(GROUP)/iqc_group.lef $(GROUP)/iqc_group_SS.lib $(GROUP)/iqc_group_FF.lib $(GROUP)/iqc_group_TT.lib
@@ -152,7 +156,9 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.key $(TOP)/5_place.odb
 	$(call run_stage,cts_top,6_cts)
 $(TOP)/8_route.odb: $(TOP)/8_route.key $(TOP)/6_cts.odb
 	$(call run_stage,route,8_route)
-$(TOP)/final.odb: $(TOP)/final.key $(TOP)/8_route.odb
+$(TOP)/9_eco.odb: $(TOP)/9_eco.key $(TOP)/8_route.odb
+	$(call run_stage,eco,9_eco)
+$(TOP)/final.odb: $(TOP)/final.key $(TOP)/9_eco.odb
 	$(call run_stage,finish,final)
 # the partitions come in from their own layout, mirrored as the DEF places them
 $(TOP)/final.gds: $(TOP)/gds.key $(TOP)/final.odb $(GROUP)/final.gds

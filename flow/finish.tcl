@@ -4,7 +4,7 @@ source [file join $flow_dir settings_$::env(FLOW_LEVEL).tcl]
 
 read_physical $macro_lefs
 read_timing $corners $macro_libs
-read_db [file join $out_dir 8_route.odb]
+read_db [file join $out_dir 9_eco.odb]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
