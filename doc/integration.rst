@@ -4,8 +4,8 @@ Solleret-IQC integration notes
 These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
-below come from the second run of ``make signoff`` from a clean checkout, at
-commit 8b24180, unless a section says otherwise.
+below come from the release run of ``make signoff`` from a clean checkout,
+at commit aac8aea (release 1.0), unless a section says otherwise.
 
 Outline
 -------

@@ -138,6 +138,42 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 4,871
+   * - ``iqc_group``
+     - third clean checkout, commit 97ab126
+     - GDS, SIGNOFF PASS, release bars
+     - +13.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,238
+   * - ``iqc_top``
+     - third clean checkout, commit 97ab126
+     - GDS, SIGNOFF PASS, release bars
+     - +7.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,871
+   * - ``iqc_group``
+     - release 1.0, clean checkout, commit aac8aea
+     - ECO kept the route, GDS, SIGNOFF PASS, release bars
+     - +13.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,238
+   * - ``iqc_top``
+     - release 1.0, clean checkout, commit aac8aea
+     - ECO kept the route, GDS, SIGNOFF PASS, release bars
+     - +7.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,871
 
 Records
 -------
@@ -152,8 +188,13 @@ Records
 - ``group_utilization.rst``: hold buffers by stage and the hold margins
   derived for each kind of endpoint.
 - ``group_setup.rst``: the partition's twenty worst setup paths.
-- ``clean_signoff.rst``: the two runs of ``make signoff`` from a clean
-  checkout.
+- ``clean_signoff.rst``: the runs of ``make signoff`` from a clean
+  checkout, the last of them the release run.
+- ``eco.rst``: the ECO stage's repair path on a scratch copy of the routed
+  partition.
+- ``flat_timing.rst``, ``clock.rst``, ``port_budgets.rst`` and ``ir.rst``:
+  the integration reports of flat timing, the core clock, the port budgets
+  and the static drop through the hierarchy.
 
 In the last top run the sign-off measured 396 ps of clock latency and 21 ps
 of skew over the top's own registers, 40 ps of clock slew and 1.80% of
@@ -187,3 +228,5 @@ gave SIGNOFF PASS at both levels, and every own check, the scan shift
 simulation and the four-state reset check passed with it
 (``clean_signoff.rst``). Its figures are in ``signoff.csv``, written by that
 run with ``--record``, and the layout pictures are of its routed databases.
+The third run, at 97ab126, and the release run, at aac8aea, recorded the
+same figures, and the release bars passed on the databases of each.

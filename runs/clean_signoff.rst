@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run twice from a fresh clone with an empty build
+``make signoff`` was run four times from a fresh clone with an empty build
 folder, four threads for synthesis and layout, and ``SIGNOFF_ARGS=--record``.
 It rebuilds both levels to GDS, runs the sign-off command on the partition
 and then on the top, and then the project's own checks, the scan shift
@@ -116,6 +116,61 @@ The top's setup fell from +21.6 to +7.8 ps on the new partition views. Its
 worst path runs from the ``tx_coef_ready`` port into the transmit stream
 through hold buffers, as in the grid's record.
 
+Third run
+---------
+
+Commit 97ab126, whose partition abstract states its symmetry about x and
+whose continuous integration runs in lanes. Continuous integration and the
+release bars ran beside it for part of the time.
+
+.. code-block:: text
+
+   PASS layout_group (501 s)
+   PASS signoff_group (723 s)
+   PASS layout_top (139 s)
+   PASS signoff_top (1019 s)
+   PASS own_checks (2197 s)
+   PASS own_checks_bad (503 s)
+   PASS scan_shift (6 s)
+   PASS scan_shift_bad (2 s)
+   PASS reset_xcheck_netlist (1 s)
+   9 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 5,091 s. Every figure that it recorded, and every own check's line,
+equals the second run's, so the stated symmetry left both layouts as they
+were. ``signoff run --release`` on its databases passed at both levels (29
+and 30 checks). The ECO stage came in after this run, so it was not taken
+as the release.
+
+Release run
+-----------
+
+Commit aac8aea, release 1.0, with the ECO stage between the detailed route
+and the final views. Continuous integration ran beside it for the first ten
+minutes.
+
+.. code-block:: text
+
+   PASS layout_group (390 s)
+   PASS signoff_group (581 s)
+   PASS layout_top (119 s)
+   PASS signoff_top (931 s)
+   PASS own_checks (2012 s)
+   PASS own_checks_bad (487 s)
+   PASS scan_shift (12 s)
+   PASS scan_shift_bad (6 s)
+   PASS reset_xcheck_netlist (1 s)
+   9 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 4,539 s. The ECO stage read +7.2 ps of setup and +7.8 ps of hold in
+the partition and +13.0 ps and +10.3 ps at the top, in the flow's own
+reading, and kept both routed databases. Every recorded figure and every own
+check's line equal the second and third runs'.
+
 Surviving mutants
 -----------------
 
@@ -157,14 +212,15 @@ not reach them from the pins:
 Release bars
 ------------
 
-On the databases of the second run, ``signoff run --release`` gave SIGNOFF
-PASS at both levels: 29 checks at the partition and 30 at the top, the
-``record`` check comparing every figure with ``signoff.csv`` (18 of 18 items
-at the top). Those runs were made in the same clean checkout, at commit
-8b24180; release 1.0 itself, with its own run at the release commit, is not
-cut yet.
+``signoff run --release`` passed at both levels on the databases of the
+second run, of the third and of the release run, each time in the same
+clean checkout. On the release run's databases it gave 29 checks at the
+partition and 30 at the top, the ``record`` check comparing every figure
+with ``signoff.csv`` (18 of 18 items at each level).
 
 .. code-block:: text
 
    SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then built the 33 views from the release run in 56 s.

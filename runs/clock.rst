@@ -1,8 +1,9 @@
 Core clock through the hierarchy
 ================================
 
-These figures come from the second run of ``make signoff`` from a clean
-checkout, at commit 8b24180. The clock check times the flat design of both
+These figures come from the release run of ``make signoff`` from a clean
+checkout, at commit aac8aea, and equal those of the earlier runs at 8b24180
+and 97ab126. The clock check times the flat design of both
 levels with extracted parasitics, in the function mode at SS, and reads the
 arrival of ``clk`` at every sink from the ``clk`` pin: every edge-triggered
 register and every SRAM clock pin, through the clock gates. Each arrival is

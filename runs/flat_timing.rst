@@ -1,8 +1,9 @@
 Flat timing across both levels
 ==============================
 
-These figures come from the second run of ``make signoff`` from a clean
-checkout, at commit 8b24180. The flat check links the top's routed netlist
+These figures come from the release run of ``make signoff`` from a clean
+checkout, at commit aac8aea, and equal those of the earlier runs at 8b24180
+and 97ab126. The flat check links the top's routed netlist
 with four copies of the partition's, reads the extracted parasitics of each
 level (the partition's under each copy's path), and times the top's
 constraints of the mode on the propagated clock tree. Setup is judged at SS

@@ -2,9 +2,10 @@ Static IR drop through the hierarchy
 ====================================
 
 These figures come from the sign-off runs of the partition and the top in the
-second run of ``make signoff`` from a clean checkout, at commit 8b24180, and
-from their drop analyses (``build/signoff/iqc_group/ir`` and
-``build/signoff/iqc_top/ir``, one log and one voltage map per rail). The
+release run of ``make signoff`` from a clean checkout, at commit aac8aea
+(equal to the earlier runs at 8b24180 and 97ab126), and from their drop
+analyses (``build/signoff/iqc_group/ir`` and ``build/signoff/iqc_top/ir``,
+one log and one voltage map per rail). The
 specification allows 3% of the 0.7 V supply on each rail, shared as 1.0%
 inside the partition and 2.0% at the top.
 

@@ -1,8 +1,9 @@
 Partition port budgets in the four placements
 =============================================
 
-These figures come from the second run of ``make signoff`` from a clean
-checkout, at commit 8b24180. Every partition port has a budget in the
+These figures come from the release run of ``make signoff`` from a clean
+checkout, at commit aac8aea, and equal those of the earlier runs at 8b24180
+and 97ab126. Every partition port has a budget in the
 partition's budget file: a maximum delay outside the partition of 70% of the
 period and a minimum of 0. The check reads that file, times the flat design
 of both levels with extracted parasitics, and measures each port in each of
