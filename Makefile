@@ -28,7 +28,7 @@ SCAN := flow/scan_procs.tcl
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-group synth-top floorplan-group place-group cts-group route-group final-group abstract-group \
   floorplan-top place-top cts-top route-top final-top signoff-group signoff-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad early-group \
-  early-top pictures clean-flow
+  early-top pictures pictures-routed clean-flow
 
 all: final-top
 
@@ -227,6 +227,24 @@ $(OUT)/%.png: $(OUT)/%/5_place.odb
 	  $(OPENROAD) -exit flow/picture.tcl > $(OUT)/$*/logs/picture.log 2>&1
 
 pictures: $(OUT)/iqc_group.png $(OUT)/iqc_top.png
+
+# routed top, whole and its band, from this flow or another run's folder (PICTURE_FLOW)
+# The pictures are cut to a palette of 64 colours, which keeps them small enough to commit.
+PICTURE_FLOW ?= $(OUT)
+PICTURE_OUT ?= $(OUT)
+MAGICK ?= magick
+ROUTED_PICTURES := $(PICTURE_OUT)/iqc_top_route_full.png $(PICTURE_OUT)/iqc_top_route_band.png
+
+$(ROUTED_PICTURES) &: $(PICTURE_FLOW)/iqc_top/final.odb $(PICTURE_FLOW)/iqc_group/iqc_group.lef flow/picture_routed.tcl
+	@mkdir -p $(PICTURE_OUT)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_FLOW)/iqc_top/final.def \
+	  PICTURE_LEFS="$(MACRO_LEFS) $(PICTURE_FLOW)/iqc_group/iqc_group.lef" \
+	  PICTURE_FULL=$(PICTURE_OUT)/iqc_top_route_full.png PICTURE_FULL_HEIGHT=1600 \
+	  PICTURE_BAND=$(PICTURE_OUT)/iqc_top_route_band.png PICTURE_BAND_RESOLUTION=0.05 PICTURE_BAND_MARGIN=4 \
+	  $(OPENROAD) -exit flow/picture_routed.tcl > $(PICTURE_OUT)/iqc_top_route_pictures.log 2>&1
+	for picture in $(ROUTED_PICTURES); do $(MAGICK) $$picture +dither -colors 64 PNG8:$$picture; done
+
+pictures-routed: $(ROUTED_PICTURES)
 
 clean-flow:
 	rm -rf $(OUT)

@@ -230,3 +230,8 @@ simulation and the four-state reset check passed with it
 run with ``--record``, and the layout pictures are of its routed databases.
 The third run, at 97ab126, and the release run, at aac8aea, recorded the
 same figures, and the release bars passed on the databases of each.
+
+``iqc_top_route_full.png`` shows the routed top of the release run at
+aac8aea whole, and ``iqc_top_route_band.png`` shows its band between
+``u_group1`` and ``u_group2``, both drawn by ``make pictures-routed`` with
+``PICTURE_FLOW`` set to that run's flow folder.
