@@ -29,11 +29,16 @@ def image_heavy(channel, antennas, magnitude):
     return channel
 
 
+def equal_channels(channel):
+    channel.h[:] = 1.0
+    return channel
+
+
 CASES = {
     "imbalance": dict(
-        description="joint transmit and receive imbalance, every antenna enabled, refined matrices",
+        description="receive and transmit imbalance up to 0.2 and 0.1 on 3-tap channels, every antenna enabled, refined matrices",
         data_seed=1011,
-        channel=lambda: Channel(seed=11, rx_imbalance=0.1, tx_imbalance=0.05, rx_slope=0.2),
+        channel=lambda: Channel(seed=11, rx_imbalance=0.2, tx_imbalance=0.1, rx_slope=0.2, taps=3),
         enable=[0xFF, 0xFF, 0xFF, 0xFF],
         matrix="refined",
     ),
@@ -47,6 +52,20 @@ CASES = {
         ),
         enable=[0xFF, 0xFF, 0xFF, 0xFF],
         matrix="double",
+    ),
+    "single": dict(
+        description="receive and transmit imbalance, antenna 0 of link 0 alone enabled, so every group falls back",
+        data_seed=1014,
+        channel=lambda: Channel(seed=14, rx_imbalance=0.2, tx_imbalance=0.1),
+        enable=[0x01, 0x00, 0x00, 0x00],
+        matrix="identity",
+    ),
+    "equal": dict(
+        description="receive and transmit imbalance on one flat channel shared by every antenna and stream, so the groups fall back",
+        data_seed=1015,
+        channel=lambda: equal_channels(Channel(seed=15, rx_imbalance=0.2, tx_imbalance=0.1)),
+        enable=[0xFF, 0xFF, 0xFF, 0xFF],
+        matrix="identity",
     ),
     "partial": dict(
         description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
