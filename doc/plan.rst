@@ -303,40 +303,123 @@ through; a refined M is the inverse of the pilots' widely linear Gram matrix
 for that stream and group, which is a multiple of I for a group whose tones
 are all correlated. The ratios below do not depend on the scale of M.
 
-Combining
+Equations
 ~~~~~~~~~
 
-The solver takes the groups in mirror pairs, g = 0 to 15 with g' = 31 - g. For
-each pair, antenna r and stream s it has (h, w) at g and (h', w') at g', and
-forms six products with full precision:
+The solver takes the groups in mirror pairs, g = 0 to 15 with g' = 31 - g.
+For antenna r and stream s it has (h, w) at g and (h', w') at g'. The mirror
+response in group g' is beta(r, g') conj(H) + nu(s, g') H', where H and H'
+are the channels in g and g', so the word's two unknowns meet in one equation.
+Each group of the pair gets its own set of 128 equations, one for each
+antenna and stream, in the 32 receive unknowns beta(r) and the 4 transmit
+unknowns nu(s) of that group:
 
 .. code-block:: text
 
-   P  = conj(w) h        (re = w0 h0 + w1 h1,    im = w0 h1 - w1 h0)
-   P' = conj(w') h'
-   E  = |h|^2            E' = |h'|^2
-   T  = conj(w) conj(h') (re = w0 h'0 - w1 h'1,  im = -(w0 h'1 + w1 h'0))
-   T' = conj(w') conj(h)
+   y = beta(r) a + nu(s) c
+   group g':  y = conj(w),   a = conj(h),   c = h'
+   group g:   y = conj(w'),  a = conj(h'),  c = h
 
-with w0, w1 the real and imaginary parts of w. The sums are
+The written words are b = -beta for receive and b = -nu for transmit, with
+a = 16384. Disabled antennas and unwritten words take no part. The least-squares
+solution of these equations is found by eliminating the antennas' diagonal
+block, in two passes over the pair's 32 antennas with one 4x4 solve for each
+group between them.
+
+Pass 1
+~~~~~~
+
+For each antenna and each group of the pair, pass 1 forms with full precision
 
 .. code-block:: text
 
-   RX(r, g') : num += P,   den += E     over the four streams
-   RX(r, g)  : num += P',  den += E'
-   TX(s, g') : num += T,   den += E'    over the enabled antennas
-   TX(s, g)  : num += T',  den += E
+   A = sum_s |a|^2            Y = sum_s conj(a) y
+   K(s) = conj(a) c           (h h' in both groups)
+   E(s) = |c|^2               T(s) = conj(c) y
 
-Receive imbalance at tone t mirrors tone -t, whose channel is h, so the receive
-ratio pairs w with h in one group. Transmit imbalance stays with the channel
-of its own tone, so the transmit ratio pairs w with the channel of the mirror
-group. Both ratios cancel the channel's gain and phase. Disabled antennas and
-unwritten words contribute zero.
+and, over the enabled antennas, the separate sums of the transmit ratio
+``C(s) = sum E(s)`` and ``Z(s) = sum T(s)``. The antenna's separate receive
+ratio ``beta0 = -b`` comes from the reciprocal unit's division of Y by A.
+
+An enabled antenna with A > 0 whose ratio has a part of magnitude 1.0 (16,384)
+or more is left out of the group's system, as if it were disabled, and keeps
+its separate ratio as its word. Its mirror response is then at least as strong
+as its direct response, far beyond the imbalance that the compensator is built
+for (0.2 receive and 0.1 transmit), and kept in, such an antenna would move
+every other antenna's word through the shared nu.
+
+Every other enabled antenna with A > 0 adds its reduced terms to the group's
+4x4 Hermitian matrix R and right-hand side v, which are 40-bit saturating
+accumulators (lower triangle of R only). With L the bit length of A and
+k = max(0, L_K - 17), where L_K is the bit length of the largest part of the
+four K:
+
+.. code-block:: text
+
+   rho      = floor(2^(L + 16) / A)                 (1 / A = rho 2^-(L+16))
+   K~(s)    = K(s) >>> k                            (18 bits)
+   kappa(s) = (K~(s) rho) >>> 17                    (18 bits, K / A = kappa 2^(k-L+1))
+   x        = 2k - L + 1
+   R(i,i)  += E(i) - (Re(conj(K~(i)) kappa(i)) shifted by x)
+   R(i,j)  -= conj(K~(i)) kappa(j) shifted by x     (i > j)
+   v(i)    += T(i) - (conj(K~(i)) beta0 shifted by k - 14)
+
+A shift by a positive count is to the left, by a negative count an arithmetic
+shift to the right. These are the normal equations of the nu after each
+beta(r) = (Y - sum_s K(s) nu(s)) / A has been substituted, so R is the
+Schur complement of the antennas' diagonal block.
+
+The 4x4 solve
+~~~~~~~~~~~~~
+
+The solve is taken in the separate ratios' place (the fallback) when fewer
+than two antennas of the group are in the system, or when a pivot falls below
+1/32 of its stream's energy C(s). With one antenna there are 4 equations in 5
+unknowns, and when every antenna and stream sees the same channel a common
+shift between every beta and every nu fits the data, so the last pivot is only
+rounding residue. Over the model's channels the smallest pivot is 0.45 of its
+stream's energy, and with one channel for every antenna and stream the last
+pivot is 0.0013 of it, so 1/32 lies more than a factor of 14 from either.
+
+Otherwise R and v are shifted right by n = max(0, L_R - 18), where L_R is the
+bit length of the largest diagonal entry, v is limited to 22 bits, and the
+limits become ``(C(s) >>> n) >>> 5``. Gaussian elimination then runs on the
+lower triangle, with F = 16:
+
+.. code-block:: text
+
+   for k = 0 to 3:
+     d = R(k,k); fallback if d <= 0 or d < limit(k)
+     rho(k) = floor(2^(Ld + 16) / d), Ld the bit length of d
+     l(i) = sat24((R(i,k) rho(k)) shifted by F - Ld - 16)          i > k
+     R(i,j) -= (l(i) conj(R(j,k))) >>> F                           i >= j > k
+     v(i)   -= (l(i) v(k)) >>> F
+   for k = 3 down to 0:
+     t = v(k) - sum_{j>k} (conj(R(j,k)) nu(j)) >>> 18
+     nu(k) = sat20((t rho(k)) shifted by 18 - Ld(k) - 16)
+
+The diagonal keeps only its real part. nu has 18 fraction bits, and the
+transmit word of stream s is ``b = sat16(-((nu + 8) >>> 4))`` for each part.
+
+Pass 2
+~~~~~~
+
+Pass 2 reads the pair's crossbar words again (the partitions hold their
+memories for the whole frame) and forms each receive word from the corrected
+numerator
+
+.. code-block:: text
+
+   Y2 = Y - ((sum_s K~(s) nu(s)) shifted by k - 18),   limited to +-(2^37 - 1)
+
+divided by A in the reciprocal unit. An antenna left out, or a group that fell
+back, uses Y as it is, so its word is its separate ratio. In a fallback the
+transmit words are the separate ratios Z(s) / C(s).
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~
 
-Each word takes one ratio, b = -num / den for each part, by restoring
+Each division gives one ratio, b = -num / den for each part, by restoring
 division:
 
 .. code-block:: text
@@ -344,24 +427,80 @@ division:
    q = floor(|num| x 16384 / den), limited to 32767
    b = -sign(num) q,   or b = 0 when den = 0
 
-The written word is a = 16384 and that b. Receive words go through the
-crossbar to the inactive bank of partition r / 8 at address (r mod 8) x 32 +
-g. Transmit words go to the inactive transmit bank at address s x 32 + g.
+Receive words go through the crossbar to the inactive bank of partition r / 8
+at address (r mod 8) x 32 + g. Transmit words go to the inactive transmit bank
+at address s x 32 + g. The same unit gives rho = floor(2^(L + 16) / A) for the
+reduced terms and the pivots.
+
+Widths
+~~~~~~
+
+Every theta part is within 2^15, so a product of two complex thetas has parts
+within 2^31. The widths follow from that and from the number of terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Largest magnitude
+     - Width
+   * - K(s), E(s), T(s)
+     - 2^31 (two products)
+     - 33 bits
+   * - A, Y (4 streams)
+     - 2^33
+     - 34 bits unsigned, 35 bits
+   * - C(s), Z(s) (32 antennas)
+     - 2^36
+     - 40-bit sums
+   * - rho
+     - 2^17
+     - 18 bits unsigned
+   * - K~(s), kappa(s)
+     - below 2^17
+     - 18 bits
+   * - conj(K~) kappa before the shift
+     - 2^35
+     - 36 bits
+   * - reduced term after the shift
+     - \|c(i)\| \|c(j)\|, within 2^31
+     - 33 bits
+   * - R, v (32 antennas, terms and sums)
+     - 2^37 (v with \|beta0\| below 1)
+     - 40 bits, 2 bits spare
+   * - R and v for the solve
+     - 2^18 and 2^21
+     - 19 and 22 bits
+   * - l, nu
+     - 2^7 and 2^1
+     - 24 bits (F = 16) and 20 bits (18 fraction bits)
+   * - Y2
+     - 2^37
+     - 38 bits, limited for the 37-bit divider
+
+Saturation of R or v cannot occur with these bounds; the accumulators
+saturate so that a fault cannot wrap.
 
 Order and rate
 ~~~~~~~~~~~~~~
 
-The frame loops over the group pair (16), then the antenna (32), then the
-stream (4). Each antenna step reads two crossbar words, and each stream step
-reads two matrix words and makes the 32 multiplies of two solves. The array
-has ``SOLVER_MULTIPLIERS`` multipliers, accepted from 2 to 6 and set to 2,
-so a stream step takes ceil(32 / SOLVER_MULTIPLIERS) cycles. The combining
-stage has four multipliers for its 20 products, so it keeps pace at 6. A
-frame therefore takes about 2048 x ceil(32 / SOLVER_MULTIPLIERS) cycles plus
-the pipeline fill: 16,384 at 4 and 32,768 at 2, against 43,868 cycles in one
-35.7 us symbol. The first synthesis gave the top's own logic 22,401 cells at
-4 against a plan of 17,000, and 2 multipliers save about 1,900 of them, so the
-design uses 2.
+For each group pair the frame runs pass 1 over the 32 antennas, the two 4x4
+solves, and pass 2 over the 32 antennas. Each antenna step reads two crossbar
+words and each stream step two matrix words, and makes the 32 multiplies of
+two solves. The array has ``SOLVER_MULTIPLIERS`` multipliers, accepted from 2
+to 6 and set to 4, so a stream step takes ceil(32 / 4) = 8 cycles and an
+antenna step 32. Two passes take 2 x 16 x 32 x 32 = 32,768 cycles.
+
+The busiest unit after the array is the combining stage. In each stream step
+it makes 24 products (20 for the sums and 4 couplings) on four multipliers,
+which have 32 slots. After each antenna it makes, for both groups, 8 products
+for kappa, 8 for the diagonal, 24 for the rest of the lower triangle and 16
+for the right-hand side, 112 in all, on four more multipliers with 128 slots
+in the next antenna step. That is 8 multipliers for the combining, against the
+7 that the couplings need when rounded to 18 bits. In pass 2 the corrections
+take 32 products per antenna on the same four. The 4x4 solves and the fills
+add the cycles given in the workload figure, so a frame takes about 38,000
+cycles against 43,868 in one 35.7 us symbol.
 
 Frame end
 ~~~~~~~~~
@@ -391,61 +530,112 @@ either half of the band, with all 4096 tones correlated.
      - no image
      - no image
    * - timing offset d = 0.97
-     - 48.4 dB
-     - 55.6 dB
+     - 48.8 dB
+     - 54.3 dB
    * - 3 taps
-     - 48.0 dB
-     - 52.6 dB
+     - 47.3 dB
+     - 51.8 dB
 
-A common rotation of every channel turns the unrounded correlations of a flat
-channel exactly, so a word's own imbalance can move it only through rounding.
-Each correlation field lies within 1.5 LSB of its unrounded value (1 LSB from
-the 128 rounded samples of a group, 0.5 LSB from the closing shift), the solve
-with M = 16384 I adds nothing, the combining is exact and the division floors.
-For a word with ratio b over n terms (the streams for a receive word, the
-enabled antennas for a transmit word), with direct estimates z and mirror
-estimates w and e = 1.5 sqrt(2), the ratio of each run is within
+With \|beta\| up to 0.2 and \|nu\| up to 0.1 together, the joint estimate
+reaches the following worst figures. Release 1.0, with the separate ratios,
+is given beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Receive, joint
+     - Transmit, joint
+     - Receive, separate
+     - Transmit, separate
+     - Target
+   * - flat
+     - 55.1 dB
+     - 52.6 dB
+     - 21.8 dB
+     - 25.2 dB
+     - 45 dB
+   * - timing offset d = 0.97
+     - 48.7 dB
+     - 52.5 dB
+     - 21.7 dB
+     - 25.2 dB
+     - 40 dB
+   * - 3 taps
+     - 47.6 dB
+     - 52.1 dB
+     - 22.8 dB
+     - 25.0 dB
+     - 40 dB
+
+What limits the joint figures is the second-order term of the direct sums.
+The measured direct response is h = H + beta conj(nu) conj(H'), so y differs
+from beta a + nu c by
 
 .. code-block:: text
 
-   delta = (e (S + W) + n e^2 + |b| (2 e S + n e^2)) / (E - 2 e S)
+   e = -beta(r) (|nu(s)|^2 conj(H) + conj(beta'(r)) nu'(s) H')
+
+where the primed unknowns belong to the other group of the pair. Neither part
+is of the form of the equations, since each mixes an antenna's and a stream's
+unknown, so the fit leaves up to 0.2 x (0.01 + 0.02) of the word, and a common
+rotation turns the two parts of e against the equations by twice its angle.
+
+Bound under a common rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A common rotation of every channel turns the unrounded correlations exactly.
+Each correlation field lies within 1.5 LSB of its unrounded value (1 LSB from
+the 128 rounded samples of a group, 0.5 LSB from the closing shift), the solve
+with M = 16384 I adds nothing and the products are exact. For a ratio with n
+terms, direct sizes z, mirror sizes w and e = 1.5 sqrt(2), the rounding moves
+the ratio by at most
+
+.. code-block:: text
+
+   delta0 = (e (S + W) + n e^2 + |b| (2 e S + n e^2)) / (E - 2 e S)
    S = sum |z|,   W = sum |w|,   E = sum |z|^2
 
-of its unrounded value, so two rotations of one channel give words that differ
-by at most 1 + 2 x 16384 x delta LSB in each part. A rotation must not move a
-word by more than this bound while only its own side's imbalance is present.
-For the model's channel
-(level 3000, \|beta\| up to 0.1 with \|nu\| = 0, then \|nu\| up to 0.05 with
-\|beta\| = 0) the bound is at least 18 LSB for every word.
+For a transmit word, to first order in the errors, the second-order term adds
+
+.. code-block:: text
+
+   deltaT(s) = delta0 + sum_r |c| |e(r, s)| / sum_r |c|^2
+   |e(r, s)| <= |beta(r)| (|nu(s)|^2 |a| + |beta'(r)| |nu'(s)| |c|)
+
+and for a receive word the correction carries the transmit errors and the
+rounding of K:
+
+.. code-block:: text
+
+   deltaR(r) = delta0 + (sum_s |a| |e(r, s)| + sum_s (|a| |c| deltaT(s) + (e (|a| + |c|) + e^2) |nu(s)|)) / (E - 2 e S)
+
+with |beta| and |nu| read from the words. Two rotations of one channel give
+words that differ by at most 1 + 2 x 16384 x delta LSB in each part. The bound
+neglects products of errors and the amplification of the 4x4 system, which
+the pivot limit keeps small. For the model's channel (level 3000) the smallest
+bound is 22 LSB with one side's imbalance (\|beta\| up to 0.1, or \|nu\| up
+to 0.05) and 81 LSB with both (\|beta\| up to 0.2, \|nu\| up to 0.1).
 
 .. list-table::
    :header-rows: 1
 
    * - Rotation of every channel
-     - Receive words, receive imbalance only
-     - Transmit words, transmit imbalance only
+     - Receive words
+     - Transmit words
    * - 30 degrees
-     - 5 LSB
-     - 1 LSB
+     - 17 LSB
+     - 2 LSB
    * - 45 degrees
-     - 7 LSB
-     - 1 LSB
+     - 21 LSB
+     - 3 LSB
    * - 90 degrees
-     - 4 LSB
-     - 1 LSB
+     - 36 LSB
+     - 5 LSB
 
-Each ratio also collects the other side's imbalance. A receive word takes
-``sum nu_s h_s h'_s / sum |h_s|^2`` over the four streams and a transmit word
-``sum beta_r conj(h_r h'_r) / sum |h'_r|^2`` over the antennas, where h' is
-the channel of the mirror group. These terms turn with twice the channel
-phase and shrink only as the streams or antennas average them. A quarter turn
-moves the receive words by up to 1,331 LSB under transmit imbalance alone
-(\|nu\| up to 0.05) and the transmit words by up to 604 LSB under receive
-imbalance alone (\|beta\| up to 0.1). With both, a symbol with \|beta\| up to
-0.2 and \|nu\| up to 0.1 is compensated from 16.1 dB to 28.0 dB of receive
-image rejection (mean of 32 antennas) and from 22.9 dB to 32.2 dB of
-transmit image rejection (mean of 4 streams). Removing this part takes a joint
-solve of beta and nu over the antennas and streams of a group pair.
+The separate ratios of release 1.0 move words by up to 2,562 LSB under the
+same quarter turn, and 1,088 of the 1,152 words pass their bound.
+
 
 Tone latency
 ------------
