@@ -66,7 +66,9 @@
     "data": [
       "tests/cases/imbalance",
       "tests/cases/saturation",
-      "tests/cases/partial"
+      "tests/cases/partial",
+      "tests/cases/single",
+      "tests/cases/equal"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -78,6 +80,8 @@
       "+test=commit_mid_symbol",
       "+test=imbalance",
       "+test=partial",
+      "+test=single",
+      "+test=equal",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ring +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2",

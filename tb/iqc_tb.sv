@@ -2196,12 +2196,13 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
-  task automatic test_case_frame(string name, logic [7:0] mask3, bit second_frame);
+  task automatic test_case_frame(string name, logic [7:0] mask0, logic [7:0] mask1, logic [7:0] mask2,
+                                 logic [7:0] mask3, bit second_frame);
     load_case(name);
     power_on();
     check_node_ids();
     load_case_matrices();
-    enable_antennas(8'hFF, 8'hFF, 8'hFF, mask3);
+    enable_antennas(mask0, mask1, mask2, mask3);
     enable_solver();
     feed_symbol_gap = 40;
     case_collection(0);
@@ -2228,7 +2229,7 @@ module iqc_tb;
       end
       flat_pilot_frame();
     end
-    if (mask3 == 8'h00) begin
+    if (name == "partial") begin
       ring_expect(hop_of_link(3), REG_STATUS, 32'hFF00_0003, 32'h0000_0000, "STATUS of the partition with no enabled antenna");
       ring_expect(hop_of_link(3), REG_SKIPPED_SYMBOLS, 32'h0000_FFFF, 32'h0, "SKIPPED_SYMBOLS with no enabled antenna");
       paired_pilot_frame();
@@ -3344,11 +3345,16 @@ module iqc_tb;
       "workload": test_workload();
       "backpressure": test_backpressure();
       "broken_pair": test_broken_pair();
-      "saturation": test_saturation();
+      "saturation": begin
+        test_case_frame("saturation", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 0);
+        test_saturation();
+      end
       "matrix_during_frame": test_matrix_during_frame();
       "commit_mid_symbol": test_commit_mid_symbol();
-      "imbalance": test_case_frame("imbalance", 8'hFF, 1);
-      "partial": test_case_frame("partial", 8'h00, 0);
+      "imbalance": test_case_frame("imbalance", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 1);
+      "partial": test_case_frame("partial", 8'hFF, 8'hFF, 8'hFF, 8'h00, 0);
+      "single": test_case_frame("single", 8'h01, 8'h00, 8'h00, 8'h00, 0);
+      "equal": test_case_frame("equal", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 0);
       "reset_core": test_reset(1, 0);
       "reset_ring": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
