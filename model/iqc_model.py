@@ -435,42 +435,38 @@ class Top:
 
             # pass 1: the separate ratios, and the reduced system of each group's four nu
             systems = {g: JointSystem() for g in (group, mirror_group)}
-            tx_sums = {(s, g): [0, 0, 0] for s in range(STREAMS) for g in (group, mirror_group)}
+            separate = {(s, g): [0, 0, 0] for s in range(STREAMS) for g in (group, mirror_group)}
             for antenna in range(ANTENNAS):
-                terms = self.antenna_terms(antenna, group)
-                if terms is None:
-                    continue
-                for target, term in terms.items():
+                for target, term in self.antenna_terms(antenna, group).items():
                     for stream in range(STREAMS):
-                        accumulate(tx_sums[(stream, target)], term.transmit[stream], term.energy[stream])
+                        accumulate(separate[(stream, target)], term.transmit[stream], term.energy[stream])
                     systems[target].add(term, self.statistics)
 
-            # one 4x4 solve for each group of the pair
+            # one 4x4 solve for each group of the pair; a group that falls back gets no transmit
+            # correction, since its separate ratio carries the receive imbalance of its antennas
             for g in (mirror_group, group):
-                if not self.joint:
-                    systems[g].included = 0
-                nu = systems[g].solve([tx_sums[(s, g)][2] for s in range(STREAMS)], self.statistics)
-                self.solutions[g] = (nu, systems[g].included)
+                if self.joint:
+                    nu = systems[g].solve(self.statistics)
+                else:
+                    nu = None
+                self.solutions[g] = nu
                 for stream in range(STREAMS):
                     index = stream * GROUPS + g
-                    if nu is None:
-                        tx_words[index] = coefficient_word(tx_sums[(stream, g)], self.statistics)
+                    if not self.joint:
+                        tx_words[index] = coefficient_word(separate[(stream, g)], self.statistics)
+                    elif nu is None:
+                        tx_words[index] = IDENTITY_WORD
                     else:
                         tx_words[index] = transmit_word(nu[stream])
                     self.tx_banks[1 - self.tx_active][index] = tx_words[index]
 
-            # pass 2: each beta by back-substitution
+            # pass 2: each beta by back-substitution, also for an antenna left out of the system
             for antenna in range(ANTENNAS):
                 partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
                 local = antenna % ANTENNAS_PER_PARTITION
                 terms = self.antenna_terms(antenna, group)
                 for g in (mirror_group, group):
-                    if terms is None:
-                        sums = [0, 0, 0]
-                    else:
-                        term = terms[g]
-                        nu = self.solutions[g][0]
-                        sums = term.corrected(None if nu is None or term.excluded else nu)
+                    sums = terms[g].corrected(self.solutions[g])
                     index = antenna * GROUPS + g
                     rx_words[index] = coefficient_word(sums, self.statistics)
                     partition.coef_write(local * GROUPS + g, rx_words[index])
@@ -500,8 +496,6 @@ class Top:
                 self.matrix(stream, mirror_group), correlation_fields(mirror_word, stream), self.statistics
             )
             estimates.append((complex(h0, h1), complex(w0, w1), complex(g0, g1), complex(v0, v1)))
-        if not self.antenna_enabled(antenna):
-            return None
         # group g' sees y = conj(w), a = conj(h), c = g; group g sees y = conj(v), a = conj(g), c = h
         terms = {}
         terms[mirror_group] = AntennaTerm([(e[1].conjugate(), e[0].conjugate(), e[2]) for e in estimates], self.statistics)
@@ -569,7 +563,7 @@ class AntennaTerm:
         self.excluded = self.direct == 0 or max(abs(part) for part in self.ratio) >= EXCLUSION_LIMIT
 
     def corrected(self, nu):
-        if nu is None:
+        if nu is None or self.direct == 0:
             return [self.receive[0], self.receive[1], self.direct]
         total = [0, 0]
         for k, n in zip(self.couplings, nu):
@@ -586,6 +580,7 @@ class JointSystem:
     def __init__(self):
         self.matrix = [[(0, 0)] * STREAMS for _ in range(STREAMS)]
         self.right = [(0, 0)] * STREAMS
+        self.energy = [0] * STREAMS
         self.included = 0
 
     def add(self, term, statistics):
@@ -594,6 +589,8 @@ class JointSystem:
                 statistics.count("excluded_antennas")
             return
         self.included += 1
+        for stream in range(STREAMS):
+            self.energy[stream] += term.energy[stream]
         rho, length = reciprocal(term.direct)
         kappa = [((k[0] * rho) >> 17, (k[1] * rho) >> 17) for k in term.couplings]
         shift = 2 * term.coupling_shift - length + 1
@@ -613,7 +610,7 @@ class JointSystem:
             entry = tuple(self.right[i][part] + term.transmit[i][part] - reduction[part] for part in range(2))
             self.right[i] = saturated(entry, bits, statistics, "joint_accumulator_saturations")
 
-    def solve(self, energies, statistics):
+    def solve(self, statistics):
         # Gaussian elimination of the Hermitian system on its lower triangle, None for the fallback.
         # A pivot is judged against its stream's energy before the antennas were eliminated.
         if self.included < 2:
@@ -626,7 +623,7 @@ class JointSystem:
         shift = max(0, largest.bit_length() - 18)
         m = [[scaled(self.matrix[i][j], -shift) for j in range(STREAMS)] for i in range(STREAMS)]
         r = [saturated(scaled(value, -shift), 22, statistics, "joint_right_saturations") for value in self.right]
-        limits = [(energy >> shift) >> PIVOT_SHIFT for energy in energies]
+        limits = [(energy >> shift) >> PIVOT_SHIFT for energy in self.energy]
         f = ELIMINATION_FRACTION
         pivots = []
         for k in range(STREAMS):
@@ -644,17 +641,19 @@ class JointSystem:
                 for j in range(k + 1, i + 1):
                     update = scaled(product(factors[i], conjugate(m[j][k])), -f)
                     if i == j:
-                        m[i][i] = (m[i][i][0] - update[0], 0)
+                        entry = (m[i][i][0] - update[0], 0)
                     else:
-                        m[i][j] = (m[i][j][0] - update[0], m[i][j][1] - update[1])
+                        entry = (m[i][j][0] - update[0], m[i][j][1] - update[1])
+                    m[i][j] = saturated(entry, 24, statistics, "joint_elimination_saturations")
                 update = scaled(product(factors[i], r[k]), -f)
-                r[i] = (r[i][0] - update[0], r[i][1] - update[1])
+                r[i] = saturated((r[i][0] - update[0], r[i][1] - update[1]), 32, statistics, "joint_elimination_saturations")
         nu = [None] * STREAMS
         for k in reversed(range(STREAMS)):
             total = r[k]
             for j in range(k + 1, STREAMS):
                 update = scaled(product(conjugate(m[j][k]), nu[j]), -NU_FRACTION)
-                total = (total[0] - update[0], total[1] - update[1])
+                total = saturated((total[0] - update[0], total[1] - update[1]), 32, statistics,
+                                  "joint_elimination_saturations")
             rho, length = pivots[k]
             value = scaled((total[0] * rho, total[1] * rho), NU_FRACTION - length - 16)
             nu[k] = saturated(value, 20, statistics, "joint_solution_saturations")

@@ -472,7 +472,8 @@ def joint_falls_back_with_one_antenna():
     separate = collect(channel, FULL_ORDER, enable=(0x01, 0, 0, 0), joint=False).try_frame()
     print(f"    one enabled antenna: {top.statistics.get('joint_fallbacks', 0)} of 32 groups fall back")
     assert top.statistics.get("joint_fallbacks", 0) == GROUPS, "a group solved four nu from one antenna"
-    assert words_of(frame) == words_of(separate), "the fallback words differ from the separate ratios"
+    assert frame.rx_words == separate.rx_words, "the fallback receive words differ from the separate ratios"
+    assert frame.tx_words == [IDENTITY_WORD] * (STREAMS * GROUPS), "a group that fell back corrected its transmit words"
 
 
 @test
@@ -484,7 +485,8 @@ def joint_falls_back_on_equal_channels():
     separate = collect(channel, FULL_ORDER, joint=False).try_frame()
     print(f"    one channel for every antenna and stream: {top.statistics.get('joint_fallbacks', 0)} of 32 groups fall back")
     assert top.statistics.get("joint_fallbacks", 0) == GROUPS, "a group solved a singular system"
-    assert words_of(frame) == words_of(separate), "the fallback words differ from the separate ratios"
+    assert frame.rx_words == separate.rx_words, "the fallback receive words differ from the separate ratios"
+    assert frame.tx_words == [IDENTITY_WORD] * (STREAMS * GROUPS), "a group that fell back corrected its transmit words"
 
     # without the pivot limit the last pivot is rounding residue
     limit = iqc_model.PIVOT_SHIFT
@@ -493,7 +495,7 @@ def joint_falls_back_on_equal_channels():
         unchecked = collect(channel, FULL_ORDER).try_frame()
     finally:
         iqc_model.PIVOT_SHIFT = limit
-    assert words_of(unchecked) != words_of(separate), "the pivot limit is not what makes the fallback"
+    assert unchecked.rx_words != separate.rx_words, "the pivot limit is not what makes the fallback"
 
 
 @test
@@ -505,12 +507,10 @@ def image_heavy_antenna_left_out():
     frame = top.try_frame()
     excluded = top.statistics.get("excluded_antennas", 0)
     without = collect(channel, FULL_ORDER, enable=(0xFF & ~(1 << heavy), 0xFF, 0xFF, 0xFF)).try_frame()
-    separate = collect(channel, FULL_ORDER, joint=False).try_frame()
     own = [heavy * GROUPS + g for g in range(GROUPS)]
     others = [index for index in range(ANTENNAS * GROUPS) if index not in own]
     print(f"    antenna {heavy} at |beta| = 2.5: left out of {excluded} of 32 groups")
     assert excluded == GROUPS, f"antenna {heavy} left out of {excluded} groups"
-    assert [frame.rx_words[i] for i in own] == [separate.rx_words[i] for i in own], "its own words are not its ratios"
     assert [frame.rx_words[i] for i in others] == [without.rx_words[i] for i in others], "it moved other antennas' words"
     assert frame.tx_words == without.tx_words, "it moved the transmit words"
 

@@ -2137,13 +2137,13 @@ module iqc_tb;
     expect_frame(1);
     start_feed(KIND_CASE_DATA);
 
-    // the frame takes groups 0 and 31 first; after that pair is surely done at two multipliers,
-    // their matrices become zero, which only the next frame may use
+    // The frame takes groups 0 and 31 first. A pair takes at most 43,868 / 16 cycles, so after
+    // 3,000 both of its passes are done, and the zero matrices are for the next frame only.
     wait_frame_running(20000);
     for (int link = 0; link < LINKS; link++) begin
       ring_expect(hop_of_link(link), REG_STATUS, 32'hFF00_0003, 32'hFF00_0003, "STATUS during the frame (held)");
     end
-    wait_cycles(2300);
+    wait_cycles(3000);
     for (int stream = 0; stream < 4; stream++) begin
       write_matrix(stream * 32, '0);
       ring_expect(hop_of_link(stream), REG_NODE_ID, 32'hFFFF_FFFF, GROUP_NODE_ID, "NODE_ID during the frame");
