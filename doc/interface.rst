@@ -394,7 +394,10 @@ Requests that meet
    * - ring write to a matrix SRAM during a frame
      - the solver's read goes first and the write takes the next free cycle,
        within three cycles; solves that read the word later use the new
-       contents
+       contents. Both passes of a group pair read its matrices, so a write
+       between them gives that pair's words from two matrices, which neither
+       matrix alone gives. A matrix is changed between frames, or the pair's
+       words of that frame are not used
    * - frame end against a transmit stream in progress
      - the frame end waits for the stream's last word; no stream mixes two
        frames

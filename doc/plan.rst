@@ -321,7 +321,9 @@ unknowns nu(s) of that group:
    group g:   y = conj(w'),  a = conj(h'),  c = h
 
 The written words are b = -beta for receive and b = -nu for transmit, with
-a = 16384. Disabled antennas and unwritten words take no part. The least-squares
+a = 16384. The solver reads the words that the partitions hold, so an antenna
+that took no part in the collection has zero words and takes no part here,
+whatever its enable bit is at the time of the frame. The least-squares
 solution of these equations is found by eliminating the antennas' diagonal
 block, in two passes over the pair's 32 antennas with one 4x4 solve for each
 group between them.
@@ -337,32 +339,32 @@ For each antenna and each group of the pair, pass 1 forms with full precision
    K(s) = conj(a) c           (h h' in both groups)
    E(s) = |c|^2               T(s) = conj(c) y
 
-and, over the enabled antennas, the separate sums of the transmit ratio
-``C(s) = sum E(s)`` and ``Z(s) = sum T(s)``. The antenna's separate receive
-ratio ``beta0 = -b`` comes from the reciprocal unit's division of Y by A.
+The antenna's separate receive ratio ``beta0 = -b`` comes from the reciprocal
+unit's division of Y by A.
 
-An enabled antenna with A > 0 whose ratio has a part of magnitude 1.0 (16,384)
-or more is left out of the group's system, as if it were disabled, and keeps
-its separate ratio as its word. Its mirror response is then at least as strong
-as its direct response, far beyond the imbalance that the compensator is built
-for (0.2 receive and 0.1 transmit), and kept in, such an antenna would move
-every other antenna's word through the shared nu.
+An antenna with A > 0 whose ratio has a part of magnitude 1.0 (16,384) or more
+is left out of the group's system. Its mirror response is then at least as
+strong as its direct response, far beyond the imbalance that the compensator
+is built for (0.2 receive and 0.1 transmit), and kept in, such an antenna
+would move every other antenna's word through the shared nu. It is still
+back-substituted in pass 2, so a deep fade that only looks image-heavy keeps
+an estimate of its own beta.
 
-Every other enabled antenna with A > 0 adds its reduced terms to the group's
-4x4 Hermitian matrix R and right-hand side v, which are 40-bit saturating
-accumulators (lower triangle of R only). With L the bit length of A and
-k = max(0, L_K - 17), where L_K is the bit length of the largest part of the
-four K:
+Every other antenna with A > 0 is in the system. It adds E(s) to the group's
+energy C(s), and its reduced terms to the group's 4x4 Hermitian matrix R and
+right-hand side v, which are 40-bit saturating accumulators (lower triangle of
+R only). With L the bit length of A and m = max(0, L_K - 17), where L_K is the
+bit length of the largest part of the four K:
 
 .. code-block:: text
 
-   rho      = floor(2^(L + 16) / A)                 (1 / A = rho 2^-(L+16))
-   K~(s)    = K(s) >>> k                            (18 bits)
-   kappa(s) = (K~(s) rho) >>> 17                    (18 bits, K / A = kappa 2^(k-L+1))
-   x        = 2k - L + 1
-   R(i,i)  += E(i) - (Re(conj(K~(i)) kappa(i)) shifted by x)
-   R(i,j)  -= conj(K~(i)) kappa(j) shifted by x     (i > j)
-   v(i)    += T(i) - (conj(K~(i)) beta0 shifted by k - 14)
+   rA       = floor(2^(L + 16) / A)                 (1 / A = rA 2^-(L+16))
+   K~(s)    = K(s) >>> m                            (18 bits)
+   kappa(s) = (K~(s) rA) >>> 17                     (18 bits, K / A = kappa 2^(m-L+1))
+   p        = 2m - L + 1
+   R(i,i)  += E(i) - (Re(conj(K~(i)) kappa(i)) shifted by p)
+   R(i,j)  -= conj(K~(i)) kappa(j) shifted by p     (i > j)
+   v(i)    += T(i) - (conj(K~(i)) beta0 shifted by m - 14)
 
 A shift by a positive count is to the left, by a negative count an arithmetic
 shift to the right. These are the normal equations of the nu after each
@@ -372,14 +374,20 @@ Schur complement of the antennas' diagonal block.
 The 4x4 solve
 ~~~~~~~~~~~~~
 
-The solve is taken in the separate ratios' place (the fallback) when fewer
-than two antennas of the group are in the system, or when a pivot falls below
-1/32 of its stream's energy C(s). With one antenna there are 4 equations in 5
+The group falls back when fewer than two of its antennas are in the system,
+or when a pivot falls below 1/32 of its stream's energy C(s). In a fallback
+every receive word of the group is its separate ratio Y / A and every
+transmit word is a = 16384, b = 0. The separate transmit ratio is not used,
+because it carries the receive imbalance of as few as one antenna and can
+leave more image than no correction. With one antenna there are 4 equations in 5
 unknowns, and when every antenna and stream sees the same channel a common
 shift between every beta and every nu fits the data, so the last pivot is only
 rounding residue. Over the model's channels the smallest pivot is 0.45 of its
 stream's energy, and with one channel for every antenna and stream the last
 pivot is 0.0013 of it, so 1/32 lies more than a factor of 14 from either.
+With fewer antennas the pivots spread further (the smallest over 40 draws of
+two antennas is 0.040 of its energy), so the figures below assume every
+antenna enabled.
 
 Otherwise R and v are shifted right by n = max(0, L_R - 18), where L_R is the
 bit length of the largest diagonal entry, v is limited to 22 bits, and the
@@ -388,15 +396,16 @@ lower triangle, with F = 16:
 
 .. code-block:: text
 
-   for k = 0 to 3:
-     d = R(k,k); fallback if d <= 0 or d < limit(k)
-     rho(k) = floor(2^(Ld + 16) / d), Ld the bit length of d
-     l(i) = sat24((R(i,k) rho(k)) shifted by F - Ld - 16)          i > k
-     R(i,j) -= (l(i) conj(R(j,k))) >>> F                           i >= j > k
-     v(i)   -= (l(i) v(k)) >>> F
-   for k = 3 down to 0:
-     t = v(k) - sum_{j>k} (conj(R(j,k)) nu(j)) >>> 18
-     nu(k) = sat20((t rho(k)) shifted by 18 - Ld(k) - 16)
+   for n = 0 to 3:
+     d(n) = R(n,n); fallback if d(n) <= 0 or d(n) < limit(n)
+     rd(n) = floor(2^(Ld(n) + 16) / d(n)), Ld(n) the bit length of d(n)
+     l(i) = sat24((R(i,n) rd(n)) shifted by F - Ld(n) - 16)        i > n
+     R(i,j) = sat24(R(i,j) - ((l(i) conj(R(j,n))) >>> F))          i >= j > n
+     v(i)   = sat32(v(i) - ((l(i) v(n)) >>> F))
+   for n = 3 down to 0:
+     t = v(n)
+     t = sat32(t - ((conj(R(j,n)) nu(j)) >>> 18))                  for each j > n, upwards
+     nu(n) = sat20((t rd(n)) shifted by 18 - Ld(n) - 16)
 
 The diagonal keeps only its real part. nu has 18 fraction bits, and the
 transmit word of stream s is ``b = sat16(-((nu + 8) >>> 4))`` for each part.
@@ -410,11 +419,9 @@ numerator
 
 .. code-block:: text
 
-   Y2 = Y - ((sum_s K~(s) nu(s)) shifted by k - 18),   limited to +-(2^37 - 1)
+   Y2 = Y - ((sum_s K~(s) nu(s)) shifted by m - 18),   limited to +-(2^37 - 1)
 
-divided by A in the reciprocal unit. An antenna left out, or a group that fell
-back, uses Y as it is, so its word is its separate ratio. In a fallback the
-transmit words are the separate ratios Z(s) / C(s).
+divided by A in the reciprocal unit. A group that fell back uses Y as it is.
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~
@@ -429,8 +436,8 @@ division:
 
 Receive words go through the crossbar to the inactive bank of partition r / 8
 at address (r mod 8) x 32 + g. Transmit words go to the inactive transmit bank
-at address s x 32 + g. The same unit gives rho = floor(2^(L + 16) / A) for the
-reduced terms and the pivots.
+at address s x 32 + g. The same kind of restoring division gives the
+reciprocals rA and rd, with 18-bit quotients.
 
 Widths
 ~~~~~~
@@ -450,27 +457,33 @@ within 2^31. The widths follow from that and from the number of terms:
    * - A, Y (4 streams)
      - 2^33
      - 34 bits unsigned, 35 bits
-   * - C(s), Z(s) (32 antennas)
+   * - C(s) (32 antennas)
      - 2^36
-     - 40-bit sums
-   * - rho
+     - 37 bits unsigned
+   * - rA, rd
      - 2^17
      - 18 bits unsigned
    * - K~(s), kappa(s)
-     - below 2^17
+     - 2^17
      - 18 bits
    * - conj(K~) kappa before the shift
-     - 2^35
-     - 36 bits
+     - 2^35 (K~ = kappa = -2^17)
+     - 37 bits
    * - reduced term after the shift
      - \|c(i)\| \|c(j)\|, within 2^31
      - 33 bits
-   * - R, v (32 antennas, terms and sums)
-     - 2^37 (v with \|beta0\| below 1)
-     - 40 bits, 2 bits spare
-   * - R and v for the solve
+   * - R (32 antennas, terms and sums)
+     - 2^36
+     - 40 bits, 3 bits spare
+   * - v (32 antennas, with \|beta0\| below 1)
+     - 2^37.3
+     - 40 bits, 1 bit spare
+   * - R and v entering the elimination
      - 2^18 and 2^21
-     - 19 and 22 bits
+     - 24 and 22 bits
+   * - R, v and t during the elimination
+     - saturated
+     - 24, 32 and 32 bits
    * - l, nu
      - 2^7 and 2^1
      - 24 bits (F = 16) and 20 bits (18 fraction bits)
@@ -478,8 +491,9 @@ within 2^31. The widths follow from that and from the number of terms:
      - 2^37
      - 38 bits, limited for the 37-bit divider
 
-Saturation of R or v cannot occur with these bounds; the accumulators
-saturate so that a fault cannot wrap.
+R and v cannot saturate in pass 1 with these bounds. They saturate so that a
+fault cannot wrap, and the elimination saturates because a pivot just above
+its limit can make l v reach 2^28.
 
 Order and rate
 ~~~~~~~~~~~~~~
@@ -489,14 +503,17 @@ solves, and pass 2 over the 32 antennas. Each antenna step reads two crossbar
 words and each stream step two matrix words, and makes the 32 multiplies of
 two solves. The array has ``SOLVER_MULTIPLIERS`` multipliers, accepted from 2
 to 6 and set to 4, so a stream step takes ceil(32 / 4) = 8 cycles and an
-antenna step 32. Two passes take 2 x 16 x 32 x 32 = 32,768 cycles.
+antenna step 32. Two passes take 2 x 16 x 32 x 32 = 32,768 cycles. The two
+passes read the words twice, so at 2 and 3 multipliers a frame takes longer
+than one symbol (65,536 and 45,056 cycles for the passes alone). The
+requirement's figure of about 16,400 cycles at 4 multipliers counts one pass.
 
 The busiest unit after the array is the combining stage. In each stream step
 it makes 24 products (20 for the sums and 4 couplings) on four multipliers,
-which have 32 slots. After each antenna it makes, for both groups, 8 products
+which have 32 slots. After each antenna it makes, for each group, 8 products
 for kappa, 8 for the diagonal, 24 for the rest of the lower triangle and 16
-for the right-hand side, 112 in all, on four more multipliers with 128 slots
-in the next antenna step. That is 8 multipliers for the combining, against the
+for the right-hand side, 112 for the two groups, on four more multipliers
+with 128 slots in the next antenna step. That is 8 multipliers for the combining, against the
 7 that the couplings need when rounded to 18 bits. In pass 2 the corrections
 take 32 products per antenna on the same four. The 4x4 solves and the fills
 add the cycles given in the workload figure, so a frame takes about 38,000
@@ -518,7 +535,9 @@ With flat channels and no imbalance, every correlation's mirror sum is zero and
 every word is a = 16384, b = 0 exactly, so the estimate adds no image. A
 channel that changes across a group leaves a small mirror sum. The figures
 below are the worst antenna or stream of the reference model, over a symbol on
-either half of the band, with all 4096 tones correlated.
+either half of the band, with all 4096 tones correlated and every antenna
+enabled. Without imbalance the estimate must give at least 45 dB of image
+rejection:
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +603,8 @@ rotation turns the two parts of e against the equations by twice its angle.
 Bound under a common rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A common rotation of every channel turns the unrounded correlations exactly.
+For flat channels (one tap, no timing offset), a common rotation of every
+channel turns the unrounded correlations exactly.
 Each correlation field lies within 1.5 LSB of its unrounded value (1 LSB from
 the 128 rounded samples of a group, 0.5 LSB from the closing shift), the solve
 with M = 16384 I adds nothing and the products are exact. For a ratio with n
@@ -613,7 +633,9 @@ rounding of K:
 with |beta| and |nu| read from the words. Two rotations of one channel give
 words that differ by at most 1 + 2 x 16384 x delta LSB in each part. The bound
 neglects products of errors and the amplification of the 4x4 system, which
-the pivot limit keeps small. For the model's channel (level 3000) the smallest
+the pivot limit keeps small. It does not hold for channels that change across
+a group, whose correlations a rotation does not turn exactly. For the model's
+flat channel (seed 42, level 3000, every antenna enabled) the smallest
 bound is 22 LSB with one side's imbalance (\|beta\| up to 0.1, or \|nu\| up
 to 0.05) and 81 LSB with both (\|beta\| up to 0.2, \|nu\| up to 0.1).
 
@@ -634,7 +656,7 @@ to 0.05) and 81 LSB with both (\|beta\| up to 0.2, \|nu\| up to 0.1).
      - 5 LSB
 
 The separate ratios of release 1.0 move words by up to 2,562 LSB under the
-same quarter turn, and 1,088 of the 1,152 words pass their bound.
+same quarter turn, and 1,088 of the 1,152 words exceed their bound.
 
 
 Tone latency
