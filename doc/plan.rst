@@ -298,7 +298,9 @@ MQ) of stream s. The solve is
 where h estimates the direct response of antenna r to stream s in group g, and
 w the conjugate of the mirror response in group 31 - g. A word that was never
 written reads as zero, so it gives theta = 0 and adds nothing to any sum. The
-matrices are loaded over the ring. With M = 16384 I the solve passes c
+matrices are loaded over the ring, and every matrix word must be written
+before the solver is enabled, since the SRAM holds no known value after power
+on. With M = 16384 I the solve passes c
 through; a refined M is the inverse of the pilots' widely linear Gram matrix
 for that stream and group, which is a multiple of I for a group whose tones
 are all correlated. The ratios below do not depend on the scale of M.
