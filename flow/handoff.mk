@@ -15,11 +15,12 @@ HANDOFF_CORNERS := SS TT FF
 
 GROUP_HANDOFF_VIEWS := $(addprefix $(HANDOFF_GROUP)/,iqc_group.gds iqc_group.lef iqc_group.v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),iqc_group_$(mode)_$(corner).lib)) \
-  iqc_group_SS.spef iqc_group_FF.spef iqc_group_func.sdc iqc_group_shift.sdc iqc_group_budget.tcl iqc_crossings.tcl)
+  iqc_group_SS.spef iqc_group_FF.spef iqc_group_budget.tcl \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),iqc_group_$(mode)_$(corner).sdc)))
 TOP_HANDOFF_VIEWS := $(addprefix $(HANDOFF_TOP)/,iqc_top.gds iqc_top.lef iqc_top.v iqc_top.odb iqc_top.def \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),iqc_top_$(mode)_$(corner).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),iqc_top_$(corner).spef) \
-  iqc_top_func.sdc iqc_top_shift.sdc iqc_top_ports.tcl iqc_crossings.tcl)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),iqc_top_$(mode)_$(corner).sdc)))
 HANDOFF_VIEWS := $(GROUP_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS)
 
 .PHONY: handoff handoff-views
@@ -118,5 +119,67 @@ $(HANDOFF_TOP)/iqc_top.lef: FORCE
 	$(call handoff_view,$(HANDOFF_FLOW)/iqc_top/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef,\
 	  $(call handoff_timing,top,SS,,HANDOFF_LEF=$@))
 
-$(HANDOFF_TOP)/%: constraints/% FORCE
-	$(call handoff_view,$<,cp $< $@)
+# Constraints are delivered for each mode and corner as plain SDC, with every port delay
+# resolved to a number on the final layout, and each file is then read in a fresh session
+# that loads only delivered views and the kit. $(1) level, $(2) mode, $(3) corner.
+HANDOFF_DIR_group := $(HANDOFF_GROUP)
+HANDOFF_DIR_top := $(HANDOFF_TOP)
+# the kit has one set of extraction rules, so the partition's SS parasitics serve TT
+HANDOFF_SPEF_CORNER_group_TT := SS
+handoff_partition_lib = $(if $(filter top,$(1)),HANDOFF_PARTITION_LIB=$(HANDOFF_GROUP)/iqc_group_$(2)_$(3).lib)
+handoff_spef = $(HANDOFF_DIR_$(1))/iqc_$(1)_$(or $(HANDOFF_SPEF_CORNER_$(1)_$(2)),$(2)).spef
+
+define handoff_sdc
+$(HANDOFF_DIR_$(1))/iqc_$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR_$(1))/iqc_$(1).v $(call handoff_spef,$(1),$(3)) \
+  $(if $(filter top,$(1)),$(HANDOFF_GROUP)/iqc_group.lef $(HANDOFF_GROUP)/iqc_group_$(2)_$(3).lib) FORCE
+	$$(call handoff_view,$(HANDOFF_FLOW)/iqc_$(1)/final.odb $(HANDOFF_SIGNOFF)/iqc_$(1)/parasitics/$(3).spef constraints/iqc_$(1)_$(2).sdc,\
+	  { FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3) FLOW_PARTITION=$(HANDOFF_FLOW)/iqc_group \
+	      HANDOFF_DB=$(HANDOFF_FLOW)/iqc_$(1)/final.odb HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/iqc_$(1)/parasitics/$(3).spef \
+	      HANDOFF_SDC=constraints/iqc_$(1)_$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	      HANDOFF_PORTS=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3)/flow_ports.txt HANDOFF_OUT_SDC=$$@ $(call handoff_partition_lib,$(1),$(2),$(3)) \
+	      $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/iqc_$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(HANDOFF)/logs/iqc_$(1)_$(2)_$(3)_sdc.log | tail -5; \
+	         echo "handoff: $$@ failed (see $(HANDOFF)/logs/iqc_$(1)_$(2)_$(3)_sdc.log)"; rm -f $$@; exit 1; }; } && \
+	  { $$(call handoff_sdc_check,$(1),$(2),$(3),$$@,$(HANDOFF)/work/iqc_$(1)_$(2)_$(3)/flow_ports.txt,$(HANDOFF)/work/check_iqc_$(1)_$(2)_$(3)) \
+	    || { rm -f $$@; exit 1; }; })
+endef
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) the flow's port slacks, $(6) work folder
+define handoff_sdc_check
+mkdir -p $(6); FLOW_LEVEL=$(1) FLOW_OUT=$(6) FLOW_PARTITION=$(HANDOFF_GROUP) \
+  HANDOFF_SDC=$(4) HANDOFF_NETLIST=$(HANDOFF_DIR_$(1))/iqc_$(1).v HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+  HANDOFF_CORNER=$(3) HANDOFF_PORTS=$(5) $(call handoff_partition_lib,$(1),$(2),$(3)) \
+  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(6)/check.log 2>&1; \
+status=$$?; grep -E "^(PASS|FAIL|Error|\[(WARNING|ERROR))" $(6)/check.log | tail -12; \
+[ $$status -eq 0 ] && grep -q "^PASS sdc" $(6)/check.log
+endef
+
+$(foreach level,group top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Each case in tests/cases/handoff/ breaks the plain-SDC rule in one way, and its first line
+# gives the failure that the check must report. A file that does not exist must fail too.
+# The cases are read against the partition's delivered views, so run make handoff first.
+HANDOFF_SDC_CASES := $(sort $(wildcard tests/cases/handoff/*.sdc)) tests/cases/handoff/absent.sdc
+
+.PHONY: handoff-sdc-bad handoff-sdc-check
+handoff-sdc-bad:
+	@for case in $(HANDOFF_SDC_CASES); do \
+	  name=$$(basename $$case .sdc); work=$(HANDOFF)/work/case_$$name; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case 2>/dev/null); expect=$${expect:-no file}; \
+	  if { $(call handoff_sdc_check,group,func,SS,$$case,$(HANDOFF)/work/iqc_group_func_SS/flow_ports.txt,$$work); } > /dev/null; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  if ! grep "^FAIL sdc" $$work/check.log | grep -qF "$$expect"; then \
+	    echo "$$name: the check did not report $$expect, see $$work/check.log"; exit 1; \
+	  fi; \
+	  echo "$$name: $$(grep "^FAIL sdc" $$work/check.log)"; \
+	done
+
+# one SDC against the delivered views, for example a constraint file of an earlier release:
+#   make handoff-sdc-check SDC=FILE SDC_LEVEL=group SDC_MODE=func SDC_CORNER=SS
+SDC_LEVEL ?= group
+SDC_MODE ?= func
+SDC_CORNER ?= SS
+handoff-sdc-check:
+	@$(call handoff_sdc_check,$(SDC_LEVEL),$(SDC_MODE),$(SDC_CORNER),$(SDC),$(HANDOFF)/work/iqc_$(SDC_LEVEL)_$(SDC_MODE)_$(SDC_CORNER)/flow_ports.txt,$(HANDOFF)/work/check_$(notdir $(basename $(SDC))))
