@@ -264,6 +264,43 @@ side at SS and only 2.9 ps on the minimum side at FF (see the record of the
 partition port budgets), so the FFT's clock must never arrive earlier than
 the mean of its link's tone registers.
 
+The hand-off's SDC views (``iqc_top_<mode>_<corner>.sdc``) give these
+budgets as plain numbers, counted from the edge at the ``clk`` or
+``ring_clk`` port with the clocks propagated, so each corner has its own
+file. Each number is the budget moved by the clock arrival at the register
+that the top's sign-off takes as the mean, late on maximum input and minimum
+output delays and early on the others. At SS the ``tone_in*`` inputs thus
+read 749.8 ps maximum (325.5 + 424.2) and 367.7 ps minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early (ps)
+     - ``clk`` late (ps)
+     - ``ring_clk`` early (ps)
+     - ``ring_clk`` late (ps)
+   * - SS
+     - 367.7
+     - 424.2
+     - 247.9
+     - 283.4
+   * - TT
+     - 283.7
+     - 327.8
+     - 194.5
+     - 221.5
+   * - FF
+     - 240.5
+     - 275.5
+     - 165.8
+     - 188.4
+
+A plain delay gets no credit for the clock path that this register shares
+with the register behind an output, so output paths read up to 39 ps lower
+in a session of these files than in the top's sign-off. Input paths time
+the same.
+
 ``tone_out*_ready`` and ``tx_coef_ready`` act on the output handshake in the
 same cycle, so the detector's ready must arrive within its budget. Every other
 port is registered inside the block. The minimum budgets are 0, so a
