@@ -412,23 +412,65 @@ Resets
 ``rst_n`` alone resets every ``clk`` register of the level: the pipelines,
 FIFOs, correlator state, bank and pass-through bits, solver and registers.
 Memory contents are kept, but the first-touch bits clear, so no word from
-before the reset is used. The reset takes effect at the second ``clk`` edge
-after ``rst_n`` falls, so ``tone_in_ready``, ``tone_out_valid`` and
-``tx_coef_valid`` are low from the third edge on. While the core domain is in reset, ``tone_in_ready``
-is low, ``tone_out_valid`` and ``tx_coef_valid`` are low, and every ring
+before the reset is used. While the core domain is in reset, every ring
 request to a register of the node is answered with status 1.
 
 ``ring_rst_n`` alone resets the ring nodes' ``ring_clk`` registers. Packets on
-the ring are lost, and ``ring_out_valid`` is low while it lasts. The core end of
-each node sees the ring reset through two flip-flops and ends any handshake in
-progress: an access already accepted by the core is completed there, and its
-response is lost.
+the ring are lost. The core end of each node sees the ring reset through two
+flip-flops and ends any handshake in progress: an access already accepted by
+the core is completed there, and its response is lost.
 
-Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). The
-domain's synchronous reset ends at the third edge of its clock after the reset
-pin rises. ``tone_in_ready`` is registered, so it rises after the fourth edge
-and the first tone can transfer at the fifth. The ring node takes a packet
-from the first ``ring_clk`` edge after the ring domain's reset ends.
+Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). A reset
+takes effect at the second edge of its domain's clock after the pin falls,
+and the domain's synchronous reset ends at the third edge after the pin
+rises. The partition's outputs have the values in the table below from the
+edge at which the reset takes effect, through the reset, to the end of the
+first cycle after it, which is the fourth edge after the pin rises. At the
+top, ``tx_coef_valid`` is low over the same window of a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition output
+     - Core reset (``rst_n``)
+     - Ring reset (``ring_rst_n``)
+   * - ``tone_in_ready``
+     - 0
+     - not affected
+   * - ``tone_out_valid``
+     - 0
+     - not affected
+   * - ``tone_out_data``, ``tone_out_antenna``, ``tone_out_tone``,
+       ``tone_out_pilot``, ``tone_out_last``
+     - any
+     - not affected
+   * - ``corr_done``
+     - 0
+     - not affected
+   * - ``corr_enabled``
+     - 0
+     - not affected
+   * - ``corr_data``
+     - any
+     - not affected
+   * - ``ring_out_valid``
+     - as in operation
+     - 0
+   * - ``ring_out_start``
+     - as in operation
+     - 0
+   * - ``ring_out_data``
+     - as in operation
+     - any
+   * - ``scan_out``
+     - 0 in the RTL, any after the chains are stitched
+     - 0 in the RTL, any after the chains are stitched
+
+``tone_in_ready`` is registered, so it rises after the fourth edge and the
+first tone can transfer at the fifth. The ring node takes a packet from the
+fourth ``ring_clk`` edge after the pin rises, so ``ring_out_valid`` can rise
+after that edge. When a reset pin is already low at power-up, the reset takes
+effect by the third edge of its clock, and the outputs are unknown until then.
 
 Scan
 ----
