@@ -1,7 +1,7 @@
 #!/bin/bash
 # assertion_case.sh WORK_DIR CASE.patch
-# The patch's first two lines name the bench run (test:) and the assertion message that
-# it must raise (expect:). SIM_RUN holds the simulator command.
+# The patch's first two lines name the bench run (test:) and the message of the assertion
+# or bench check that must fire (expect:). SIM_RUN holds the simulator command.
 set -euo pipefail
 
 work=$1
@@ -29,10 +29,11 @@ list=$work/files.f
 ls "$work"/rtl/*.sv > "$list"
 ls tb/iqc_tb_pkg.sv tb/iqc_tb.sv sim/macros/*.sv "$cells"/asap7sc7p5t_*.v >> "$list"
 
-# the run must fail on the expected assertion, whatever else it reports
+# the run must fail on the expected message, whatever else it reports. A bench check
+# only prints its failure, so a run also fails when its last line is not BENCH PASS.
 status=0
 $SIM_RUN -f "$list" --top iqc_tb "+test=$test" > "$work/sim.log" 2>&1 || status=$?
-if [[ $status -eq 0 ]]; then
+if [[ $status -eq 0 ]] && [[ $(tail -n 1 "$work/sim.log") == "BENCH PASS" ]]; then
   echo "$name: the run passed the broken design, see $work/sim.log"
   exit 1
 fi

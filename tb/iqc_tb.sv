@@ -799,6 +799,29 @@ module iqc_tb;
     end
   endfunction
 
+  // Partition outputs held by a reset, from the edge at which it takes effect to the end of the first cycle
+  // after it. Only those that are also top pins can be seen here: the tone links of every partition and
+  // the ring output of u_group3. The corr_ outputs reach the crossbar alone.
+  function automatic void check_core_reset_outputs();
+    for (int link = 0; link < LINKS; link++) begin
+      if (in_ready[link] !== 1'b0) begin
+        fail($sformatf("link %0d: tone_in ready high while the core is in reset", link));
+      end
+      if (out_valid[link] !== 1'b0) begin
+        fail($sformatf("link %0d: tone_out valid while the core is in reset", link));
+      end
+    end
+  endfunction
+
+  function automatic void check_ring_reset_outputs();
+    if (ring_out_valid !== 1'b0) begin
+      fail("ring_out valid while the ring is in reset");
+    end
+    if (ring_out_start !== 1'b0) begin
+      fail("ring_out start while the ring is in reset");
+    end
+  endfunction
+
   // every clk edge
   always @(posedge clk) begin
     bit fire;
@@ -837,6 +860,10 @@ module iqc_tb;
       end
     end
 
+    if (core_checks_on && core_in_reset) begin
+      check_core_reset_outputs();
+    end
+
     all_offered = 1;
     for (int link = 0; link < LINKS; link++) begin
       all_offered = all_offered && in_valid[link];
@@ -847,12 +874,6 @@ module iqc_tb;
       if (core_checks_on) begin
         if ($isunknown(in_ready[link]) || $isunknown(out_valid[link])) begin
           fail($sformatf("link %0d: ready or valid unknown", link));
-        end
-        if (core_in_reset && in_ready[link] !== 1'b0) begin
-          fail($sformatf("link %0d: tone_in ready high while the core is in reset", link));
-        end
-        if (core_in_reset && out_valid[link] !== 1'b0) begin
-          fail($sformatf("link %0d: tone_out valid while the core is in reset", link));
         end
         if (check_ready_hold[link] && !core_in_reset && rst_n === 1'b1 && in_ready[link] !== 1'b1) begin
           fail($sformatf("link %0d: ready fell right after a pair's first tone", link));
@@ -1020,8 +1041,8 @@ module iqc_tb;
       if ($isunknown(ring_out_valid)) begin
         fail("ring_out valid unknown");
       end
-      if (ring_in_reset && ring_out_valid !== 1'b0) begin
-        fail("ring_out valid while the ring is in reset");
+      if (ring_in_reset || (ring_rst_n === 1'b1 && ring_edges_high == 4)) begin
+        check_ring_reset_outputs();
       end
       if (!ring_in_reset && ring_out_valid === 1'b1) begin
         if (ring_out_start) begin
