@@ -224,3 +224,89 @@ with ``signoff.csv`` (18 of 18 items at each level).
    SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` then built the 33 views from the release run in 56 s.
+
+Mutants after the reset-output check
+------------------------------------
+
+Partition mutant 18 removes the reset of ``corr_enabled``, which then falls
+one cycle late when a core reset is asserted. The interface specification now
+gives the value of every partition output from the edge at which a reset
+takes effect to the end of the first cycle after it (Resets). The testbench
+checks those values in every cycle of every reset that it applies, the one at
+power-up included, but only where a partition output is also a pin of the
+top: the tone links of all four partitions and the ring output of
+``u_group3``. New in that check are ``ring_out_start`` and the first cycle
+after a ring reset. The bad case ``ring_node_start_without_reset`` removes
+the reset of ``ring_out_start`` and fails ``test=reset_ring``:
+
+.. code-block:: text
+
+   BENCH FAIL reset_ring: cycle 53324: ring_out start while the ring is in reset
+   ring_node_start_without_reset: fired (ring_out start while the ring is in reset)
+
+The check cannot see ``corr_done``, ``corr_enabled`` or ``corr_data``,
+because these pins drive only the top's crossbar, and the sign-off command's
+design check refuses a testbench that reads a signal inside ``dut``. A
+scratch copy of the testbench that read ``dut.u_group0.corr_enabled`` gave:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 7 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/iqc_tb.sv:160 dut.u_group0
+
+Checking ``corr_enabled`` and ``corr_done`` of the four partitions by
+hierarchical name, that copy passed on the real design and failed
+``test=reset_core`` on an RTL copy without the reset of ``corr_enabled``:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core: cycle 13879: partition pins in a core reset: corr_enabled 1111, corr_done 0000
+
+The committed testbench passes the same patched copy, so mutant 18 survives
+and the value of ``corr_enabled`` in a reset stays unchecked. Only a
+testbench whose design is ``iqc_group`` itself can reach it.
+
+Both mutant checks ran with ``--only mutants`` on four cores, before the
+change on an export of commit cb45175 (238 s and 596 s) and after it (277 s
+and 638 s). The draw is the same, so the survivors compare one for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - ``iqc_group``, before
+     - 29 of 30
+     - 19 of 20
+     - 18, 107
+   * - ``iqc_group``, after
+     - 29 of 30
+     - 19 of 20
+     - 18, 107
+   * - ``iqc_top``, before
+     - 29 of 30
+     - 18 of 20
+     - 20, 94, 108
+   * - ``iqc_top``, after
+     - 29 of 30
+     - 18 of 20
+     - 20, 94, 108
+
+No pin and no rule of the specification sees the other four survivors. Top
+mutant 20 releases the ring domain of ``u_group1`` one edge early, while its
+input from ``u_group0`` is still held, so every pin of ``u_group1`` keeps the
+same values. Top mutant 94 needs a byte without ``start`` right after a
+seventh byte at the top's node, whose input is the ring output of
+``u_group1``, and a partition only sends whole packets. Top mutant 108 can raise
+the node's register request in the first cycle of a core reset, when the
+registers that it drives are in reset too, and the request is no pin.
+Partition mutant 107 fills the coefficient cache during pass-through tones,
+which at most adds a memory read, and the specification lets tone reads go
+ahead of waiting writes.
+
+``--only design,bench`` passed at both levels with the new check (12 runs
+each). On the partition's final netlist in place of the four partitions,
+``test=reset_core``, ``reset_ring`` and ``reset_both`` passed in the simulator
+from an unknown start. The sign-off netlist simulation was not run.
