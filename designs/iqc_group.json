@@ -52,6 +52,12 @@
       "rtl/iqc_solver_multiplier.sv",
       "rtl/iqc_solver_array.sv",
       "rtl/iqc_solver_combine.sv",
+      "rtl/iqc_joint_multiplier.sv",
+      "rtl/iqc_solver_lanes.sv",
+      "rtl/iqc_solver_reciprocal.sv",
+      "rtl/iqc_solver_system.sv",
+      "rtl/iqc_solver_hermitian.sv",
+      "rtl/iqc_solver_reduce.sv",
       "rtl/iqc_reciprocal_divider.sv",
       "rtl/iqc_reciprocal.sv",
       "rtl/iqc_top_registers.sv",

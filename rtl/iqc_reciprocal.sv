@@ -6,14 +6,14 @@ module iqc_reciprocal #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        push_valid,
-  input  logic        push_transmit,
+  input  logic [1:0]  push_kind,
   input  logic [4:0]  push_index,
   input  logic [4:0]  push_group,
   input  logic [39:0] push_real,
   input  logic [39:0] push_imag,
   input  logic [39:0] push_denominator,
   output logic        write_valid,
-  output logic        write_transmit,
+  output logic [1:0]  write_kind,
   output logic [4:0]  write_index,
   output logic [4:0]  write_group,
   output logic [63:0] write_word,
@@ -29,7 +29,7 @@ module iqc_reciprocal #(
   // Sums are bounded by 32 antennas of 2^31, so magnitudes fit in 37 bits.
   // Signs, magnitudes and the zero test are taken on the way in.
   typedef struct packed {
-    logic        transmit;
+    logic [1:0]  kind;
     logic [4:0]  index;
     logic [4:0]  group;
     logic        real_negative;
@@ -50,7 +50,7 @@ module iqc_reciprocal #(
   logic                    pop;
 
   assign entry_in = '{
-    transmit:         push_transmit,
+    kind:             push_kind,
     index:            push_index,
     group:            push_group,
     real_negative:    push_real[39],
@@ -104,7 +104,7 @@ module iqc_reciprocal #(
   logic [DIVIDERS-1:0] divider_start;
   logic [15:0]         divider_real [DIVIDERS];
   logic [15:0]         divider_imag [DIVIDERS];
-  logic [10:0]         divider_target [DIVIDERS];
+  logic [11:0]         divider_target [DIVIDERS];
 
   always_comb begin
     divider_start = '0;
@@ -133,7 +133,7 @@ module iqc_reciprocal #(
       .real_negative    (head.real_negative),
       .imag_negative    (head.imag_negative),
       .denominator_zero (head.denominator_zero),
-      .start_target     ({head.transmit, head.index, head.group}),
+      .start_target     ({head.kind, head.index, head.group}),
       .busy             (divider_busy[divider]),
       .done             (divider_done[divider]),
       .real_result      (divider_real[divider]),
@@ -146,7 +146,7 @@ module iqc_reciprocal #(
   // so at most one divider finishes in a cycle.
   logic [15:0] finished_real;
   logic [15:0] finished_imag;
-  logic [10:0] finished_target;
+  logic [11:0] finished_target;
 
   always_comb begin
     finished_real   = '0;
@@ -173,7 +173,7 @@ module iqc_reciprocal #(
   logic [31:0] write_b;
 
   always_ff @(posedge clk) begin
-    write_transmit <= finished_target[10];
+    write_kind     <= finished_target[11:10];
     write_index    <= finished_target[9:5];
     write_group    <= finished_target[4:0];
     write_b        <= {finished_real, finished_imag};

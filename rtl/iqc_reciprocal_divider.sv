@@ -9,12 +9,12 @@ module iqc_reciprocal_divider (
   input  logic        real_negative,
   input  logic        imag_negative,
   input  logic        denominator_zero,
-  input  logic [10:0] start_target,
+  input  logic [11:0] start_target,
   output logic        busy,
   output logic        done,
   output logic [15:0] real_result,
   output logic [15:0] imag_result,
-  output logic [10:0] target
+  output logic [11:0] target
 );
 
   logic [3:0] steps_left;

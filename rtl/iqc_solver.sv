@@ -1,5 +1,5 @@
 module iqc_solver #(
-  parameter int SOLVER_MULTIPLIERS = 2
+  parameter int SOLVER_MULTIPLIERS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +32,10 @@ module iqc_solver #(
     $error("SOLVER_MULTIPLIERS is %0d, the legal range is 2 to 6", SOLVER_MULTIPLIERS);
   end
 
-  localparam int STEP_CYCLES    = (32 + SOLVER_MULTIPLIERS - 1) / SOLVER_MULTIPLIERS;
+  // The reduction takes 32 cycles an antenna, so a stream step never drops
+  // below 8 cycles, also at 5 and 6 multipliers.
+  localparam int ARRAY_CYCLES   = (32 + SOLVER_MULTIPLIERS - 1) / SOLVER_MULTIPLIERS;
+  localparam int STEP_CYCLES    = (ARRAY_CYCLES < 8) ? 8 : ARRAY_CYCLES;
   localparam int ANTENNA_CYCLES = 4 * STEP_CYCLES;
 
   // Crossbar words arrive six cycles after the request register, so the
@@ -44,11 +47,9 @@ module iqc_solver #(
   localparam int READ_B_STREAM   = (READ_POSITION + 1) / STEP_CYCLES;
   localparam int READ_B_CYCLE    = (READ_POSITION + 1) % STEP_CYCLES;
 
-  // Two dividers keep pace with six multipliers. The eight transmit sums of a
-  // group pair arrive within one antenna step and wait in the queue, whose
-  // depth is the largest backlog of the fixed schedule.
+  // Two dividers take the two divisions of each antenna step, so a push never waits long.
   localparam int DIVIDERS    = 2;
-  localparam int QUEUE_DEPTH = (SOLVER_MULTIPLIERS <= 2) ? 4 : (SOLVER_MULTIPLIERS <= 4) ? 6 : 8;
+  localparam int QUEUE_DEPTH = 2;
 
   // The partitions' corr_done takes a few cycles to fall after corr_release,
   // so a new frame is not considered until this many cycles after frame end.
@@ -81,9 +82,10 @@ module iqc_solver #(
   );
 
   // frame control
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     RUN,
+    PAUSE,
     DRAIN,
     SETTLE
   } state_t;
@@ -92,7 +94,9 @@ module iqc_solver #(
   logic       frame_start;
   logic       start_condition;
   logic       sequence_last;
-  logic       combine_done;
+  logic       sequence_pause;
+  logic       pass_ready;
+  logic       reduce_busy;
   logic       reciprocal_idle;
   logic [3:0] settle_count;
 
@@ -119,10 +123,17 @@ module iqc_solver #(
         RUN: begin
           if (sequence_last) begin
             state <= DRAIN;
+          end else if (sequence_pause) begin
+            state <= PAUSE;
+          end
+        end
+        PAUSE: begin
+          if (pass_ready) begin
+            state <= RUN;
           end
         end
         DRAIN: begin
-          if (combine_done && reciprocal_idle && !tx_stream_busy) begin
+          if (!reduce_busy && reciprocal_idle && !tx_stream_busy) begin
             state        <= SETTLE;
             frame_end    <= 1'b1;
             settle_count <= 4'(SETTLE_CYCLES - 1);
@@ -150,10 +161,12 @@ module iqc_solver #(
     .clk_gated   (datapath_clk)
   );
 
-  // Step sequencer. A lead-in antenna step without work fetches the first
-  // crossbar and matrix words.
+  // Step sequencer. Each group pair takes two passes over the antennas, with
+  // the pair's solves between them. A lead-in antenna step without work
+  // fetches the first crossbar and matrix words of a pass.
   logic       sequence_running;
   logic       lead_in;
+  logic       sequence_pass;
   logic [3:0] sequence_pair;
   logic [4:0] sequence_antenna;
   logic [1:0] sequence_stream;
@@ -163,28 +176,34 @@ module iqc_solver #(
 
   assign step_end      = (sequence_cycle == 4'(STEP_CYCLES - 1));
   assign antenna_end   = step_end && (sequence_stream == 2'd3);
-  assign sequence_last = sequence_running && !lead_in && antenna_end
-                      && (sequence_antenna == 5'd31) && (sequence_pair == 4'd15);
+  assign sequence_last  = sequence_running && !lead_in && antenna_end
+                       && (sequence_antenna == 5'd31) && (sequence_pair == 4'd15) && sequence_pass;
+  assign sequence_pause = sequence_running && !lead_in && antenna_end
+                       && (sequence_antenna == 5'd31) && !sequence_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_running <= 1'b0;
       lead_in          <= 1'b0;
+      sequence_pass    <= 1'b0;
       sequence_pair    <= '0;
       sequence_antenna <= '0;
       sequence_stream  <= '0;
       sequence_cycle   <= '0;
-    end else if (state == IDLE) begin
-      if (start_condition) begin
+    end else if ((state == IDLE) || (state == PAUSE)) begin
+      if ((state == IDLE) ? start_condition : pass_ready) begin
         sequence_running <= 1'b1;
         lead_in          <= 1'b1;
-        sequence_pair    <= '0;
         sequence_antenna <= '0;
         sequence_stream  <= 2'(READ_A_STREAM);
         sequence_cycle   <= 4'(READ_A_CYCLE);
       end
+      if (state == IDLE) begin
+        sequence_pass <= 1'b0;
+        sequence_pair <= '0;
+      end
     end else if (sequence_running) begin
-      if (sequence_last) begin
+      if (sequence_last || sequence_pause) begin
         sequence_running <= 1'b0;
       end
       sequence_cycle <= step_end ? 4'd0 : sequence_cycle + 4'd1;
@@ -196,7 +215,10 @@ module iqc_solver #(
         if (!lead_in) begin
           sequence_antenna <= sequence_antenna + 5'd1;
           if (sequence_antenna == 5'd31) begin
-            sequence_pair <= sequence_pair + 4'd1;
+            sequence_pass <= !sequence_pass;
+            if (sequence_pass) begin
+              sequence_pair <= sequence_pair + 4'd1;
+            end
           end
         end
       end
@@ -213,11 +235,10 @@ module iqc_solver #(
     next_antenna        = sequence_antenna + 5'd1;
     next_antenna_exists = 1'b1;
     if (lead_in) begin
-      next_antenna_pair = '0;
-      next_antenna      = '0;
+      next_antenna = '0;
     end else if (sequence_antenna == 5'd31) begin
       next_antenna_pair   = sequence_pair + 4'd1;
-      next_antenna_exists = (sequence_pair != 4'd15);
+      next_antenna_exists = sequence_pass && (sequence_pair != 4'd15);
     end
   end
 
@@ -416,37 +437,91 @@ module iqc_solver #(
     .theta_ready   (theta_ready)
   );
 
+  // combining stage: the release 1.0 sums and each stream's own terms
+  logic                       antenna_anchor;
+  logic [3:0][1:0][31:0]      stream_energy;
+  logic [3:0][1:0][1:0][32:0] stream_transmit;
+  logic [3:0][1:0][32:0]      stream_coupling;
+  logic [32:0]                coupling_magnitude;
+  logic [1:0][1:0][39:0]      receive_numerator;
+  logic [1:0][39:0]           receive_denominator;
+  logic                       receive_taken;
+
+  iqc_solver_combine u_combine (
+    .clk                  (datapath_clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .frame_start          (frame_start),
+    .theta_set            (theta_set),
+    .theta_ready          (theta_ready),
+    .receive_taken        (receive_taken),
+    .antenna_anchor       (antenna_anchor),
+    .stream_energy        (stream_energy),
+    .stream_transmit      (stream_transmit),
+    .stream_coupling      (stream_coupling),
+    .coupling_magnitude   (coupling_magnitude),
+    .receive_numerator    (receive_numerator),
+    .receive_denominator  (receive_denominator)
+  );
+
+  // joint reduction, the pair's solves and the divider pushes
   logic        push_valid;
-  logic        push_transmit;
+  logic [1:0]  push_kind;
   logic [4:0]  push_index;
   logic [4:0]  push_group;
   logic [39:0] push_real;
   logic [39:0] push_imag;
   logic [39:0] push_denominator;
-
-  iqc_solver_combine u_combine (
-    .clk              (datapath_clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .frame_start      (frame_start),
-    .theta_set        (theta_set),
-    .theta_ready      (theta_ready),
-    .push_valid       (push_valid),
-    .push_transmit    (push_transmit),
-    .push_index       (push_index),
-    .push_group       (push_group),
-    .push_real        (push_real),
-    .push_imag        (push_imag),
-    .push_denominator (push_denominator),
-    .combine_done     (combine_done)
-  );
+  logic        ratio_valid;
+  logic        direct_write;
+  logic [6:0]  direct_address;
+  logic [63:0] direct_data;
+  logic        solve_running;
 
   // reciprocal unit and word writes
   logic        write_valid;
-  logic        write_transmit;
+  logic [1:0]  write_kind;
   logic [4:0]  write_index;
   logic [4:0]  write_group;
   logic [63:0] write_word;
+
+  localparam logic [1:0] KIND_RECEIVE  = 2'd0;
+  localparam logic [1:0] KIND_TRANSMIT = 2'd1;
+  localparam logic [1:0] KIND_RATIO    = 2'd2;
+
+  assign ratio_valid = write_valid && (write_kind == KIND_RATIO);
+
+  iqc_solver_reduce u_reduce (
+    .clk                  (datapath_clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .frame_start          (frame_start),
+    .antenna_anchor       (antenna_anchor),
+    .stream_energy        (stream_energy),
+    .stream_transmit      (stream_transmit),
+    .stream_coupling      (stream_coupling),
+    .coupling_magnitude   (coupling_magnitude),
+    .receive_numerator    (receive_numerator),
+    .receive_denominator  (receive_denominator),
+    .receive_taken        (receive_taken),
+    .push_valid           (push_valid),
+    .push_kind            (push_kind),
+    .push_index           (push_index),
+    .push_group           (push_group),
+    .push_real            (push_real),
+    .push_imag            (push_imag),
+    .push_denominator     (push_denominator),
+    .ratio_valid          (ratio_valid),
+    .ratio_side           (write_group[0]),
+    .ratio_real           (write_word[31:16]),
+    .ratio_imag           (write_word[15:0]),
+    .transmit_write       (direct_write),
+    .transmit_address     (direct_address),
+    .transmit_data        (direct_data),
+    .pass_ready           (pass_ready),
+    .solve_running        (solve_running),
+    .busy                 (reduce_busy)
+  );
 
   iqc_reciprocal #(
     .DIVIDERS    (DIVIDERS),
@@ -456,14 +531,14 @@ module iqc_solver #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .push_valid       (push_valid),
-    .push_transmit    (push_transmit),
+    .push_kind        (push_kind),
     .push_index       (push_index),
     .push_group       (push_group),
     .push_real        (push_real),
     .push_imag        (push_imag),
     .push_denominator (push_denominator),
     .write_valid      (write_valid),
-    .write_transmit   (write_transmit),
+    .write_kind       (write_kind),
     .write_index      (write_index),
     .write_group      (write_group),
     .write_word       (write_word),
@@ -471,13 +546,13 @@ module iqc_solver #(
   );
 
   // receive words to partition r / 8 at (r mod 8) x 32 + g, transmit words to s x 32 + g
-  assign coef_write_request   = write_valid && !write_transmit;
+  assign coef_write_request   = write_valid && (write_kind == KIND_RECEIVE);
   assign coef_write_partition = write_index[4:3];
   assign coef_write_address   = {write_index[2:0], write_group};
   assign coef_write_data      = write_word;
-  assign tx_write             = write_valid && write_transmit;
-  assign tx_write_address     = {write_index[1:0], write_group};
-  assign tx_write_data        = write_word;
+  assign tx_write             = (write_valid && (write_kind == KIND_TRANSMIT)) || direct_write;
+  assign tx_write_address     = direct_write ? direct_address : {write_index[1:0], write_group};
+  assign tx_write_data        = direct_write ? direct_data : write_word;
 
   // assertions
   // The flag is low from power-up and set at the first edge in reset, so that a random

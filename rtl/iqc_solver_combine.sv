@@ -1,18 +1,18 @@
 module iqc_solver_combine (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              frame_start,
-  input  logic [7:0][15:0]  theta_set,
-  input  logic              theta_ready,
-  output logic              push_valid,
-  output logic              push_transmit,
-  output logic [4:0]        push_index,
-  output logic [4:0]        push_group,
-  output logic [39:0]       push_real,
-  output logic [39:0]       push_imag,
-  output logic [39:0]       push_denominator,
-  output logic              combine_done
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     frame_start,
+  input  logic [7:0][15:0]         theta_set,
+  input  logic                     theta_ready,
+  input  logic                     receive_taken,
+  output logic                     antenna_anchor,
+  output logic [3:0][1:0][31:0]    stream_energy,
+  output logic [3:0][1:0][1:0][32:0] stream_transmit,
+  output logic [3:0][1:0][32:0]    stream_coupling,
+  output logic [32:0]              coupling_magnitude,
+  output logic [1:0][1:0][39:0]    receive_numerator,
+  output logic [1:0][39:0]         receive_denominator
 );
 
   // theta0..3 solve group g (h = theta0 + j theta1, w = theta2 + j theta3),
@@ -23,15 +23,15 @@ module iqc_solver_combine (
     assign theta[index] = theta_set[index];
   end
 
-  // Operation order: 0 P, 1 P', 2 E and E', 3 T, 4 T'.
-  // Accumulate step 5 reuses E and E' for the transmit denominators.
-  logic [4:0] select_op;
+  // Operation order: 0 P, 1 P', 2 E and E', 3 T, 4 T', 5 K = h g'.
+  // Only the first three are summed here, the rest wait for the reduction.
+  logic [5:0] select_op;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_op[4:1] <= '0;
+      select_op[5:1] <= '0;
     end else begin
-      select_op[4:1] <= select_op[3:0];
+      select_op[5:1] <= select_op[4:0];
     end
   end
 
@@ -44,16 +44,17 @@ module iqc_solver_combine (
 
   always_comb begin
     select_code = '0;
-    for (int op = 0; op < 5; op++) begin
+    for (int op = 0; op < 6; op++) begin
       if (select_op[op]) begin
         select_code = 3'(op);
       end
     end
   end
 
-  // Lane operands as theta indices. The rows run from operation 4 down to 0
+  // Lane operands as theta indices. The rows run from operation 5 down to 0
   // and each row from lane 3 down to 0, as packed literals do.
-  localparam logic [4:0][3:0][2:0] MULTIPLICAND_INDEX = '{
+  localparam logic [5:0][3:0][2:0] MULTIPLICAND_INDEX = '{
+    '{3'd1, 3'd0, 3'd1, 3'd0},
     '{3'd7, 3'd6, 3'd7, 3'd6},
     '{3'd3, 3'd2, 3'd3, 3'd2},
     '{3'd5, 3'd4, 3'd1, 3'd0},
@@ -61,7 +62,8 @@ module iqc_solver_combine (
     '{3'd3, 3'd2, 3'd3, 3'd2}
   };
 
-  localparam logic [4:0][3:0][2:0] MULTIPLIER_INDEX = '{
+  localparam logic [5:0][3:0][2:0] MULTIPLIER_INDEX = '{
+    '{3'd4, 3'd5, 3'd5, 3'd4},
     '{3'd0, 3'd1, 3'd1, 3'd0},
     '{3'd4, 3'd5, 3'd5, 3'd4},
     '{3'd5, 3'd4, 3'd1, 3'd0},
@@ -104,7 +106,7 @@ module iqc_solver_combine (
   logic               subtract_first;
   logic               subtract_second;
 
-  assign subtract_first  = (tag_code[3] == 3'd3) || (tag_code[3] == 3'd4);
+  assign subtract_first  = (tag_code[3] == 3'd3) || (tag_code[3] == 3'd4) || (tag_code[3] == 3'd5);
   assign subtract_second = (tag_code[3] == 3'd0) || (tag_code[3] == 3'd1);
 
   always_ff @(posedge clk) begin
@@ -121,63 +123,18 @@ module iqc_solver_combine (
     end
   end
 
-  // E and E' kept for the transmit denominators
-  logic signed [32:0] energy_low;
-  logic signed [32:0] energy_high;
-  logic               energy_clk;
-
-  iqc_clock_gate u_energy_gate (
-    .clk         (clk),
-    .enable      (value_valid && (value_code == 3'd2)),
-    .test_enable (scan_en),
-    .clk_gated   (energy_clk)
-  );
-
-  always_ff @(posedge energy_clk) begin
-    energy_low  <= value_first;
-    energy_high <= value_second;
-  end
-
-  // accumulate step counters, in frame order
-  logic       accumulate_valid;
-  logic [2:0] accumulate_code;
-  logic       denominator_pending;
+  // stream counter, in frame order
   logic [1:0] step_stream;
-  logic [4:0] step_antenna;
-  logic [3:0] step_pair;
-  logic       step_final;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      denominator_pending <= 1'b0;
-    end else begin
-      denominator_pending <= value_valid && (value_code == 3'd4);
-    end
-  end
-
-  assign accumulate_valid = value_valid || denominator_pending;
-  assign accumulate_code  = denominator_pending ? 3'd5 : value_code;
-  assign step_final       = (step_pair == 4'd15) && (step_antenna == 5'd31) && (step_stream == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      step_stream  <= '0;
-      step_antenna <= '0;
-      step_pair    <= '0;
-    end else if (denominator_pending) begin
+      step_stream <= '0;
+    end else if (value_valid && (value_code == 3'd5)) begin
       step_stream <= step_stream + 2'd1;
-      if (step_stream == 2'd3) begin
-        step_antenna <= step_antenna + 5'd1;
-        if (step_antenna == 5'd31) begin
-          step_pair <= step_pair + 4'd1;
-        end
-      end
     end
   end
 
-  // Accumulators. Side 0 is group g, side 1 is group g'.
-  //   receive  g' : P and E     receive  g : P' and E'
-  //   transmit g' : T and E'    transmit g : T' and E
+  // Receive sums. Side 0 is group g (P' and E'), side 1 is group g' (P and E).
   typedef struct packed {
     logic signed [1:0][39:0] real_sum;
     logic signed [1:0][39:0] imag_sum;
@@ -185,113 +142,76 @@ module iqc_solver_combine (
   } sums_t;
 
   sums_t receive;
-  sums_t transmit [4];
-  sums_t current;
-
-  assign current = transmit[step_stream];
 
   logic signed [39:0] source_first;
   logic signed [39:0] source_second;
-  logic signed [32:0] operand_first;
-  logic signed [32:0] operand_second;
   logic               clear_receive;
-  logic               clear_transmit;
 
-  assign clear_receive  = (step_stream == 2'd0);
-  assign clear_transmit = (step_antenna == 5'd0);
+  assign clear_receive = (step_stream == 2'd0);
 
   always_comb begin
-    source_first   = '0;
-    source_second  = '0;
-    operand_first  = value_first;
-    operand_second = value_second;
-    case (accumulate_code)
+    source_first  = '0;
+    source_second = '0;
+    case (value_code)
       3'd0: begin
-        source_first  = clear_receive ? 40'sd0 : receive.real_sum[1];
-        source_second = clear_receive ? 40'sd0 : receive.imag_sum[1];
+        source_first  = receive.real_sum[1];
+        source_second = receive.imag_sum[1];
       end
       3'd1: begin
-        source_first  = clear_receive ? 40'sd0 : receive.real_sum[0];
-        source_second = clear_receive ? 40'sd0 : receive.imag_sum[0];
-      end
-      3'd2: begin
-        source_first  = clear_receive ? 40'sd0 : receive.denominator[1];
-        source_second = clear_receive ? 40'sd0 : receive.denominator[0];
-      end
-      3'd3: begin
-        source_first  = clear_transmit ? 40'sd0 : current.real_sum[1];
-        source_second = clear_transmit ? 40'sd0 : current.imag_sum[1];
-      end
-      3'd4: begin
-        source_first  = clear_transmit ? 40'sd0 : current.real_sum[0];
-        source_second = clear_transmit ? 40'sd0 : current.imag_sum[0];
+        source_first  = receive.real_sum[0];
+        source_second = receive.imag_sum[0];
       end
       default: begin
-        source_first   = clear_transmit ? 40'sd0 : current.denominator[0];
-        source_second  = clear_transmit ? 40'sd0 : current.denominator[1];
-        operand_first  = energy_low;
-        operand_second = energy_high;
+        source_first  = receive.denominator[1];
+        source_second = receive.denominator[0];
       end
     endcase
+    if (clear_receive) begin
+      source_first  = '0;
+      source_second = '0;
+    end
   end
 
   // The accumulate is split over two cycles. Each accumulator is touched once
   // per stream step, which is at least six cycles, so there is no hazard.
   logic               add_valid;
-  logic [2:0]         add_code;
-  logic [1:0]         add_stream;
+  logic [1:0]         add_code;
   logic               add_receive_done;
-  logic               add_transmit_done;
-  logic               add_final;
-  logic [4:0]         add_antenna;
-  logic [3:0]         add_pair;
   logic signed [39:0] add_source_first;
   logic signed [39:0] add_source_second;
   logic signed [32:0] add_operand_first;
   logic signed [32:0] add_operand_second;
-  logic               add_subtract_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
     end else begin
-      add_valid <= accumulate_valid;
+      add_valid <= value_valid && (value_code <= 3'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    add_code            <= accumulate_code;
-    add_stream          <= step_stream;
-    add_antenna         <= step_antenna;
-    add_pair            <= step_pair;
-    add_receive_done    <= (accumulate_code == 3'd2) && (step_stream == 2'd3);
-    add_transmit_done   <= (accumulate_code == 3'd5) && (step_antenna == 5'd31);
-    add_final           <= (accumulate_code == 3'd5) && step_final;
-    add_source_first    <= source_first;
-    add_source_second   <= source_second;
-    add_operand_first   <= operand_first;
-    add_operand_second  <= operand_second;
-    add_subtract_second <= (accumulate_code == 3'd3) || (accumulate_code == 3'd4);
+    add_code           <= value_code[1:0];
+    add_receive_done   <= (value_code == 3'd2) && (step_stream == 2'd3);
+    add_source_first   <= source_first;
+    add_source_second  <= source_second;
+    add_operand_first  <= value_first;
+    add_operand_second <= value_second;
   end
 
   logic signed [39:0] sum_first;
   logic signed [39:0] sum_second;
 
   assign sum_first  = add_source_first + 40'(add_operand_first);
-  assign sum_second = add_subtract_second ? add_source_second - 40'(add_operand_second) : add_source_second + 40'(add_operand_second);
+  assign sum_second = add_source_second + 40'(add_operand_second);
 
   // one clock gate for each pair of fields written together
-  logic [5:0] write_code;
   logic [2:0] receive_clk;
-
-  for (genvar code = 0; code < 6; code++) begin : g_write_code
-    assign write_code[code] = add_valid && (add_code == 3'(code));
-  end
 
   for (genvar code = 0; code < 3; code++) begin : g_receive_gate
     iqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_code[code]),
+      .enable      (add_valid && (add_code == 2'(code))),
       .test_enable (scan_en),
       .clk_gated   (receive_clk[code])
     );
@@ -312,121 +232,91 @@ module iqc_solver_combine (
     receive.denominator[0] <= sum_second;
   end
 
-  // each stream's sums live in its own block, so the four are registers and never one memory
-  for (genvar stream = 0; stream < 4; stream++) begin : g_transmit
-    logic [2:0] transmit_clk;
-    sums_t      stored;
+  for (genvar side = 0; side < 2; side++) begin : g_receive_side
+    assign receive_numerator[side]   = {receive.imag_sum[side], receive.real_sum[side]};
+    assign receive_denominator[side] = receive.denominator[side];
+  end
 
-    for (genvar code = 0; code < 3; code++) begin : g_gate
+  // Each stream's own terms wait here for the reduction: |h|^2 and |g|^2, the
+  // transmit products of both groups and the coupling h g.
+  for (genvar stream = 0; stream < 4; stream++) begin : g_capture
+    logic [3:0] capture_clk;
+
+    for (genvar code = 0; code < 4; code++) begin : g_gate
       iqc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_code[code + 3] && (add_stream == 2'(stream))),
+        .enable      (value_valid && (value_code == 3'(code + 2)) && (step_stream == 2'(stream))),
         .test_enable (scan_en),
-        .clk_gated   (transmit_clk[code])
+        .clk_gated   (capture_clk[code])
       );
     end
 
-    always_ff @(posedge transmit_clk[0]) begin
-      stored.real_sum[1] <= sum_first;
-      stored.imag_sum[1] <= sum_second;
+    always_ff @(posedge capture_clk[0]) begin
+      stream_energy[stream][0] <= value_first[31:0];
+      stream_energy[stream][1] <= value_second[31:0];
     end
 
-    always_ff @(posedge transmit_clk[1]) begin
-      stored.real_sum[0] <= sum_first;
-      stored.imag_sum[0] <= sum_second;
+    // T and T' come out as (re, -im)
+    always_ff @(posedge capture_clk[1]) begin
+      stream_transmit[stream][1] <= {33'(-value_second), value_first};
     end
 
-    always_ff @(posedge transmit_clk[2]) begin
-      stored.denominator[0] <= sum_first;
-      stored.denominator[1] <= sum_second;
+    always_ff @(posedge capture_clk[2]) begin
+      stream_transmit[stream][0] <= {33'(-value_second), value_first};
     end
 
-    assign transmit[stream] = stored;
-  end
-
-  // Completed sums wait in their accumulators until pushed, one a cycle.
-  // Receive sums must leave before the next antenna's first add, transmit sums
-  // before the next group pair reaches their stream.
-  logic [1:0] receive_pending;
-  logic [1:0] transmit_pending;
-  logic [4:0] receive_antenna;
-  logic [3:0] receive_pair;
-  logic [1:0] transmit_stream;
-  logic [3:0] transmit_pair;
-  logic       final_seen;
-  logic [1:0] push_select;
-  logic       push_any;
-  sums_t      finished;
-
-  always_comb begin
-    push_any    = 1'b1;
-    push_select = 2'd0;
-    if (receive_pending[1]) begin
-      push_select = 2'd0;
-    end else if (receive_pending[0]) begin
-      push_select = 2'd1;
-    end else if (transmit_pending[1]) begin
-      push_select = 2'd2;
-    end else if (transmit_pending[0]) begin
-      push_select = 2'd3;
-    end else begin
-      push_any = 1'b0;
+    always_ff @(posedge capture_clk[3]) begin
+      stream_coupling[stream] <= {value_second, value_first};
     end
   end
+
+  // the largest coupling part of the antenna, as an OR of magnitudes
+  logic [32:0] magnitude_first;
+  logic [32:0] magnitude_second;
+  logic        magnitude_clk;
+
+  assign magnitude_first  = value_first[32] ? 33'(-value_first) : value_first;
+  assign magnitude_second = value_second[32] ? 33'(-value_second) : value_second;
+
+  iqc_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (value_valid && (value_code == 3'd5)),
+    .test_enable (scan_en),
+    .clk_gated   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    coupling_magnitude <= ((step_stream == 2'd0) ? 33'd0 : coupling_magnitude) | magnitude_first | magnitude_second;
+  end
+
+  // the theta set of an antenna's last stream anchors the reduction's schedule
+  logic [1:0] anchor_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      receive_pending  <= '0;
-      transmit_pending <= '0;
-      final_seen       <= 1'b0;
-    end else begin
-      if (push_any) begin
-        case (push_select)
-          2'd0: receive_pending[1] <= 1'b0;
-          2'd1: receive_pending[0] <= 1'b0;
-          2'd2: transmit_pending[1] <= 1'b0;
-          default: transmit_pending[0] <= 1'b0;
-        endcase
-      end
-      if (add_valid && add_receive_done) begin
-        receive_pending <= 2'b11;
-      end
-      if (add_valid && add_transmit_done) begin
-        transmit_pending <= 2'b11;
-      end
-      if (add_valid && add_final) begin
-        final_seen <= 1'b1;
-      end
+      anchor_stream <= '0;
+    end else if (theta_ready) begin
+      anchor_stream <= anchor_stream + 2'd1;
     end
   end
+
+  assign antenna_anchor = theta_ready && (anchor_stream == 2'd3);
+
+  // the receive sums must be taken before the next antenna's first add
+  logic receive_pending;
 
   always_ff @(posedge clk) begin
-    if (add_valid && add_receive_done) begin
-      receive_antenna <= add_antenna;
-      receive_pair    <= add_pair;
-    end
-    if (add_valid && add_transmit_done) begin
-      transmit_stream <= add_stream;
-      transmit_pair   <= add_pair;
-    end
-  end
-
-  assign finished = push_select[1] ? transmit[transmit_stream] : receive;
-
-  always_comb begin
-    push_transmit    = push_select[1];
-    push_index       = push_select[1] ? {3'd0, transmit_stream} : receive_antenna;
-    push_group       = push_select[1] ? {1'b0, transmit_pair} : {1'b0, receive_pair};
-    push_real        = finished.real_sum[!push_select[0]];
-    push_imag        = finished.imag_sum[!push_select[0]];
-    push_denominator = finished.denominator[!push_select[0]];
-    if (!push_select[0]) begin
-      push_group = 5'd31 - push_group;
+    if (!rst_n || frame_start) begin
+      receive_pending <= 1'b0;
+    end else begin
+      if (receive_taken) begin
+        receive_pending <= 1'b0;
+      end
+      if (add_valid && add_receive_done) begin
+        receive_pending <= 1'b1;
+      end
     end
   end
-
-  assign push_valid   = push_any;
-  assign combine_done = final_seen && !push_any;
 
   // assertions
   // The flag is low from power-up and set at the first edge in reset, so that a random
@@ -441,11 +331,7 @@ module iqc_solver_combine (
 
   // a pending sum must never be overwritten
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(add_valid && (add_code <= 3'd2) && (|receive_pending)))
+    !(add_valid && receive_pending))
     else $error("receive sum overwritten before it was pushed");
-
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(add_valid && (add_code >= 3'd3) && (|transmit_pending) && (add_stream == transmit_stream)))
-    else $error("transmit sum overwritten before it was pushed");
 
 endmodule
