@@ -86,8 +86,6 @@
       "+test=commit_mid_symbol",
       "+test=imbalance",
       "+test=partial",
-      "+test=single",
-      "+test=equal",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ring +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2",

@@ -1949,6 +1949,7 @@ module iqc_tb;
   task automatic test_saturation();
     logic [63:0] extremes [8];
     int pick;
+    next_scenario();
     load_case("saturation");
     power_on();
 
@@ -2217,8 +2218,29 @@ module iqc_tb;
     check_nothing_dropped();
   endtask
 
+  // A run may hold several scenarios, each from a power-on reset. The design's memories keep
+  // their words, and the bench's bank model with them, but its counts and link models restart.
+  task automatic next_scenario();
+    data_out_checked = 0;
+    streams_started = 0;
+    streams_done = 0;
+    stream_first_cycle = 0;
+    stream_start_cycle = 0;
+    stream_end_cycle = 0;
+    reset_tx_model();
+    for (int link = 0; link < LINKS; link++) begin
+      reset_link_model(link);
+      tones_in[link] = 0;
+      tones_out[link] = 0;
+      for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+        switched_count[link][antenna] = 0;
+      end
+    end
+  endtask
+
   task automatic test_case_frame(string name, logic [7:0] mask0, logic [7:0] mask1, logic [7:0] mask2,
                                  logic [7:0] mask3, bit second_frame);
+    next_scenario();
     load_case(name);
     power_on();
     check_node_ids();
@@ -2440,7 +2462,6 @@ module iqc_tb;
   int  lone_group [LINKS];
   bit  preload_busy;
 
-  longint frame_first_drop;
   longint watch_start [LINKS];
 
   function automatic bit stalled_near(int link, longint at);
@@ -2477,6 +2498,14 @@ module iqc_tb;
     step = stall_starts[link][seen] - first;
   endtask
 
+  // A group pair takes two passes of 32 antenna steps and its solves, 2,157 cycles at four
+  // multipliers, and writes its words in the second pass, so bursts of one link are that far apart.
+  localparam longint PAIR_CYCLES = 2157;
+
+  function automatic int pair_of_burst(int link, longint first, longint step);
+    return int'((first - frame_first_drop - 8 * (link - 1) * step + PAIR_CYCLES / 2) / PAIR_CYCLES);
+  endfunction
+
   // a one-cycle gap before the first tone of a pair, at the pins at cycle at or at + 1
   task automatic gap_at(int link, longint at, output longint placed);
     int index;
@@ -2501,6 +2530,8 @@ module iqc_tb;
     preload_busy = 0;
   endtask
 
+  longint frame_first_drop;
+
   task automatic lone_write(int link);
     longint first;
     longint step;
@@ -2516,7 +2547,7 @@ module iqc_tb;
       frame_first_drop = first;
     end
     burst = first;
-    pair = int'((first - frame_first_drop - 8 * (link - 1) * step + 16 * step) / (32 * step));
+    pair = pair_of_burst(link, first, step);
     for (int attempt = 0; attempt < 12 && pair < 16 && lone_group[link] < 0; attempt++) begin
       word = {16'h2A00 + 16'(link * 16 + pair), 16'h0C00, 16'hF600, 16'(pair * 64)};
       preload_busy = 1;
@@ -2566,7 +2597,7 @@ module iqc_tb;
       while (preload_busy) begin
         @(negedge clk);
       end
-      burst = burst + 32 * step;
+      burst = burst + PAIR_CYCLES;
       pair++;
     end
     if (lone_group[link] < 0) begin
@@ -2594,7 +2625,7 @@ module iqc_tb;
     logic [63:0] word;
     crowded_group[link] = -1;
     wait_burst(link, first, step);
-    pair = int'((first - frame_first_drop - 8 * (link - 1) * step + 16 * step) / (32 * step));
+    pair = pair_of_burst(link, first, step);
     if (pair > 13) begin
       fail($sformatf("link %0d: no group pair is left for a ring write among waiting crossbar writes", link));
       return;
@@ -2625,7 +2656,7 @@ module iqc_tb;
     coef_low_shadow[link] = word[31:0];
 
     // antenna 5 of the next group pair, sent on the ring edge that comes nearest
-    drop = first + 32 * step + 4 * step;
+    drop = first + PAIR_CYCLES + 4 * step;
     send = drop + 3 - latency;
     send = sent + 8 * ((send - sent + 4) / 8);
     while (cycle < send - 4) begin
@@ -3373,9 +3404,11 @@ module iqc_tb;
       "matrix_during_frame": test_matrix_during_frame();
       "commit_mid_symbol": test_commit_mid_symbol();
       "imbalance": test_case_frame("imbalance", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 1);
-      "partial": test_case_frame("partial", 8'hFF, 8'hFF, 8'hFF, 8'h00, 0);
-      "single": test_case_frame("single", 8'h01, 8'h00, 8'h00, 8'h00, 0);
-      "equal": test_case_frame("equal", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 0);
+      "partial": begin
+        test_case_frame("partial", 8'hFF, 8'hFF, 8'hFF, 8'h00, 0);
+        test_case_frame("single", 8'h01, 8'h00, 8'h00, 8'h00, 0);
+        test_case_frame("equal", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 0);
+      end
       "reset_core": test_reset(1, 0);
       "reset_ring": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
