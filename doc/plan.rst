@@ -512,14 +512,28 @@ requirement's figure of about 16,400 cycles at 4 multipliers counts one pass.
 
 The busiest unit after the array is the combining stage. In each stream step
 it makes 24 products (20 for the sums and 4 couplings) on four multipliers,
-which have 32 slots. After each antenna it makes, for each group, 8 products
-for kappa, 8 for the diagonal, 24 for the rest of the lower triangle and 16
-for the right-hand side, 112 for the two groups, on four more multipliers
-with 128 slots in the next antenna step. That is 8 multipliers for the combining, against the
-7 that the couplings need when rounded to 18 bits. In pass 2 the corrections
-take 32 products per antenna on the same four. The 4x4 solves and the fills
-add the cycles given in the workload figure, so a frame takes about 38,000
-cycles against 43,868 in one 35.7 us symbol.
+which have 32 slots. A reduction unit follows one antenna behind. In a window
+of 32 cycles for each antenna it subtracts the previous antenna's reduced
+terms and adds this antenna's energies and transmit products, for both
+groups, and forms this antenna's kappa. That is 112 products for the two
+groups on four shared 24x25 multipliers with 128 slots, so the combining has
+8 multipliers against the 7 that the couplings need when rounded to 18 bits.
+The multipliers are 24 bits wide because the elimination uses them too.
+
+Two restoring reciprocals of 18 quotient bits, one for each group, give rA
+within the window (18 cycles). The reciprocal unit has two dividers, each
+giving both parts of a ratio in 15 cycles, and a queue of two entries. In
+pass 1 they give the two ratios of each antenna, and in pass 2 its two
+receive words, so each divider has one division for every 32-cycle antenna
+step. After pass 1 the two 4x4 solves of the pair run on the reduction
+unit's multipliers and reciprocals, before pass 2 uses their nu. In pass 2
+the multipliers form the corrections, 32 products for each antenna.
+
+A group pair takes 2,157 cycles between the write bursts of two pairs, 109
+more than its two passes of 1,024 cycles. The workload run
+measures 34,993 cycles from the last pilot tone to the first transmit word,
+against 43,868 in one 35.7 us symbol. Above 4 multipliers the stream step
+stays at 8 cycles, so 5 and 6 give the same frame.
 
 Frame end
 ~~~~~~~~~
