@@ -569,6 +569,47 @@ module iqc_solver #(
     sequence_running == (state == RUN))
     else $error("step sequencer out of step with the frame state");
 
+  // pass order of the group pairs
+  logic       pair_solved;
+  logic [4:0] second_passes;
+  logic       second_pass_end;
+  logic [3:0] written_pair;
+
+  assign second_pass_end = sequence_running && !lead_in && sequence_pass
+                        && antenna_end && (sequence_antenna == 5'd31);
+
+  always @(posedge clk) begin
+    if (!rst_n || (state == IDLE)) begin
+      pair_solved   <= 1'b0;
+      second_passes <= '0;
+    end else begin
+      if (pass_ready) begin
+        pair_solved <= 1'b1;
+      end
+      if ((state == PAUSE) && pass_ready) begin
+        second_passes <= second_passes + 5'd1;
+      end
+      if (second_pass_end) begin
+        pair_solved <= 1'b0;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(sequence_running && sequence_pass && (!pair_solved || solve_running)))
+    else $error("pass 2 of a pair before its solves");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(sequence_running && !sequence_pass && (pair_solved || ({1'b0, sequence_pair} != second_passes))))
+    else $error("pass 1 of a pair before pass 2 of the last");
+
+  // receive words come from the corrected numerators of pass 2
+  assign written_pair = write_group[4] ? 4'(5'd31 - write_group) : write_group[3:0];
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(coef_write_request && ({1'b0, written_pair} >= second_passes)))
+    else $error("receive word written before its pass 2");
+
   // the ring node assembles a matrix word in far more than the two read cycles
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(matrix_write && write_pending))

@@ -518,4 +518,34 @@ module iqc_solver_hermitian (
     end
   end
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Causes of a fallback, found apart from the sequence. A first diagonal of zero or
+  // below counts as a failed pivot, since the solve then stops before loading.
+  logic               fallback_cause;
+  logic signed [39:0] pivot_limit;
+
+  assign pivot_limit = $signed(energy[step]) >>> (6'(scale) + 6'd5);
+
+  always @(posedge clk) begin
+    if (start) begin
+      fallback_cause <= !included_enough || ($signed(diagonal[0]) <= 40'sd0);
+    end else if ((state == CHECK) && ((diagonal_entry[step] <= 24'sd0) || (40'(diagonal_entry[step]) < pivot_limit))) begin
+      fallback_cause <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(done && fallback[group_select] && !fallback_cause))
+    else $error("group fell back without a cause");
+
 endmodule

@@ -847,4 +847,36 @@ module iqc_solver_reduce (
 
   assign busy = (phase < 6'd40) || window_active || solve_running || total_ready || scaled_ready || numerator_ready;
 
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only assertions read it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The window of antenna m reads the ratios of antenna m - 1, so by then every
+  // earlier ratio of the pass must be back from the dividers and none of antenna m.
+  logic [1:0][5:0] ratios_back;
+  logic [5:0]      window_antenna;
+
+  always @(posedge clk) begin
+    if (pass_one_anchor && (phase == 6'd10) && (anchor_antenna == 5'd0)) begin
+      ratios_back <= '0;
+    end else if (ratio_valid) begin
+      ratios_back[ratio_side] <= ratios_back[ratio_side] + 6'd1;
+    end
+    if (!anchor_pass_two && (phase == 6'd8)) begin
+      window_antenna <= anchor_is_virtual ? 6'd32 : {1'b0, anchor_antenna};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(window_issue && (window_op.kind == WINDOW_RIGHT) && !window_first
+      && (ratios_back[window_op.side] != window_antenna)))
+    else $error("receive ratio read before its division finished");
+
 endmodule
