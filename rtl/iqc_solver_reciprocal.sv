@@ -58,12 +58,23 @@ module iqc_solver_reciprocal (
   logic [33:0] divisor;
   logic [34:0] remainder;
   logic [35:0] doubled;
-  logic [36:0] difference;
+  logic [34:0] difference;
   logic        fits;
 
-  assign doubled    = {remainder, 1'b0};
-  assign difference = {1'b0, doubled} - {3'b000, divisor};
-  assign fits       = !difference[36];
+  assign doubled = {remainder, 1'b0};
+
+  // The compare is split at bit 17 and both upper differences are formed at
+  // once, so the borrow of the lower half only selects. One full-width
+  // subtract missed the clock.
+  logic [17:0] lower_difference;
+  logic [19:0] upper_difference;
+  logic [19:0] upper_borrowed;
+
+  assign lower_difference = {1'b0, doubled[16:0]} - {1'b0, divisor[16:0]};
+  assign upper_difference = {1'b0, doubled[35:17]} - {3'b000, divisor[33:17]};
+  assign upper_borrowed   = {1'b0, doubled[35:17]} - {3'b000, divisor[33:17]} - 20'd1;
+  assign fits             = lower_difference[17] ? !upper_borrowed[19] : !upper_difference[19];
+  assign difference       = {lower_difference[17] ? upper_borrowed[17:0] : upper_difference[17:0], lower_difference[16:0]};
 
   always_ff @(posedge clk) begin
     if (normalize) begin

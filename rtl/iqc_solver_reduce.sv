@@ -821,6 +821,19 @@ module iqc_solver_reduce (
   end
 
   // divider pushes: ratios in pass 1, receive words in pass 2
+  logic push_ratio_first;
+  logic push_ratio_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      push_ratio_first  <= 1'b0;
+      push_ratio_second <= 1'b0;
+    end else begin
+      push_ratio_first  <= pass_one_anchor && (phase == 6'd10) && !anchor;
+      push_ratio_second <= push_ratio_first;
+    end
+  end
+
   always_comb begin
     push_valid       = 1'b0;
     push_kind        = KIND_RATIO;
@@ -829,12 +842,12 @@ module iqc_solver_reduce (
     push_real        = '0;
     push_imag        = '0;
     push_denominator = '0;
-    if (pass_one_anchor && ((phase == 6'd11) || (phase == 6'd12))) begin
+    if (push_ratio_first || push_ratio_second) begin
       push_valid       = 1'b1;
-      push_group       = {4'd0, phase == 6'd11};
-      push_real        = held_numerator[phase == 6'd11][0];
-      push_imag        = held_numerator[phase == 6'd11][1];
-      push_denominator = held_denominator[phase == 6'd11];
+      push_group       = {4'd0, push_ratio_first};
+      push_real        = held_numerator[push_ratio_first][0];
+      push_imag        = held_numerator[push_ratio_first][1];
+      push_denominator = held_denominator[push_ratio_first];
     end else if (numerator_ready) begin
       push_valid       = 1'b1;
       push_kind        = KIND_RECEIVE;
