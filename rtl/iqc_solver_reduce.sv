@@ -887,6 +887,19 @@ module iqc_solver_reduce (
     end
   end
 
+  // Each ring entry enters a pair's pass 1 at zero or is cleared by its first
+  // step, else the last pair's system is added to this one.
+  logic ring_first;
+
+  always @(posedge clk) begin
+    ring_first <= result_first;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(ring_valid && ring_first && !ring_clear
+      && ((ring_head_low[ring_side] != '0) || (ring_head_high[ring_side] != '0))))
+    else $error("reduced system not cleared at the start of a pair");
+
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(window_issue && (window_op.kind == WINDOW_RIGHT) && !window_first
       && (ratios_back[window_op.side] != window_antenna)))
