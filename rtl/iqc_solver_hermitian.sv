@@ -1,51 +1,49 @@
 module iqc_solver_hermitian (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      start,
-  input  logic                      group_select,
-  input  logic                      included_enough,
-  input  logic [3:0][39:0]          diagonal,
-  input  logic [3:0][39:0]          energy,
-  output logic                      rotate,
-  input  logic signed [39:0]        head_low,
-  input  logic signed [39:0]        head_high,
-  output logic                      issue,
-  output logic [3:0][23:0]          operand_a,
-  output logic [3:0][24:0]          operand_b,
-  output logic [1:0]                low_mode,
-  output logic [1:0]                high_mode,
-  output logic [5:0]                low_shift,
-  output logic [5:0]                high_shift,
-  output logic [8:0]                tag,
-  input  logic                      result_valid,
-  input  logic signed [51:0]        low_value,
-  input  logic signed [51:0]        high_value,
-  input  logic [8:0]                result_tag,
-  output logic                      reciprocal_start,
-  output logic [33:0]               reciprocal_value,
-  input  logic                      reciprocal_done,
-  input  logic [17:0]               reciprocal_rho,
-  input  logic [5:0]                reciprocal_length,
-  output logic                      done,
-  output logic [1:0]                fallback,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       start,
+  input  logic                       group_select,
+  input  logic                       included_enough,
+  input  logic [3:0][36:0]           energy,
+  input  logic signed [39:0]         head,
+  output logic                       rotate,
+  output logic signed [39:0]         write_value,
+  output logic                       issue,
+  output logic signed [1:0][19:0]    first_x,
+  output logic signed [1:0][19:0]    second_x,
+  output logic signed [1:0][23:0]    shared_y,
+  output logic                       first_part,
+  output logic                       second_part,
+  output logic                       conjugate,
+  output logic [5:0]                 first_shift,
+  output logic [5:0]                 second_shift,
+  output logic [6:0]                 tag,
+  input  logic                       result_valid,
+  input  logic signed [46:0]         first_value,
+  input  logic signed [46:0]         second_value,
+  input  logic [6:0]                 result_tag,
+  output logic                       reciprocal_start,
+  output logic [33:0]                reciprocal_value,
+  input  logic                       reciprocal_done,
+  input  logic [17:0]                reciprocal_rho,
+  input  logic [5:0]                 reciprocal_length,
+  output logic                       done,
+  output logic [1:0]                 fallback,
   output logic [1:0][3:0][1:0][19:0] nu
 );
 
-  localparam logic [1:0] MODE_ADD      = 2'd0;
-  localparam logic [1:0] MODE_SUBTRACT = 2'd1;
-  localparam logic [1:0] MODE_FIRST    = 2'd2;
+  localparam logic [1:0] ENTRY_DIAGONAL = 2'd0;
+  localparam logic [1:0] ENTRY_RIGHT    = 2'd1;
+  localparam logic [1:0] ENTRY_LOWER    = 2'd2;
 
-  localparam logic [2:0] OP_FACTOR   = 3'd0;
-  localparam logic [2:0] OP_DIAGONAL = 3'd1;
-  localparam logic [2:0] OP_LOWER    = 3'd2;
-  localparam logic [2:0] OP_RIGHT    = 3'd3;
-  localparam logic [2:0] OP_TERM     = 3'd4;
-  localparam logic [2:0] OP_NU       = 3'd5;
+  localparam logic [1:0] OP_FACTOR = 2'd0;
+  localparam logic [1:0] OP_UPDATE = 2'd1;
+  localparam logic [1:0] OP_TERM   = 2'd2;
+  localparam logic [1:0] OP_NU     = 2'd3;
 
   typedef enum logic [3:0] {
     IDLE,
-    PAIRS,
-    LARGEST,
+    SCAN,
     SCALE,
     LOAD,
     LIMIT,
@@ -53,6 +51,7 @@ module iqc_solver_hermitian (
     PIVOT,
     FACTOR,
     UPDATE,
+    BACK,
     TERM,
     NU,
     DRAIN,
@@ -62,22 +61,50 @@ module iqc_solver_hermitian (
   state_t state;
   state_t after_drain;
 
-  // working system, lower triangle: (1,0) (2,0) (3,0) (2,1) (3,1) (3,2)
-  logic signed [23:0] diagonal_entry [4];
-  logic signed [23:0] lower_real [6];
-  logic signed [23:0] lower_imag [6];
-  logic signed [31:0] right_real [4];
-  logic signed [31:0] right_imag [4];
-  logic signed [51:0] piece_low;
-  logic signed [51:0] piece_high;
-  logic signed [23:0] factor_real [4];
-  logic signed [23:0] factor_imag [4];
-  logic [17:0]        pivot_rho [4];
-  logic [5:0]         pivot_length [4];
+  // ring order: d0 v0 d1 v1 d2 v2 d3 v3, then (1,0) (2,0) (3,0) (2,1) (3,1) (3,2), re before im
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] row;
+    logic [1:0] column;
+    logic       part;
+  } entry_t;
+
+  function automatic entry_t ring_entry(input logic [4:0] position);
+    entry_t entry;
+    entry = '0;
+    if (position < 5'd12) begin
+      case (position)
+        5'd0, 5'd1, 5'd2:   entry.row = 2'd0;
+        5'd3, 5'd4, 5'd5:   entry.row = 2'd1;
+        5'd6, 5'd7, 5'd8:   entry.row = 2'd2;
+        default:            entry.row = 2'd3;
+      endcase
+      case (position)
+        5'd0, 5'd3, 5'd6, 5'd9: entry.kind = ENTRY_DIAGONAL;
+        5'd2, 5'd5, 5'd8, 5'd11: begin
+          entry.kind = ENTRY_RIGHT;
+          entry.part = 1'b1;
+        end
+        default: entry.kind = ENTRY_RIGHT;
+      endcase
+      entry.column = entry.row;
+    end else begin
+      entry.kind = ENTRY_LOWER;
+      entry.part = position[0];
+      case (position[4:1])
+        4'd6:    {entry.row, entry.column} = {2'd1, 2'd0};
+        4'd7:    {entry.row, entry.column} = {2'd2, 2'd0};
+        4'd8:    {entry.row, entry.column} = {2'd3, 2'd0};
+        4'd9:    {entry.row, entry.column} = {2'd2, 2'd1};
+        4'd10:   {entry.row, entry.column} = {2'd3, 2'd1};
+        default: {entry.row, entry.column} = {2'd3, 2'd2};
+      endcase
+    end
+    return entry;
+  endfunction
 
   function automatic logic [2:0] lower_index(input logic [1:0] row, input logic [1:0] column);
     logic [2:0] index;
-    index = 3'd0;
     case ({row, column})
       4'b01_00: index = 3'd0;
       4'b10_00: index = 3'd1;
@@ -89,28 +116,28 @@ module iqc_solver_hermitian (
     return index;
   endfunction
 
-  function automatic logic signed [23:0] saturate24(input logic signed [52:0] value);
-    if (value > 53'sd8388607) begin
+  function automatic logic signed [23:0] saturate24(input logic signed [47:0] value);
+    if (value > 48'sd8388607) begin
       return 24'sd8388607;
-    end else if (value < -53'sd8388608) begin
+    end else if (value < -48'sd8388608) begin
       return -24'sd8388608;
     end
     return value[23:0];
   endfunction
 
-  function automatic logic signed [31:0] saturate32(input logic signed [52:0] value);
-    if (value > 53'sd2147483647) begin
+  function automatic logic signed [31:0] saturate32(input logic signed [47:0] value);
+    if (value > 48'sd2147483647) begin
       return 32'sd2147483647;
-    end else if (value < -53'sd2147483648) begin
+    end else if (value < -48'sd2147483648) begin
       return -32'sd2147483648;
     end
     return value[31:0];
   endfunction
 
-  function automatic logic signed [19:0] saturate20(input logic signed [51:0] value);
-    if (value > 52'sd524287) begin
+  function automatic logic signed [19:0] saturate20(input logic signed [46:0] value);
+    if (value > 47'sd524287) begin
       return 20'sd524287;
-    end else if (value < -52'sd524288) begin
+    end else if (value < -47'sd524288) begin
       return -20'sd524288;
     end
     return value[19:0];
@@ -135,199 +162,160 @@ module iqc_solver_hermitian (
   endfunction
 
   // t beyond 2^20 saturates nu whatever the pivot, so the multiplier takes 21 bits
-  function automatic logic signed [20:0] clamp21(input logic signed [31:0] value);
+  function automatic logic signed [23:0] clamp21(input logic signed [31:0] value);
     if (value > 32'sd1048575) begin
-      return 21'sd1048575;
+      return 24'sd1048575;
     end else if (value < -32'sd1048576) begin
-      return -21'sd1048576;
+      return -24'sd1048576;
     end
-    return value[20:0];
+    return 24'($signed(value[20:0]));
   endfunction
 
+  // upper and lower pieces of a product operand, x = upper 2^16 + lower
+  function automatic logic signed [19:0] upper_piece(input logic signed [31:0] value);
+    return 20'(value >>> 16);
+  endfunction
+
+  function automatic logic signed [19:0] lower_piece(input logic signed [31:0] value);
+    return {4'd0, value[15:0]};
+  endfunction
+
+  // working system: column entries, right sides, factors and pivots
+  logic signed [23:0] lower_real [6];
+  logic signed [23:0] lower_imag [6];
+  logic signed [31:0] right_real [4];
+  logic signed [31:0] right_imag [4];
+  logic signed [23:0] factor_real [4];
+  logic signed [23:0] factor_imag [4];
+  logic signed [23:0] pivot;
+  logic [17:0]        pivot_rho [4];
+  logic [5:0]         pivot_length [4];
+  logic signed [31:0] total_real;
+  logic signed [31:0] total_imag;
+
+  logic [1:0]         step;
+  logic [4:0]         position;
+  logic [2:0]         in_flight;
+  logic               failed;
+
   // scale of the system: the largest diagonal keeps 18 bits
-  logic signed [39:0] pair_largest [2];
   logic signed [39:0] largest;
   logic [4:0]         scale;
   logic [5:0]         largest_length;
 
   always_comb begin
     largest_length = '0;
-    for (int position = 0; position < 40; position++) begin
-      if (largest[position]) begin
-        largest_length = 6'(position + 1);
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (largest[bit_index]) begin
+        largest_length = 6'(bit_index + 1);
       end
     end
   end
 
-  // step counters
-  logic [1:0]  step;
-  logic [3:0]  position;
-  logic [2:0]  in_flight;
-  logic        issue_last;
-
-  // loaded entry
-  logic signed [39:0] scaled_low;
-  logic signed [39:0] scaled_high;
-
-  assign scaled_low  = head_low >>> scale;
-  assign scaled_high = head_high >>> scale;
-
-  // pivot limit of the stream, from its release 1.0 energy
+  // pivot limit of the stream, from the energy of its included antennas
   logic signed [39:0] limit;
   logic               pivot_fails;
 
-  assign pivot_fails = (diagonal_entry[step] <= 24'sd0) || (40'(diagonal_entry[step]) < limit);
+  assign pivot_fails = (pivot <= 24'sd0) || (40'(pivot) < limit);
 
-  // operation of this cycle
-  typedef struct packed {
-    logic [2:0] kind;
-    logic [1:0] row;
-    logic [1:0] column;
-    logic       second;
-    logic       high_piece;
-  } operation_t;
+  // entry at the ring head, and the operation issued this cycle
+  entry_t head_entry;
+  entry_t issue_entry;
+  entry_t result_entry;
 
-  operation_t operation;
+  assign head_entry   = ring_entry(position);
+  assign issue_entry  = ring_entry(position);
+  assign result_entry = ring_entry(result_tag[4:0]);
 
-  always_comb begin
-    operation = '0;
-    case (state)
-      FACTOR: begin
-        operation.kind = OP_FACTOR;
-        operation.row  = 2'(step + 2'(position) + 2'd1);
-      end
-      UPDATE: begin
-        case ({step, position})
-          {2'd0, 4'd0}: operation = '{OP_DIAGONAL, 2'd1, 2'd1, 1'b1, 1'b0};
-          {2'd0, 4'd1}: operation = '{OP_DIAGONAL, 2'd3, 2'd3, 1'b0, 1'b0};
-          {2'd0, 4'd2}: operation = '{OP_LOWER, 2'd2, 2'd1, 1'b0, 1'b0};
-          {2'd0, 4'd3}: operation = '{OP_LOWER, 2'd3, 2'd1, 1'b0, 1'b0};
-          {2'd0, 4'd4}: operation = '{OP_LOWER, 2'd3, 2'd2, 1'b0, 1'b0};
-          {2'd0, 4'd5}: operation = '{OP_RIGHT, 2'd1, 2'd0, 1'b0, 1'b1};
-          {2'd0, 4'd6}: operation = '{OP_RIGHT, 2'd1, 2'd0, 1'b0, 1'b0};
-          {2'd0, 4'd7}: operation = '{OP_RIGHT, 2'd2, 2'd0, 1'b0, 1'b1};
-          {2'd0, 4'd8}: operation = '{OP_RIGHT, 2'd2, 2'd0, 1'b0, 1'b0};
-          {2'd0, 4'd9}: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b1};
-          {2'd0, 4'd10}: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b0};
-          {2'd1, 4'd0}: operation = '{OP_DIAGONAL, 2'd2, 2'd2, 1'b1, 1'b0};
-          {2'd1, 4'd1}: operation = '{OP_LOWER, 2'd3, 2'd2, 1'b0, 1'b0};
-          {2'd1, 4'd2}: operation = '{OP_RIGHT, 2'd2, 2'd0, 1'b0, 1'b1};
-          {2'd1, 4'd3}: operation = '{OP_RIGHT, 2'd2, 2'd0, 1'b0, 1'b0};
-          {2'd1, 4'd4}: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b1};
-          {2'd1, 4'd5}: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b0};
-          {2'd2, 4'd0}: operation = '{OP_DIAGONAL, 2'd3, 2'd3, 1'b0, 1'b0};
-          {2'd2, 4'd1}: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b1};
-          default: operation = '{OP_RIGHT, 2'd3, 2'd0, 1'b0, 1'b0};
-        endcase
-      end
-      TERM: begin
-        operation.kind   = OP_TERM;
-        operation.row    = 2'(step + 2'(position) + 2'd1);
-        operation.column = step;
-      end
-      default: begin
-        operation.kind = OP_NU;
-        operation.row  = step;
-      end
-    endcase
-  end
+  logic [1:0] issue_row;
 
-  always_comb begin
-    case ({state == UPDATE, step})
-      {1'b1, 2'd0}: issue_last = (position == 4'd10);
-      {1'b1, 2'd1}: issue_last = (position == 4'd5);
-      {1'b1, 2'd2}: issue_last = (position == 4'd2);
-      default:      issue_last = (2'(position) == 2'(2'd2 - step));
-    endcase
-  end
+  assign issue_row = 2'(step + 2'(position) + 2'd1);
 
   // operands
-  logic [2:0]         column_entry;
-  logic [2:0]         second_entry;
-  logic [2:0]         source_entry;
-  logic signed [31:0] source_real;
-  logic signed [31:0] source_imag;
-  logic signed [23:0] piece_real;
-  logic signed [23:0] piece_imag;
-  logic [1:0]         second_row;
-
-  assign second_row   = operation.row + 2'd1;
-  assign column_entry = lower_index(operation.row, step);
-  assign second_entry = lower_index(second_row, step);
-  assign source_entry = lower_index(operation.column, step);
-  assign source_real  = right_real[step];
-  assign source_imag  = right_imag[step];
-  assign piece_real   = operation.high_piece ? 24'($signed(source_real[31:16])) : {8'd0, source_real[15:0]};
-  assign piece_imag   = operation.high_piece ? 24'($signed(source_imag[31:16])) : {8'd0, source_imag[15:0]};
-
-  logic signed [20:0] total_real;
-  logic signed [20:0] total_imag;
-
-  assign total_real = clamp21(right_real[step]);
-  assign total_imag = clamp21(right_imag[step]);
+  logic [2:0]         column_index;
+  logic signed [1:0][23:0] column_value;
+  logic signed [1:0][23:0] factor_value;
+  logic signed [1:0][31:0] right_value;
+  logic               update_active;
 
   always_comb begin
-    operand_a  = '0;
-    operand_b  = '0;
-    low_mode   = MODE_ADD;
-    high_mode  = MODE_SUBTRACT;
-    low_shift  = 6'd18;
-    high_shift = 6'd18;
-    case (operation.kind)
-      OP_FACTOR: begin
-        operand_a  = {24'd0, lower_imag[column_entry], 24'd0, lower_real[column_entry]};
-        operand_b  = {25'd0, 25'(pivot_rho[step]), 25'd0, 25'(pivot_rho[step])};
-        low_mode   = MODE_FIRST;
-        high_mode  = MODE_FIRST;
-        low_shift  = 6'd2 + pivot_length[step];
-        high_shift = 6'd2 + pivot_length[step];
+    column_index = lower_index(issue_row, step);
+    if (state == UPDATE) begin
+      column_index = lower_index((issue_entry.kind == ENTRY_LOWER) ? issue_entry.column : issue_entry.row, step);
+    end
+  end
+
+  assign column_value = {lower_imag[column_index], lower_real[column_index]};
+  assign factor_value = {factor_imag[issue_entry.row], factor_real[issue_entry.row]};
+  assign right_value  = {right_imag[step], right_real[step]};
+
+  always_comb begin
+    case (issue_entry.kind)
+      ENTRY_LOWER: update_active = (issue_entry.column > step);
+      default:     update_active = (issue_entry.row > step);
+    endcase
+  end
+
+  always_comb begin
+    first_x      = '0;
+    second_x     = '0;
+    shared_y     = column_value;
+    first_part   = 1'b0;
+    second_part  = 1'b1;
+    conjugate    = 1'b1;
+    first_shift  = 6'd2 + pivot_length[step];
+    second_shift = 6'd2 + pivot_length[step];
+    tag          = {OP_FACTOR, 3'd0, issue_row};
+    case (state)
+      FACTOR: begin
+        first_x   = {20'd0, 20'(pivot_rho[step])};
+        second_x  = {20'd0, 20'(pivot_rho[step])};
+        conjugate = 1'b0;
       end
-      OP_DIAGONAL: begin
-        operand_a = {lower_imag[second_entry], lower_real[second_entry], lower_imag[column_entry], lower_real[column_entry]};
-        operand_b = {25'(factor_imag[second_row]), 25'(factor_real[second_row]),
-                     25'(factor_imag[operation.row]), 25'(factor_real[operation.row])};
-        high_mode = MODE_ADD;
-      end
-      OP_LOWER: begin
-        operand_a = {lower_imag[source_entry], lower_real[source_entry], lower_imag[source_entry], lower_real[source_entry]};
-        operand_b = {25'(factor_real[operation.row]), 25'(factor_imag[operation.row]),
-                     25'(factor_imag[operation.row]), 25'(factor_real[operation.row])};
-      end
-      OP_RIGHT: begin
-        operand_a = {piece_real, piece_imag, piece_imag, piece_real};
-        operand_b = {25'(factor_imag[operation.row]), 25'(factor_real[operation.row]),
-                     25'(factor_imag[operation.row]), 25'(factor_real[operation.row])};
-        low_mode  = MODE_SUBTRACT;
-        high_mode = MODE_ADD;
-        if (operation.high_piece) begin
-          low_shift  = 6'd2;
-          high_shift = 6'd2;
+      UPDATE: begin
+        first_part   = issue_entry.part;
+        second_part  = issue_entry.part;
+        first_shift  = 6'd2;
+        second_shift = 6'd18;
+        tag          = {OP_UPDATE, position};
+        if (issue_entry.kind == ENTRY_RIGHT) begin
+          shared_y  = factor_value;
+          conjugate = 1'b0;
+          if (update_active) begin
+            first_x  = {upper_piece(right_value[1]), upper_piece(right_value[0])};
+            second_x = {lower_piece(right_value[1]), lower_piece(right_value[0])};
+          end
+        end else if (update_active) begin
+          first_x  = {upper_piece(32'($signed(factor_value[1]))), upper_piece(32'($signed(factor_value[0])))};
+          second_x = {lower_piece(32'(factor_value[1])), lower_piece(32'(factor_value[0]))};
         end
       end
-      OP_TERM: begin
-        operand_a  = {lower_imag[column_entry], lower_real[column_entry], lower_imag[column_entry], lower_real[column_entry]};
-        operand_b  = {25'($signed(nu[group_select][operation.row][0])), 25'($signed(nu[group_select][operation.row][1])),
-                      25'($signed(nu[group_select][operation.row][1])), 25'($signed(nu[group_select][operation.row][0]))};
-        low_shift  = 6'd20;
-        high_shift = 6'd20;
+      TERM: begin
+        first_x      = nu[group_select][issue_row];
+        second_x     = nu[group_select][issue_row];
+        shared_y     = {lower_imag[lower_index(issue_row, step)], lower_real[lower_index(issue_row, step)]};
+        first_shift  = 6'd20;
+        second_shift = 6'd20;
+        tag          = {OP_TERM, 3'd0, issue_row};
       end
       default: begin
-        operand_a  = {24'd0, 24'(pivot_rho[step]), 24'd0, 24'(pivot_rho[step])};
-        operand_b  = {25'd0, 25'(total_imag), 25'd0, 25'(total_real)};
-        low_mode   = MODE_FIRST;
-        high_mode  = MODE_FIRST;
-        low_shift  = pivot_length[step];
-        high_shift = pivot_length[step];
+        first_x      = {20'd0, 20'(pivot_rho[step])};
+        second_x     = {20'd0, 20'(pivot_rho[step])};
+        shared_y     = {clamp21(total_imag), clamp21(total_real)};
+        conjugate    = 1'b0;
+        first_shift  = pivot_length[step];
+        second_shift = pivot_length[step];
+        tag          = {OP_NU, 5'd0};
       end
     endcase
   end
 
-  assign issue = (state == FACTOR) || (state == UPDATE) || (state == TERM) || (state == NU);
-  assign tag   = {operation.kind, operation.row, operation.column, operation.second, operation.high_piece};
+  logic issue_last;
+
+  assign issue      = (state == FACTOR) || (state == UPDATE) || (state == TERM) || (state == NU);
+  assign issue_last = (state == UPDATE) ? (position == 5'd23) : (2'(position) == 2'(2'd2 - step));
 
   // sequence
-  logic failed;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -340,31 +328,25 @@ module iqc_solver_hermitian (
       done <= 1'b0;
       case (state)
         IDLE: begin
-          failed <= 1'b0;
-          if (start) begin
-            state <= PAIRS;
-          end
-        end
-        PAIRS: begin
-          state <= LARGEST;
-        end
-        LARGEST: begin
-          state <= SCALE;
-        end
-        SCALE: begin
+          failed   <= 1'b0;
           position <= '0;
           step     <= '0;
+          if (start) begin
+            state <= SCAN;
+          end
+        end
+        SCAN, LOAD: begin
+          position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
+          if (position == 5'd23) begin
+            state <= (state == SCAN) ? SCALE : LIMIT;
+          end
+        end
+        SCALE: begin
           if (!included_enough || (largest <= 40'sd0)) begin
             failed <= 1'b1;
             state  <= FINISH;
           end else begin
             state <= LOAD;
-          end
-        end
-        LOAD: begin
-          position <= position + 4'd1;
-          if (position == 4'd11) begin
-            state <= LIMIT;
           end
         end
         LIMIT: begin
@@ -381,20 +363,24 @@ module iqc_solver_hermitian (
         PIVOT: begin
           position <= '0;
           if (reciprocal_done) begin
-            state <= (step == 2'd3) ? NU : FACTOR;
+            state <= (step == 2'd3) ? BACK : FACTOR;
           end
         end
         FACTOR, UPDATE, TERM: begin
-          position <= position + 4'd1;
+          position <= position + 5'd1;
           if (issue_last) begin
             position    <= '0;
             state       <= DRAIN;
             after_drain <= (state == FACTOR) ? UPDATE : (state == UPDATE) ? LIMIT : NU;
           end
         end
+        BACK: begin
+          position <= '0;
+          state    <= (step == 2'd3) ? NU : TERM;
+        end
         NU: begin
           state       <= DRAIN;
-          after_drain <= (step == 2'd0) ? FINISH : TERM;
+          after_drain <= (step == 2'd0) ? FINISH : BACK;
         end
         DRAIN: begin
           if (in_flight == '0) begin
@@ -402,7 +388,7 @@ module iqc_solver_hermitian (
             if (after_drain == LIMIT) begin
               step <= step + 2'd1;
             end
-            if (after_drain == TERM) begin
+            if (after_drain == BACK) begin
               step <= step - 2'd1;
             end
           end
@@ -421,9 +407,8 @@ module iqc_solver_hermitian (
     end
   end
 
-  assign rotate           = (state == LOAD);
   assign reciprocal_start = (state == CHECK) && !pivot_fails;
-  assign reciprocal_value = 34'(diagonal_entry[step]);
+  assign reciprocal_value = 34'(pivot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -433,88 +418,110 @@ module iqc_solver_hermitian (
     end
   end
 
-  logic [1:0] result_row;
+  // ring writes: unchanged in the scan, scaled in the load, updated by the elimination
+  logic                 update_result;
+  logic signed [39:0]   scaled;
+  logic signed [47:0]   updated;
+  logic signed [39:0]   loaded;
 
-  assign result_row = (result_tag[8:6] == OP_TERM) ? result_tag[3:2] : result_tag[5:4];
+  assign update_result = result_valid && (result_tag[6:5] == OP_UPDATE);
+  assign scaled        = head >>> scale;
+  assign updated       = 48'(head) - 48'(first_value) - 48'(second_value);
+
+  always_comb begin
+    case (head_entry.kind)
+      ENTRY_DIAGONAL: loaded = 40'(floor_diagonal(scaled));
+      ENTRY_RIGHT:    loaded = 40'(saturate22(scaled));
+      default:        loaded = 40'($signed(scaled[23:0]));
+    endcase
+  end
+
+  entry_t write_entry;
+
+  assign write_entry = (state == LOAD) ? head_entry : result_entry;
+  assign rotate      = (state == SCAN) || (state == LOAD) || update_result;
+
+  always_comb begin
+    write_value = head;
+    if (state == LOAD) begin
+      write_value = loaded;
+    end else if (update_result) begin
+      write_value = (result_entry.kind == ENTRY_RIGHT) ? 40'(saturate32(updated)) : 40'(saturate24(updated));
+    end
+  end
+
+  // Entries of the next pivot's column are kept as they leave the ring, as
+  // are the right side and the pivot; the back-substitution reads them there.
+  logic [1:0] capture_column;
+
+  assign capture_column = (state == LOAD) ? 2'd0 : 2'(step + 2'd1);
 
   always_ff @(posedge clk) begin
-    if (state == PAIRS) begin
-      pair_largest[0] <= ($signed(diagonal[0]) > $signed(diagonal[1])) ? diagonal[0] : diagonal[1];
-      pair_largest[1] <= ($signed(diagonal[2]) > $signed(diagonal[3])) ? diagonal[2] : diagonal[3];
-    end
-    if (state == LARGEST) begin
-      largest <= (pair_largest[0] > pair_largest[1]) ? pair_largest[0] : pair_largest[1];
+    if ((state == SCAN) && (head_entry.kind == ENTRY_DIAGONAL)) begin
+      if ((position == 5'd0) || (head > largest)) begin
+        largest <= head;
+      end
     end
     if (state == SCALE) begin
       scale <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
     end
     if (state == LIMIT) begin
-      limit <= $signed(energy[step]) >>> (6'(scale) + 6'd5);
+      limit <= $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
     end
     if ((state == PIVOT) && reciprocal_done) begin
       pivot_rho[step]    <= reciprocal_rho;
       pivot_length[step] <= reciprocal_length;
     end
-  end
 
-  // loading: diagonals 0-1, right 0, right 1, diagonals 2-3, right 2, right 3, then the lower entries
-  always_ff @(posedge clk) begin
-    if (state == LOAD) begin
-      case (position)
-        4'd0: begin
-          diagonal_entry[0] <= floor_diagonal(scaled_low);
-          diagonal_entry[1] <= floor_diagonal(scaled_high);
+    if ((state == LOAD) || update_result) begin
+      case (write_entry.kind)
+        ENTRY_DIAGONAL: begin
+          if (write_entry.row == capture_column) begin
+            pivot <= write_value[23:0];
+          end
         end
-        4'd3: begin
-          diagonal_entry[2] <= floor_diagonal(scaled_low);
-          diagonal_entry[3] <= floor_diagonal(scaled_high);
-        end
-        4'd1, 4'd2, 4'd4, 4'd5: begin
-          right_real[position[2] ? position[1:0] - 2'd2 : position[1:0] - 2'd1] <= 32'(saturate22(scaled_low));
-          right_imag[position[2] ? position[1:0] - 2'd2 : position[1:0] - 2'd1] <= 32'(saturate22(scaled_high));
+        ENTRY_RIGHT: begin
+          if (write_entry.row == capture_column) begin
+            if (write_entry.part) begin
+              right_imag[write_entry.row] <= write_value[31:0];
+            end else begin
+              right_real[write_entry.row] <= write_value[31:0];
+            end
+          end
         end
         default: begin
-          lower_real[3'(position - 4'd6)] <= scaled_low[23:0];
-          lower_imag[3'(position - 4'd6)] <= scaled_high[23:0];
+          if (write_entry.column == capture_column) begin
+            if (write_entry.part) begin
+              lower_imag[lower_index(write_entry.row, write_entry.column)] <= write_value[23:0];
+            end else begin
+              lower_real[lower_index(write_entry.row, write_entry.column)] <= write_value[23:0];
+            end
+          end
         end
       endcase
     end
 
     if (result_valid) begin
-      case (result_tag[8:6])
+      case (result_tag[6:5])
         OP_FACTOR: begin
-          factor_real[result_tag[5:4]] <= saturate24(53'(low_value));
-          factor_imag[result_tag[5:4]] <= saturate24(53'(high_value));
-        end
-        OP_DIAGONAL: begin
-          diagonal_entry[result_tag[5:4]] <= saturate24(53'(diagonal_entry[result_tag[5:4]]) - 53'(low_value));
-          if (result_tag[1]) begin
-            diagonal_entry[2'(result_tag[5:4] + 2'd1)] <= saturate24(53'(diagonal_entry[2'(result_tag[5:4] + 2'd1)]) - 53'(high_value));
-          end
-        end
-        OP_LOWER: begin
-          lower_real[lower_index(result_tag[5:4], result_tag[3:2])] <= saturate24(53'(lower_real[lower_index(result_tag[5:4], result_tag[3:2])]) - 53'(low_value));
-          lower_imag[lower_index(result_tag[5:4], result_tag[3:2])] <= saturate24(53'(lower_imag[lower_index(result_tag[5:4], result_tag[3:2])]) - 53'(high_value));
-        end
-        OP_RIGHT: begin
-          // the high piece's product waits for the low piece's, so the update saturates once
-          if (result_tag[0]) begin
-            piece_low  <= low_value;
-            piece_high <= high_value;
-          end else begin
-            right_real[result_row] <= saturate32(53'(right_real[result_row]) - 53'(piece_low) - 53'(low_value));
-            right_imag[result_row] <= saturate32(53'(right_imag[result_row]) - 53'(piece_high) - 53'(high_value));
-          end
+          factor_real[result_tag[1:0]] <= saturate24(48'(first_value));
+          factor_imag[result_tag[1:0]] <= saturate24(48'(second_value));
         end
         OP_TERM: begin
-          right_real[result_row] <= saturate32(53'(right_real[result_row]) - 53'(low_value));
-          right_imag[result_row] <= saturate32(53'(right_imag[result_row]) - 53'(high_value));
+          total_real <= saturate32(48'(total_real) - 48'(first_value));
+          total_imag <= saturate32(48'(total_imag) - 48'(second_value));
+        end
+        OP_NU: begin
+          nu[group_select][step][0] <= saturate20(first_value);
+          nu[group_select][step][1] <= saturate20(second_value);
         end
         default: begin
-          nu[group_select][result_tag[5:4]][0] <= saturate20(low_value);
-          nu[group_select][result_tag[5:4]][1] <= saturate20(high_value);
         end
       endcase
+    end
+    if (state == BACK) begin
+      total_real <= right_real[step];
+      total_imag <= right_imag[step];
     end
   end
 
@@ -529,17 +536,19 @@ module iqc_solver_hermitian (
     end
   end
 
-  // Causes of a fallback, found apart from the sequence. A first diagonal of zero or
-  // below counts as a failed pivot, since the solve then stops before loading.
+  // Causes of a fallback, found apart from the sequence: too few antennas, a largest
+  // diagonal of zero or below, or a pivot below its limit recomputed here.
   logic               fallback_cause;
   logic signed [39:0] pivot_limit;
 
-  assign pivot_limit = $signed(energy[step]) >>> (6'(scale) + 6'd5);
+  assign pivot_limit = $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
 
   always @(posedge clk) begin
     if (start) begin
-      fallback_cause <= !included_enough || ($signed(diagonal[0]) <= 40'sd0);
-    end else if ((state == CHECK) && ((diagonal_entry[step] <= 24'sd0) || (40'(diagonal_entry[step]) < pivot_limit))) begin
+      fallback_cause <= !included_enough;
+    end else if ((state == SCALE) && (largest <= 40'sd0)) begin
+      fallback_cause <= 1'b1;
+    end else if ((state == CHECK) && ((pivot <= 24'sd0) || (40'(pivot) < pivot_limit))) begin
       fallback_cause <= 1'b1;
     end
   end

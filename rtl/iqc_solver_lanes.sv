@@ -1,49 +1,59 @@
 module iqc_solver_lanes #(
-  parameter int TAG_BITS = 16
+  parameter int TAG_BITS = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     issue,
-  input  logic [3:0][23:0]         operand_a,
-  input  logic [3:0][24:0]         operand_b,
-  input  logic [1:0]               low_mode,
-  input  logic [1:0]               high_mode,
-  input  logic [5:0]               low_shift,
-  input  logic [5:0]               high_shift,
+  input  logic signed [19:0]       first_a,
+  input  logic signed [23:0]       first_b,
+  input  logic signed [19:0]       second_a,
+  input  logic signed [23:0]       second_b,
+  input  logic                     subtract,
+  input  logic                     accumulate,
+  input  logic [5:0]               shift,
   input  logic [TAG_BITS-1:0]      tag_in,
   output logic                     result_valid,
-  output logic signed [51:0]       low_value,
-  output logic signed [51:0]       high_value,
+  output logic signed [46:0]       value,
   output logic [TAG_BITS-1:0]      tag_out
 );
 
-  // Lane pairs (0, 1) and (2, 3) give the low and high value: the sum, the
-  // difference or the first product alone. The shift takes the value times
-  // four right by 0 to 35, which is floor(x * 2^(2 - shift)).
-  localparam logic [1:0] MODE_ADD      = 2'd0;
-  localparam logic [1:0] MODE_SUBTRACT = 2'd1;
+  // value = floor((first_a first_b +- second_a second_b [+ last sum]) x 2^(2 - shift))
+  localparam int WIDTH = 47;
 
-  logic [3:0][49:0] sum_row;
-  logic [3:0][49:0] carry_row;
+  logic [1:0][WIDTH-1:0] sum_row;
+  logic [1:0][WIDTH-1:0] carry_row;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    iqc_joint_multiplier u_multiplier (
-      .clk          (clk),
-      .multiplier   (operand_a[lane]),
-      .multiplicand (operand_b[lane]),
-      .sum_row      (sum_row[lane]),
-      .carry_row    (carry_row[lane])
-    );
-  end
+  iqc_joint_multiplier #(
+    .MULTIPLIER_BITS   (20),
+    .MULTIPLICAND_BITS (24),
+    .PRODUCT_BITS      (WIDTH)
+  ) u_first (
+    .clk          (clk),
+    .multiplier   (first_a),
+    .multiplicand (first_b),
+    .sum_row      (sum_row[0]),
+    .carry_row    (carry_row[0])
+  );
+
+  iqc_joint_multiplier #(
+    .MULTIPLIER_BITS   (20),
+    .MULTIPLICAND_BITS (24),
+    .PRODUCT_BITS      (WIDTH)
+  ) u_second (
+    .clk          (clk),
+    .multiplier   (second_a),
+    .multiplicand (second_b),
+    .sum_row      (sum_row[1]),
+    .carry_row    (carry_row[1])
+  );
 
   // controls follow the two multiplier stages
-  logic [2:1]                valid_stage;
-  logic [2:1][1:0]           low_mode_stage;
-  logic [2:1][1:0]           high_mode_stage;
-  logic [3:1][5:0]           low_shift_stage;
-  logic [3:1][5:0]           high_shift_stage;
-  logic [4:1][TAG_BITS-1:0]  tag_stage;
-  logic                      sum_valid;
+  logic [2:1]               valid_stage;
+  logic [2:1]               subtract_stage;
+  logic [2:1]               accumulate_stage;
+  logic [3:1][5:0]          shift_stage;
+  logic [4:1][TAG_BITS-1:0] tag_stage;
+  logic                     sum_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,54 +68,55 @@ module iqc_solver_lanes #(
   end
 
   always_ff @(posedge clk) begin
-    low_mode_stage   <= {low_mode_stage[1], low_mode};
-    high_mode_stage  <= {high_mode_stage[1], high_mode};
-    low_shift_stage  <= {low_shift_stage[2:1], low_shift};
-    high_shift_stage <= {high_shift_stage[2:1], high_shift};
+    subtract_stage   <= {subtract_stage[1], subtract};
+    accumulate_stage <= {accumulate_stage[1], accumulate};
+    shift_stage      <= {shift_stage[2:1], shift};
     tag_stage        <= {tag_stage[3:1], tag_in};
   end
 
   assign tag_out = tag_stage[4];
 
-  // pair sums: a subtraction adds both inverted rows and two in the free carry bits
-  function automatic logic [49:0] pair_sum(input logic [49:0] first_sum, input logic [49:0] first_carry,
-                                           input logic [49:0] second_sum, input logic [49:0] second_carry,
-                                           input logic [1:0] mode);
-    logic [49:0] third;
-    logic [49:0] fourth;
-    logic        subtract;
-    logic [49:0] level1_sum;
-    logic [49:0] level1_carry;
-    logic [49:0] level2_sum;
-    logic [49:0] level2_carry;
-    subtract = (mode == MODE_SUBTRACT);
-    third    = '0;
-    fourth   = '0;
-    if (mode == MODE_ADD) begin
-      third  = second_sum;
-      fourth = second_carry;
-    end else if (subtract) begin
-      third  = ~second_sum;
-      fourth = ~second_carry;
-    end
-    level1_sum   = first_sum ^ first_carry ^ third;
-    level1_carry = {((first_sum[48:0] & first_carry[48:0]) | (first_sum[48:0] & third[48:0]) | (first_carry[48:0] & third[48:0])), subtract};
+  // A subtraction adds both inverted rows of the second product and two in
+  // the free low bits of the carry rows.
+  logic signed [WIDTH-1:0] sum;
+  logic [WIDTH-1:0]        third;
+  logic [WIDTH-1:0]        fourth;
+  logic [WIDTH-1:0]        fifth;
+  logic [WIDTH-1:0]        level1_sum;
+  logic [WIDTH-1:0]        level1_carry;
+  logic [WIDTH-1:0]        level2_sum;
+  logic [WIDTH-1:0]        level2_carry;
+  logic [WIDTH-1:0]        level3_sum;
+  logic [WIDTH-1:0]        level3_carry;
+  logic                    negate;
+
+  assign negate = subtract_stage[2];
+  assign third  = negate ? ~sum_row[1] : sum_row[1];
+  assign fourth = negate ? ~carry_row[1] : carry_row[1];
+  assign fifth  = accumulate_stage[2] ? sum : '0;
+
+  always_comb begin
+    level1_sum   = sum_row[0] ^ carry_row[0] ^ third;
+    level1_carry = {(sum_row[0][WIDTH-2:0] & carry_row[0][WIDTH-2:0]) | (sum_row[0][WIDTH-2:0] & third[WIDTH-2:0])
+                    | (carry_row[0][WIDTH-2:0] & third[WIDTH-2:0]), negate};
     level2_sum   = level1_sum ^ level1_carry ^ fourth;
-    level2_carry = {((level1_sum[48:0] & level1_carry[48:0]) | (level1_sum[48:0] & fourth[48:0]) | (level1_carry[48:0] & fourth[48:0])), subtract};
-    return level2_sum + level2_carry;
-  endfunction
-
-  logic signed [49:0] low_sum;
-  logic signed [49:0] high_sum;
-
-  always_ff @(posedge clk) begin
-    low_sum  <= pair_sum(sum_row[0], carry_row[0], sum_row[1], carry_row[1], low_mode_stage[2]);
-    high_sum <= pair_sum(sum_row[2], carry_row[2], sum_row[3], carry_row[3], high_mode_stage[2]);
+    level2_carry = {(level1_sum[WIDTH-2:0] & level1_carry[WIDTH-2:0]) | (level1_sum[WIDTH-2:0] & fourth[WIDTH-2:0])
+                    | (level1_carry[WIDTH-2:0] & fourth[WIDTH-2:0]), negate};
+    level3_sum   = level2_sum ^ level2_carry ^ fifth;
+    level3_carry = {(level2_sum[WIDTH-2:0] & level2_carry[WIDTH-2:0]) | (level2_sum[WIDTH-2:0] & fifth[WIDTH-2:0])
+                    | (level2_carry[WIDTH-2:0] & fifth[WIDTH-2:0]), 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    low_value  <= $signed({low_sum, 2'b00}) >>> low_shift_stage[3];
-    high_value <= $signed({high_sum, 2'b00}) >>> high_shift_stage[3];
+    sum <= level3_sum + level3_carry;
+  end
+
+  logic signed [WIDTH+1:0] shifted;
+
+  assign shifted = $signed({sum, 2'b00}) >>> shift_stage[3];
+
+  always_ff @(posedge clk) begin
+    value <= shifted[WIDTH-1:0];
   end
 
 endmodule

@@ -33,18 +33,14 @@ module iqc_solver_reduce (
   localparam logic [1:0] KIND_RECEIVE = 2'd0;
   localparam logic [1:0] KIND_RATIO   = 2'd2;
 
-  localparam logic [1:0] MODE_ADD      = 2'd0;
-  localparam logic [1:0] MODE_SUBTRACT = 2'd1;
-  localparam logic [1:0] MODE_FIRST    = 2'd2;
-
   localparam logic [1:0] SOURCE_WINDOW     = 2'd0;
   localparam logic [1:0] SOURCE_CORRECTION = 2'd1;
   localparam logic [1:0] SOURCE_SOLVE      = 2'd2;
 
-  localparam logic [1:0] WINDOW_DIAGONAL = 2'd0;
-  localparam logic [1:0] WINDOW_RIGHT    = 2'd1;
-  localparam logic [1:0] WINDOW_LOWER    = 2'd2;
-  localparam logic [1:0] WINDOW_KAPPA    = 2'd3;
+  localparam logic [1:0] ENTRY_DIAGONAL = 2'd0;
+  localparam logic [1:0] ENTRY_RIGHT    = 2'd1;
+  localparam logic [1:0] ENTRY_LOWER    = 2'd2;
+
 
   // Antenna anchors. The combine stage marks the theta set of each antenna's
   // last stream, at cycle R. Its own terms are complete at R + 10 and its
@@ -147,13 +143,6 @@ module iqc_solver_reduce (
   logic signed [1:0][1:0][39:0] held_numerator;
   logic [1:0][39:0]             held_denominator;
   logic [1:0]                   included_now;
-
-  always_ff @(posedge clk) begin
-    if (real_anchor && (phase == 6'd10)) begin
-      held_numerator   <= receive_numerator;
-      held_denominator <= receive_denominator;
-    end
-  end
 
   assign receive_taken = real_anchor && (phase == 6'd10);
 
@@ -290,303 +279,263 @@ module iqc_solver_reduce (
     end
   end
 
+  // ring order of both systems: d0 v0 d1 v1 d2 v2 d3 v3, then (1,0) (2,0) (3,0)
+  // (2,1) (3,1) (3,2), re before im. Stream s's own terms are read by slot 3s + 2,
+  // before the next antenna overwrites them.
   typedef struct packed {
     logic [1:0] kind;
-    logic       side;
     logic [1:0] row;
     logic [1:0] column;
-  } window_op_t;
+    logic       part;
+  } entry_t;
 
-  window_op_t window_op;
+  function automatic entry_t ring_entry(input logic [4:0] position);
+    entry_t entry;
+    entry = '0;
+    if (position < 5'd12) begin
+      case (position)
+        5'd0, 5'd1, 5'd2:   entry.row = 2'd0;
+        5'd3, 5'd4, 5'd5:   entry.row = 2'd1;
+        5'd6, 5'd7, 5'd8:   entry.row = 2'd2;
+        default:            entry.row = 2'd3;
+      endcase
+      case (position)
+        5'd0, 5'd3, 5'd6, 5'd9: entry.kind = ENTRY_DIAGONAL;
+        5'd2, 5'd5, 5'd8, 5'd11: begin
+          entry.kind = ENTRY_RIGHT;
+          entry.part = 1'b1;
+        end
+        default: entry.kind = ENTRY_RIGHT;
+      endcase
+      entry.column = entry.row;
+    end else begin
+      entry.kind = ENTRY_LOWER;
+      entry.part = position[0];
+      case (position[4:1])
+        4'd6:    {entry.row, entry.column} = {2'd1, 2'd0};
+        4'd7:    {entry.row, entry.column} = {2'd2, 2'd0};
+        4'd8:    {entry.row, entry.column} = {2'd3, 2'd0};
+        4'd9:    {entry.row, entry.column} = {2'd2, 2'd1};
+        4'd10:   {entry.row, entry.column} = {2'd3, 2'd1};
+        default: {entry.row, entry.column} = {2'd3, 2'd2};
+      endcase
+    end
+    return entry;
+  endfunction
 
-  always_comb begin
-    window_op      = '0;
-    window_op.side = !slot[0];
-    case (slot)
-      5'd0, 5'd1: window_op.kind = WINDOW_DIAGONAL;
-      5'd6, 5'd7: begin
-        window_op.kind = WINDOW_DIAGONAL;
-        window_op.row  = 2'd2;
-      end
-      5'd2, 5'd3, 5'd4, 5'd5, 5'd8, 5'd9, 5'd10, 5'd11: begin
-        window_op.kind = WINDOW_RIGHT;
-        window_op.row  = slot[3] ? {1'b1, slot[1]} : {1'b0, slot[2]};
-      end
-      5'd12, 5'd13: window_op = '{WINDOW_LOWER, !slot[0], 2'd1, 2'd0};
-      5'd14, 5'd15: window_op = '{WINDOW_LOWER, !slot[0], 2'd2, 2'd0};
-      5'd16, 5'd17: window_op = '{WINDOW_LOWER, !slot[0], 2'd3, 2'd0};
-      5'd18, 5'd19: window_op = '{WINDOW_LOWER, !slot[0], 2'd2, 2'd1};
-      5'd20, 5'd21: window_op = '{WINDOW_LOWER, !slot[0], 2'd3, 2'd1};
-      5'd22, 5'd23: window_op = '{WINDOW_LOWER, !slot[0], 2'd3, 2'd2};
-      default: begin
-        window_op.kind = WINDOW_KAPPA;
-        window_op.row  = 2'(slot[2:1]);
-      end
-    endcase
-  end
+  // window operations, the same entry for both groups
+  entry_t window_entry;
+  logic   window_issue;
+  logic   window_kappa;
 
-  // operands of the window
-  logic [3:0][23:0] window_a;
-  logic [3:0][24:0] window_b;
-  logic [1:0]       window_low_mode;
-  logic [1:0]       window_high_mode;
-  logic [5:0]       window_low_shift;
-  logic [5:0]       window_high_shift;
-  logic             window_issue;
+  assign window_entry = ring_entry(slot);
+  assign window_kappa = slot[4] && slot[3];
+  assign window_issue = window_active && !(window_virtual && window_kappa);
 
-  function automatic logic [23:0] wide_a(input logic [17:0] value);
+  // Pass 2 corrections, R + 13 to R + 20: the real parts of K~(s) nu(s) for
+  // s = 0 to 3, then the imaginary parts, each summed in the lanes
+  logic       correction_issue;
+  logic [2:0] correction_step;
+
+  assign correction_issue = pass_two_anchor && (phase >= 6'd13) && (phase <= 6'd20);
+  assign correction_step  = 3'(phase - 6'd13);
+
+  logic [1:0][3:0][1:0][19:0] solution;
+
+  // operands: x on the Booth side of each lane pair, y shared by both pairs
+  logic                     solve_issue;
+  logic signed [1:0][19:0]  solve_first_x;
+  logic signed [1:0][19:0]  solve_second_x;
+  logic signed [1:0][23:0]  solve_y;
+  logic                     solve_first_part;
+  logic                     solve_second_part;
+  logic                     solve_conjugate;
+  logic [5:0]               solve_first_shift;
+  logic [5:0]               solve_second_shift;
+  logic [6:0]               solve_tag;
+
+  logic                          lane_issue;
+  logic [1:0][1:0][19:0]         lane_x;
+  logic [1:0][23:0]              lane_y;
+  logic [1:0]                    lane_part;
+  logic                          lane_conjugate;
+  logic                          lane_accumulate;
+  logic [1:0][5:0]               lane_shift;
+  logic [8:0]                    lane_tag;
+  logic [3:0][1:0][17:0]         coupling_chosen;
+  logic [1:0]                    coupling_row;
+
+  function automatic logic [23:0] wide_y(input logic [17:0] value);
     return 24'($signed(value));
   endfunction
 
-  function automatic logic [24:0] wide_b(input logic [17:0] value);
-    return 25'($signed(value));
+  function automatic logic [19:0] wide_x(input logic [17:0] value);
+    return 20'($signed(value));
   endfunction
 
-  logic [1:0] second_row;
-
-  assign second_row = window_op.row + 2'd1;
-
   always_comb begin
-    window_a          = '0;
-    window_b          = '0;
-    window_low_mode   = MODE_ADD;
-    window_high_mode  = MODE_SUBTRACT;
-    window_low_shift  = reduction_shift[window_op.side];
-    window_high_shift = reduction_shift[window_op.side];
-    case (window_op.kind)
-      WINDOW_DIAGONAL: begin
-        window_a = {wide_a(coupling_current[second_row][1]), wide_a(coupling_current[second_row][0]),
-                    wide_a(coupling_current[window_op.row][1]), wide_a(coupling_current[window_op.row][0])};
-        window_b = {wide_b(kappa[window_op.side][second_row][1]), wide_b(kappa[window_op.side][second_row][0]),
-                    wide_b(kappa[window_op.side][window_op.row][1]), wide_b(kappa[window_op.side][window_op.row][0])};
-        window_high_mode = MODE_ADD;
-      end
-      WINDOW_RIGHT: begin
-        window_a = {wide_a(coupling_current[window_op.row][1]), wide_a(coupling_current[window_op.row][0]),
-                    wide_a(coupling_current[window_op.row][1]), wide_a(coupling_current[window_op.row][0])};
-        window_b = {25'($signed(ratio[window_op.side][0])), 25'($signed(ratio[window_op.side][1])),
-                    25'($signed(ratio[window_op.side][1])), 25'($signed(ratio[window_op.side][0]))};
-        window_low_shift  = right_shift;
-        window_high_shift = right_shift;
-      end
-      WINDOW_LOWER: begin
-        window_a = {wide_a(coupling_current[window_op.row][1]), wide_a(coupling_current[window_op.row][0]),
-                    wide_a(coupling_current[window_op.row][1]), wide_a(coupling_current[window_op.row][0])};
-        window_b = {wide_b(kappa[window_op.side][window_op.column][0]), wide_b(kappa[window_op.side][window_op.column][1]),
-                    wide_b(kappa[window_op.side][window_op.column][1]), wide_b(kappa[window_op.side][window_op.column][0])};
-      end
-      default: begin
-        window_a = {24'd0, wide_a(coupling_current[window_op.row][1]), 24'd0, wide_a(coupling_current[window_op.row][0])};
-        window_b = {25'd0, 25'(reciprocal_rho[window_op.side]), 25'd0, 25'(reciprocal_rho[window_op.side])};
-        window_low_mode   = MODE_FIRST;
-        window_high_mode  = MODE_FIRST;
-        window_low_shift  = 6'd19;
-        window_high_shift = 6'd19;
-      end
-    endcase
+    coupling_row    = window_entry.row;
+    coupling_chosen = coupling_current;
+    if (window_active && window_kappa) begin
+      coupling_row    = slot[2:1];
+      coupling_chosen = coupling_next;
+    end else if (!window_active) begin
+      coupling_row    = correction_step[1:0];
+      coupling_chosen = coupling_next;
+    end
   end
-
-  assign window_issue = window_active && !(window_virtual && (window_op.kind == WINDOW_KAPPA));
-
-  // Corrections of pass 2, R + 13 to R + 20: K_s nu_s for g' then g
-  logic       correction_issue;
-  logic       correction_side;
-  logic [1:0] correction_stream;
-  logic [3:0][23:0] correction_a;
-  logic [3:0][24:0] correction_b;
-  logic signed [1:0][3:0][1:0][19:0] solution;
-
-  assign correction_issue  = pass_two_anchor && (phase >= 6'd13) && (phase <= 6'd20);
-  assign correction_side   = (phase <= 6'd16);
-  assign correction_stream = 2'(phase - 6'd13);
-
-  assign correction_a = {wide_a(coupling_next[correction_stream][1]), wide_a(coupling_next[correction_stream][0]),
-                         wide_a(coupling_next[correction_stream][1]), wide_a(coupling_next[correction_stream][0])};
-  assign correction_b = {25'($signed(solution[correction_side][correction_stream][0])),
-                         25'($signed(solution[correction_side][correction_stream][1])),
-                         25'($signed(solution[correction_side][correction_stream][1])),
-                         25'($signed(solution[correction_side][correction_stream][0]))};
-
-  // shared multipliers
-  logic             solve_issue;
-  logic [3:0][23:0] solve_a;
-  logic [3:0][24:0] solve_b;
-  logic [1:0]       solve_low_mode;
-  logic [1:0]       solve_high_mode;
-  logic [5:0]       solve_low_shift;
-  logic [5:0]       solve_high_shift;
-  logic [8:0]       solve_tag;
-
-  logic             lane_issue;
-  logic [3:0][23:0] lane_a;
-  logic [3:0][24:0] lane_b;
-  logic [1:0]       lane_low_mode;
-  logic [1:0]       lane_high_mode;
-  logic [5:0]       lane_low_shift;
-  logic [5:0]       lane_high_shift;
-  logic [11:0]      lane_tag;
-  logic             result_valid;
-  logic signed [51:0] result_low;
-  logic signed [51:0] result_high;
-  logic [11:0]      result_tag;
 
   always_comb begin
     lane_issue      = solve_issue;
-    lane_a          = solve_a;
-    lane_b          = solve_b;
-    lane_low_mode   = solve_low_mode;
-    lane_high_mode  = solve_high_mode;
-    lane_low_shift  = solve_low_shift;
-    lane_high_shift = solve_high_shift;
-    lane_tag        = {SOURCE_SOLVE, 1'b0, solve_tag};
+    lane_x          = {solve_second_x, solve_first_x};
+    lane_y          = solve_y;
+    lane_part       = {solve_second_part, solve_first_part};
+    lane_conjugate  = solve_conjugate;
+    lane_accumulate = 1'b0;
+    lane_shift      = {solve_second_shift, solve_first_shift};
+    lane_tag        = {SOURCE_SOLVE, solve_tag};
     if (window_active) begin
-      lane_issue      = window_issue;
-      lane_a          = window_a;
-      lane_b          = window_b;
-      lane_low_mode   = window_low_mode;
-      lane_high_mode  = window_high_mode;
-      lane_low_shift  = window_low_shift;
-      lane_high_shift = window_high_shift;
-      lane_tag        = {SOURCE_WINDOW, 2'b00, window_first, window_op};
+      lane_issue     = window_issue;
+      lane_y         = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
+      lane_conjugate = 1'b1;
+      lane_tag       = {SOURCE_WINDOW, 2'd0, slot};
+      for (int side = 0; side < 2; side++) begin
+        if (window_kappa) begin
+          lane_conjugate   = 1'b0;
+          lane_x[side]     = {20'd0, 20'(reciprocal_rho[side])};
+          lane_part[side]  = slot[0];
+          lane_shift[side] = 6'd19;
+        end else if (window_entry.kind == ENTRY_RIGHT) begin
+          lane_x[side]     = {20'($signed(ratio[side][1])), 20'($signed(ratio[side][0]))};
+          lane_part[side]  = window_entry.part;
+          lane_shift[side] = right_shift;
+        end else begin
+          lane_x[side]     = {wide_x(kappa[side][window_entry.column][1]), wide_x(kappa[side][window_entry.column][0])};
+          lane_part[side]  = window_entry.part;
+          lane_shift[side] = reduction_shift[side];
+        end
+      end
     end else if (correction_issue) begin
       lane_issue      = 1'b1;
-      lane_a          = correction_a;
-      lane_b          = correction_b;
-      lane_low_mode   = MODE_SUBTRACT;
-      lane_high_mode  = MODE_ADD;
-      lane_low_shift  = 6'd2;
-      lane_high_shift = 6'd2;
-      lane_tag        = {SOURCE_CORRECTION, 7'd0, correction_side, correction_stream};
+      lane_y          = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
+      lane_conjugate  = 1'b0;
+      lane_accumulate = (correction_step[1:0] != 2'd0);
+      lane_tag        = {SOURCE_CORRECTION, 4'd0, correction_step};
+      for (int side = 0; side < 2; side++) begin
+        lane_x[side]     = solution[side][correction_step[1:0]];
+        lane_part[side]  = correction_step[2];
+        lane_shift[side] = 6'd20 - 6'(shift_next);
+      end
     end
   end
 
-  iqc_solver_lanes #(
-    .TAG_BITS (12)
-  ) u_lanes (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .issue        (lane_issue),
-    .operand_a    (lane_a),
-    .operand_b    (lane_b),
-    .low_mode     (lane_low_mode),
-    .high_mode    (lane_high_mode),
-    .low_shift    (lane_low_shift),
-    .high_shift   (lane_high_shift),
-    .tag_in       (lane_tag),
-    .result_valid (result_valid),
-    .low_value    (result_low),
-    .high_value   (result_high),
-    .tag_out      (result_tag)
-  );
+  // lane pairs, one for each group in the passes and both for the solve
+  logic                     result_valid;
+  logic signed [1:0][46:0]  result_value;
+  logic [8:0]               result_tag;
 
-  // window results: kappa, or the addend of a ring step
-  window_op_t result_op;
-  logic       result_window;
-  logic       result_first;
+  for (genvar side = 0; side < 2; side++) begin : g_lanes
+    logic signed [19:0] x_real;
+    logic signed [19:0] x_imag;
+    logic               valid;
+    logic [8:0]         tag;
 
-  assign result_op     = result_tag[6:0];
-  assign result_window = result_valid && (result_tag[11:10] == SOURCE_WINDOW);
-  assign result_first  = result_tag[7];
+    assign x_real = lane_x[side][0];
+    assign x_imag = lane_x[side][1];
+
+    // the imaginary part swaps the x parts; a conjugate product subtracts there
+    iqc_solver_lanes #(
+      .TAG_BITS (9)
+    ) u_lanes (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .issue        (lane_issue),
+      .first_a      (lane_part[side] ? x_imag : x_real),
+      .first_b      (lane_y[0]),
+      .second_a     (lane_part[side] ? x_real : x_imag),
+      .second_b     (lane_y[1]),
+      .subtract     (lane_conjugate == lane_part[side]),
+      .accumulate   (lane_accumulate),
+      .shift        (lane_shift[side]),
+      .tag_in       (lane_tag),
+      .result_valid (valid),
+      .value        (result_value[side]),
+      .tag_out      (tag)
+    );
+
+    if (side == 0) begin : g_control
+      assign result_valid = valid;
+      assign result_tag   = tag;
+    end
+  end
+
+  // window results: kappa, or a ring step of both systems
+  logic   result_window;
+  logic   result_ring;
+  entry_t result_entry;
+
+  assign result_window = result_valid && (result_tag[8:7] == SOURCE_WINDOW);
+  assign result_ring   = result_window && !(result_tag[4] && result_tag[3]);
+  assign result_entry  = ring_entry(result_tag[4:0]);
 
   always_ff @(posedge clk) begin
-    if (result_window && (result_op.kind == WINDOW_KAPPA)) begin
-      kappa[result_op.side][result_op.row][0] <= result_low[17:0];
-      kappa[result_op.side][result_op.row][1] <= result_high[17:0];
+    if (result_window && result_tag[4] && result_tag[3]) begin
+      for (int side = 0; side < 2; side++) begin
+        kappa[side][result_tag[2:1]][result_tag[0]] <= result_value[side][17:0];
+      end
     end
   end
 
-  logic signed [39:0] addend_low;
-  logic signed [39:0] addend_high;
-  logic signed [39:0] own_low;
-  logic signed [39:0] own_high;
-  logic               take_own;
-  logic               take_reduction;
-  logic [1:0]         result_second_row;
+  logic signed [1:0][39:0] ring_head;
+  logic                    ring_clear;
+  logic signed [1:0][39:0] ring_sum;
+  logic signed [1:0][40:0] ring_wide;
+  logic signed [1:0][39:0] own_term;
 
-  assign result_second_row = result_op.row + 2'd1;
-  assign take_own          = included_current[result_op.side];
-  assign take_reduction    = included_previous[result_op.side];
+  assign ring_clear = window_first;
 
   always_comb begin
-    own_low  = '0;
-    own_high = '0;
-    case (result_op.kind)
-      WINDOW_DIAGONAL: begin
-        own_low  = 40'(stream_energy[result_op.row][result_op.side]);
-        own_high = 40'(stream_energy[result_second_row][result_op.side]);
-      end
-      WINDOW_RIGHT: begin
-        own_low  = 40'($signed(stream_transmit[result_op.row][result_op.side][0]));
-        own_high = 40'($signed(stream_transmit[result_op.row][result_op.side][1]));
-      end
-      default: begin
-      end
-    endcase
+    for (int side = 0; side < 2; side++) begin
+      case (result_entry.kind)
+        ENTRY_DIAGONAL: own_term[side] = 40'(stream_energy[result_entry.row][side]);
+        ENTRY_RIGHT:    own_term[side] = 40'($signed(stream_transmit[result_entry.row][side][result_entry.part]));
+        default:        own_term[side] = '0;
+      endcase
+      ring_wide[side] = (ring_clear ? 41'sd0 : 41'($signed(ring_head[side])))
+                      + (included_current[side] ? 41'($signed(own_term[side])) : 41'sd0)
+                      - (included_previous[side] ? 41'($signed(result_value[side][39:0])) : 41'sd0);
+      ring_sum[side]  = ring_wide[side][39:0];
+    end
   end
-
-  assign addend_low  = (take_own ? own_low : 40'sd0) - (take_reduction ? result_low[39:0] : 40'sd0);
-  assign addend_high = (take_own ? own_high : 40'sd0) - (take_reduction ? result_high[39:0] : 40'sd0);
 
   // energy C(s) of the antennas in each system, for the pivot limits
   logic [1:0][3:0][36:0] included_energy;
 
   always_ff @(posedge clk) begin
-    if (result_window && (result_op.kind == WINDOW_DIAGONAL)) begin
-      included_energy[result_op.side][result_op.row] <=
-        (result_first ? 37'd0 : included_energy[result_op.side][result_op.row]) + (take_own ? 37'(own_low) : 37'd0);
-      included_energy[result_op.side][result_second_row] <=
-        (result_first ? 37'd0 : included_energy[result_op.side][result_second_row]) + (take_own ? 37'(own_high) : 37'd0);
+    if (result_ring && (result_entry.kind == ENTRY_DIAGONAL)) begin
+      for (int side = 0; side < 2; side++) begin
+        included_energy[side][result_entry.row] <= (window_first ? 37'd0 : included_energy[side][result_entry.row])
+                                                 + (included_current[side] ? 37'(own_term[side]) : 37'd0);
+      end
     end
-  end
-
-  logic               ring_valid;
-  logic               ring_side;
-  logic               ring_clear;
-  logic signed [39:0] ring_addend_low;
-  logic signed [39:0] ring_addend_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_valid <= 1'b0;
-    end else begin
-      ring_valid <= result_window && (result_op.kind != WINDOW_KAPPA);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ring_side        <= result_op.side;
-    ring_clear       <= result_first;
-    ring_addend_low  <= addend_low;
-    ring_addend_high <= addend_high;
   end
 
   // the two reduced systems, g in ring 0 and g' in ring 1
-  logic               solve_side;
-  logic               solve_rotate;
-  logic [1:0]         ring_rotate;
-  logic signed [1:0][39:0] ring_head_low;
-  logic signed [1:0][39:0] ring_head_high;
-  logic signed [1:0][39:0] ring_diagonal_low;
-  logic signed [1:0][39:0] ring_diagonal_high;
+  logic                solve_side;
+  logic                solve_rotate;
+  logic signed [39:0]  solve_write;
 
   for (genvar side = 0; side < 2; side++) begin : g_system
     logic rotate;
 
-    assign rotate            = (ring_valid && (ring_side == side)) || (solve_rotate && (solve_side == side));
-    assign ring_rotate[side] = rotate;
+    assign rotate = result_ring || (solve_rotate && (solve_side == side));
 
     iqc_solver_system u_system (
-      .clk                  (clk),
-      .rst_n                (rst_n),
-      .scan_en              (scan_en),
-      .rotate               (rotate),
-      .clear                (ring_valid && ring_clear),
-      .addend_low           (ring_valid ? ring_addend_low : 40'sd0),
-      .addend_high          (ring_valid ? ring_addend_high : 40'sd0),
-      .head_low             (ring_head_low[side]),
-      .head_high            (ring_head_high[side]),
-      .second_diagonal_low  (ring_diagonal_low[side]),
-      .second_diagonal_high (ring_diagonal_high[side])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .rotate      (rotate),
+      .write_value (result_ring ? ring_sum[side] : solve_write),
+      .head        (ring_head[side])
     );
   end
 
@@ -654,33 +603,30 @@ module iqc_solver_reduce (
   assign solve_start   = (solve_state == SOLVE_START);
   assign solve_running = (solve_state != SOLVE_IDLE);
 
-  logic [1:0][3:0][1:0][19:0] nu;
-
   iqc_solver_hermitian u_hermitian (
     .clk               (clk),
     .rst_n             (rst_n),
     .start             (solve_start),
     .group_select      (solve_side),
     .included_enough   (included_count[solve_side] >= 6'd2),
-    .diagonal          ({ring_diagonal_high[solve_side], ring_diagonal_low[solve_side],
-                         ring_head_high[solve_side], ring_head_low[solve_side]}),
-    .energy            ({40'(included_energy[solve_side][3]), 40'(included_energy[solve_side][2]),
-                         40'(included_energy[solve_side][1]), 40'(included_energy[solve_side][0])}),
+    .energy            (included_energy[solve_side]),
+    .head              (ring_head[solve_side]),
     .rotate            (solve_rotate),
-    .head_low          (ring_head_low[solve_side]),
-    .head_high         (ring_head_high[solve_side]),
+    .write_value       (solve_write),
     .issue             (solve_issue),
-    .operand_a         (solve_a),
-    .operand_b         (solve_b),
-    .low_mode          (solve_low_mode),
-    .high_mode         (solve_high_mode),
-    .low_shift         (solve_low_shift),
-    .high_shift        (solve_high_shift),
+    .first_x           (solve_first_x),
+    .second_x          (solve_second_x),
+    .shared_y          (solve_y),
+    .first_part        (solve_first_part),
+    .second_part       (solve_second_part),
+    .conjugate         (solve_conjugate),
+    .first_shift       (solve_first_shift),
+    .second_shift      (solve_second_shift),
     .tag               (solve_tag),
-    .result_valid      (result_valid && (result_tag[11:10] == SOURCE_SOLVE)),
-    .low_value         (result_low),
-    .high_value        (result_high),
-    .result_tag        (result_tag[8:0]),
+    .result_valid      (result_valid && (result_tag[8:7] == SOURCE_SOLVE)),
+    .first_value       (result_value[0]),
+    .second_value      (result_value[1]),
+    .result_tag        (result_tag[6:0]),
     .reciprocal_start  (solve_reciprocal_start),
     .reciprocal_value  (solve_reciprocal_value),
     .reciprocal_done   (reciprocal_done[0]),
@@ -688,10 +634,8 @@ module iqc_solver_reduce (
     .reciprocal_length (reciprocal_length[0]),
     .done              (solve_done),
     .fallback          (fallback),
-    .nu                (nu)
+    .nu                (solution)
   );
-
-  assign solution = nu;
 
   // transmit words of the pair, g' streams 0 to 3 then g: a = 16384 and
   // b = -nu, or b = 0 for a group that falls back
@@ -726,16 +670,14 @@ module iqc_solver_reduce (
     if (fallback[transmit_side]) begin
       transmit_data <= {16'd16384, 48'd0};
     end else begin
-      transmit_data <= {16'd16384, 16'd0, transmit_part(nu[transmit_side][transmit_stream][0]),
-                        transmit_part(nu[transmit_side][transmit_stream][1])};
+      transmit_data <= {16'd16384, 16'd0, transmit_part(solution[transmit_side][transmit_stream][0]),
+                        transmit_part(solution[transmit_side][transmit_stream][1])};
     end
   end
 
-  // corrected receive sums of pass 2
-  logic [1:0]              correct;
-  logic signed [1:0][1:0][41:0] correction_total;
-  logic                    total_ready;
-  logic                    total_side;
+  // Corrected receive numerators of pass 2, written over the held sums as the
+  // last stream's real and imaginary parts come out, 2^37 - 1 at most
+  logic [1:0] correct;
 
   always_ff @(posedge clk) begin
     if (pass_two_anchor && (phase == 6'd11)) begin
@@ -745,120 +687,71 @@ module iqc_solver_reduce (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && (result_tag[11:10] == SOURCE_CORRECTION)) begin
-      if (result_tag[1:0] == 2'd0) begin
-        correction_total[result_tag[2]][0] <= 42'(result_low);
-        correction_total[result_tag[2]][1] <= 42'(result_high);
-      end else begin
-        correction_total[result_tag[2]][0] <= $signed(correction_total[result_tag[2]][0]) + 42'(result_low);
-        correction_total[result_tag[2]][1] <= $signed(correction_total[result_tag[2]][1]) + 42'(result_high);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      total_ready <= 1'b0;
-    end else begin
-      total_ready <= result_valid && (result_tag[11:10] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    total_side <= result_tag[2];
-  end
-
-  // correction = total >> (18 - cs), numerator limited to 2^37 - 1
-  logic               scaled_ready;
-  logic               scaled_side;
-  logic signed [1:0][41:0] scaled_total;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scaled_ready <= 1'b0;
-    end else begin
-      scaled_ready <= total_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_side     <= total_side;
-    scaled_total[0] <= $signed(correction_total[total_side][0]) >>> (5'd18 - 5'(shift_next));
-    scaled_total[1] <= $signed(correction_total[total_side][1]) >>> (5'd18 - 5'(shift_next));
-  end
-
-  function automatic logic [39:0] limit_numerator(input logic signed [42:0] value);
-    if (value > 43'sd137438953471) begin
+  function automatic logic [39:0] limit_numerator(input logic signed [47:0] value);
+    if (value > 48'sd137438953471) begin
       return 40'sd137438953471;
-    end else if (value < -43'sd137438953471) begin
+    end else if (value < -48'sd137438953471) begin
       return -40'sd137438953471;
     end
     return value[39:0];
   endfunction
 
-  logic               numerator_ready;
-  logic               numerator_side;
-  logic [1:0][39:0]   numerator;
+  logic result_correction;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      numerator_ready <= 1'b0;
-    end else begin
-      numerator_ready <= scaled_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    numerator_side <= scaled_side;
-    for (int part = 0; part < 2; part++) begin
-      if (correct[scaled_side]) begin
-        numerator[part] <= limit_numerator(43'($signed(held_numerator[scaled_side][part])) - 43'($signed(scaled_total[part])));
-      end else begin
-        numerator[part] <= held_numerator[scaled_side][part];
-      end
-    end
-  end
+  assign result_correction = result_valid && (result_tag[8:7] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
 
   // divider pushes: ratios in pass 1, receive words in pass 2
   logic push_ratio_first;
   logic push_ratio_second;
+  logic push_receive_first;
+  logic push_receive_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      push_ratio_first  <= 1'b0;
-      push_ratio_second <= 1'b0;
+      push_ratio_first    <= 1'b0;
+      push_ratio_second   <= 1'b0;
+      push_receive_first  <= 1'b0;
+      push_receive_second <= 1'b0;
     end else begin
-      push_ratio_first  <= pass_one_anchor && (phase == 6'd10) && !anchor;
-      push_ratio_second <= push_ratio_first;
+      push_ratio_first    <= pass_one_anchor && (phase == 6'd10) && !anchor;
+      push_ratio_second   <= push_ratio_first;
+      push_receive_first  <= pass_two_anchor && (phase == 6'd24) && !anchor;
+      push_receive_second <= push_receive_first;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (real_anchor && (phase == 6'd10)) begin
+      held_numerator   <= receive_numerator;
+      held_denominator <= receive_denominator;
+    end else if (result_correction) begin
+      for (int side = 0; side < 2; side++) begin
+        if (correct[side]) begin
+          held_numerator[side][result_tag[2]] <= limit_numerator(48'($signed(held_numerator[side][result_tag[2]]))
+                                                                 - 48'($signed(result_value[side])));
+        end
+      end
+    end
+  end
+
+  logic push_side;
+
+  assign push_side = push_ratio_first || push_receive_first;
 
   always_comb begin
-    push_valid       = 1'b0;
-    push_kind        = KIND_RATIO;
+    push_valid       = push_ratio_first || push_ratio_second || push_receive_first || push_receive_second;
+    push_kind        = (push_ratio_first || push_ratio_second) ? KIND_RATIO : KIND_RECEIVE;
     push_index       = anchor_antenna;
-    push_group       = '0;
-    push_real        = '0;
-    push_imag        = '0;
-    push_denominator = '0;
-    if (push_ratio_first || push_ratio_second) begin
-      push_valid       = 1'b1;
-      push_group       = {4'd0, push_ratio_first};
-      push_real        = held_numerator[push_ratio_first][0];
-      push_imag        = held_numerator[push_ratio_first][1];
-      push_denominator = held_denominator[push_ratio_first];
-    end else if (numerator_ready) begin
-      push_valid       = 1'b1;
-      push_kind        = KIND_RECEIVE;
-      push_group       = numerator_side ? 5'd31 - {1'b0, anchor_pair} : {1'b0, anchor_pair};
-      push_real        = numerator[0];
-      push_imag        = numerator[1];
-      push_denominator = held_denominator[numerator_side];
+    push_group       = {4'd0, push_side};
+    push_real        = held_numerator[push_side][0];
+    push_imag        = held_numerator[push_side][1];
+    push_denominator = held_denominator[push_side];
+    if (push_receive_first || push_receive_second) begin
+      push_group = push_side ? 5'd31 - {1'b0, anchor_pair} : {1'b0, anchor_pair};
     end
   end
 
-  assign busy = (phase < 6'd40) || window_active || solve_running || total_ready || scaled_ready || numerator_ready;
+  assign busy = (phase < 6'd40) || window_active || solve_running;
 
   // assertions
   // The flag is low from power-up and set at the first edge in reset, so that a random
@@ -887,22 +780,21 @@ module iqc_solver_reduce (
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(window_issue && !window_kappa && (window_entry.kind == ENTRY_RIGHT) && !window_first
+      && ((ratios_back[0] != window_antenna) || (ratios_back[1] != window_antenna))))
+    else $error("receive ratio read before its division finished");
+
   // Each ring entry enters a pair's pass 1 at zero or is cleared by its first
   // step, else the last pair's system is added to this one.
-  logic ring_first;
-
-  always @(posedge clk) begin
-    ring_first <= result_first;
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(ring_valid && ring_first && !ring_clear
-      && ((ring_head_low[ring_side] != '0) || (ring_head_high[ring_side] != '0))))
+    !(result_ring && window_first && !ring_clear && ((ring_head[0] != '0) || (ring_head[1] != '0))))
     else $error("reduced system not cleared at the start of a pair");
 
+  // Over 32 antennas every entry stays below 2^39 in magnitude, so the 40-bit
+  // saturation of the model never acts and the adders have none.
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(window_issue && (window_op.kind == WINDOW_RIGHT) && !window_first
-      && (ratios_back[window_op.side] != window_antenna)))
-    else $error("receive ratio read before its division finished");
+    !(result_ring && ((ring_wide[0] != 41'($signed(ring_sum[0]))) || (ring_wide[1] != 41'($signed(ring_sum[1]))))))
+    else $error("reduced system entry beyond 40 bits");
 
 endmodule
