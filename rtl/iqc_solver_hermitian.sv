@@ -1,6 +1,7 @@
 module iqc_solver_hermitian (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       start,
   input  logic                       group_select,
   input  logic                       included_enough,
@@ -19,8 +20,8 @@ module iqc_solver_hermitian (
   output logic [5:0]                 second_shift,
   output logic [6:0]                 tag,
   input  logic                       result_valid,
-  input  logic signed [46:0]         first_value,
-  input  logic signed [46:0]         second_value,
+  input  logic signed [44:0]         first_value,
+  input  logic signed [44:0]         second_value,
   input  logic [6:0]                 result_tag,
   output logic                       reciprocal_start,
   output logic [33:0]                reciprocal_value,
@@ -52,7 +53,6 @@ module iqc_solver_hermitian (
     FACTOR,
     UPDATE,
     BACK,
-    TERM,
     NU,
     DRAIN,
     FINISH
@@ -61,7 +61,7 @@ module iqc_solver_hermitian (
   state_t state;
   state_t after_drain;
 
-  // ring order: d0 v0 d1 v1 d2 v2 d3 v3, then (1,0) (2,0) (3,0) (2,1) (3,1) (3,2), re before im
+  // ring order: d0 v0 d1 v1 d2 v2 d3 v3, then (3,2) (2,1) (3,1) (1,0) (2,0) (3,0), re before im
   typedef struct packed {
     logic [1:0] kind;
     logic [1:0] row;
@@ -92,52 +92,39 @@ module iqc_solver_hermitian (
       entry.kind = ENTRY_LOWER;
       entry.part = position[0];
       case (position[4:1])
-        4'd6:    {entry.row, entry.column} = {2'd1, 2'd0};
-        4'd7:    {entry.row, entry.column} = {2'd2, 2'd0};
-        4'd8:    {entry.row, entry.column} = {2'd3, 2'd0};
-        4'd9:    {entry.row, entry.column} = {2'd2, 2'd1};
-        4'd10:   {entry.row, entry.column} = {2'd3, 2'd1};
-        default: {entry.row, entry.column} = {2'd3, 2'd2};
+        4'd6:    {entry.row, entry.column} = {2'd3, 2'd2};
+        4'd7:    {entry.row, entry.column} = {2'd2, 2'd1};
+        4'd8:    {entry.row, entry.column} = {2'd3, 2'd1};
+        4'd9:    {entry.row, entry.column} = {2'd1, 2'd0};
+        4'd10:   {entry.row, entry.column} = {2'd2, 2'd0};
+        default: {entry.row, entry.column} = {2'd3, 2'd0};
       endcase
     end
     return entry;
   endfunction
 
-  function automatic logic [2:0] lower_index(input logic [1:0] row, input logic [1:0] column);
-    logic [2:0] index;
-    case ({row, column})
-      4'b01_00: index = 3'd0;
-      4'b10_00: index = 3'd1;
-      4'b11_00: index = 3'd2;
-      4'b10_01: index = 3'd3;
-      4'b11_01: index = 3'd4;
-      default:  index = 3'd5;
-    endcase
-    return index;
-  endfunction
-
-  function automatic logic signed [23:0] saturate24(input logic signed [47:0] value);
-    if (value > 48'sd8388607) begin
+  function automatic logic signed [23:0] saturate24(input logic signed [45:0] value);
+    if (value > 46'sd8388607) begin
       return 24'sd8388607;
-    end else if (value < -48'sd8388608) begin
+    end else if (value < -46'sd8388608) begin
       return -24'sd8388608;
     end
     return value[23:0];
   endfunction
 
-  function automatic logic signed [31:0] saturate32(input logic signed [47:0] value);
-    if (value > 48'sd2147483647) begin
+  function automatic logic signed [31:0] saturate32(input logic signed [45:0] value);
+    if (value > 46'sd2147483647) begin
       return 32'sd2147483647;
-    end else if (value < -48'sd2147483648) begin
+    end else if (value < -46'sd2147483648) begin
       return -32'sd2147483648;
     end
     return value[31:0];
   endfunction
 
-  function automatic logic signed [19:0] saturate20(input logic signed [46:0] value);
-    if (value > 47'sd524287) begin
+  function automatic logic signed [19:0] saturate20(input logic signed [44:0] value);
+    if (value > 45'sd524287) begin
       return 20'sd524287;
-    end else if (value < -47'sd524288) begin
+    end else if (value < -45'sd524288) begin
       return -20'sd524288;
     end
     return value[19:0];
@@ -180,28 +167,140 @@ module iqc_solver_hermitian (
     return {4'd0, value[15:0]};
   endfunction
 
-  // working system: column entries, right sides, factors and pivots
-  logic signed [23:0] lower_real [6];
-  logic signed [23:0] lower_imag [6];
-  logic signed [31:0] right_real [4];
-  logic signed [31:0] right_imag [4];
-  logic signed [23:0] factor_real [4];
-  logic signed [23:0] factor_imag [4];
+  logic [1:0]  step;
+  logic [4:0]  position;
+  logic [2:0]  in_flight;
+  logic        failed;
+  entry_t      head_entry;
+  entry_t      result_entry;
+  logic [1:0]  capture_column;
+  logic        update_result;
+  logic        term_result;
+
+  assign head_entry     = ring_entry(position);
+  assign result_entry   = ring_entry(result_tag[4:0]);
+  assign capture_column = (state == LOAD) ? 2'd0 : 2'(step + 2'd1);
+  assign update_result  = result_valid && (result_tag[6:5] == OP_UPDATE);
+  assign term_result    = result_valid && (result_tag[6:5] == OP_TERM);
+
+  // entry leaving the ring, and whether it is kept for the next pivot
+  entry_t             write_entry;
+  logic               capture;
+  logic               capture_pivot;
+  logic               capture_right;
+  logic               capture_lower;
+
+  assign write_entry   = (state == LOAD) ? head_entry : result_entry;
+  assign capture       = (state == LOAD) || update_result;
+  assign capture_pivot = capture && (write_entry.kind == ENTRY_DIAGONAL) && (write_entry.row == capture_column);
+  assign capture_right = capture && (write_entry.kind == ENTRY_RIGHT) && (write_entry.row == capture_column);
+  assign capture_lower = capture && (write_entry.kind == ENTRY_LOWER) && (write_entry.column == capture_column);
+
+  // Kept entries shift in from the top, so row i of the pivot column ends in
+  // places 2i - 2 and 2i - 1 whatever the column, and so do the parts of the
+  // factor of row i. The lower entries run by falling column in the ring, so
+  // a column is kept only after the last operation that reads the one before.
   logic signed [23:0] pivot;
+  logic signed [23:0] column_entry [6];
+  logic signed [31:0] right_next [2];
+  logic signed [31:0] right_entry [2];
+  logic signed [23:0] factor_entry [6];
   logic [17:0]        pivot_rho [4];
   logic [5:0]         pivot_length [4];
-  logic signed [31:0] total_real;
-  logic signed [31:0] total_imag;
 
-  logic [1:0]         step;
-  logic [4:0]         position;
-  logic [2:0]         in_flight;
-  logic               failed;
+  logic pivot_clk;
+  logic column_clk;
+  logic right_clk;
+  logic right_copy_clk;
+  logic factor_clk;
+  logic reciprocal_clk;
+
+  iqc_clock_gate u_pivot_gate (
+    .clk         (clk),
+    .enable      (capture_pivot),
+    .test_enable (scan_en),
+    .clk_gated   (pivot_clk)
+  );
+
+  iqc_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (capture_lower),
+    .test_enable (scan_en),
+    .clk_gated   (column_clk)
+  );
+
+  iqc_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (capture_right),
+    .test_enable (scan_en),
+    .clk_gated   (right_clk)
+  );
+
+  iqc_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (result_valid && (result_tag[6:5] == OP_FACTOR)),
+    .test_enable (scan_en),
+    .clk_gated   (factor_clk)
+  );
+
+  iqc_clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      ((state == PIVOT) && reciprocal_done),
+    .test_enable (scan_en),
+    .clk_gated   (reciprocal_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot <= write_value[23:0];
+  end
+
+  always_ff @(posedge column_clk) begin
+    for (int index = 0; index < 5; index++) begin
+      column_entry[index] <= column_entry[index+1];
+    end
+    column_entry[5] <= write_value[23:0];
+  end
+
+  iqc_clock_gate u_right_copy_gate (
+    .clk         (clk),
+    .enable      (state == LIMIT),
+    .test_enable (scan_en),
+    .clk_gated   (right_copy_clk)
+  );
+
+  // The next right side passes while the elimination still reads this one,
+  // so it is kept apart until the step ends.
+  always_ff @(posedge right_clk) begin
+    right_next[0] <= right_next[1];
+    right_next[1] <= write_value[31:0];
+  end
+
+  always_ff @(posedge right_copy_clk) begin
+    right_entry <= right_next;
+  end
+
+  always_ff @(posedge factor_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      factor_entry[index] <= factor_entry[index+2];
+    end
+    factor_entry[4] <= saturate24(46'(first_value));
+    factor_entry[5] <= saturate24(46'(second_value));
+  end
+
+  always_ff @(posedge reciprocal_clk) begin
+    for (int index = 0; index < 3; index++) begin
+      pivot_rho[index]    <= pivot_rho[index+1];
+      pivot_length[index] <= pivot_length[index+1];
+    end
+    pivot_rho[3]    <= reciprocal_rho;
+    pivot_length[3] <= reciprocal_length;
+  end
 
   // scale of the system: the largest diagonal keeps 18 bits
   logic signed [39:0] largest;
   logic [4:0]         scale;
   logic [5:0]         largest_length;
+  logic               largest_clk;
 
   always_comb begin
     largest_length = '0;
@@ -212,47 +311,128 @@ module iqc_solver_hermitian (
     end
   end
 
+  iqc_clock_gate u_largest_gate (
+    .clk         (clk),
+    .enable      ((state == SCAN) && (head_entry.kind == ENTRY_DIAGONAL) && ((position == 5'd0) || (head > largest))),
+    .test_enable (scan_en),
+    .clk_gated   (largest_clk)
+  );
+
+  always_ff @(posedge largest_clk) begin
+    largest <= head;
+  end
+
   // pivot limit of the stream, from the energy of its included antennas
   logic signed [39:0] limit;
+  logic               limit_clk;
   logic               pivot_fails;
 
-  assign pivot_fails = (pivot <= 24'sd0) || (40'(pivot) < limit);
+  iqc_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      ((state == LIMIT) || (state == SCALE)),
+    .test_enable (scan_en),
+    .clk_gated   (limit_clk)
+  );
 
-  // entry at the ring head, and the operation issued this cycle
-  entry_t head_entry;
-  entry_t issue_entry;
-  entry_t result_entry;
-
-  assign head_entry   = ring_entry(position);
-  assign issue_entry  = ring_entry(position);
-  assign result_entry = ring_entry(result_tag[4:0]);
-
-  logic [1:0] issue_row;
-
-  assign issue_row = 2'(step + 2'(position) + 2'd1);
-
-  // operands
-  logic [2:0]         column_index;
-  logic signed [1:0][23:0] column_value;
-  logic signed [1:0][23:0] factor_value;
-  logic signed [1:0][31:0] right_value;
-  logic               update_active;
-
-  always_comb begin
-    column_index = lower_index(issue_row, step);
-    if (state == UPDATE) begin
-      column_index = lower_index((issue_entry.kind == ENTRY_LOWER) ? issue_entry.column : issue_entry.row, step);
+  always_ff @(posedge limit_clk) begin
+    if (state == SCALE) begin
+      scale <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
+    end else begin
+      limit <= $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
     end
   end
 
-  assign column_value = {lower_imag[column_index], lower_real[column_index]};
-  assign factor_value = {factor_imag[issue_entry.row], factor_real[issue_entry.row]};
-  assign right_value  = {right_imag[step], right_real[step]};
+  assign pivot_fails = (pivot <= 24'sd0) || (40'(pivot) < limit);
+
+  // back-substitution sum t, loaded from the right side as it passes
+  logic signed [31:0] total_real;
+  logic signed [31:0] total_imag;
+  logic signed [23:0] term_real;
+  logic               total_load;
+  logic               total_clk;
+  logic               term_clk;
+  logic               back_right;
+  logic               back_lower;
+
+  assign back_right = (state == BACK) && (head_entry.kind == ENTRY_RIGHT) && (head_entry.row == step);
+  assign back_lower = (state == BACK) && (head_entry.kind == ENTRY_LOWER) && (head_entry.column == step);
+  assign total_load = back_right;
+
+  iqc_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_load || term_result),
+    .test_enable (scan_en),
+    .clk_gated   (total_clk)
+  );
+
+  iqc_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (back_lower && !head_entry.part),
+    .test_enable (scan_en),
+    .clk_gated   (term_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (total_load) begin
+      if (head_entry.part) begin
+        total_imag <= head[31:0];
+      end else begin
+        total_real <= head[31:0];
+      end
+    end else begin
+      total_real <= saturate32(46'(total_real) - 46'(first_value));
+      total_imag <= saturate32(46'(total_imag) - 46'(second_value));
+    end
+  end
+
+  always_ff @(posedge term_clk) begin
+    term_real <= head[23:0];
+  end
+
+  // solutions of both groups
+  for (genvar side = 0; side < 2; side++) begin : g_solution
+    for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+      logic solution_clk;
+
+      iqc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (result_valid && (result_tag[6:5] == OP_NU) && (group_select == side) && (step == stream)),
+        .test_enable (scan_en),
+        .clk_gated   (solution_clk)
+      );
+
+      always_ff @(posedge solution_clk) begin
+        nu[side][stream][0] <= saturate20(first_value);
+        nu[side][stream][1] <= saturate20(second_value);
+      end
+    end
+  end
+
+  // operands
+  logic [1:0]              issue_row;
+  logic [1:0]              column_row;
+  logic signed [1:0][23:0] column_value;
+  logic signed [1:0][23:0] factor_value;
+  logic signed [1:0][31:0] right_value;
+  logic                    update_active;
+
+  assign issue_row = (state == UPDATE) ? head_entry.row : 2'(step + 2'(position) + 2'd1);
 
   always_comb begin
-    case (issue_entry.kind)
-      ENTRY_LOWER: update_active = (issue_entry.column > step);
-      default:     update_active = (issue_entry.row > step);
+    column_row = issue_row;
+    if ((state == UPDATE) && (head_entry.kind == ENTRY_LOWER)) begin
+      column_row = head_entry.column;
+    end
+  end
+
+  assign column_value = {column_entry[{column_row - 2'd1, 1'b1}], column_entry[{column_row - 2'd1, 1'b0}]};
+  assign factor_value = {factor_entry[{issue_row - 2'd1, 1'b1}], factor_entry[{issue_row - 2'd1, 1'b0}]};
+  assign right_value  = {right_entry[1], right_entry[0]};
+
+  always_comb begin
+    case (head_entry.kind)
+      ENTRY_LOWER: update_active = (head_entry.column > step);
+      default:     update_active = (head_entry.row > step);
     endcase
   end
 
@@ -262,58 +442,54 @@ module iqc_solver_hermitian (
     shared_y     = column_value;
     first_part   = 1'b0;
     second_part  = 1'b1;
-    conjugate    = 1'b1;
-    first_shift  = 6'd2 + pivot_length[step];
-    second_shift = 6'd2 + pivot_length[step];
-    tag          = {OP_FACTOR, 3'd0, issue_row};
+    conjugate    = 1'b0;
+    first_shift  = 6'd2 + pivot_length[3];
+    second_shift = 6'd2 + pivot_length[3];
+    tag          = {OP_FACTOR, position};
     case (state)
       FACTOR: begin
-        first_x   = {20'd0, 20'(pivot_rho[step])};
-        second_x  = {20'd0, 20'(pivot_rho[step])};
-        conjugate = 1'b0;
+        first_x  = {20'd0, 20'(pivot_rho[3])};
+        second_x = {20'd0, 20'(pivot_rho[3])};
       end
       UPDATE: begin
-        first_part   = issue_entry.part;
-        second_part  = issue_entry.part;
+        first_part   = head_entry.part;
+        second_part  = head_entry.part;
         first_shift  = 6'd2;
         second_shift = 6'd18;
         tag          = {OP_UPDATE, position};
-        if (issue_entry.kind == ENTRY_RIGHT) begin
-          shared_y  = factor_value;
-          conjugate = 1'b0;
-          if (update_active) begin
-            first_x  = {upper_piece(right_value[1]), upper_piece(right_value[0])};
-            second_x = {lower_piece(right_value[1]), lower_piece(right_value[0])};
-          end
-        end else if (update_active) begin
-          first_x  = {upper_piece(32'($signed(factor_value[1]))), upper_piece(32'($signed(factor_value[0])))};
-          second_x = {lower_piece(32'(factor_value[1])), lower_piece(32'(factor_value[0]))};
+        if (!update_active) begin
+          shared_y = '0;
+        end else if (head_entry.kind == ENTRY_RIGHT) begin
+          shared_y = factor_value;
+          first_x  = {upper_piece(right_value[1]), upper_piece(right_value[0])};
+          second_x = {lower_piece(right_value[1]), lower_piece(right_value[0])};
+        end else begin
+          conjugate = 1'b1;
+          first_x   = {upper_piece(32'($signed(factor_value[1]))), upper_piece(32'($signed(factor_value[0])))};
+          second_x  = {lower_piece(32'($signed(factor_value[1]))), lower_piece(32'($signed(factor_value[0])))};
         end
       end
-      TERM: begin
-        first_x      = nu[group_select][issue_row];
-        second_x     = nu[group_select][issue_row];
-        shared_y     = {lower_imag[lower_index(issue_row, step)], lower_real[lower_index(issue_row, step)]};
+      BACK: begin
+        first_x      = nu[group_select][head_entry.row];
+        second_x     = nu[group_select][head_entry.row];
+        shared_y     = {head[23:0], term_real};
+        conjugate    = 1'b1;
         first_shift  = 6'd20;
         second_shift = 6'd20;
-        tag          = {OP_TERM, 3'd0, issue_row};
+        tag          = {OP_TERM, position};
       end
       default: begin
         first_x      = {20'd0, 20'(pivot_rho[step])};
         second_x     = {20'd0, 20'(pivot_rho[step])};
         shared_y     = {clamp21(total_imag), clamp21(total_real)};
-        conjugate    = 1'b0;
         first_shift  = pivot_length[step];
         second_shift = pivot_length[step];
-        tag          = {OP_NU, 5'd0};
+        tag          = {OP_NU, position};
       end
     endcase
   end
 
-  logic issue_last;
-
-  assign issue      = (state == FACTOR) || (state == UPDATE) || (state == TERM) || (state == NU);
-  assign issue_last = (state == UPDATE) ? (position == 5'd23) : (2'(position) == 2'(2'd2 - step));
+  assign issue = (state == FACTOR) || (state == UPDATE) || (state == NU) || (back_lower && head_entry.part);
 
   // sequence
   always_ff @(posedge clk) begin
@@ -335,10 +511,21 @@ module iqc_solver_hermitian (
             state <= SCAN;
           end
         end
-        SCAN, LOAD: begin
+        SCAN, LOAD, UPDATE, BACK: begin
           position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
           if (position == 5'd23) begin
-            state <= (state == SCAN) ? SCALE : LIMIT;
+            case (state)
+              SCAN: state <= SCALE;
+              LOAD: state <= LIMIT;
+              UPDATE: begin
+                state       <= DRAIN;
+                after_drain <= LIMIT;
+              end
+              default: begin
+                state       <= DRAIN;
+                after_drain <= NU;
+              end
+            endcase
           end
         end
         SCALE: begin
@@ -361,22 +548,17 @@ module iqc_solver_hermitian (
           end
         end
         PIVOT: begin
-          position <= '0;
           if (reciprocal_done) begin
             state <= (step == 2'd3) ? BACK : FACTOR;
           end
         end
-        FACTOR, UPDATE, TERM: begin
+        FACTOR: begin
           position <= position + 5'd1;
-          if (issue_last) begin
+          if (2'(position) == 2'(2'd2 - step)) begin
             position    <= '0;
             state       <= DRAIN;
-            after_drain <= (state == FACTOR) ? UPDATE : (state == UPDATE) ? LIMIT : NU;
+            after_drain <= UPDATE;
           end
-        end
-        BACK: begin
-          position <= '0;
-          state    <= (step == 2'd3) ? NU : TERM;
         end
         NU: begin
           state       <= DRAIN;
@@ -418,15 +600,14 @@ module iqc_solver_hermitian (
     end
   end
 
-  // ring writes: unchanged in the scan, scaled in the load, updated by the elimination
-  logic                 update_result;
+  // ring writes: unchanged in the scan and the back-substitution, scaled in
+  // the load, and updated by the elimination
   logic signed [39:0]   scaled;
-  logic signed [47:0]   updated;
+  logic signed [45:0]   updated;
   logic signed [39:0]   loaded;
 
-  assign update_result = result_valid && (result_tag[6:5] == OP_UPDATE);
-  assign scaled        = head >>> scale;
-  assign updated       = 48'(head) - 48'(first_value) - 48'(second_value);
+  assign scaled  = head >>> scale;
+  assign updated = 46'(head) - 46'(first_value) - 46'(second_value);
 
   always_comb begin
     case (head_entry.kind)
@@ -436,10 +617,7 @@ module iqc_solver_hermitian (
     endcase
   end
 
-  entry_t write_entry;
-
-  assign write_entry = (state == LOAD) ? head_entry : result_entry;
-  assign rotate      = (state == SCAN) || (state == LOAD) || update_result;
+  assign rotate = (state == SCAN) || (state == LOAD) || (state == BACK) || update_result;
 
   always_comb begin
     write_value = head;
@@ -447,81 +625,6 @@ module iqc_solver_hermitian (
       write_value = loaded;
     end else if (update_result) begin
       write_value = (result_entry.kind == ENTRY_RIGHT) ? 40'(saturate32(updated)) : 40'(saturate24(updated));
-    end
-  end
-
-  // Entries of the next pivot's column are kept as they leave the ring, as
-  // are the right side and the pivot; the back-substitution reads them there.
-  logic [1:0] capture_column;
-
-  assign capture_column = (state == LOAD) ? 2'd0 : 2'(step + 2'd1);
-
-  always_ff @(posedge clk) begin
-    if ((state == SCAN) && (head_entry.kind == ENTRY_DIAGONAL)) begin
-      if ((position == 5'd0) || (head > largest)) begin
-        largest <= head;
-      end
-    end
-    if (state == SCALE) begin
-      scale <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
-    end
-    if (state == LIMIT) begin
-      limit <= $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
-    end
-    if ((state == PIVOT) && reciprocal_done) begin
-      pivot_rho[step]    <= reciprocal_rho;
-      pivot_length[step] <= reciprocal_length;
-    end
-
-    if ((state == LOAD) || update_result) begin
-      case (write_entry.kind)
-        ENTRY_DIAGONAL: begin
-          if (write_entry.row == capture_column) begin
-            pivot <= write_value[23:0];
-          end
-        end
-        ENTRY_RIGHT: begin
-          if (write_entry.row == capture_column) begin
-            if (write_entry.part) begin
-              right_imag[write_entry.row] <= write_value[31:0];
-            end else begin
-              right_real[write_entry.row] <= write_value[31:0];
-            end
-          end
-        end
-        default: begin
-          if (write_entry.column == capture_column) begin
-            if (write_entry.part) begin
-              lower_imag[lower_index(write_entry.row, write_entry.column)] <= write_value[23:0];
-            end else begin
-              lower_real[lower_index(write_entry.row, write_entry.column)] <= write_value[23:0];
-            end
-          end
-        end
-      endcase
-    end
-
-    if (result_valid) begin
-      case (result_tag[6:5])
-        OP_FACTOR: begin
-          factor_real[result_tag[1:0]] <= saturate24(48'(first_value));
-          factor_imag[result_tag[1:0]] <= saturate24(48'(second_value));
-        end
-        OP_TERM: begin
-          total_real <= saturate32(48'(total_real) - 48'(first_value));
-          total_imag <= saturate32(48'(total_imag) - 48'(second_value));
-        end
-        OP_NU: begin
-          nu[group_select][step][0] <= saturate20(first_value);
-          nu[group_select][step][1] <= saturate20(second_value);
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (state == BACK) begin
-      total_real <= right_real[step];
-      total_imag <= right_imag[step];
     end
   end
 

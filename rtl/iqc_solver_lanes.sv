@@ -13,12 +13,12 @@ module iqc_solver_lanes #(
   input  logic [5:0]               shift,
   input  logic [TAG_BITS-1:0]      tag_in,
   output logic                     result_valid,
-  output logic signed [46:0]       value,
+  output logic signed [44:0]       value,
   output logic [TAG_BITS-1:0]      tag_out
 );
 
   // value = floor((first_a first_b +- second_a second_b [+ last sum]) x 2^(2 - shift))
-  localparam int WIDTH = 47;
+  localparam int WIDTH = 45;
 
   logic [1:0][WIDTH-1:0] sum_row;
   logic [1:0][WIDTH-1:0] carry_row;

@@ -112,7 +112,6 @@ module iqc_solver_reduce (
   // coupling shift and the couplings scaled to 18 bits
   logic [5:0]               magnitude_length;
   logic [3:0]               shift_next;
-  logic [3:0]               shift_current;
   logic [3:0][1:0][17:0]    coupling_next;
   logic [3:0][1:0][17:0]    coupling_current;
 
@@ -129,11 +128,21 @@ module iqc_solver_reduce (
     if (real_anchor && (phase == 6'd10)) begin
       shift_next <= (magnitude_length > 6'd17) ? 4'(magnitude_length - 6'd17) : 4'd0;
     end
-    if (real_anchor && (phase == 6'd11)) begin
-      for (int stream = 0; stream < 4; stream++) begin
-        for (int part = 0; part < 2; part++) begin
-          coupling_next[stream][part] <= 18'($signed(stream_coupling[stream][part]) >>> shift_next);
-        end
+  end
+
+  logic coupling_clk;
+
+  iqc_clock_gate u_coupling_gate (
+    .clk         (clk),
+    .enable      (real_anchor && (phase == 6'd11)),
+    .test_enable (scan_en),
+    .clk_gated   (coupling_clk)
+  );
+
+  always_ff @(posedge coupling_clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int part = 0; part < 2; part++) begin
+        coupling_next[stream][part] <= 18'($signed(stream_coupling[stream][part]) >>> shift_next);
       end
     end
   end
@@ -222,10 +231,19 @@ module iqc_solver_reduce (
   // ratios of the previous antenna, b = -ratio from the divider
   logic signed [1:0][1:0][15:0] ratio;
 
-  always_ff @(posedge clk) begin
-    if (ratio_valid) begin
-      ratio[ratio_side][0] <= 16'(-$signed(ratio_real));
-      ratio[ratio_side][1] <= 16'(-$signed(ratio_imag));
+  for (genvar side = 0; side < 2; side++) begin : g_ratio
+    logic ratio_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ratio_valid && (ratio_side == side)),
+      .test_enable (scan_en),
+      .clk_gated   (ratio_clk)
+    );
+
+    always_ff @(posedge ratio_clk) begin
+      ratio[side][0] <= 16'(-$signed(ratio_real));
+      ratio[side][1] <= 16'(-$signed(ratio_imag));
     end
   end
 
@@ -268,19 +286,25 @@ module iqc_solver_reduce (
   logic [1:0][5:0]                   reduction_shift;
   logic [5:0]                        right_shift;
 
-  always_ff @(posedge clk) begin
-    if (window_active && (slot == 5'd23) && !window_virtual) begin
-      coupling_current <= coupling_next;
-      shift_current    <= shift_next;
-      right_shift      <= 6'd16 - 6'(shift_next);
-      for (int side = 0; side < 2; side++) begin
-        reduction_shift[side] <= 6'd1 + reciprocal_length[side] - {1'b0, shift_next, 1'b0};
-      end
+  logic current_clk;
+
+  iqc_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (window_active && (slot == 5'd23) && !window_virtual),
+    .test_enable (scan_en),
+    .clk_gated   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    coupling_current <= coupling_next;
+    right_shift      <= 6'd16 - 6'(shift_next);
+    for (int side = 0; side < 2; side++) begin
+      reduction_shift[side] <= 6'd1 + reciprocal_length[side] - {1'b0, shift_next, 1'b0};
     end
   end
 
-  // ring order of both systems: d0 v0 d1 v1 d2 v2 d3 v3, then (1,0) (2,0) (3,0)
-  // (2,1) (3,1) (3,2), re before im. Stream s's own terms are read by slot 3s + 2,
+  // ring order of both systems: d0 v0 d1 v1 d2 v2 d3 v3, then (3,2) (2,1) (3,1)
+  // (1,0) (2,0) (3,0), re before im. Stream s's own terms are read by slot 3s + 2,
   // before the next antenna overwrites them.
   typedef struct packed {
     logic [1:0] kind;
@@ -312,12 +336,12 @@ module iqc_solver_reduce (
       entry.kind = ENTRY_LOWER;
       entry.part = position[0];
       case (position[4:1])
-        4'd6:    {entry.row, entry.column} = {2'd1, 2'd0};
-        4'd7:    {entry.row, entry.column} = {2'd2, 2'd0};
-        4'd8:    {entry.row, entry.column} = {2'd3, 2'd0};
-        4'd9:    {entry.row, entry.column} = {2'd2, 2'd1};
-        4'd10:   {entry.row, entry.column} = {2'd3, 2'd1};
-        default: {entry.row, entry.column} = {2'd3, 2'd2};
+        4'd6:    {entry.row, entry.column} = {2'd3, 2'd2};
+        4'd7:    {entry.row, entry.column} = {2'd2, 2'd1};
+        4'd8:    {entry.row, entry.column} = {2'd3, 2'd1};
+        4'd9:    {entry.row, entry.column} = {2'd1, 2'd0};
+        4'd10:   {entry.row, entry.column} = {2'd2, 2'd0};
+        default: {entry.row, entry.column} = {2'd3, 2'd0};
       endcase
     end
     return entry;
@@ -431,7 +455,7 @@ module iqc_solver_reduce (
 
   // lane pairs, one for each group in the passes and both for the solve
   logic                     result_valid;
-  logic signed [1:0][46:0]  result_value;
+  logic signed [1:0][44:0]  result_value;
   logic [8:0]               result_tag;
 
   for (genvar side = 0; side < 2; side++) begin : g_lanes
@@ -478,10 +502,19 @@ module iqc_solver_reduce (
   assign result_ring   = result_window && !(result_tag[4] && result_tag[3]);
   assign result_entry  = ring_entry(result_tag[4:0]);
 
-  always_ff @(posedge clk) begin
-    if (result_window && result_tag[4] && result_tag[3]) begin
+  for (genvar index = 0; index < 8; index++) begin : g_kappa
+    logic kappa_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_window && result_tag[4] && result_tag[3] && (result_tag[2:0] == 3'(index))),
+      .test_enable (scan_en),
+      .clk_gated   (kappa_clk)
+    );
+
+    always_ff @(posedge kappa_clk) begin
       for (int side = 0; side < 2; side++) begin
-        kappa[side][result_tag[2:1]][result_tag[0]] <= result_value[side][17:0];
+        kappa[side][index / 2][index % 2] <= result_value[side][17:0];
       end
     end
   end
@@ -511,11 +544,20 @@ module iqc_solver_reduce (
   // energy C(s) of the antennas in each system, for the pivot limits
   logic [1:0][3:0][36:0] included_energy;
 
-  always_ff @(posedge clk) begin
-    if (result_ring && (result_entry.kind == ENTRY_DIAGONAL)) begin
+  for (genvar stream = 0; stream < 4; stream++) begin : g_energy
+    logic energy_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_ring && (result_entry.kind == ENTRY_DIAGONAL) && (result_entry.row == stream)),
+      .test_enable (scan_en),
+      .clk_gated   (energy_clk)
+    );
+
+    always_ff @(posedge energy_clk) begin
       for (int side = 0; side < 2; side++) begin
-        included_energy[side][result_entry.row] <= (window_first ? 37'd0 : included_energy[side][result_entry.row])
-                                                 + (included_current[side] ? 37'(own_term[side]) : 37'd0);
+        included_energy[side][stream] <= (window_first ? 37'd0 : included_energy[side][stream])
+                                       + (included_current[side] ? 37'(own_term[side]) : 37'd0);
       end
     end
   end
@@ -606,6 +648,7 @@ module iqc_solver_reduce (
   iqc_solver_hermitian u_hermitian (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (solve_start),
     .group_select      (solve_side),
     .included_enough   (included_count[solve_side] >= 6'd2),
@@ -720,15 +763,35 @@ module iqc_solver_reduce (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (real_anchor && (phase == 6'd10)) begin
-      held_numerator   <= receive_numerator;
-      held_denominator <= receive_denominator;
-    end else if (result_correction) begin
-      for (int side = 0; side < 2; side++) begin
-        if (correct[side]) begin
-          held_numerator[side][result_tag[2]] <= limit_numerator(48'($signed(held_numerator[side][result_tag[2]]))
-                                                                 - 48'($signed(result_value[side])));
+  logic held_clk;
+
+  iqc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (receive_taken),
+    .test_enable (scan_en),
+    .clk_gated   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_denominator <= receive_denominator;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_held
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic numerator_clk;
+
+      iqc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (receive_taken || (result_correction && correct[side] && (result_tag[2] == part))),
+        .test_enable (scan_en),
+        .clk_gated   (numerator_clk)
+      );
+
+      always_ff @(posedge numerator_clk) begin
+        if (receive_taken) begin
+          held_numerator[side][part] <= receive_numerator[side][part];
+        end else begin
+          held_numerator[side][part] <= limit_numerator(48'($signed(held_numerator[side][part])) - 48'($signed(result_value[side])));
         end
       end
     end

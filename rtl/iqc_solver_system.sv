@@ -21,11 +21,13 @@ module iqc_solver_system (
     .clk_gated   (ring_clk)
   );
 
+  // Odd entries hold the complement, so each register takes the inverted
+  // output of the next one directly and the ring needs no inverters.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < ENTRIES - 1; index++) begin
-      entry[index] <= entry[index+1];
+      entry[index] <= ~entry[index+1];
     end
-    entry[ENTRIES-1] <= write_value;
+    entry[ENTRIES-1] <= ~write_value;
   end
 
   assign head = entry[0];
