@@ -6,6 +6,7 @@ module iqc_joint_multiplier #(
   input  logic                              clk,
   input  logic signed [MULTIPLIER_BITS-1:0] multiplier,
   input  logic signed [MULTIPLICAND_BITS-1:0] multiplicand,
+  input  logic                              negate,
   output logic [PRODUCT_BITS-1:0]           sum_row,
   output logic [PRODUCT_BITS-1:0]           carry_row
 );
@@ -28,7 +29,8 @@ module iqc_joint_multiplier #(
     return -total;
   endfunction
 
-  // stage 1: radix-4 Booth recoding
+  // stage 1: radix-4 Booth recoding. Negate flips the sign of every digit,
+  // zero digits included, which gives minus the product.
   logic [MULTIPLIER_BITS:0] window;
   logic [DIGITS-1:0]        digit_negative;
   logic [DIGITS-1:0]        digit_one;
@@ -44,7 +46,7 @@ module iqc_joint_multiplier #(
     assign high                  = window[2*digit+2];
     assign middle                = window[2*digit+1];
     assign low                   = window[2*digit];
-    assign digit_negative[digit] = high;
+    assign digit_negative[digit] = high ^ negate;
     assign digit_one[digit]      = middle ^ low;
     assign digit_two[digit]      = (high & ~middle & ~low) | (~high & middle & low);
   end

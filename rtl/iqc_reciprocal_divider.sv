@@ -67,15 +67,28 @@ module iqc_reciprocal_divider (
   logic [37:0] remainder_imag;
   logic [14:0] real_quotient;
   logic [14:0] imag_quotient;
-  logic [38:0] difference_real;
-  logic [38:0] difference_imag;
+  logic [36:0] difference_real;
+  logic [36:0] difference_imag;
   logic        fits_real;
   logic        fits_imag;
 
-  assign difference_real = {1'b0, remainder_real} - {2'b00, divisor};
-  assign difference_imag = {1'b0, remainder_imag} - {2'b00, divisor};
-  assign fits_real       = !difference_real[38];
-  assign fits_imag       = !difference_imag[38];
+  // The compare is split at bit 19 and both upper differences are formed at
+  // once, so the borrow of the lower half only selects. One full-width
+  // subtract missed the clock.
+  function automatic logic [37:0] compare_subtract(input logic [37:0] remainder, input logic [36:0] divisor);
+    logic [19:0] lower;
+    logic [19:0] upper;
+    logic [19:0] upper_borrowed;
+    logic [19:0] chosen;
+    lower          = {1'b0, remainder[18:0]} - {1'b0, divisor[18:0]};
+    upper          = {1'b0, remainder[37:19]} - {2'b00, divisor[36:19]};
+    upper_borrowed = {1'b0, remainder[37:19]} - {2'b00, divisor[36:19]} - 20'd1;
+    chosen         = lower[19] ? upper_borrowed : upper;
+    return {!chosen[19], chosen[17:0], lower[18:0]};
+  endfunction
+
+  assign {fits_real, difference_real} = compare_subtract(remainder_real, divisor);
+  assign {fits_imag, difference_imag} = compare_subtract(remainder_imag, divisor);
 
   always_ff @(posedge clk) begin
     if (start) begin

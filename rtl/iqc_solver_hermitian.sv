@@ -18,11 +18,11 @@ module iqc_solver_hermitian (
   output logic                       conjugate,
   output logic [5:0]                 first_shift,
   output logic [5:0]                 second_shift,
-  output logic [6:0]                 tag,
+  output logic [8:0]                 tag,
   input  logic                       result_valid,
   input  logic signed [44:0]         first_value,
   input  logic signed [44:0]         second_value,
-  input  logic [6:0]                 result_tag,
+  input  logic [8:0]                 result_tag,
   output logic                       reciprocal_start,
   output logic [33:0]                reciprocal_value,
   input  logic                       reciprocal_done,
@@ -178,10 +178,10 @@ module iqc_solver_hermitian (
   logic        term_result;
 
   assign head_entry     = ring_entry(position);
-  assign result_entry   = ring_entry(result_tag[4:0]);
+  assign result_entry   = result_tag[6:0];
   assign capture_column = (state == LOAD) ? 2'd0 : 2'(step + 2'd1);
-  assign update_result  = result_valid && (result_tag[6:5] == OP_UPDATE);
-  assign term_result    = result_valid && (result_tag[6:5] == OP_TERM);
+  assign update_result  = result_valid && (result_tag[8:7] == OP_UPDATE);
+  assign term_result    = result_valid && (result_tag[8:7] == OP_TERM);
 
   // entry leaving the ring, and whether it is kept for the next pivot
   entry_t             write_entry;
@@ -238,7 +238,7 @@ module iqc_solver_hermitian (
 
   iqc_clock_gate u_factor_gate (
     .clk         (clk),
-    .enable      (result_valid && (result_tag[6:5] == OP_FACTOR)),
+    .enable      (result_valid && (result_tag[8:7] == OP_FACTOR)),
     .test_enable (scan_en),
     .clk_gated   (factor_clk)
   );
@@ -299,6 +299,7 @@ module iqc_solver_hermitian (
   // scale of the system: the largest diagonal keeps 18 bits
   logic signed [39:0] largest;
   logic [4:0]         scale;
+  logic [5:0]         limit_shift;
   logic [5:0]         largest_length;
   logic               largest_clk;
 
@@ -336,9 +337,10 @@ module iqc_solver_hermitian (
 
   always_ff @(posedge limit_clk) begin
     if (state == SCALE) begin
-      scale <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
+      scale       <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
+      limit_shift <= (largest_length > 6'd18) ? largest_length - 6'd13 : 6'd5;
     end else begin
-      limit <= $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
+      limit <= $signed({3'd0, energy[step]}) >>> limit_shift;
     end
   end
 
@@ -390,20 +392,26 @@ module iqc_solver_hermitian (
   end
 
   // solutions of both groups
+  logic signed [19:0] solution_real;
+  logic signed [19:0] solution_imag;
+
+  assign solution_real = saturate20(first_value);
+  assign solution_imag = saturate20(second_value);
+
   for (genvar side = 0; side < 2; side++) begin : g_solution
     for (genvar stream = 0; stream < 4; stream++) begin : g_stream
       logic solution_clk;
 
       iqc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (result_valid && (result_tag[6:5] == OP_NU) && (group_select == side) && (step == stream)),
+        .enable      (result_valid && (result_tag[8:7] == OP_NU) && (group_select == side) && (step == stream)),
         .test_enable (scan_en),
         .clk_gated   (solution_clk)
       );
 
       always_ff @(posedge solution_clk) begin
-        nu[side][stream][0] <= saturate20(first_value);
-        nu[side][stream][1] <= saturate20(second_value);
+        nu[side][stream][0] <= solution_real;
+        nu[side][stream][1] <= solution_imag;
       end
     end
   end
@@ -445,7 +453,7 @@ module iqc_solver_hermitian (
     conjugate    = 1'b0;
     first_shift  = 6'd2 + pivot_length[3];
     second_shift = 6'd2 + pivot_length[3];
-    tag          = {OP_FACTOR, position};
+    tag          = {OP_FACTOR, 7'd0};
     case (state)
       FACTOR: begin
         first_x  = {20'd0, 20'(pivot_rho[3])};
@@ -456,7 +464,7 @@ module iqc_solver_hermitian (
         second_part  = head_entry.part;
         first_shift  = 6'd2;
         second_shift = 6'd18;
-        tag          = {OP_UPDATE, position};
+        tag          = {OP_UPDATE, head_entry};
         if (!update_active) begin
           shared_y = '0;
         end else if (head_entry.kind == ENTRY_RIGHT) begin
@@ -476,7 +484,7 @@ module iqc_solver_hermitian (
         conjugate    = 1'b1;
         first_shift  = 6'd20;
         second_shift = 6'd20;
-        tag          = {OP_TERM, position};
+        tag          = {OP_TERM, 7'd0};
       end
       default: begin
         first_x      = {20'd0, 20'(pivot_rho[step])};
@@ -484,7 +492,7 @@ module iqc_solver_hermitian (
         shared_y     = {clamp21(total_imag), clamp21(total_real)};
         first_shift  = pivot_length[step];
         second_shift = pivot_length[step];
-        tag          = {OP_NU, position};
+        tag          = {OP_NU, 7'd0};
       end
     endcase
   end

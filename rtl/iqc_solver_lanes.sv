@@ -31,6 +31,7 @@ module iqc_solver_lanes #(
     .clk          (clk),
     .multiplier   (first_a),
     .multiplicand (first_b),
+    .negate       (1'b0),
     .sum_row      (sum_row[0]),
     .carry_row    (carry_row[0])
   );
@@ -43,13 +44,13 @@ module iqc_solver_lanes #(
     .clk          (clk),
     .multiplier   (second_a),
     .multiplicand (second_b),
+    .negate       (subtract),
     .sum_row      (sum_row[1]),
     .carry_row    (carry_row[1])
   );
 
   // controls follow the two multiplier stages
   logic [2:1]               valid_stage;
-  logic [2:1]               subtract_stage;
   logic [2:1]               accumulate_stage;
   logic [3:1][5:0]          shift_stage;
   logic [4:1][TAG_BITS-1:0] tag_stage;
@@ -68,7 +69,6 @@ module iqc_solver_lanes #(
   end
 
   always_ff @(posedge clk) begin
-    subtract_stage   <= {subtract_stage[1], subtract};
     accumulate_stage <= {accumulate_stage[1], accumulate};
     shift_stage      <= {shift_stage[2:1], shift};
     tag_stage        <= {tag_stage[3:1], tag_in};
@@ -76,8 +76,7 @@ module iqc_solver_lanes #(
 
   assign tag_out = tag_stage[4];
 
-  // A subtraction adds both inverted rows of the second product and two in
-  // the free low bits of the carry rows.
+  // sum of the four rows and the last sum
   logic signed [WIDTH-1:0] sum;
   logic [WIDTH-1:0]        third;
   logic [WIDTH-1:0]        fourth;
@@ -88,20 +87,18 @@ module iqc_solver_lanes #(
   logic [WIDTH-1:0]        level2_carry;
   logic [WIDTH-1:0]        level3_sum;
   logic [WIDTH-1:0]        level3_carry;
-  logic                    negate;
 
-  assign negate = subtract_stage[2];
-  assign third  = negate ? ~sum_row[1] : sum_row[1];
-  assign fourth = negate ? ~carry_row[1] : carry_row[1];
+  assign third  = sum_row[1];
+  assign fourth = carry_row[1];
   assign fifth  = accumulate_stage[2] ? sum : '0;
 
   always_comb begin
     level1_sum   = sum_row[0] ^ carry_row[0] ^ third;
     level1_carry = {(sum_row[0][WIDTH-2:0] & carry_row[0][WIDTH-2:0]) | (sum_row[0][WIDTH-2:0] & third[WIDTH-2:0])
-                    | (carry_row[0][WIDTH-2:0] & third[WIDTH-2:0]), negate};
+                    | (carry_row[0][WIDTH-2:0] & third[WIDTH-2:0]), 1'b0};
     level2_sum   = level1_sum ^ level1_carry ^ fourth;
     level2_carry = {(level1_sum[WIDTH-2:0] & level1_carry[WIDTH-2:0]) | (level1_sum[WIDTH-2:0] & fourth[WIDTH-2:0])
-                    | (level1_carry[WIDTH-2:0] & fourth[WIDTH-2:0]), negate};
+                    | (level1_carry[WIDTH-2:0] & fourth[WIDTH-2:0]), 1'b0};
     level3_sum   = level2_sum ^ level2_carry ^ fifth;
     level3_carry = {(level2_sum[WIDTH-2:0] & level2_carry[WIDTH-2:0]) | (level2_sum[WIDTH-2:0] & fifth[WIDTH-2:0])
                     | (level2_carry[WIDTH-2:0] & fifth[WIDTH-2:0]), 1'b0};

@@ -40,6 +40,7 @@ module iqc_solver_reduce (
   localparam logic [1:0] ENTRY_DIAGONAL = 2'd0;
   localparam logic [1:0] ENTRY_RIGHT    = 2'd1;
   localparam logic [1:0] ENTRY_LOWER    = 2'd2;
+  localparam logic [1:0] ENTRY_KAPPA    = 2'd3;
 
 
   // Antenna anchors. The combine stage marks the theta set of each antenna's
@@ -130,20 +131,30 @@ module iqc_solver_reduce (
     end
   end
 
-  logic coupling_clk;
+  // One stream a cycle from R + 11, each before the next antenna overwrites it.
+  logic [1:0]       coupling_stream;
+  logic [1:0][17:0] coupling_scaled;
 
-  iqc_clock_gate u_coupling_gate (
-    .clk         (clk),
-    .enable      (real_anchor && (phase == 6'd11)),
-    .test_enable (scan_en),
-    .clk_gated   (coupling_clk)
-  );
+  assign coupling_stream = 2'(phase - 6'd11);
 
-  always_ff @(posedge coupling_clk) begin
-    for (int stream = 0; stream < 4; stream++) begin
-      for (int part = 0; part < 2; part++) begin
-        coupling_next[stream][part] <= 18'($signed(stream_coupling[stream][part]) >>> shift_next);
-      end
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      coupling_scaled[part] = 18'($signed(stream_coupling[coupling_stream][part]) >>> shift_next);
+    end
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_coupling
+    logic coupling_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (real_anchor && (phase == 6'(11 + stream))),
+      .test_enable (scan_en),
+      .clk_gated   (coupling_clk)
+    );
+
+    always_ff @(posedge coupling_clk) begin
+      coupling_next[stream] <= coupling_scaled;
     end
   end
 
@@ -376,7 +387,7 @@ module iqc_solver_reduce (
   logic                     solve_conjugate;
   logic [5:0]               solve_first_shift;
   logic [5:0]               solve_second_shift;
-  logic [6:0]               solve_tag;
+  logic [8:0]               solve_tag;
 
   logic                          lane_issue;
   logic [1:0][1:0][19:0]         lane_x;
@@ -385,7 +396,7 @@ module iqc_solver_reduce (
   logic                          lane_conjugate;
   logic                          lane_accumulate;
   logic [1:0][5:0]               lane_shift;
-  logic [8:0]                    lane_tag;
+  logic [10:0]                   lane_tag;
   logic [3:0][1:0][17:0]         coupling_chosen;
   logic [1:0]                    coupling_row;
 
@@ -422,7 +433,10 @@ module iqc_solver_reduce (
       lane_issue     = window_issue;
       lane_y         = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
       lane_conjugate = 1'b1;
-      lane_tag       = {SOURCE_WINDOW, 2'd0, slot};
+      lane_tag       = {SOURCE_WINDOW, 2'd0, window_entry};
+      if (window_kappa) begin
+        lane_tag = {SOURCE_WINDOW, 2'd0, ENTRY_KAPPA, slot[2:1], 2'd0, slot[0]};
+      end
       for (int side = 0; side < 2; side++) begin
         if (window_kappa) begin
           lane_conjugate   = 1'b0;
@@ -444,7 +458,7 @@ module iqc_solver_reduce (
       lane_y          = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
       lane_conjugate  = 1'b0;
       lane_accumulate = (correction_step[1:0] != 2'd0);
-      lane_tag        = {SOURCE_CORRECTION, 4'd0, correction_step};
+      lane_tag        = {SOURCE_CORRECTION, 6'd0, correction_step};
       for (int side = 0; side < 2; side++) begin
         lane_x[side]     = solution[side][correction_step[1:0]];
         lane_part[side]  = correction_step[2];
@@ -456,20 +470,20 @@ module iqc_solver_reduce (
   // lane pairs, one for each group in the passes and both for the solve
   logic                     result_valid;
   logic signed [1:0][44:0]  result_value;
-  logic [8:0]               result_tag;
+  logic [10:0]              result_tag;
 
   for (genvar side = 0; side < 2; side++) begin : g_lanes
     logic signed [19:0] x_real;
     logic signed [19:0] x_imag;
     logic               valid;
-    logic [8:0]         tag;
+    logic [10:0]        tag;
 
     assign x_real = lane_x[side][0];
     assign x_imag = lane_x[side][1];
 
     // the imaginary part swaps the x parts; a conjugate product subtracts there
     iqc_solver_lanes #(
-      .TAG_BITS (9)
+      .TAG_BITS (11)
     ) u_lanes (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -498,16 +512,16 @@ module iqc_solver_reduce (
   logic   result_ring;
   entry_t result_entry;
 
-  assign result_window = result_valid && (result_tag[8:7] == SOURCE_WINDOW);
-  assign result_ring   = result_window && !(result_tag[4] && result_tag[3]);
-  assign result_entry  = ring_entry(result_tag[4:0]);
+  assign result_window = result_valid && (result_tag[10:9] == SOURCE_WINDOW);
+  assign result_entry  = result_tag[6:0];
+  assign result_ring   = result_window && (result_entry.kind != ENTRY_KAPPA);
 
   for (genvar index = 0; index < 8; index++) begin : g_kappa
     logic kappa_clk;
 
     iqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_window && result_tag[4] && result_tag[3] && (result_tag[2:0] == 3'(index))),
+      .enable      (result_window && (result_entry.kind == ENTRY_KAPPA) && ({result_entry.row, result_entry.part} == 3'(index))),
       .test_enable (scan_en),
       .clk_gated   (kappa_clk)
     );
@@ -544,6 +558,15 @@ module iqc_solver_reduce (
   // energy C(s) of the antennas in each system, for the pivot limits
   logic [1:0][3:0][36:0] included_energy;
 
+  logic [1:0][36:0] energy_sum;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      energy_sum[side] = (window_first ? 37'd0 : included_energy[side][result_entry.row])
+                       + (included_current[side] ? 37'(own_term[side]) : 37'd0);
+    end
+  end
+
   for (genvar stream = 0; stream < 4; stream++) begin : g_energy
     logic energy_clk;
 
@@ -556,8 +579,7 @@ module iqc_solver_reduce (
 
     always_ff @(posedge energy_clk) begin
       for (int side = 0; side < 2; side++) begin
-        included_energy[side][stream] <= (window_first ? 37'd0 : included_energy[side][stream])
-                                       + (included_current[side] ? 37'(own_term[side]) : 37'd0);
+        included_energy[side][stream] <= energy_sum[side];
       end
     end
   end
@@ -666,10 +688,10 @@ module iqc_solver_reduce (
     .first_shift       (solve_first_shift),
     .second_shift      (solve_second_shift),
     .tag               (solve_tag),
-    .result_valid      (result_valid && (result_tag[8:7] == SOURCE_SOLVE)),
+    .result_valid      (result_valid && (result_tag[10:9] == SOURCE_SOLVE)),
     .first_value       (result_value[0]),
     .second_value      (result_value[1]),
-    .result_tag        (result_tag[6:0]),
+    .result_tag        (result_tag[8:0]),
     .reciprocal_start  (solve_reciprocal_start),
     .reciprocal_value  (solve_reciprocal_value),
     .reciprocal_done   (reciprocal_done[0]),
@@ -741,7 +763,7 @@ module iqc_solver_reduce (
 
   logic result_correction;
 
-  assign result_correction = result_valid && (result_tag[8:7] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
+  assign result_correction = result_valid && (result_tag[10:9] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
 
   // divider pushes: ratios in pass 1, receive words in pass 2
   logic push_ratio_first;
@@ -776,6 +798,14 @@ module iqc_solver_reduce (
     held_denominator <= receive_denominator;
   end
 
+  logic [1:0][39:0] corrected;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      corrected[side] = limit_numerator(48'($signed(held_numerator[side][result_tag[2]])) - 48'($signed(result_value[side])));
+    end
+  end
+
   for (genvar side = 0; side < 2; side++) begin : g_held
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic numerator_clk;
@@ -791,7 +821,7 @@ module iqc_solver_reduce (
         if (receive_taken) begin
           held_numerator[side][part] <= receive_numerator[side][part];
         end else begin
-          held_numerator[side][part] <= limit_numerator(48'($signed(held_numerator[side][part])) - 48'($signed(result_value[side])));
+          held_numerator[side][part] <= corrected[side];
         end
       end
     end
