@@ -158,11 +158,10 @@ module iqc_solver_reduce (
     end
   end
 
-  // receive sums of the antenna, and whether it enters the joint system:
-  // an antenna with A = 0 or a ratio part of 16384 or more, so |Y| >= A, is left out
-  logic signed [1:0][1:0][39:0] held_numerator;
-  logic [1:0][39:0]             held_denominator;
-  logic [1:0]                   included_now;
+  // Whether the antenna enters the joint system, from its receive sums while
+  // the combining stage still holds them (to R + 13): an antenna with A = 0 or
+  // a ratio part of 16384 or more, so |Y| >= A, is left out.
+  logic [1:0] included_now;
 
   assign receive_taken = real_anchor && (phase == 6'd10);
 
@@ -170,20 +169,20 @@ module iqc_solver_reduce (
     logic signed [40:0] denominator;
     logic [1:0]         part_fits;
 
-    assign denominator = {1'b0, held_denominator[side]};
+    assign denominator = {1'b0, receive_denominator[side]};
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [40:0] numerator;
       logic signed [40:0] above;
       logic signed [40:0] below;
 
-      assign numerator       = 41'($signed(held_numerator[side][part]));
+      assign numerator       = 41'($signed(receive_numerator[side][part]));
       assign above           = numerator - denominator;
       assign below           = numerator + denominator;
       assign part_fits[part] = above[40] && !below[40] && (below != '0);
     end
 
-    assign included_now[side] = (held_denominator[side] != '0) && (&part_fits);
+    assign included_now[side] = (receive_denominator[side] != '0) && (&part_fits);
   end
 
   logic [1:0] included_previous;
@@ -584,23 +583,86 @@ module iqc_solver_reduce (
     end
   end
 
+  // Pass 2 keeps each antenna's receive sums in its group's idle ring: A, Y re
+  // and Y im go in at R + 10 to R + 12, and each corrected numerator part goes
+  // in as its correction comes out, reading the Y part two entries back.
+  logic       store;
+  logic       store_sums;
+  logic [1:0] correct;
+  logic [1:0] store_step;
+
+  function automatic logic [39:0] limit_numerator(input logic signed [47:0] value);
+    if (value > 48'sd137438953471) begin
+      return 40'sd137438953471;
+    end else if (value < -48'sd137438953471) begin
+      return -40'sd137438953471;
+    end
+    return value[39:0];
+  endfunction
+
+  logic result_correction;
+
+  assign result_correction = result_valid && (result_tag[10:9] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
+  assign store_step        = 2'(phase - 6'd10);
+  assign store_sums        = pass_two_anchor && (phase >= 6'd10) && (phase <= 6'd12);
+  assign store             = store_sums || result_correction;
+
+  logic signed [1:0][39:0] second_last;
+  logic signed [1:0][39:0] store_value;
+  logic signed [1:0][1:0][39:0] stored_numerator;
+  logic [1:0][39:0]        stored_denominator;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      case (store_step)
+        2'd0:    store_value[side] = receive_denominator[side];
+        2'd1:    store_value[side] = receive_numerator[side][0];
+        default: store_value[side] = receive_numerator[side][1];
+      endcase
+      if (result_correction) begin
+        store_value[side] = second_last[side];
+        if (correct[side]) begin
+          store_value[side] = limit_numerator(48'($signed(second_last[side])) - 48'($signed(result_value[side])));
+        end
+      end
+    end
+  end
+
   // the two reduced systems, g in ring 0 and g' in ring 1
   logic                solve_side;
   logic                solve_rotate;
   logic signed [39:0]  solve_write;
 
   for (genvar side = 0; side < 2; side++) begin : g_system
-    logic rotate;
+    logic               rotate;
+    logic signed [39:0] write_value;
+    logic signed [39:0] last;
+    logic signed [39:0] fifth_last;
 
-    assign rotate = result_ring || (solve_rotate && (solve_side == side));
+    assign rotate = result_ring || store || (solve_rotate && (solve_side == side));
+
+    always_comb begin
+      write_value = solve_write;
+      if (result_ring) begin
+        write_value = ring_sum[side];
+      end else if (store) begin
+        write_value = store_value[side];
+      end
+    end
 
     iqc_solver_system u_system (
       .clk         (clk),
       .scan_en     (scan_en),
       .rotate      (rotate),
-      .write_value (result_ring ? ring_sum[side] : solve_write),
-      .head        (ring_head[side])
+      .write_value (write_value),
+      .head        (ring_head[side]),
+      .last        (last),
+      .second_last (second_last[side]),
+      .fifth_last  (fifth_last)
     );
+
+    assign stored_numerator[side]   = {last, second_last[side]};
+    assign stored_denominator[side] = fifth_last;
   end
 
   // solves of g' then g after the last window of pass 1
@@ -740,30 +802,15 @@ module iqc_solver_reduce (
     end
   end
 
-  // Corrected receive numerators of pass 2, written over the held sums as the
-  // last stream's real and imaginary parts come out, 2^37 - 1 at most
-  logic [1:0] correct;
-
+  // groups whose numerators pass 2 corrects
   always_ff @(posedge clk) begin
     if (pass_two_anchor && (phase == 6'd11)) begin
       for (int side = 0; side < 2; side++) begin
-        correct[side] <= (held_denominator[side] != '0) && !fallback[side];
+        correct[side] <= (receive_denominator[side] != '0) && !fallback[side];
       end
     end
   end
 
-  function automatic logic [39:0] limit_numerator(input logic signed [47:0] value);
-    if (value > 48'sd137438953471) begin
-      return 40'sd137438953471;
-    end else if (value < -48'sd137438953471) begin
-      return -40'sd137438953471;
-    end
-    return value[39:0];
-  endfunction
-
-  logic result_correction;
-
-  assign result_correction = result_valid && (result_tag[10:9] == SOURCE_CORRECTION) && (result_tag[1:0] == 2'd3);
 
   // divider pushes: ratios in pass 1, receive words in pass 2
   logic push_ratio_first;
@@ -785,48 +832,6 @@ module iqc_solver_reduce (
     end
   end
 
-  logic held_clk;
-
-  iqc_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (receive_taken),
-    .test_enable (scan_en),
-    .clk_gated   (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_denominator <= receive_denominator;
-  end
-
-  logic [1:0][39:0] corrected;
-
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      corrected[side] = limit_numerator(48'($signed(held_numerator[side][result_tag[2]])) - 48'($signed(result_value[side])));
-    end
-  end
-
-  for (genvar side = 0; side < 2; side++) begin : g_held
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      logic numerator_clk;
-
-      iqc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (receive_taken || (result_correction && correct[side] && (result_tag[2] == part))),
-        .test_enable (scan_en),
-        .clk_gated   (numerator_clk)
-      );
-
-      always_ff @(posedge numerator_clk) begin
-        if (receive_taken) begin
-          held_numerator[side][part] <= receive_numerator[side][part];
-        end else begin
-          held_numerator[side][part] <= corrected[side];
-        end
-      end
-    end
-  end
-
   logic push_side;
 
   assign push_side = push_ratio_first || push_receive_first;
@@ -836,11 +841,14 @@ module iqc_solver_reduce (
     push_kind        = (push_ratio_first || push_ratio_second) ? KIND_RATIO : KIND_RECEIVE;
     push_index       = anchor_antenna;
     push_group       = {4'd0, push_side};
-    push_real        = held_numerator[push_side][0];
-    push_imag        = held_numerator[push_side][1];
-    push_denominator = held_denominator[push_side];
+    push_real        = receive_numerator[push_side][0];
+    push_imag        = receive_numerator[push_side][1];
+    push_denominator = receive_denominator[push_side];
     if (push_receive_first || push_receive_second) begin
-      push_group = push_side ? 5'd31 - {1'b0, anchor_pair} : {1'b0, anchor_pair};
+      push_group       = push_side ? 5'd31 - {1'b0, anchor_pair} : {1'b0, anchor_pair};
+      push_real        = stored_numerator[push_side][0];
+      push_imag        = stored_numerator[push_side][1];
+      push_denominator = stored_denominator[push_side];
     end
   end
 

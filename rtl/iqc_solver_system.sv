@@ -3,7 +3,10 @@ module iqc_solver_system (
   input  logic               scan_en,
   input  logic               rotate,
   input  logic signed [39:0] write_value,
-  output logic signed [39:0] head
+  output logic signed [39:0] head,
+  output logic signed [39:0] last,
+  output logic signed [39:0] second_last,
+  output logic signed [39:0] fifth_last
 );
 
   // One group's reduced system, 24 real entries in ring order. Each rotation
@@ -30,6 +33,9 @@ module iqc_solver_system (
     entry[ENTRIES-1] <= ~write_value;
   end
 
-  assign head = entry[0];
+  assign head        = entry[0];
+  assign last        = ~entry[ENTRIES-1];
+  assign second_last = entry[ENTRIES-2];
+  assign fifth_last  = ~entry[ENTRIES-5];
 
 endmodule
