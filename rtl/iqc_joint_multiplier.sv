@@ -137,9 +137,7 @@ module iqc_joint_multiplier #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum_row   <= tree[LEVELS][0];
-    carry_row <= tree[LEVELS][1];
-  end
+  assign sum_row   = tree[LEVELS][0];
+  assign carry_row = tree[LEVELS][1];
 
 endmodule

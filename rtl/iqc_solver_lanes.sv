@@ -76,33 +76,38 @@ module iqc_solver_lanes #(
 
   assign tag_out = tag_stage[4];
 
-  // sum of the four rows and the last sum
+  // Both products are compressed to two rows before the register, and the
+  // last sum joins them after it.
+  logic [WIDTH-1:0] level1_sum;
+  logic [WIDTH-1:0] level1_carry;
+  logic [WIDTH-1:0] level2_sum;
+  logic [WIDTH-1:0] level2_carry;
+  logic [WIDTH-1:0] pair_sum;
+  logic [WIDTH-1:0] pair_carry;
+
+  always_comb begin
+    level1_sum   = sum_row[0] ^ carry_row[0] ^ sum_row[1];
+    level1_carry = {(sum_row[0][WIDTH-2:0] & carry_row[0][WIDTH-2:0]) | (sum_row[0][WIDTH-2:0] & sum_row[1][WIDTH-2:0])
+                    | (carry_row[0][WIDTH-2:0] & sum_row[1][WIDTH-2:0]), 1'b0};
+    level2_sum   = level1_sum ^ level1_carry ^ carry_row[1];
+    level2_carry = {(level1_sum[WIDTH-2:0] & level1_carry[WIDTH-2:0]) | (level1_sum[WIDTH-2:0] & carry_row[1][WIDTH-2:0])
+                    | (level1_carry[WIDTH-2:0] & carry_row[1][WIDTH-2:0]), 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    pair_sum   <= level2_sum;
+    pair_carry <= level2_carry;
+  end
+
   logic signed [WIDTH-1:0] sum;
-  logic [WIDTH-1:0]        third;
-  logic [WIDTH-1:0]        fourth;
   logic [WIDTH-1:0]        fifth;
-  logic [WIDTH-1:0]        level1_sum;
-  logic [WIDTH-1:0]        level1_carry;
-  logic [WIDTH-1:0]        level2_sum;
-  logic [WIDTH-1:0]        level2_carry;
   logic [WIDTH-1:0]        level3_sum;
   logic [WIDTH-1:0]        level3_carry;
 
-  assign third  = sum_row[1];
-  assign fourth = carry_row[1];
-  assign fifth  = accumulate_stage[2] ? sum : '0;
-
-  always_comb begin
-    level1_sum   = sum_row[0] ^ carry_row[0] ^ third;
-    level1_carry = {(sum_row[0][WIDTH-2:0] & carry_row[0][WIDTH-2:0]) | (sum_row[0][WIDTH-2:0] & third[WIDTH-2:0])
-                    | (carry_row[0][WIDTH-2:0] & third[WIDTH-2:0]), 1'b0};
-    level2_sum   = level1_sum ^ level1_carry ^ fourth;
-    level2_carry = {(level1_sum[WIDTH-2:0] & level1_carry[WIDTH-2:0]) | (level1_sum[WIDTH-2:0] & fourth[WIDTH-2:0])
-                    | (level1_carry[WIDTH-2:0] & fourth[WIDTH-2:0]), 1'b0};
-    level3_sum   = level2_sum ^ level2_carry ^ fifth;
-    level3_carry = {(level2_sum[WIDTH-2:0] & level2_carry[WIDTH-2:0]) | (level2_sum[WIDTH-2:0] & fifth[WIDTH-2:0])
-                    | (level2_carry[WIDTH-2:0] & fifth[WIDTH-2:0]), 1'b0};
-  end
+  assign fifth        = accumulate_stage[2] ? sum : '0;
+  assign level3_sum   = pair_sum ^ pair_carry ^ fifth;
+  assign level3_carry = {(pair_sum[WIDTH-2:0] & pair_carry[WIDTH-2:0]) | (pair_sum[WIDTH-2:0] & fifth[WIDTH-2:0])
+                         | (pair_carry[WIDTH-2:0] & fifth[WIDTH-2:0]), 1'b0};
 
   always_ff @(posedge clk) begin
     sum <= level3_sum + level3_carry;

@@ -471,18 +471,21 @@ module iqc_solver_reduce (
   logic signed [1:0][44:0]  result_value;
   logic [10:0]              result_tag;
 
+  // the lanes run in step, so the second pair carries no tag
   for (genvar side = 0; side < 2; side++) begin : g_lanes
-    logic signed [19:0] x_real;
-    logic signed [19:0] x_imag;
-    logic               valid;
-    logic [10:0]        tag;
+    localparam int TAG_BITS = (side == 0) ? 11 : 1;
+
+    logic signed [19:0]  x_real;
+    logic signed [19:0]  x_imag;
+    logic                valid;
+    logic [TAG_BITS-1:0] tag;
 
     assign x_real = lane_x[side][0];
     assign x_imag = lane_x[side][1];
 
     // the imaginary part swaps the x parts; a conjugate product subtracts there
     iqc_solver_lanes #(
-      .TAG_BITS (11)
+      .TAG_BITS (TAG_BITS)
     ) u_lanes (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -494,7 +497,7 @@ module iqc_solver_reduce (
       .subtract     (lane_conjugate == lane_part[side]),
       .accumulate   (lane_accumulate),
       .shift        (lane_shift[side]),
-      .tag_in       (lane_tag),
+      .tag_in       (TAG_BITS'(lane_tag)),
       .result_valid (valid),
       .value        (result_value[side]),
       .tag_out      (tag)
