@@ -47,8 +47,6 @@ module iqc_solver_hermitian (
     SCAN,
     SCALE,
     LOAD,
-    LIMIT,
-    CHECK,
     PIVOT,
     FACTOR,
     UPDATE,
@@ -189,11 +187,13 @@ module iqc_solver_hermitian (
   logic               capture_pivot;
   logic               capture_right;
   logic               capture_lower;
+  logic               back_hold;
 
   assign write_entry   = (state == LOAD) ? head_entry : result_entry;
   assign capture       = (state == LOAD) || update_result;
   assign capture_pivot = capture && (write_entry.kind == ENTRY_DIAGONAL) && (write_entry.row == capture_column);
-  assign capture_right = capture && (write_entry.kind == ENTRY_RIGHT) && (write_entry.row == capture_column);
+  assign capture_right = (capture && (write_entry.kind == ENTRY_RIGHT) && (write_entry.row == capture_column))
+                      || (back_hold && (head_entry.row == 2'd1));
   assign capture_lower = capture && (write_entry.kind == ENTRY_LOWER) && (write_entry.column == capture_column);
 
   // Kept entries shift in from the top, so row i of the pivot column ends in
@@ -201,6 +201,7 @@ module iqc_solver_hermitian (
   // factor of row i. The lower entries run by falling column in the ring, so
   // a column is kept only after the last operation that reads the one before.
   logic signed [23:0] pivot;
+  logic [1:0]         pivot_column;
   logic signed [23:0] column_entry [6];
   logic signed [31:0] right_next [2];
   logic signed [31:0] right_entry [2];
@@ -245,13 +246,14 @@ module iqc_solver_hermitian (
 
   iqc_clock_gate u_reciprocal_gate (
     .clk         (clk),
-    .enable      ((state == PIVOT) && reciprocal_done),
+    .enable      ((state != IDLE) && reciprocal_done),
     .test_enable (scan_en),
     .clk_gated   (reciprocal_clk)
   );
 
   always_ff @(posedge pivot_clk) begin
-    pivot <= write_value[23:0];
+    pivot        <= write_value[23:0];
+    pivot_column <= capture_column;
   end
 
   always_ff @(posedge column_clk) begin
@@ -263,20 +265,26 @@ module iqc_solver_hermitian (
 
   iqc_clock_gate u_right_copy_gate (
     .clk         (clk),
-    .enable      (state == LIMIT),
+    .enable      (right_copy || (back_hold && (head_entry.row == 2'd0))),
     .test_enable (scan_en),
     .clk_gated   (right_copy_clk)
   );
 
   // The next right side passes while the elimination still reads this one,
-  // so it is kept apart until the step ends.
+  // so it is kept apart until the step ends. In the back-substitution the two
+  // registers keep the right sides of rows 1 and 0, which pass before they are needed.
   always_ff @(posedge right_clk) begin
     right_next[0] <= right_next[1];
     right_next[1] <= write_value[31:0];
   end
 
   always_ff @(posedge right_copy_clk) begin
-    right_entry <= right_next;
+    if (right_copy) begin
+      right_entry <= right_next;
+    end else begin
+      right_entry[0] <= right_entry[1];
+      right_entry[1] <= write_value[31:0];
+    end
   end
 
   always_ff @(posedge factor_clk) begin
@@ -323,46 +331,71 @@ module iqc_solver_hermitian (
     largest <= head;
   end
 
-  // pivot limit of the stream, from the energy of its included antennas
-  logic signed [39:0] limit;
-  logic               limit_clk;
-  logic               pivot_fails;
-
-  iqc_clock_gate u_limit_gate (
-    .clk         (clk),
-    .enable      ((state == LIMIT) || (state == SCALE)),
-    .test_enable (scan_en),
-    .clk_gated   (limit_clk)
-  );
-
-  always_ff @(posedge limit_clk) begin
+  always_ff @(posedge clk) begin
     if (state == SCALE) begin
       scale       <= (largest_length > 6'd18) ? 5'(largest_length - 6'd18) : 5'd0;
       limit_shift <= (largest_length > 6'd18) ? largest_length - 6'd13 : 6'd5;
-    end else begin
-      limit <= $signed({3'd0, energy[step]}) >>> limit_shift;
     end
   end
 
+  // A pivot is checked against the limit of its stream the cycle after it
+  // leaves the ring, and its reciprocal starts then, so that both run under
+  // the rest of the rotation.
+  logic signed [39:0] limit;
+  logic               check;
+  logic               pivot_fails;
+  logic               pivot_failed;
+  logic               pivot_ready;
+  logic               consume;
+
+  assign limit       = $signed({3'd0, energy[pivot_column]}) >>> limit_shift;
   assign pivot_fails = (pivot <= 24'sd0) || (40'(pivot) < limit);
+  assign consume     = (state == PIVOT) && (pivot_failed || pivot_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == IDLE)) begin
+      check        <= 1'b0;
+      pivot_failed <= 1'b0;
+      pivot_ready  <= 1'b0;
+    end else begin
+      check <= capture_pivot;
+      if (check && pivot_fails) begin
+        pivot_failed <= 1'b1;
+      end
+      if (reciprocal_done) begin
+        pivot_ready <= 1'b1;
+      end
+      if (consume) begin
+        pivot_failed <= 1'b0;
+        pivot_ready  <= 1'b0;
+      end
+    end
+  end
 
   // back-substitution sum t, loaded from the right side as it passes
   logic signed [31:0] total_real;
   logic signed [31:0] total_imag;
   logic signed [23:0] term_real;
   logic               total_load;
+  logic               total_hold;
   logic               total_clk;
   logic               term_clk;
   logic               back_right;
   logic               back_lower;
+  logic               right_copy;
+  logic               resume;
 
   assign back_right = (state == BACK) && (head_entry.kind == ENTRY_RIGHT) && (head_entry.row == step);
   assign back_lower = (state == BACK) && (head_entry.kind == ENTRY_LOWER) && (head_entry.column == step);
+  assign back_hold  = (state == BACK) && (head_entry.kind == ENTRY_RIGHT) && (head_entry.row < 2'd2);
+  assign resume     = (state == DRAIN) && (in_flight == '0) && (after_drain == BACK);
+  assign right_copy = consume && !pivot_failed && (step != 2'd3);
+  assign total_hold = (consume && !pivot_failed && (step == 2'd3)) || (resume && (step != 2'd3));
   assign total_load = back_right;
 
   iqc_clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (total_load || term_result),
+    .enable      (total_load || total_hold || term_result),
     .test_enable (scan_en),
     .clk_gated   (total_clk)
   );
@@ -374,6 +407,8 @@ module iqc_solver_hermitian (
     .clk_gated   (term_clk)
   );
 
+  // t starts from the right side of its row: row 3 kept in the last step,
+  // row 2 from the ring, rows 1 and 0 kept as they passed
   always_ff @(posedge total_clk) begin
     if (total_load) begin
       if (head_entry.part) begin
@@ -381,6 +416,9 @@ module iqc_solver_hermitian (
       end else begin
         total_real <= head[31:0];
       end
+    end else if (total_hold) begin
+      total_real <= (step == 2'd1) ? right_entry[0] : right_next[0];
+      total_imag <= (step == 2'd1) ? right_entry[1] : right_next[1];
     end else begin
       total_real <= saturate32(46'(total_real) - 46'(first_value));
       total_imag <= saturate32(46'(total_imag) - 46'(second_value));
@@ -519,21 +557,25 @@ module iqc_solver_hermitian (
             state <= SCAN;
           end
         end
-        SCAN, LOAD, UPDATE, BACK: begin
+        SCAN, LOAD, UPDATE: begin
           position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
           if (position == 5'd23) begin
             case (state)
               SCAN: state <= SCALE;
-              LOAD: state <= LIMIT;
-              UPDATE: begin
-                state       <= DRAIN;
-                after_drain <= LIMIT;
-              end
+              LOAD: state <= PIVOT;
               default: begin
                 state       <= DRAIN;
-                after_drain <= NU;
+                after_drain <= PIVOT;
               end
             endcase
+          end
+        end
+        BACK: begin
+          // the back-substitution of each row ends after the last lower entry of its column
+          position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
+          if (back_lower && head_entry.part && (head_entry.row == 2'd3)) begin
+            state       <= DRAIN;
+            after_drain <= NU;
           end
         end
         SCALE: begin
@@ -544,20 +586,12 @@ module iqc_solver_hermitian (
             state <= LOAD;
           end
         end
-        LIMIT: begin
-          state <= CHECK;
-        end
-        CHECK: begin
-          if (pivot_fails) begin
+        PIVOT: begin
+          if (pivot_failed) begin
             failed <= 1'b1;
             state  <= FINISH;
-          end else begin
-            state <= PIVOT;
-          end
-        end
-        PIVOT: begin
-          if (reciprocal_done) begin
-            state <= (step == 2'd3) ? BACK : FACTOR;
+          end else if (pivot_ready) begin
+            state <= (step == 2'd3) ? NU : FACTOR;
           end
         end
         FACTOR: begin
@@ -575,7 +609,7 @@ module iqc_solver_hermitian (
         DRAIN: begin
           if (in_flight == '0) begin
             state <= after_drain;
-            if (after_drain == LIMIT) begin
+            if (after_drain == PIVOT) begin
               step <= step + 2'd1;
             end
             if (after_drain == BACK) begin
@@ -597,7 +631,7 @@ module iqc_solver_hermitian (
     end
   end
 
-  assign reciprocal_start = (state == CHECK) && !pivot_fails;
+  assign reciprocal_start = check && !pivot_fails;
   assign reciprocal_value = 34'(pivot);
 
   always_ff @(posedge clk) begin
@@ -652,14 +686,14 @@ module iqc_solver_hermitian (
   logic               fallback_cause;
   logic signed [39:0] pivot_limit;
 
-  assign pivot_limit = $signed({3'd0, energy[step]}) >>> (6'(scale) + 6'd5);
+  assign pivot_limit = $signed({3'd0, energy[pivot_column]}) >>> (6'(scale) + 6'd5);
 
   always @(posedge clk) begin
     if (start) begin
       fallback_cause <= !included_enough;
     end else if ((state == SCALE) && (largest <= 40'sd0)) begin
       fallback_cause <= 1'b1;
-    end else if ((state == CHECK) && ((pivot <= 24'sd0) || (40'(pivot) < pivot_limit))) begin
+    end else if (check && ((pivot <= 24'sd0) || (40'(pivot) < pivot_limit))) begin
       fallback_cause <= 1'b1;
     end
   end
