@@ -75,14 +75,14 @@ module iqc_reciprocal_divider (
   // The compare is split at bit 19 and both upper differences are formed at
   // once, so the borrow of the lower half only selects. One full-width
   // subtract missed the clock.
-  function automatic logic [37:0] compare_subtract(input logic [37:0] remainder, input logic [36:0] divisor);
+  function automatic logic [37:0] compare_subtract(input logic [37:0] remainder, input logic [36:0] subtrahend);
     logic [19:0] lower;
     logic [19:0] upper;
     logic [19:0] upper_borrowed;
     logic [19:0] chosen;
-    lower          = {1'b0, remainder[18:0]} - {1'b0, divisor[18:0]};
-    upper          = {1'b0, remainder[37:19]} - {2'b00, divisor[36:19]};
-    upper_borrowed = {1'b0, remainder[37:19]} - {2'b00, divisor[36:19]} - 20'd1;
+    lower          = {1'b0, remainder[18:0]} - {1'b0, subtrahend[18:0]};
+    upper          = {1'b0, remainder[37:19]} - {2'b00, subtrahend[36:19]};
+    upper_borrowed = {1'b0, remainder[37:19]} - {2'b00, subtrahend[36:19]} - 20'd1;
     chosen         = lower[19] ? upper_borrowed : upper;
     return {!chosen[19], chosen[17:0], lower[18:0]};
   endfunction
