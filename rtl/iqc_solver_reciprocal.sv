@@ -10,7 +10,8 @@ module iqc_solver_reciprocal (
 
   // rho = floor(2^(length + 16) / value), length = bit length of value. The
   // value is normalized to [2^33, 2^34), which makes rho = floor(2^50 / n).
-  logic [33:0] value_q;
+  // It is read in the cycle after start, so it must hold there, as A and the
+  // pivot do.
   logic        normalize;
   logic [4:0]  steps_left;
   logic        running;
@@ -36,19 +37,13 @@ module iqc_solver_reciprocal (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      value_q <= value;
-    end
-  end
-
   // bit length
   logic [5:0] value_length;
 
   always_comb begin
     value_length = '0;
     for (int position = 0; position < 34; position++) begin
-      if (value_q[position]) begin
+      if (value[position]) begin
         value_length = 6'(position + 1);
       end
     end
@@ -78,7 +73,7 @@ module iqc_solver_reciprocal (
 
   always_ff @(posedge clk) begin
     if (normalize) begin
-      divisor   <= value_q << (6'd34 - value_length);
+      divisor   <= value << (6'd34 - value_length);
       length    <= value_length;
       remainder <= 35'h1_0000_0000;
       rho       <= '0;
