@@ -37,6 +37,10 @@ set partition_halo 2.0
 set facing_pairs [list matrix $matrix_master]
 set macro_edges {}
 
+# reduction unit and elimination, placed by the data flow
+set reduction_region solver_reduction
+set reduction_pattern {u_solver.u_reduce.*}
+
 # rows and taps
 set tap_distance 25
 
