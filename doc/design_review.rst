@@ -206,6 +206,175 @@ name in ``model/test_model.py``.
        ``words_follow_common_rotation``; test=imbalance, test=partial and
        test=saturation on the regenerated cases, at both levels
 
+Joint estimate
+--------------
+
+Finding M2 leaves the compensation near 28 dB with both imbalances, so the
+separate ratios are to be replaced by a joint least-squares estimate of each
+group's 32 receive and 4 transmit unknowns (Joint estimate of the imbalance).
+Findings J1 to J5 came from working cases through the plan of the change on
+the reference model, and K1 to K14 from a reading of the changed
+specification alone, with the same method. Every finding was shown by a
+failing case. The fixes are in that specification and in the reference
+model, whose checks run on the present design. The testbench runs named
+below passed on a first RTL of the joint estimate, which matched the model
+on every case but is not in the design, because its synthesis is over the
+top's cell limit (``runs/joint_estimate.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - high
+     - One enabled antenna gives 4 equations in 5 unknowns, and one channel
+       for every antenna and stream leaves a common shift between every beta
+       and every nu, so the last pivot is rounding residue.
+     - Fallback with fewer than two antennas in the system or a pivot below
+       1/32 of its stream's energy (The 4x4 solve).
+     - model: ``joint_falls_back_with_one_antenna``,
+       ``joint_falls_back_on_equal_channels`` (which also shows the words
+       change without the limit); test=single, test=equal
+   * - J2
+     - high
+     - The fit ignores beta conj(nu) conj(h') in the direct sums: at 0.2 and
+       0.1 a quarter turn moves receive words by 36 LSB, past the rounding
+       bound of 22 LSB.
+     - The bound includes the second-order term (Bound under a common
+       rotation); targets of 45 dB flat and 40 dB on the other channels.
+     - model: ``words_follow_common_rotation``, ``joint_estimate_rejection``
+   * - J3
+     - medium
+     - Counting the array alone, pass 1 needs about 196 combining products in
+       a 32-cycle antenna step against 128 slots on four multipliers.
+     - Four array multipliers, four combining multipliers for the sums and
+       couplings and four for the reduced terms; the 4x4 solves are counted
+       in the frame (Order and rate).
+     - test=workload (FIGURE solve_cycles against 43,868)
+   * - J4
+     - medium
+     - Alternating passes need seven reads to pass 50 dB on flat channels
+       at 0.2 and 0.1.
+     - Elimination only.
+     - model: ``joint_estimate_rejection``
+   * - J5
+     - medium
+     - One antenna at \|beta\| = 2.5 drops the other antennas' words from
+       53.2 dB to 23.6 dB through the shared nu.
+     - An antenna whose separate ratio reaches 1.0 in a part is left out of
+       the system (Pass 1).
+     - model: ``image_heavy_antenna_left_out`` (other words equal to a frame
+       without the antenna, 51.3 dB left out against 32.1 dB kept in);
+       test=saturation (solve frame on its case)
+   * - K1
+     - high
+     - The specification named one reciprocal unit for six divisions per
+       32-cycle antenna step, which at one quotient bit per cycle takes 96
+       cycles a step, and the frame length could not be derived.
+     - The dividers, their rate and the frame's cycles are stated (Order and
+       rate).
+     - test=workload
+   * - K2
+     - high
+     - At 2 or 3 array multipliers the two passes alone take 65,536 or 45,056
+       cycles, past 43,868.
+     - The specification states that the frame fits one symbol at 4 and
+       more, and that the requirement's 16,400 cycles count one pass.
+     - test=workload at 4; the other values were not simulated
+   * - K3
+     - high
+     - A matrix write between the two passes of a pair gives receive words
+       198 LSB from the old matrix's and 110 LSB from the new one's.
+     - The outcome is stated (interface specification, requests that meet),
+       and a matrix is changed between frames.
+     - test=matrix_during_frame, which writes after the first pair's passes
+   * - K4
+     - medium
+     - With antennas 0 and 1 enabled and antenna 1 image-heavy, the fallback
+       transmit ratio carried antenna 1 and left -0.2 dB of rejection.
+     - The energies and sums take only the antennas in the system.
+     - model: ``image_heavy_antenna_left_out``; test=saturation
+   * - K5
+     - medium
+     - With one or two antennas the separate transmit ratio of a fallback
+       gave 14.8 dB against 20.1 dB without correction.
+     - A group that falls back writes a = 16384, b = 0 for its transmit
+       words.
+     - model: ``joint_falls_back_with_one_antenna``; test=single
+   * - K6
+     - medium
+     - A partition with no enabled antenna at frame start, enabled during the
+       frame, has its first-touch bits cleared by the frame's
+       ``corr_release`` while its antenna accumulates, so 14 of its words
+       read zero in the next frame.
+     - Not fixed in release 1.1. It does not depend on the joint estimate
+       and was present in release 1.0. The fix latches the partitions that
+       take part at frame start and releases only those.
+     - none; open
+   * - K7
+     - medium
+     - An enable cleared after ``corr_done`` removed an antenna in the model
+       but not in the solver, which reads the held words.
+     - The solver uses the held words whatever the enables are at frame
+       time, in the specification and the model.
+     - test=partial (words of a partition without enabled antennas)
+   * - K8
+     - medium
+     - With d = 0.97 or 3 taps, 216 and 254 words exceed the rotation bound.
+     - The bound is stated for flat channels.
+     - model: ``words_follow_common_rotation``
+   * - K9
+     - medium
+     - A core reset during a held transmit stream leaves the detector with
+       indices 0 to 56 of one frame and 57 to 127 of the one before, with no
+       marker on the link.
+     - Not fixed in release 1.1. It does not depend on the joint estimate.
+       A fix needs a frame marker on the transmit port, which changes the
+       top's pins.
+     - none; open
+   * - K10
+     - medium
+     - conj(K~) kappa reaches 2^35 (37 bits, 36 were given), and v in the
+       elimination reached 25 bits for a pivot at its limit, which would
+       wrap in 24 bits.
+     - The widths table is corrected and the elimination saturates R, v and
+       t.
+     - RTL bit-exact to the model on every case; no case drives the
+       elimination into saturation
+   * - K11
+     - medium
+     - The change returns to four array multipliers and adds eight combining
+       multipliers, the elimination and about 2,900 accumulator bits with no
+       estimate of cells against the fixed band.
+     - The cells after synthesis are given (Order and rate) and the top is
+       placed in its fixed outline.
+     - synthesis and placement of the top
+   * - K12
+     - low
+     - An antenna faded by 40 dB in one group was left out and kept a
+       separate ratio of 1.063 + 2.000j against -beta = -0.004 + 0.108j.
+     - An antenna left out is still back-substituted in pass 2.
+     - model: ``image_heavy_antenna_left_out``
+   * - K13
+     - low
+     - Inconsistent text: "pass their bound" for words that exceed it, 112
+       products for one group, 4 ring_clk cycles given as 26.1 ns, letters
+       used for two quantities, no target for the table without imbalance,
+       unwritten matrices not mentioned.
+     - Corrected in the specifications.
+     - reading
+   * - K14
+     - low
+     - A tone that transfers at the edge where the core reset takes effect is
+       taken by the link and lost by the reset, without a count.
+     - The outcome is stated in the interface specification (Resets).
+     - reading; no run transfers a tone on that edge
+
 Open
 ----
 
@@ -213,9 +382,8 @@ The reference model shows one more fault once M1 is fixed. Each ratio of the
 combining stage also collects the other side's imbalance, which turns with
 twice the channel phase and is averaged only over the four streams (receive
 words) or the enabled antennas (transmit words). The figures are in the
-Solleret-IQC specification (Limit of the estimate). A fix needs a joint solve
-of the receive and transmit imbalance over the antennas and streams of a group
-pair.
+Solleret-IQC specification (Limit of the estimate). The joint estimate fixes
+it in the model, and K6 and K9 above remain open as well.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +402,12 @@ pair.
        up to 604 LSB. With \|beta\| up to 0.2 and \|nu\| up to 0.1, receive
        compensation reaches 28.0 dB and transmit precompensation 32.2 dB
        (means), and transmit imbalance alone makes receive compensation add
-       an image at 28.1 dB.
-     - none yet
-     - model: ``words_follow_common_rotation``, ``image_suppression``
-       (figures printed)
+       an image at 28.1 dB. On flat channels at 0.2 and 0.1 the worst antenna
+       reaches 21.8 dB and the worst stream 25.2 dB.
+     - The joint estimate (Joint estimate of the imbalance) reaches 55.1 dB
+       and 52.6 dB on flat channels, 48.7 dB and 52.5 dB at d = 0.97 and
+       47.6 dB and 52.1 dB on 3 taps, and a quarter turn moves words by 36 LSB
+       at most, within each word's bound, in the model. It is not yet in the
+       RTL.
+     - model: ``joint_estimate_rejection``, ``words_follow_common_rotation``
+       (both also run on the separate ratios, which fail them)

@@ -48,6 +48,13 @@ the receive words to the inactive banks, pulses release and commit, swaps the
 transmit banks and returns the 128 streamed words. ``Top.frame_can_start``
 holds the start condition of the specification (Solver).
 
+``Top(joint=True)`` computes the joint estimate of the document Joint
+estimate of the imbalance instead (``AntennaTerm`` for one antenna's sums of
+one group, ``JointSystem`` for the reduced 4x4 system and its elimination),
+with the same integers as the hardware would use. The testbench cases come
+from ``Top(joint=False)``, the separate ratios that the RTL computes, and the
+self-checks of the joint estimate run on ``Top(joint=True)``.
+
 The model counts every saturation it meets (``statistics``), and raises an
 error when a tone would read a coefficient word that was never written.
 

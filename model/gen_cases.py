@@ -90,7 +90,8 @@ def run_case(name):
     pilot_samples = channel.samples(pilot_symbol())
     data_samples = channel.samples(qpsk_symbol(np.random.default_rng(case["data_seed"])))
 
-    top = Top()
+    # the RTL computes the separate ratios of release 1.0
+    top = Top(joint=False)
     matrices = case_matrices(case["matrix"])
     for index, entries in enumerate(matrices):
         top.write_matrix(index, entries)

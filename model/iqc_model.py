@@ -385,7 +385,9 @@ class FrameResult:
 
 
 class Top:
-    def __init__(self):
+    def __init__(self, joint=True):
+        # joint=False keeps the separate ratios of every group, as release 1.0 computed them
+        self.joint = joint
         self.statistics = Statistics()
         self.partitions = [Partition(self.statistics) for _ in range(PARTITIONS)]
         self.matrices = [None] * (STREAMS * GROUPS)
@@ -426,50 +428,48 @@ class Top:
         self.frame_running = True
         rx_words = [None] * (ANTENNAS * GROUPS)
         tx_words = [None] * (STREAMS * GROUPS)
+        self.solutions = {}
 
         for group in range(GROUPS // 2):
             mirror_group = GROUPS - 1 - group
-            tx_sums = {(s, g): [0, 0, 0] for s in range(STREAMS) for g in (group, mirror_group)}
 
+            # pass 1: the separate ratios, and the reduced system of each group's four nu
+            systems = {g: JointSystem() for g in (group, mirror_group)}
+            separate = {(s, g): [0, 0, 0] for s in range(STREAMS) for g in (group, mirror_group)}
+            for antenna in range(ANTENNAS):
+                for target, term in self.antenna_terms(antenna, group).items():
+                    for stream in range(STREAMS):
+                        accumulate(separate[(stream, target)], term.transmit[stream], term.energy[stream])
+                    systems[target].add(term, self.statistics)
+
+            # one 4x4 solve for each group of the pair; a group that falls back gets no transmit
+            # correction, since its separate ratio carries the receive imbalance of its antennas
+            for g in (mirror_group, group):
+                if self.joint:
+                    nu = systems[g].solve(self.statistics)
+                else:
+                    nu = None
+                self.solutions[g] = nu
+                for stream in range(STREAMS):
+                    index = stream * GROUPS + g
+                    if not self.joint:
+                        tx_words[index] = coefficient_word(separate[(stream, g)], self.statistics)
+                    elif nu is None:
+                        tx_words[index] = IDENTITY_WORD
+                    else:
+                        tx_words[index] = transmit_word(nu[stream])
+                    self.tx_banks[1 - self.tx_active][index] = tx_words[index]
+
+            # pass 2: each beta by back-substitution, also for an antenna left out of the system
             for antenna in range(ANTENNAS):
                 partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
                 local = antenna % ANTENNAS_PER_PARTITION
-                word = partition.corr_read(local * GROUPS + group)
-                mirror_word = partition.corr_read(local * GROUPS + mirror_group)
-                enabled = self.antenna_enabled(antenna)
-                rx_sums = {g: [0, 0, 0] for g in (group, mirror_group)}
-
-                for stream in range(STREAMS):
-                    h0, h1, w0, w1 = solve(self.matrix(stream, group), correlation_fields(word, stream), self.statistics)
-                    g0, g1, v0, v1 = solve(
-                        self.matrix(stream, mirror_group), correlation_fields(mirror_word, stream), self.statistics
-                    )
-                    if not enabled:
-                        continue
-
-                    # six combining products
-                    p = (w0 * h0 + w1 * h1, w0 * h1 - w1 * h0)
-                    p_mirror = (v0 * g0 + v1 * g1, v0 * g1 - v1 * g0)
-                    energy = h0 * h0 + h1 * h1
-                    energy_mirror = g0 * g0 + g1 * g1
-                    t = (w0 * g0 - w1 * g1, -(w0 * g1 + w1 * g0))
-                    t_mirror = (v0 * h0 - v1 * h1, -(v0 * h1 + v1 * h0))
-
-                    accumulate(rx_sums[mirror_group], p, energy)
-                    accumulate(rx_sums[group], p_mirror, energy_mirror)
-                    accumulate(tx_sums[(stream, mirror_group)], t, energy_mirror)
-                    accumulate(tx_sums[(stream, group)], t_mirror, energy)
-
+                terms = self.antenna_terms(antenna, group)
                 for g in (mirror_group, group):
+                    sums = terms[g].corrected(self.solutions[g])
                     index = antenna * GROUPS + g
-                    rx_words[index] = coefficient_word(rx_sums[g], self.statistics)
+                    rx_words[index] = coefficient_word(sums, self.statistics)
                     partition.coef_write(local * GROUPS + g, rx_words[index])
-
-            for stream in range(STREAMS):
-                for g in (mirror_group, group):
-                    index = stream * GROUPS + g
-                    tx_words[index] = coefficient_word(tx_sums[(stream, g)], self.statistics)
-                    self.tx_banks[1 - self.tx_active][index] = tx_words[index]
 
         # frame end
         for partition in self.partitions:
@@ -482,11 +482,189 @@ class Top:
         self.frame_running = False
         return FrameResult(rx_words, tx_words, stream)
 
+    def antenna_terms(self, antenna, group):
+        # both words of the pair through the matrices, then the sums of both groups' equations
+        mirror_group = GROUPS - 1 - group
+        partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
+        local = antenna % ANTENNAS_PER_PARTITION
+        word = partition.corr_read(local * GROUPS + group)
+        mirror_word = partition.corr_read(local * GROUPS + mirror_group)
+        estimates = []
+        for stream in range(STREAMS):
+            h0, h1, w0, w1 = solve(self.matrix(stream, group), correlation_fields(word, stream), self.statistics)
+            g0, g1, v0, v1 = solve(
+                self.matrix(stream, mirror_group), correlation_fields(mirror_word, stream), self.statistics
+            )
+            estimates.append((complex(h0, h1), complex(w0, w1), complex(g0, g1), complex(v0, v1)))
+        # group g' sees y = conj(w), a = conj(h), c = g; group g sees y = conj(v), a = conj(g), c = h
+        terms = {}
+        terms[mirror_group] = AntennaTerm([(e[1].conjugate(), e[0].conjugate(), e[2]) for e in estimates], self.statistics)
+        terms[group] = AntennaTerm([(e[3].conjugate(), e[2].conjugate(), e[0]) for e in estimates], self.statistics)
+        return terms
+
     def matrix(self, stream, group):
         entries = self.matrices[stream * GROUPS + group]
         if entries is None:
             raise ValueError(f"matrix {stream * GROUPS + group} was never written")
         return entries
+
+
+# joint estimate
+
+PIVOT_SHIFT = 5
+EXCLUSION_LIMIT = ONE
+NU_FRACTION = 18
+ELIMINATION_FRACTION = 16
+ACCUMULATOR_BITS = 40
+
+
+def product(x, y):
+    return x[0] * y[0] - x[1] * y[1], x[0] * y[1] + x[1] * y[0]
+
+
+def conjugate(x):
+    return x[0], -x[1]
+
+
+def scaled(x, shift):
+    # arithmetic shift of both parts, left for a positive count
+    if shift >= 0:
+        return x[0] << shift, x[1] << shift
+    return x[0] >> -shift, x[1] >> -shift
+
+
+def reciprocal(value):
+    # 1 / value = rho / 2^(length + 16), with rho in 2^16 .. 2^17
+    length = value.bit_length()
+    return (1 << (length + 16)) // value, length
+
+
+def saturated(x, bits, statistics, name):
+    result = sat(x[0], bits), sat(x[1], bits)
+    if result != x:
+        statistics.count(name)
+    return result
+
+
+class AntennaTerm:
+    # one antenna's equations y = beta conj(a)... for one group: y = beta a + nu c per stream
+    def __init__(self, equations, statistics):
+        self.equations = [tuple((int(v.real), int(v.imag)) for v in equation) for equation in equations]
+        self.energy = [c[0] * c[0] + c[1] * c[1] for _, _, c in self.equations]
+        self.transmit = [product(conjugate(c), y) for y, _, c in self.equations]
+        self.direct = sum(a[0] * a[0] + a[1] * a[1] for _, a, _ in self.equations)
+        self.receive = tuple(sum(product(conjugate(a), y)[part] for y, a, _ in self.equations) for part in range(2))
+        self.coupling = [product(conjugate(a), c) for _, a, c in self.equations]
+        largest = max(abs(part) for k in self.coupling for part in k)
+        self.coupling_shift = max(0, largest.bit_length() - 17)
+        self.couplings = [scaled(k, -self.coupling_shift) for k in self.coupling]
+        b = [restoring_divide(part, self.direct, statistics) for part in self.receive]
+        self.ratio = (-b[0], -b[1])
+        self.excluded = self.direct == 0 or max(abs(part) for part in self.ratio) >= EXCLUSION_LIMIT
+
+    def corrected(self, nu):
+        if nu is None or self.direct == 0:
+            return [self.receive[0], self.receive[1], self.direct]
+        total = [0, 0]
+        for k, n in zip(self.couplings, nu):
+            term = product(k, n)
+            total[0] += term[0]
+            total[1] += term[1]
+        correction = scaled(tuple(total), self.coupling_shift - NU_FRACTION)
+        limit = (1 << 37) - 1
+        numerator = [max(-limit, min(limit, self.receive[part] - correction[part])) for part in range(2)]
+        return [numerator[0], numerator[1], self.direct]
+
+
+class JointSystem:
+    def __init__(self):
+        self.matrix = [[(0, 0)] * STREAMS for _ in range(STREAMS)]
+        self.right = [(0, 0)] * STREAMS
+        self.energy = [0] * STREAMS
+        self.included = 0
+
+    def add(self, term, statistics):
+        if term.excluded:
+            if term.direct:
+                statistics.count("excluded_antennas")
+            return
+        self.included += 1
+        for stream in range(STREAMS):
+            self.energy[stream] += term.energy[stream]
+        rho, length = reciprocal(term.direct)
+        kappa = [((k[0] * rho) >> 17, (k[1] * rho) >> 17) for k in term.couplings]
+        shift = 2 * term.coupling_shift - length + 1
+        bits = ACCUMULATOR_BITS
+        for i in range(STREAMS):
+            k_i = conjugate(term.couplings[i])
+            for j in range(i + 1):
+                if i == j:
+                    reduction = (k_i[0] * kappa[i][0] - k_i[1] * kappa[i][1], 0)
+                    reduction = scaled(reduction, shift)
+                    entry = (self.matrix[i][i][0] + term.energy[i] - reduction[0], 0)
+                else:
+                    reduction = scaled(product(k_i, kappa[j]), shift)
+                    entry = (self.matrix[i][j][0] - reduction[0], self.matrix[i][j][1] - reduction[1])
+                self.matrix[i][j] = saturated(entry, bits, statistics, "joint_accumulator_saturations")
+            reduction = scaled(product(k_i, term.ratio), term.coupling_shift - 14)
+            entry = tuple(self.right[i][part] + term.transmit[i][part] - reduction[part] for part in range(2))
+            self.right[i] = saturated(entry, bits, statistics, "joint_accumulator_saturations")
+
+    def solve(self, statistics):
+        # Gaussian elimination of the Hermitian system on its lower triangle, None for the fallback.
+        # A pivot is judged against its stream's energy before the antennas were eliminated.
+        if self.included < 2:
+            statistics.count("joint_fallbacks")
+            return None
+        largest = max(self.matrix[i][i][0] for i in range(STREAMS))
+        if largest <= 0:
+            statistics.count("joint_fallbacks")
+            return None
+        shift = max(0, largest.bit_length() - 18)
+        m = [[scaled(self.matrix[i][j], -shift) for j in range(STREAMS)] for i in range(STREAMS)]
+        r = [saturated(scaled(value, -shift), 22, statistics, "joint_right_saturations") for value in self.right]
+        limits = [(energy >> shift) >> PIVOT_SHIFT for energy in self.energy]
+        f = ELIMINATION_FRACTION
+        pivots = []
+        for k in range(STREAMS):
+            pivot = m[k][k][0]
+            if pivot <= 0 or pivot < limits[k]:
+                statistics.count("joint_fallbacks")
+                return None
+            rho, length = reciprocal(pivot)
+            pivots.append((rho, length))
+            factors = {}
+            for i in range(k + 1, STREAMS):
+                factors[i] = saturated(scaled((m[i][k][0] * rho, m[i][k][1] * rho), f - length - 16), 24, statistics,
+                                       "joint_factor_saturations")
+            for i in range(k + 1, STREAMS):
+                for j in range(k + 1, i + 1):
+                    update = scaled(product(factors[i], conjugate(m[j][k])), -f)
+                    if i == j:
+                        entry = (m[i][i][0] - update[0], 0)
+                    else:
+                        entry = (m[i][j][0] - update[0], m[i][j][1] - update[1])
+                    m[i][j] = saturated(entry, 24, statistics, "joint_elimination_saturations")
+                update = scaled(product(factors[i], r[k]), -f)
+                r[i] = saturated((r[i][0] - update[0], r[i][1] - update[1]), 32, statistics, "joint_elimination_saturations")
+        nu = [None] * STREAMS
+        for k in reversed(range(STREAMS)):
+            total = r[k]
+            for j in range(k + 1, STREAMS):
+                update = scaled(product(conjugate(m[j][k]), nu[j]), -NU_FRACTION)
+                total = saturated((total[0] - update[0], total[1] - update[1]), 32, statistics,
+                                  "joint_elimination_saturations")
+            rho, length = pivots[k]
+            value = scaled((total[0] * rho, total[1] * rho), NU_FRACTION - length - 16)
+            nu[k] = saturated(value, 20, statistics, "joint_solution_saturations")
+        return nu
+
+
+def transmit_word(nu):
+    # b = -nu, rounded from 18 to 14 fraction bits
+    b_i = sat16(-((nu[0] + 8) >> 4))
+    b_q = sat16(-((nu[1] + 8) >> 4))
+    return pack_word(ONE, 0, b_i, b_q)
 
 
 def accumulate(sums, product, energy):

@@ -7,6 +7,7 @@ import traceback
 import numpy as np
 
 import gen_cases
+import iqc_model
 from channel import (
     CASE_ORDER,
     FULL_ORDER,
@@ -48,8 +49,8 @@ def test(function):
     return function
 
 
-def collect(channel, order=CASE_ORDER, enable=(0xFF,) * 4, refined=False):
-    top = Top()
+def collect(channel, order=CASE_ORDER, enable=(0xFF,) * 4, refined=False, joint=True):
+    top = Top(joint)
     pairs = correlated_pairs(order)
     for stream in range(STREAMS):
         for group in range(GROUPS):
@@ -288,13 +289,14 @@ def correlation_sizes(top):
 
 
 @functools.cache
-def rotated_frame(rx_imbalance, tx_imbalance, angle):
-    top = collect(turned(Channel(42, rx_imbalance=rx_imbalance, tx_imbalance=tx_imbalance), angle), FULL_ORDER)
+def rotated_frame(rx_imbalance, tx_imbalance, angle, joint=True):
+    channel = turned(Channel(42, rx_imbalance=rx_imbalance, tx_imbalance=tx_imbalance), angle)
+    top = collect(channel, FULL_ORDER, joint=joint)
     sizes = correlation_sizes(top)
     return sizes, top.try_frame()
 
 
-def rounding_bound(terms, word):
+def rounding_error(terms, word):
     # every field is within 1.5 LSB of its unrounded value in each of the two runs
     error = 1.5 * np.sqrt(2)
     b = abs(word_coefficient(word))
@@ -306,33 +308,78 @@ def rounding_bound(terms, word):
     denominator = energy - 2 * error * direct
     if denominator <= 0:
         return np.inf
-    return 1 + 2 * ONE * numerator / denominator
+    return numerator / denominator
 
 
-def rotation_movement(rx_imbalance, tx_imbalance, angle):
-    sizes, first = rotated_frame(rx_imbalance, tx_imbalance, 0)
-    _, second = rotated_frame(rx_imbalance, tx_imbalance, angle)
+def rounding_bound(terms, word):
+    return 1 + 2 * ONE * rounding_error(terms, word)
+
+
+def joint_bounds(sizes, frame):
+    # Each run's word lies within delta of its value without rounding and without the second-order
+    # term beta conj(nu) conj(h') of the direct sums, to first order in the errors. For the group T
+    # of a word, a is the direct size in the other group T', c the direct size in T, and beta and
+    # nu of T and T' are read from the words.
+    error = 1.5 * np.sqrt(2)
+    size = lambda r, s, g: sizes[r, s, g][0]
+    beta = lambda r, g: abs(word_coefficient(frame.rx_words[r * GROUPS + g]))
+    nu = lambda s, g: abs(word_coefficient(frame.tx_words[s * GROUPS + g]))
+
+    def residual(r, s, g):
+        other = GROUPS - 1 - g
+        return beta(r, g) * (nu(s, g) ** 2 * size(r, s, other) + beta(r, other) * nu(s, other) * size(r, s, g))
+
+    tx_delta = {}
+    for g in range(GROUPS):
+        other = GROUPS - 1 - g
+        for s in range(STREAMS):
+            terms = [(size(r, s, g), sizes[r, s, other][1]) for r in range(ANTENNAS)]
+            energy = sum(c * c for c, _ in terms)
+            second = sum(size(r, s, g) * residual(r, s, g) for r in range(ANTENNAS)) / energy if energy else np.inf
+            tx_delta[s, g] = rounding_error(terms, frame.tx_words[s * GROUPS + g]) + second
+    rx_bounds = {}
+    for g in range(GROUPS):
+        other = GROUPS - 1 - g
+        for r in range(ANTENNAS):
+            a = [size(r, s, other) for s in range(STREAMS)]
+            c = [size(r, s, g) for s in range(STREAMS)]
+            terms = [(a[s], sizes[r, s, other][1]) for s in range(STREAMS)]
+            energy = sum(x * x for x in a) - 2 * error * sum(a)
+            if energy <= 0:
+                rx_bounds[r, g] = np.inf
+                continue
+            second = sum(a[s] * residual(r, s, g) for s in range(STREAMS))
+            coupling = sum(a[s] * c[s] * tx_delta[s, g] + (error * (a[s] + c[s]) + error**2) * nu(s, g) for s in range(STREAMS))
+            delta = rounding_error(terms, frame.rx_words[r * GROUPS + g]) + (second + coupling) / energy
+            rx_bounds[r, g] = 1 + 2 * ONE * delta
+    tx_bounds = {key: 1 + 2 * ONE * value for key, value in tx_delta.items()}
+    return rx_bounds, tx_bounds
+
+
+def rotation_movement(rx_imbalance, tx_imbalance, angle, joint=True):
+    sizes, first = rotated_frame(rx_imbalance, tx_imbalance, 0, joint)
+    _, second = rotated_frame(rx_imbalance, tx_imbalance, angle, joint)
+    rx_bounds, tx_bounds = joint_bounds(sizes, first)
     rx_moves = []
     for antenna in range(ANTENNAS):
         for group in range(GROUPS):
             index = antenna * GROUPS + group
-            terms = [sizes[antenna, stream, GROUPS - 1 - group] for stream in range(STREAMS)]
             moved = word_difference([first.rx_words[index]], [second.rx_words[index]])
-            rx_moves.append((moved, rounding_bound(terms, first.rx_words[index])))
+            rx_moves.append((moved, rx_bounds[antenna, group]))
     tx_moves = []
     for stream in range(STREAMS):
         for group in range(GROUPS):
             index = stream * GROUPS + group
-            terms = [(sizes[r, stream, group][0], sizes[r, stream, GROUPS - 1 - group][1]) for r in range(ANTENNAS)]
             moved = word_difference([first.tx_words[index]], [second.tx_words[index]])
-            tx_moves.append((moved, rounding_bound(terms, first.tx_words[index])))
+            tx_moves.append((moved, tx_bounds[stream, group]))
     return rx_moves, tx_moves
 
 
-def worst_rejection(channel):
-    top = collect(channel, FULL_ORDER)
+def worst_rejection(channel, joint=True, skip=None):
+    top = collect(channel, FULL_ORDER, joint=joint)
     frame = top.try_frame()
-    rx = min(rx_image_rejection(top, channel, 5, side)[1].min() for side in (1, -1))
+    keep = [antenna for antenna in range(ANTENNAS) if antenna != skip]
+    rx = min(rx_image_rejection(top, channel, 5, side)[1][keep].min() for side in (1, -1))
     tx = min(tx_image_rejection(channel, frame.tx_words, 6, side)[1].min() for side in (1, -1))
     return rx, tx
 
@@ -362,23 +409,120 @@ def estimate_floor_without_imbalance():
 
 @test
 def words_follow_common_rotation():
-    for angle in ANGLES:
-        rx_moves, _ = rotation_movement(0.1, 0.0, angle)
-        _, tx_moves = rotation_movement(0.0, 0.05, angle)
-        rx = max(moved for moved, _ in rx_moves)
-        tx = max(moved for moved, _ in tx_moves)
-        bound = min(limit for _, limit in rx_moves + tx_moves)
-        print(f"    turned by {angle} degrees: receive words move up to {rx} LSB, transmit words {tx} LSB, smallest bound {bound:.0f} LSB")
-        over = [moved for moved, limit in rx_moves + tx_moves if moved > limit]
-        assert not over, f"turned by {angle} degrees: {len(over)} words past the rounding bound, up to {max(over)} LSB"
+    for rx_imbalance, tx_imbalance in ((0.1, 0.0), (0.0, 0.05), (0.2, 0.1)):
+        for angle in ANGLES:
+            rx_moves, tx_moves = rotation_movement(rx_imbalance, tx_imbalance, angle)
+            rx = max(moved for moved, _ in rx_moves)
+            tx = max(moved for moved, _ in tx_moves)
+            bound = min(limit for _, limit in rx_moves + tx_moves)
+            print(
+                f"    |beta| up to {rx_imbalance}, |nu| up to {tx_imbalance}, turned by {angle} degrees: "
+                f"receive words move up to {rx} LSB, transmit words {tx} LSB, smallest bound {bound:.0f} LSB"
+            )
+            over = [moved for moved, limit in rx_moves + tx_moves if moved > limit]
+            assert not over, f"turned by {angle} degrees: {len(over)} words past their bound, up to {max(over)} LSB"
 
-    # each ratio also takes the other side's imbalance, which turns with twice the channel phase, so these
-    # figures are printed and not checked
-    for rx_imbalance, tx_imbalance in ((0.1, 0.0), (0.0, 0.05), (0.1, 0.05)):
-        rx_moves, tx_moves = rotation_movement(rx_imbalance, tx_imbalance, 90)
-        rx = max(moved for moved, _ in rx_moves)
-        tx = max(moved for moved, _ in tx_moves)
-        print(f"    |beta| up to {rx_imbalance}, |nu| up to {tx_imbalance}, quarter turn: receive words move {rx} LSB, transmit words {tx} LSB")
+    # the separate ratios take the other side's imbalance, which turns with twice the channel phase
+    rx_moves, tx_moves = rotation_movement(0.2, 0.1, 90, joint=False)
+    over = [moved for moved, limit in rx_moves + tx_moves if moved > limit]
+    largest = max(moved for moved, _ in rx_moves + tx_moves)
+    print(f"    separate ratios, |beta| up to 0.2, |nu| up to 0.1, quarter turn: {len(over)} words past their bound, up to {largest} LSB")
+    assert over, "the separate ratios stay within the bound, so the check cannot tell them apart"
+
+
+REJECTION_CHANNELS = (
+    ("flat", dict(), 45.0),
+    ("d = 0.97", dict(delay=0.97), 40.0),
+    ("3 taps", dict(taps=3), 40.0),
+)
+
+
+@functools.cache
+def rejection_figures(joint):
+    figures = {}
+    for name, options, _ in REJECTION_CHANNELS:
+        figures[name] = worst_rejection(Channel(4, rx_imbalance=0.2, tx_imbalance=0.1, **options), joint)
+    return figures
+
+
+@test
+def joint_estimate_rejection():
+    joint = rejection_figures(True)
+    separate = rejection_figures(False)
+    for name, _, target in REJECTION_CHANNELS:
+        rx, tx = joint[name]
+        rx_separate, tx_separate = separate[name]
+        print(
+            f"    |beta| up to 0.2, |nu| up to 0.1, {name}: worst antenna {rx:.1f} dB, worst stream {tx:.1f} dB "
+            f"(separate ratios {rx_separate:.1f} dB and {tx_separate:.1f} dB), target {target:.0f} dB"
+        )
+        assert min(rx, tx) >= target, f"{name}: {min(rx, tx):.1f} dB, below {target:.0f} dB"
+        assert min(rx_separate, tx_separate) < target, f"{name}: the separate ratios pass, so the check cannot tell them apart"
+
+
+def words_of(frame):
+    return frame.rx_words + frame.tx_words
+
+
+@test
+def joint_falls_back_with_one_antenna():
+    channel = Channel(14, rx_imbalance=0.2, tx_imbalance=0.1)
+    top = collect(channel, FULL_ORDER, enable=(0x01, 0, 0, 0))
+    frame = top.try_frame()
+    separate = collect(channel, FULL_ORDER, enable=(0x01, 0, 0, 0), joint=False).try_frame()
+    print(f"    one enabled antenna: {top.statistics.get('joint_fallbacks', 0)} of 32 groups fall back")
+    assert top.statistics.get("joint_fallbacks", 0) == GROUPS, "a group solved four nu from one antenna"
+    assert frame.rx_words == separate.rx_words, "the fallback receive words differ from the separate ratios"
+    assert frame.tx_words == [IDENTITY_WORD] * (STREAMS * GROUPS), "a group that fell back corrected its transmit words"
+
+
+@test
+def joint_falls_back_on_equal_channels():
+    channel = Channel(15, rx_imbalance=0.2, tx_imbalance=0.1)
+    channel.h[:] = 1.0
+    top = collect(channel, FULL_ORDER)
+    frame = top.try_frame()
+    separate = collect(channel, FULL_ORDER, joint=False).try_frame()
+    print(f"    one channel for every antenna and stream: {top.statistics.get('joint_fallbacks', 0)} of 32 groups fall back")
+    assert top.statistics.get("joint_fallbacks", 0) == GROUPS, "a group solved a singular system"
+    assert frame.rx_words == separate.rx_words, "the fallback receive words differ from the separate ratios"
+    assert frame.tx_words == [IDENTITY_WORD] * (STREAMS * GROUPS), "a group that fell back corrected its transmit words"
+
+    # without the pivot limit the last pivot is rounding residue
+    limit = iqc_model.PIVOT_SHIFT
+    iqc_model.PIVOT_SHIFT = 40
+    try:
+        unchecked = collect(channel, FULL_ORDER).try_frame()
+    finally:
+        iqc_model.PIVOT_SHIFT = limit
+    assert unchecked.rx_words != separate.rx_words, "the pivot limit is not what makes the fallback"
+
+
+@test
+def image_heavy_antenna_left_out():
+    heavy = 5
+    channel = Channel(16, rx_imbalance=0.2, tx_imbalance=0.1)
+    channel.beta[heavy] = 2.5 * np.exp(0.7j)
+    top = collect(channel, FULL_ORDER)
+    frame = top.try_frame()
+    excluded = top.statistics.get("excluded_antennas", 0)
+    without = collect(channel, FULL_ORDER, enable=(0xFF & ~(1 << heavy), 0xFF, 0xFF, 0xFF)).try_frame()
+    own = [heavy * GROUPS + g for g in range(GROUPS)]
+    others = [index for index in range(ANTENNAS * GROUPS) if index not in own]
+    print(f"    antenna {heavy} at |beta| = 2.5: left out of {excluded} of 32 groups")
+    assert excluded == GROUPS, f"antenna {heavy} left out of {excluded} groups"
+    assert [frame.rx_words[i] for i in others] == [without.rx_words[i] for i in others], "it moved other antennas' words"
+    assert frame.tx_words == without.tx_words, "it moved the transmit words"
+
+    rejection = worst_rejection(channel, True, skip=heavy)[0]
+    limit = iqc_model.EXCLUSION_LIMIT
+    iqc_model.EXCLUSION_LIMIT = 1 << 20
+    try:
+        kept = worst_rejection(channel, True, skip=heavy)[0]
+    finally:
+        iqc_model.EXCLUSION_LIMIT = limit
+    print(f"    other antennas' worst receive rejection: {rejection:.1f} dB left out, {kept:.1f} dB kept in")
+    assert rejection >= 45.0 and kept < 45.0, "the exclusion does not decide the other antennas' rejection"
 
 
 # collection and frame start
