@@ -326,7 +326,7 @@ Resets and test pins
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 asynchronous and active low, and each must be held low for at least 4
-``ring_clk`` cycles (26.1 ns), which covers 32 ``clk`` cycles. Both must be
+``ring_clk`` cycles (26.04 ns), which covers 32 ``clk`` cycles. Both must be
 asserted at power-up, since the state of each domain is unknown until it has
 been reset. Either may also be asserted alone.
 

@@ -420,7 +420,7 @@ the ring are lost. The core end of each node sees the ring reset through two
 flip-flops and ends any handshake in progress: an access already accepted by
 the core is completed there, and its response is lost.
 
-Each reset must be low for at least 4 ``ring_clk`` cycles (26.1 ns). A reset
+Each reset must be low for at least 4 ``ring_clk`` cycles (26.04 ns). A reset
 takes effect at the second edge of its domain's clock after the pin falls,
 and the domain's synchronous reset ends at the third edge after the pin
 rises. The partition's outputs have the values in the table below from the
@@ -466,8 +466,10 @@ top, ``tx_coef_valid`` is low over the same window of a core reset.
      - 0 in the RTL, any after the chains are stitched
      - 0 in the RTL, any after the chains are stitched
 
-``tone_in_ready`` is registered, so it rises after the fourth edge and the
-first tone can transfer at the fifth. The ring node takes a packet from the
+``tone_in_ready`` is registered, so it is still high at the edge at which a
+core reset takes effect. A tone that transfers at that edge is taken by the
+link register as it resets and is lost without a count. It rises after the
+fourth edge after the pin rises, and the first tone can transfer at the fifth. The ring node takes a packet from the
 fourth ``ring_clk`` edge after the pin rises, so ``ring_out_valid`` can rise
 after that edge. When a reset pin is already low at power-up, the reset takes
 effect by the third edge of its clock, and the outputs are unknown until then.

@@ -513,7 +513,7 @@ too, so every register of the domain enters reset on the same edge. All other
 flip-flops use that synchronous reset or none. ``test_mode`` holds every
 synchronizer output released.
 
-Each reset must be held low for at least 4 ``ring_clk`` cycles (26.1 ns), which
+Each reset must be held low for at least 4 ``ring_clk`` cycles (26.04 ns), which
 covers 32 ``clk`` cycles. That is enough for both synchronizers of the reset's
 own domain and for the other domain's node to see it through two flip-flops.
 
