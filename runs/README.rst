@@ -190,6 +190,10 @@ Records
 - ``group_setup.rst``: the partition's twenty worst setup paths.
 - ``clean_signoff.rst``: the runs of ``make signoff`` from a clean
   checkout, the last of them the release run.
+- ``joint_estimate.rst``: the first RTL of the joint estimate, exact on
+  every case and over the top's cell limit at synthesis.
+- ``handoff_sdc.rst``: the hand-off SDC views written as plain SDC and read
+  back alone.
 - ``eco.rst``: the ECO stage's repair path on a scratch copy of the routed
   partition.
 - ``flat_timing.rst``, ``clock.rst``, ``port_budgets.rst`` and ``ir.rst``:
