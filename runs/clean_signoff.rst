@@ -285,6 +285,10 @@ and 638 s). The draw is the same, so the survivors compare one for one.
      - 29 of 30
      - 19 of 20
      - 18, 107
+   * - ``iqc_group``, with ``iqc_group_tb``
+     - 30 of 30
+     - 19 of 20
+     - 107
    * - ``iqc_top``, before
      - 29 of 30
      - 18 of 20
@@ -310,3 +314,45 @@ ahead of waiting writes.
 each). On the partition's final netlist in place of the four partitions,
 ``test=reset_core``, ``reset_ring`` and ``reset_both`` passed in the simulator
 from an unknown start. The sign-off netlist simulation was not run.
+
+A testbench of the partition alone, ``tb/iqc_group_tb.sv``, now reaches the
+crossbar pins. It is registered as an ``[[extra_bench]]`` of
+``signoff/iqc_group.toml``, so it counts for the partition's coverage and
+mutants. Its runs ``test=reset_core``, ``reset_ring`` and ``reset_both`` write
+``ANTENNA_ENABLE`` over the ring and see ``corr_enabled`` rise, raise
+``corr_done`` with one pilot symbol of antenna 0 and read a word over the
+crossbar. Each run then applies nine resets at the minimum length, while tones
+flow with a random egress stall and while a ring write is in flight, with the
+fall stepped 23 clk cycles at a time over the life of the write. Every output
+in the Resets table is checked in every cycle of every reset and of the first
+cycle after it, and under a ring reset alone ``corr_enabled``, ``corr_done``,
+``corr_data`` and the tone stream must stay as they were. In the first cycle
+after a core reset a tone must transfer and a crossbar read must return zero,
+and after a ring reset a register read must be answered from the fourth ring
+edge. The runs take 5,399, 3,611 and 5,150 cycles. The new bad case
+``corr_enabled_without_reset`` removes the reset of ``corr_enabled`` and names
+the bench with a ``bench:`` line, which ``scripts/assertion_case.sh`` now
+reads. ``make assertions-bad`` fired on all 17 cases:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core: cycle 595: corr_enabled high while the core is in reset
+   corr_enabled_without_reset: fired (corr_enabled high while the core is in reset)
+
+``signoff run signoff/iqc_group.toml --only
+lock,design,bench,coverage,mutants`` passed in 340 s on four cores. The draw
+is the one above, and ``iqc_group_tb`` caught mutant 18 in
+``test=reset_both``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 337 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 107 (control): rtl/iqc_coef_bank.sv:233: '~read_bypass' stuck at 1 in 'read_valid & ~read_bypass', in the logic of u_coef_bank.cache_fill
+
+Coverage stays at 98.96% of lines and 96.58% of branches. An extra bench does
+not count at a release, so the release bar still reads 29 of 30 for the
+partition. ``--only design,bench`` of ``iqc_top`` passed unchanged (78 s).
+The partition testbench runs in continuous integration only through its bad
+case, so its pass on the real RTL is shown by the mutant check alone. It runs
+on the RTL only, where ``scan_out`` is checked to be 0.
