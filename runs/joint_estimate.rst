@@ -63,6 +63,58 @@ systems need. Most of the rest are operand and result stages around four
 24x25 multipliers, which are that wide because the elimination shares them.
 The slowest path runs through the chain of the first reciprocal's remainder.
 
+Area pass
+---------
+
+A second pass kept the structure and took the reciprocal's remainder compare
+apart. It moved the synthesis estimate from -92 ps to -57 ps but left the top
+at 55,255 cells. Synthesized alone, the units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - reduction unit, of which
+     - 34,652
+   * - elimination (4x4 solves)
+     - 9,640
+   * - four shared 24x25 multipliers with their adders
+     - 8,035
+   * - two accumulator rings
+     - 4,606
+   * - two reciprocals
+     - 1,436
+   * - control and operand selection
+     - about 10,900
+   * - combining stage
+     - 7,193
+   * - multiplier array at four multipliers
+     - 5,127
+
+Narrower multipliers would save 1,200 to 2,100 cells and fewer staging
+registers cost logic to hold timing, so the structure itself has to change:
+the elimination and the operand selection are wide parallel logic where a
+sequential datapath around the rings would do. The rings, about 1,920 bits of
+accumulator, and the four multipliers that the rate needs are the floor of any
+design of this arithmetic.
+
+Partition reused
+----------------
+
+The partition's RTL, constraints and layout scripts do not change with the
+solver. A rebuild of its flow from the same inputs beside this RTL gave the
+same final netlist and abstract as the release run at aac8aea, and the same
+GDS apart from the dates that the GDS records carry
+(``scripts/gds_digest.py`` sets those to zero before hashing, and gives
+another digest for a copy with one byte changed):
+
+.. code-block:: text
+
+   3556296e29a07efc92e6aff6aa4e8757e50c4e10bbe784ff8ab7702eedd9078c  final.v (both)
+   dbab5436f2af17bc661bcfc917911c595be24c4322b903a314d481e10c3781a1  iqc_group.lef (both)
+   8b74b7ff0bacd75a75ae8427c95486abb7cd9fe61934e69bee0d8f58c4b2987d  final.gds, dates zeroed (both)
+
 Not run and open
 ----------------
 
