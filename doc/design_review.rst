@@ -206,11 +206,11 @@ name in ``model/test_model.py``.
        ``words_follow_common_rotation``; test=imbalance, test=partial and
        test=saturation on the regenerated cases, at both levels
 
-Release 1.1 joint estimate
---------------------------
+Joint estimate
+--------------
 
-Finding M2 left the compensation near 28 dB with both imbalances, so release
-1.1 replaces the separate ratios by a joint least-squares estimate of each
+Finding M2 left the compensation near 28 dB with both imbalances, so the
+separate ratios are replaced by a joint least-squares estimate of each
 group's 32 receive and 4 transmit unknowns. Findings J1 to J5 came from
 working cases through the plan of the change on the reference model, and K1
 to K14 from a reading of the changed specification alone, with the same
@@ -389,32 +389,9 @@ method. Every finding was shown by a failing case.
 Open
 ----
 
-The reference model shows one more fault once M1 is fixed. Each ratio of the
-combining stage also collects the other side's imbalance, which turns with
-twice the channel phase and is averaged only over the four streams (receive
-words) or the enabled antennas (transmit words). The figures are in the
-Solleret-IQC specification (Limit of the estimate). A fix needs a joint solve
-of the receive and transmit imbalance over the antennas and streams of a group
-pair.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 8 30 32 25
-
-   * - ID
-     - Severity
-     - Failing case
-     - Fix
-     - Covered by
-   * - M2
-     - high
-     - Every channel turned by 90 degrees with transmit imbalance alone
-       (\|nu\| up to 0.05): the receive words move by up to 1,331 LSB. With
-       receive imbalance alone (\|beta\| up to 0.1) the transmit words move by
-       up to 604 LSB. With \|beta\| up to 0.2 and \|nu\| up to 0.1, receive
-       compensation reaches 28.0 dB and transmit precompensation 32.2 dB
-       (means), and transmit imbalance alone makes receive compensation add
-       an image at 28.1 dB.
-     - none yet
-     - model: ``words_follow_common_rotation``, ``image_suppression``
-       (figures printed)
+K6 and K9 above do not depend on the joint estimate and remain open. The
+joint estimate itself is over the top's cell limit: three designs of its RTL
+gave 55,344, 55,255 and 41,852 cells against 34,000, and the rings, the four
+multipliers that its rate needs, the reciprocals and the per-antenna operands
+alone come to about 11,100 cells above the rest of the top
+(``runs/joint_estimate.rst``).

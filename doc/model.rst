@@ -48,6 +48,12 @@ the receive words to the inactive banks, pulses release and commit, swaps the
 transmit banks and returns the 128 streamed words. ``Top.frame_can_start``
 holds the start condition of the specification (Solver).
 
+``Top`` computes the joint estimate of the specification (Solver), with an
+``AntennaTerm`` for one antenna's sums in one group and a ``JointSystem`` for
+a group's reduced 4x4 system and its elimination. ``Top(joint=False)`` keeps
+the separate ratios of release 1.0, which the self-checks use to show that
+their limits tell the two apart.
+
 The model counts every saturation it meets (``statistics``), and raises an
 error when a tone would read a coefficient word that was never written.
 
