@@ -10,12 +10,10 @@ module iqc_solver_hermitian (
   output logic                       rotate,
   output logic signed [39:0]         write_value,
   output logic                       issue,
-  output logic signed [1:0][19:0]    first_x,
-  output logic signed [1:0][19:0]    second_x,
-  output logic signed [1:0][23:0]    shared_y,
-  output logic                       first_part,
-  output logic                       second_part,
-  output logic                       conjugate,
+  output logic signed [1:0][1:0][19:0] operand_x,
+  output logic signed [1:0][1:0][23:0] operand_y,
+  output logic [1:0]                 operand_part,
+  output logic [1:0]                 operand_subtract,
   output logic [5:0]                 first_shift,
   output logic [5:0]                 second_shift,
   output logic [8:0]                 tag,
@@ -454,80 +452,25 @@ module iqc_solver_hermitian (
     end
   end
 
-  // operands
-  logic [1:0]              issue_row;
-  logic [1:0]              column_row;
-  logic signed [1:0][23:0] column_value;
-  logic signed [1:0][23:0] factor_value;
-  logic signed [1:0][31:0] right_value;
-  logic                    update_active;
-
-  assign issue_row = (state == UPDATE) ? head_entry.row : 2'(step + 2'(position) + 2'd1);
-
+  // shifts and tags, decoded in the issue cycle
   always_comb begin
-    column_row = issue_row;
-    if ((state == UPDATE) && (head_entry.kind == ENTRY_LOWER)) begin
-      column_row = head_entry.column;
-    end
-  end
-
-  assign column_value = {column_entry[{column_row - 2'd1, 1'b1}], column_entry[{column_row - 2'd1, 1'b0}]};
-  assign factor_value = {factor_entry[{issue_row - 2'd1, 1'b1}], factor_entry[{issue_row - 2'd1, 1'b0}]};
-  assign right_value  = {right_entry[1], right_entry[0]};
-
-  always_comb begin
-    case (head_entry.kind)
-      ENTRY_LOWER: update_active = (head_entry.column > step);
-      default:     update_active = (head_entry.row > step);
-    endcase
-  end
-
-  always_comb begin
-    first_x      = '0;
-    second_x     = '0;
-    shared_y     = column_value;
-    first_part   = 1'b0;
-    second_part  = 1'b1;
-    conjugate    = 1'b0;
-    first_shift  = 6'd2 + pivot_length[3];
-    second_shift = 6'd2 + pivot_length[3];
-    tag          = {OP_FACTOR, 7'd0};
     case (state)
       FACTOR: begin
-        first_x  = {20'd0, 20'(pivot_rho[3])};
-        second_x = {20'd0, 20'(pivot_rho[3])};
+        first_shift  = 6'd2 + pivot_length[3];
+        second_shift = 6'd2 + pivot_length[3];
+        tag          = {OP_FACTOR, 7'd0};
       end
       UPDATE: begin
-        first_part   = head_entry.part;
-        second_part  = head_entry.part;
         first_shift  = 6'd2;
         second_shift = 6'd18;
         tag          = {OP_UPDATE, head_entry};
-        if (!update_active) begin
-          shared_y = '0;
-        end else if (head_entry.kind == ENTRY_RIGHT) begin
-          shared_y = factor_value;
-          first_x  = {upper_piece(right_value[1]), upper_piece(right_value[0])};
-          second_x = {lower_piece(right_value[1]), lower_piece(right_value[0])};
-        end else begin
-          conjugate = 1'b1;
-          first_x   = {upper_piece(32'($signed(factor_value[1]))), upper_piece(32'($signed(factor_value[0])))};
-          second_x  = {lower_piece(32'($signed(factor_value[1]))), lower_piece(32'($signed(factor_value[0])))};
-        end
       end
       BACK: begin
-        first_x      = nu[group_select][head_entry.row];
-        second_x     = nu[group_select][head_entry.row];
-        shared_y     = {head[23:0], term_real};
-        conjugate    = 1'b1;
         first_shift  = 6'd20;
         second_shift = 6'd20;
         tag          = {OP_TERM, 7'd0};
       end
       default: begin
-        first_x      = {20'd0, 20'(pivot_rho[step])};
-        second_x     = {20'd0, 20'(pivot_rho[step])};
-        shared_y     = {clamp21(total_imag), clamp21(total_real)};
         first_shift  = pivot_length[step];
         second_shift = pivot_length[step];
         tag          = {OP_NU, 7'd0};
@@ -535,94 +478,252 @@ module iqc_solver_hermitian (
     endcase
   end
 
+  // Operand selects are decoded a cycle ahead, from the next state, position
+  // and step, into one-hot registers for each lane pair, because the decode,
+  // the multiplexers and the Booth recoding miss the clock in one cycle once
+  // the pairs are placed apart. The group is held through a solve, so its
+  // present value serves the next cycle.
+  typedef struct packed {
+    logic [2:0] factor_y;
+    logic [2:0] column_y;
+    logic       back_y;
+    logic       total_y;
+    logic       last_rho_x;
+    logic [3:0] step_rho_x;
+    logic       right_x;
+    logic [2:0] factor_x;
+    logic [7:0] nu_x;
+    logic       part;
+    logic       subtract;
+  } select_t;
+
+  function automatic select_t operand_select(input logic side, input state_t next_state,
+                                             input logic [4:0] next_position, input logic [1:0] next_step,
+                                             input logic group);
+    select_t    select;
+    entry_t     entry;
+    logic       update;
+    logic       active;
+    logic       conjugate;
+    logic [1:0] row;
+    logic [1:0] column;
+    entry     = ring_entry(next_position);
+    update    = (next_state == UPDATE);
+    active    = (entry.kind == ENTRY_LOWER) ? (entry.column > next_step) : (entry.row > next_step);
+    row       = update ? entry.row : 2'(next_step + 2'(next_position) + 2'd1);
+    column    = (update && (entry.kind == ENTRY_LOWER)) ? entry.column : row;
+    conjugate = 1'b0;
+    select    = '0;
+    case (next_state)
+      FACTOR: begin
+        select.last_rho_x = 1'b1;
+        for (int index = 0; index < 3; index++) begin
+          select.column_y[index] = (column == 2'(index + 1));
+        end
+      end
+      UPDATE: begin
+        if (active && (entry.kind == ENTRY_RIGHT)) begin
+          select.right_x = 1'b1;
+          for (int index = 0; index < 3; index++) begin
+            select.factor_y[index] = (row == 2'(index + 1));
+          end
+        end else if (active) begin
+          conjugate = 1'b1;
+          for (int index = 0; index < 3; index++) begin
+            select.factor_x[index] = (row == 2'(index + 1));
+            select.column_y[index] = (column == 2'(index + 1));
+          end
+        end
+      end
+      BACK: begin
+        conjugate     = 1'b1;
+        select.back_y = 1'b1;
+        for (int index = 0; index < 8; index++) begin
+          select.nu_x[index] = ({group, entry.row} == 3'(index));
+        end
+      end
+      default: begin
+        select.total_y = 1'b1;
+        for (int index = 0; index < 4; index++) begin
+          select.step_rho_x[index] = (next_step == 2'(index));
+        end
+      end
+    endcase
+    select.part     = update ? entry.part : side;
+    select.subtract = (conjugate == select.part);
+    return select;
+  endfunction
+
+  state_t     state_next;
+  state_t     after_drain_next;
+  logic [4:0] position_next;
+  logic [1:0] step_next;
+  logic       failed_next;
+  logic       done_next;
+
+  for (genvar side = 0; side < 2; side++) begin : g_operand
+    select_t                 select;
+    logic signed [1:0][19:0] x;
+    logic signed [1:0][23:0] y;
+
+    always_ff @(posedge clk) begin
+      select <= operand_select(1'(side), state_next, position_next, step_next, group_select);
+    end
+
+    // x = upper 2^16 + lower: the first pair takes the upper pieces
+    always_comb begin
+      x = '0;
+      y = '0;
+      for (int index = 0; index < 3; index++) begin
+        if (select.factor_y[index]) begin
+          y = y | {factor_entry[2*index+1], factor_entry[2*index]};
+        end
+        if (select.column_y[index]) begin
+          y = y | {column_entry[2*index+1], column_entry[2*index]};
+        end
+        if (select.factor_x[index]) begin
+          if (side == 0) begin
+            x = x | {upper_piece(32'($signed(factor_entry[2*index+1]))), upper_piece(32'($signed(factor_entry[2*index])))};
+          end else begin
+            x = x | {lower_piece(32'($signed(factor_entry[2*index+1]))), lower_piece(32'($signed(factor_entry[2*index])))};
+          end
+        end
+      end
+      if (select.back_y) begin
+        y = y | {head[23:0], term_real};
+      end
+      if (select.total_y) begin
+        y = y | {clamp21(total_imag), clamp21(total_real)};
+      end
+      if (select.last_rho_x) begin
+        x = x | {20'd0, 20'(pivot_rho[3])};
+      end
+      for (int index = 0; index < 4; index++) begin
+        if (select.step_rho_x[index]) begin
+          x = x | {20'd0, 20'(pivot_rho[index])};
+        end
+      end
+      if (select.right_x) begin
+        if (side == 0) begin
+          x = x | {upper_piece(right_entry[1]), upper_piece(right_entry[0])};
+        end else begin
+          x = x | {lower_piece(right_entry[1]), lower_piece(right_entry[0])};
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        if (select.nu_x[index]) begin
+          x = x | nu[index / 4][index % 4];
+        end
+      end
+    end
+
+    assign operand_x[side]        = x;
+    assign operand_y[side]        = y;
+    assign operand_part[side]     = select.part;
+    assign operand_subtract[side] = select.subtract;
+  end
+
   assign issue = (state == FACTOR) || (state == UPDATE) || (state == NU) || (back_lower && head_entry.part);
 
   // sequence
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next       = state;
+    after_drain_next = after_drain;
+    position_next    = position;
+    step_next        = step;
+    failed_next      = failed;
+    done_next        = 1'b0;
+    case (state)
+      IDLE: begin
+        failed_next   = 1'b0;
+        position_next = '0;
+        step_next     = '0;
+        if (start) begin
+          state_next = SCAN;
+        end
+      end
+      SCAN, LOAD, UPDATE: begin
+        position_next = (position == 5'd23) ? 5'd0 : position + 5'd1;
+        if (position == 5'd23) begin
+          case (state)
+            SCAN: state_next = SCALE;
+            LOAD: state_next = PIVOT;
+            default: begin
+              state_next       = DRAIN;
+              after_drain_next = PIVOT;
+            end
+          endcase
+        end
+      end
+      BACK: begin
+        // the back-substitution of each row ends after the last lower entry of its column
+        position_next = (position == 5'd23) ? 5'd0 : position + 5'd1;
+        if (back_lower && head_entry.part && (head_entry.row == 2'd3)) begin
+          state_next       = DRAIN;
+          after_drain_next = NU;
+        end
+      end
+      SCALE: begin
+        if (!included_enough || (largest <= 40'sd0)) begin
+          failed_next = 1'b1;
+          state_next  = FINISH;
+        end else begin
+          state_next = LOAD;
+        end
+      end
+      PIVOT: begin
+        if (pivot_failed) begin
+          failed_next = 1'b1;
+          state_next  = FINISH;
+        end else if (pivot_ready) begin
+          state_next = (step == 2'd3) ? NU : FACTOR;
+        end
+      end
+      FACTOR: begin
+        position_next = position + 5'd1;
+        if (2'(position) == 2'(2'd2 - step)) begin
+          position_next    = '0;
+          state_next       = DRAIN;
+          after_drain_next = UPDATE;
+        end
+      end
+      NU: begin
+        state_next       = DRAIN;
+        after_drain_next = (step == 2'd0) ? FINISH : BACK;
+      end
+      DRAIN: begin
+        if (in_flight == '0) begin
+          state_next = after_drain;
+          if (after_drain == PIVOT) begin
+            step_next = step + 2'd1;
+          end
+          if (after_drain == BACK) begin
+            step_next = step - 2'd1;
+          end
+        end
+      end
+      default: begin
+        done_next  = 1'b1;
+        state_next = IDLE;
+      end
+    endcase
     if (!rst_n) begin
-      state       <= IDLE;
-      after_drain <= IDLE;
-      done        <= 1'b0;
-      failed      <= 1'b0;
-      position    <= '0;
-      step        <= '0;
-    end else begin
-      done <= 1'b0;
-      case (state)
-        IDLE: begin
-          failed   <= 1'b0;
-          position <= '0;
-          step     <= '0;
-          if (start) begin
-            state <= SCAN;
-          end
-        end
-        SCAN, LOAD, UPDATE: begin
-          position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
-          if (position == 5'd23) begin
-            case (state)
-              SCAN: state <= SCALE;
-              LOAD: state <= PIVOT;
-              default: begin
-                state       <= DRAIN;
-                after_drain <= PIVOT;
-              end
-            endcase
-          end
-        end
-        BACK: begin
-          // the back-substitution of each row ends after the last lower entry of its column
-          position <= (position == 5'd23) ? 5'd0 : position + 5'd1;
-          if (back_lower && head_entry.part && (head_entry.row == 2'd3)) begin
-            state       <= DRAIN;
-            after_drain <= NU;
-          end
-        end
-        SCALE: begin
-          if (!included_enough || (largest <= 40'sd0)) begin
-            failed <= 1'b1;
-            state  <= FINISH;
-          end else begin
-            state <= LOAD;
-          end
-        end
-        PIVOT: begin
-          if (pivot_failed) begin
-            failed <= 1'b1;
-            state  <= FINISH;
-          end else if (pivot_ready) begin
-            state <= (step == 2'd3) ? NU : FACTOR;
-          end
-        end
-        FACTOR: begin
-          position <= position + 5'd1;
-          if (2'(position) == 2'(2'd2 - step)) begin
-            position    <= '0;
-            state       <= DRAIN;
-            after_drain <= UPDATE;
-          end
-        end
-        NU: begin
-          state       <= DRAIN;
-          after_drain <= (step == 2'd0) ? FINISH : BACK;
-        end
-        DRAIN: begin
-          if (in_flight == '0) begin
-            state <= after_drain;
-            if (after_drain == PIVOT) begin
-              step <= step + 2'd1;
-            end
-            if (after_drain == BACK) begin
-              step <= step - 2'd1;
-            end
-          end
-        end
-        default: begin
-          done  <= 1'b1;
-          state <= IDLE;
-        end
-      endcase
+      state_next       = IDLE;
+      after_drain_next = IDLE;
+      position_next    = '0;
+      step_next        = '0;
+      failed_next      = 1'b0;
+      done_next        = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    state       <= state_next;
+    after_drain <= after_drain_next;
+    position    <= position_next;
+    step        <= step_next;
+    failed      <= failed_next;
+    done        <= done_next;
   end
 
   always_ff @(posedge clk) begin

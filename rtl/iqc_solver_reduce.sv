@@ -266,22 +266,25 @@ module iqc_solver_reduce (
   logic       window_first;
   logic       window_virtual;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      window_active <= 1'b0;
-      slot          <= '0;
-    end else begin
-      if (window_active) begin
-        slot <= slot + 5'd1;
-        if (slot == 5'd31) begin
-          window_active <= 1'b0;
-        end
-      end
-      if (!anchor_pass_two && (phase == 6'd8)) begin
-        window_active <= 1'b1;
-        slot          <= '0;
-      end
+  logic       window_active_next;
+  logic [4:0] slot_next;
+
+  always_comb begin
+    window_active_next = window_active && (slot != 5'd31);
+    slot_next          = window_active ? slot + 5'd1 : slot;
+    if (!anchor_pass_two && (phase == 6'd8)) begin
+      window_active_next = 1'b1;
+      slot_next          = '0;
     end
+    if (!rst_n || frame_start) begin
+      window_active_next = 1'b0;
+      slot_next          = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_active <= window_active_next;
+    slot          <= slot_next;
   end
 
   always_ff @(posedge clk) begin
@@ -376,28 +379,24 @@ module iqc_solver_reduce (
 
   logic [1:0][3:0][1:0][19:0] solution;
 
-  // operands: x on the Booth side of each lane pair, y shared by both pairs
-  logic                     solve_issue;
-  logic signed [1:0][19:0]  solve_first_x;
-  logic signed [1:0][19:0]  solve_second_x;
-  logic signed [1:0][23:0]  solve_y;
-  logic                     solve_first_part;
-  logic                     solve_second_part;
-  logic                     solve_conjugate;
-  logic [5:0]               solve_first_shift;
-  logic [5:0]               solve_second_shift;
-  logic [8:0]               solve_tag;
+  // operands: x on the Booth side of each lane pair
+  logic                         solve_issue;
+  logic signed [1:0][1:0][19:0] solve_x;
+  logic signed [1:0][1:0][23:0] solve_y;
+  logic [1:0]                   solve_part;
+  logic [1:0]                   solve_subtract;
+  logic [5:0]                   solve_first_shift;
+  logic [5:0]                   solve_second_shift;
+  logic [8:0]                   solve_tag;
 
   logic                          lane_issue;
   logic [1:0][1:0][19:0]         lane_x;
-  logic [1:0][23:0]              lane_y;
+  logic [1:0][1:0][23:0]         lane_y;
   logic [1:0]                    lane_part;
-  logic                          lane_conjugate;
+  logic [1:0]                    lane_subtract;
   logic                          lane_accumulate;
   logic [1:0][5:0]               lane_shift;
   logic [10:0]                   lane_tag;
-  logic [3:0][1:0][17:0]         coupling_chosen;
-  logic [1:0]                    coupling_row;
 
   function automatic logic [23:0] wide_y(input logic [17:0] value);
     return 24'($signed(value));
@@ -408,62 +407,134 @@ module iqc_solver_reduce (
   endfunction
 
   always_comb begin
-    coupling_row    = window_entry.row;
-    coupling_chosen = coupling_current;
-    if (window_active && window_kappa) begin
-      coupling_row    = slot[2:1];
-      coupling_chosen = coupling_next;
-    end else if (!window_active) begin
-      coupling_row    = correction_step[1:0];
-      coupling_chosen = coupling_next;
-    end
-  end
-
-  always_comb begin
     lane_issue      = solve_issue;
-    lane_x          = {solve_second_x, solve_first_x};
-    lane_y          = solve_y;
-    lane_part       = {solve_second_part, solve_first_part};
-    lane_conjugate  = solve_conjugate;
     lane_accumulate = 1'b0;
     lane_shift      = {solve_second_shift, solve_first_shift};
     lane_tag        = {SOURCE_SOLVE, solve_tag};
     if (window_active) begin
-      lane_issue     = window_issue;
-      lane_y         = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
-      lane_conjugate = 1'b1;
-      lane_tag       = {SOURCE_WINDOW, 2'd0, window_entry};
+      lane_issue = window_issue;
+      lane_tag   = {SOURCE_WINDOW, 2'd0, window_entry};
       if (window_kappa) begin
         lane_tag = {SOURCE_WINDOW, 2'd0, ENTRY_KAPPA, slot[2:1], 2'd0, slot[0]};
       end
       for (int side = 0; side < 2; side++) begin
         if (window_kappa) begin
-          lane_conjugate   = 1'b0;
-          lane_x[side]     = {20'd0, 20'(reciprocal_rho[side])};
-          lane_part[side]  = slot[0];
           lane_shift[side] = 6'd19;
         end else if (window_entry.kind == ENTRY_RIGHT) begin
-          lane_x[side]     = {20'($signed(ratio[side][1])), 20'($signed(ratio[side][0]))};
-          lane_part[side]  = window_entry.part;
           lane_shift[side] = right_shift;
         end else begin
-          lane_x[side]     = {wide_x(kappa[side][window_entry.column][1]), wide_x(kappa[side][window_entry.column][0])};
-          lane_part[side]  = window_entry.part;
           lane_shift[side] = reduction_shift[side];
         end
       end
     end else if (correction_issue) begin
       lane_issue      = 1'b1;
-      lane_y          = {wide_y(coupling_chosen[coupling_row][1]), wide_y(coupling_chosen[coupling_row][0])};
-      lane_conjugate  = 1'b0;
       lane_accumulate = (correction_step[1:0] != 2'd0);
       lane_tag        = {SOURCE_CORRECTION, 6'd0, correction_step};
       for (int side = 0; side < 2; side++) begin
-        lane_x[side]     = solution[side][correction_step[1:0]];
-        lane_part[side]  = correction_step[2];
         lane_shift[side] = 6'd20 - 6'(shift_next);
       end
     end
+  end
+
+  // Operand selects of the passes are decoded a cycle ahead from the next slot
+  // and phase, one set for each lane pair, as the solve's are. Couplings 0 to 3
+  // are the current antenna's and 4 to 7 the next one's.
+  typedef struct packed {
+    logic       rho_x;
+    logic       ratio_x;
+    logic [3:0] kappa_x;
+    logic [3:0] solution_x;
+    logic [7:0] coupling_y;
+    logic       from_solve;
+    logic       part;
+    logic       subtract;
+  } pass_select_t;
+
+  entry_t     window_entry_next;
+  logic       window_kappa_next;
+  logic       correction_next;
+  logic [2:0] correction_step_next;
+
+  assign window_entry_next    = ring_entry(slot_next);
+  assign window_kappa_next    = slot_next[4] && slot_next[3];
+  assign correction_next      = rst_n && !frame_start && !anchor && pass_two_anchor && (phase >= 6'd12) && (phase <= 6'd19);
+  assign correction_step_next = 3'(phase - 6'd12);
+
+  pass_select_t pass_next;
+
+  always_comb begin
+    pass_next = '0;
+    if (window_active_next) begin
+      if (window_kappa_next) begin
+        pass_next.rho_x    = 1'b1;
+        pass_next.part     = slot_next[0];
+        pass_next.subtract = !slot_next[0];
+        for (int row = 0; row < 4; row++) begin
+          pass_next.coupling_y[4+row] = (slot_next[2:1] == 2'(row));
+        end
+      end else begin
+        pass_next.ratio_x  = (window_entry_next.kind == ENTRY_RIGHT);
+        pass_next.part     = window_entry_next.part;
+        pass_next.subtract = window_entry_next.part;
+        for (int row = 0; row < 4; row++) begin
+          pass_next.kappa_x[row]    = (window_entry_next.kind != ENTRY_RIGHT) && (window_entry_next.column == 2'(row));
+          pass_next.coupling_y[row] = (window_entry_next.row == 2'(row));
+        end
+      end
+    end else if (correction_next) begin
+      pass_next.part     = correction_step_next[2];
+      pass_next.subtract = !correction_step_next[2];
+      for (int row = 0; row < 4; row++) begin
+        pass_next.solution_x[row]   = (correction_step_next[1:0] == 2'(row));
+        pass_next.coupling_y[4+row] = (correction_step_next[1:0] == 2'(row));
+      end
+    end else begin
+      pass_next.from_solve = 1'b1;
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_operand
+    pass_select_t            select;
+    logic signed [1:0][19:0] x;
+    logic signed [1:0][23:0] y;
+
+    always_ff @(posedge clk) begin
+      select <= pass_next;
+    end
+
+    always_comb begin
+      x = '0;
+      y = '0;
+      if (select.rho_x) begin
+        x = x | {20'd0, 20'(reciprocal_rho[side])};
+      end
+      if (select.ratio_x) begin
+        x = x | {20'($signed(ratio[side][1])), 20'($signed(ratio[side][0]))};
+      end
+      for (int row = 0; row < 4; row++) begin
+        if (select.kappa_x[row]) begin
+          x = x | {wide_x(kappa[side][row][1]), wide_x(kappa[side][row][0])};
+        end
+        if (select.solution_x[row]) begin
+          x = x | solution[side][row];
+        end
+        if (select.coupling_y[row]) begin
+          y = y | {wide_y(coupling_current[row][1]), wide_y(coupling_current[row][0])};
+        end
+        if (select.coupling_y[4+row]) begin
+          y = y | {wide_y(coupling_next[row][1]), wide_y(coupling_next[row][0])};
+        end
+      end
+      if (select.from_solve) begin
+        x = solve_x[side];
+        y = solve_y[side];
+      end
+    end
+
+    assign lane_x[side]        = x;
+    assign lane_y[side]        = y;
+    assign lane_part[side]     = select.from_solve ? solve_part[side] : select.part;
+    assign lane_subtract[side] = select.from_solve ? solve_subtract[side] : select.subtract;
   end
 
   // lane pairs, one for each group in the passes and both for the solve
@@ -491,10 +562,10 @@ module iqc_solver_reduce (
       .rst_n        (rst_n),
       .issue        (lane_issue),
       .first_a      (lane_part[side] ? x_imag : x_real),
-      .first_b      (lane_y[0]),
+      .first_b      (lane_y[side][0]),
       .second_a     (lane_part[side] ? x_real : x_imag),
-      .second_b     (lane_y[1]),
-      .subtract     (lane_conjugate == lane_part[side]),
+      .second_b     (lane_y[side][1]),
+      .subtract     (lane_subtract[side]),
       .accumulate   (lane_accumulate),
       .shift        (lane_shift[side]),
       .tag_in       (TAG_BITS'(lane_tag)),
@@ -744,12 +815,10 @@ module iqc_solver_reduce (
     .rotate            (solve_rotate),
     .write_value       (solve_write),
     .issue             (solve_issue),
-    .first_x           (solve_first_x),
-    .second_x          (solve_second_x),
-    .shared_y          (solve_y),
-    .first_part        (solve_first_part),
-    .second_part       (solve_second_part),
-    .conjugate         (solve_conjugate),
+    .operand_x         (solve_x),
+    .operand_y         (solve_y),
+    .operand_part      (solve_part),
+    .operand_subtract  (solve_subtract),
     .first_shift       (solve_first_shift),
     .second_shift      (solve_second_shift),
     .tag               (solve_tag),
