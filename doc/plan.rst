@@ -512,28 +512,36 @@ requirement's figure of about 16,400 cycles at 4 multipliers counts one pass.
 
 The busiest unit after the array is the combining stage. In each stream step
 it makes 24 products (20 for the sums and 4 couplings) on four multipliers,
-which have 32 slots. A reduction unit follows one antenna behind. In a window
-of 32 cycles for each antenna it subtracts the previous antenna's reduced
-terms and adds this antenna's energies and transmit products, for both
-groups, and forms this antenna's kappa. That is 112 products for the two
-groups on four shared 24x25 multipliers with 128 slots, so the combining has
-8 multipliers against the 7 that the couplings need when rounded to 18 bits.
-The multipliers are 24 bits wide because the elimination uses them too.
+which have 32 slots. A reduction unit follows one antenna behind, with one
+lane pair of two 20x24 multipliers and one ring of 24 entries of 40 bits for
+each group of the pair. The ring turns one entry per cycle past its adder,
+and in each 32-cycle antenna window the lane pair forms, in ring order, the
+one value that each entry needs: this antenna's energy or transmit product
+less the previous antenna's reduced term, each a sum of two products. The
+rest of the window forms this antenna's kappa. That is 112 products for the
+two groups on four multipliers with 128 slots, so the combining has 8
+multipliers against the 7 that the couplings need when rounded to 18 bits.
+The lanes are 20x24 because the elimination uses them too.
 
 Two restoring reciprocals of 18 quotient bits, one for each group, give rA
-within the window (18 cycles). The reciprocal unit has two dividers, each
-giving both parts of a ratio in 15 cycles, and a queue of two entries. In
-pass 1 they give the two ratios of each antenna, and in pass 2 its two
-receive words, so each divider has one division for every 32-cycle antenna
-step. After pass 1 the two 4x4 solves of the pair run on the reduction
-unit's multipliers and reciprocals, before pass 2 uses their nu. In pass 2
-the multipliers form the corrections, 32 products for each antenna.
+within the window (18 cycles). The reciprocal unit's two dividers, each
+giving both parts of a ratio in 15 cycles, give the two ratios of each
+antenna in pass 1 and its two receive words in pass 2, one division per
+divider in every 32-cycle antenna step. After pass 1 the elimination of each
+group runs in its own ring, which turns once for every elimination step,
+with the 24-bit factors split in two halves over the lane pairs and the
+pivot reciprocals borrowed from the first group. In pass 2 the lanes form
+the corrections, 32 products for each antenna.
 
-A group pair takes 2,157 cycles between the write bursts of two pairs, 109
-more than its two passes of 1,024 cycles. The workload run
-measures 34,993 cycles from the last pilot tone to the first transmit word,
-against 43,868 in one 35.7 us symbol. Above 4 multipliers the stream step
-stays at 8 cycles, so 5 and 6 give the same frame.
+The elimination of a group takes 234 cycles, and 26 when the group falls
+back at once. A group pair whose groups fall back takes 2,201 cycles between
+the write bursts of two pairs. The workload run measures 35,710 cycles from
+the last pilot tone to the first transmit word, with one pair solving, and a
+frame in which every pair solves both groups takes about 35,710 + 15 x 2 x
+208 = 41,950 cycles, against 43,868 in one 35.7 us symbol. No testbench case
+puts pilots in more than one pair, so the last figure is computed from the
+measured solve and not simulated. Above 4 multipliers the stream step stays
+at 8 cycles, so 5 and 6 give the same frame.
 
 Frame end
 ~~~~~~~~~

@@ -2498,9 +2498,9 @@ module iqc_tb;
     step = stall_starts[link][seen] - first;
   endtask
 
-  // A group pair takes two passes of 32 antenna steps and its solves, 2,157 cycles at four
-  // multipliers, and writes its words in the second pass, so bursts of one link are that far apart.
-  localparam longint PAIR_CYCLES = 2157;
+  // The pairs after the first have no pilots and fall back, and such a pair takes 2,201 cycles
+  // between its write bursts and the next pair's, as the specification gives it.
+  localparam longint PAIR_CYCLES = 2201;
 
   function automatic int pair_of_burst(int link, longint first, longint step);
     return int'((first - frame_first_drop - 8 * (link - 1) * step + PAIR_CYCLES / 2) / PAIR_CYCLES);
