@@ -390,8 +390,6 @@ Open
 ----
 
 K6 and K9 above do not depend on the joint estimate and remain open. The
-joint estimate itself is over the top's cell limit: three designs of its RTL
-gave 55,344, 55,255 and 41,852 cells against 34,000, and the rings, the four
-multipliers that its rate needs, the reciprocals and the per-antenna operands
-alone come to about 11,100 cells above the rest of the top
+joint estimate is in the RTL, but its top does not route yet in the band of
+the outline fixed at the freeze, so the top is not laid out
 (``runs/joint_estimate.rst``).

@@ -543,6 +543,13 @@ puts pilots in more than one pair, so the last figure is computed from the
 measured solve and not simulated. Above 4 multipliers the stream step stays
 at 8 cycles, so 5 and 6 give the same frame.
 
+The joint estimate more than doubles the top's own logic: synthesis gives
+42,352 cells (11,605 registers) against 20,194 for the separate ratios at 2
+multipliers and 22,401 at 4. Of these the reduction unit is about 20,400,
+of which the rings, the four lane multipliers, the two reciprocals and the
+per-antenna operands are about 11,100. The sign-off limit is 51,000, 1.5
+times the top's planned setting of 34,000.
+
 Frame end
 ~~~~~~~~~
 

@@ -356,3 +356,30 @@ partition. ``--only design,bench`` of ``iqc_top`` passed unchanged (78 s).
 The partition testbench runs in continuous integration only through its bad
 case, so its pass on the real RTL is shown by the mutant check alone. It runs
 on the RTL only, where ``scan_out`` is checked to be 0.
+
+Mutants with the joint estimate
+-------------------------------
+
+With the joint estimate in the solver (commit 510ecd9), ``signoff run
+signoff/iqc_top.toml`` passed its mutant check with four survivors and the
+partition's with one (107, as above). The draw numbers moved with the design:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 684 s
+         note: survivor 22 (all): rtl/iqc_solver.sv:365: u_solver.pending_address[4] stuck at 1
+         note: survivor 27 (all): rtl/iqc_reset_sync.sv:11: u_group1.u_ring_reset.stage[0] stuck at 1
+         note: survivor 94 (control): rtl/iqc_ring_node.sv:150: 'rx_index == 3'd6' stuck at 0
+         note: survivor 105 (control): rtl/iqc_coef_bank.sv:113: bit 1 of ring_ahead inverted
+
+Survivors 27, 94 and 105 are the release run's top 20, 94 and 103, with the
+reasons given above. Survivor 22 is new and has no better test yet, so it is
+a listed miss. It sends a matrix write that waits for a solver read to the
+wrong half of the matrix SRAM. A write waits only when it meets one of the
+two read cycles at the end of a stream step. At four array multipliers a
+stream step is 8 ``clk`` cycles, exactly one ``ring_clk`` period of the
+testbench, so by reasoning on the testbench's clocks every ring write lands
+at the same phase of the step and none waits. A test needs a ring clock whose period is not a whole number of core
+cycles (the specification allows any phase, since the clocks are
+asynchronous), which the stall run's timing of its ring writes does not allow
+as it stands.

@@ -1,103 +1,117 @@
-Joint estimate, first RTL
+Joint estimate in the RTL
 =========================
 
-The joint estimate of the Solleret-IQC specification (Solver) was written as
-RTL in the top's solver: a reduction unit one antenna behind the
-combining stage, two 40-bit accumulator rings for the reduced systems of a
-group pair, a sequential elimination between the two passes, and the array at
-its planned four multipliers. It is not in the design, because its first
-synthesis is far over the top's cell limit.
+The solver computes the joint estimate of the Solleret-IQC specification
+(Solver): a reduction unit one antenna behind the combining stage, a ring of
+24 entries of 40 bits for each group's reduced system, the elimination run in
+the rings between the two passes, and the array at its planned four
+multipliers. Every word equals the reference model's, and the synthesized top
+is within the sign-off's size limit of 51,000 cells (1.5 times the setting of
+34,000), but it did not route in the band of the outline. Three designs were
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Commit
+     - Top cells
+     - Registers
+     - Synthesis estimate of the 814 ps clock
+   * - release 1.0, separate ratios, 2 array multipliers
+     - aac8aea
+     - 20,194
+     -
+     - met
+   * - release 1.0 logic at 4 array multipliers
+     -
+     - 22,401
+     -
+     -
+   * - first joint RTL, four shared 24x25 multipliers
+     - 30f3052
+     - 55,344
+     - 13,022
+     - missed by 92 ps
+   * - the same after an area pass
+     - 19509dc
+     - 55,255
+     - 13,024
+     - missed by 57 ps
+   * - reduction unit rebuilt around the rings, lane pairs of 20x24
+     - 4fe9433
+     - 41,852
+     - 11,509
+     - solver met, tone_out port path missed by 15 ps
+   * - the same with its operand selects decoded a cycle ahead
+     - 317e98b
+     - 42,360
+     - 11,605
+     - solver met, tone_out port path missed by 15 ps
+   * - sign-off limit (1.5 x the setting 'cells')
+     -
+     - 51,000
+     -
+     -
+
+The first design spent most of its cells in wide parallel logic: 9,640 in the
+elimination and about 10,900 in control and operand selection, against 4,606
+in the two rings. The third keeps the elimination in the rings, which turn
+once for each of its steps, and feeds the lanes from registers through narrow
+selects. Synthesized alone, its reduction unit is 20,360 cells: the
+elimination 4,492, the two lane pairs 2 x 3,105, the rings 2 x 1,081 and the
+reciprocals 2 x 666. The rings, the four multipliers that the rate needs, the
+two reciprocals that one antenna window needs and the per-antenna operands
+(couplings, kappa, ratios, energies, nu) come to about 11,100 cells before any
+sequencing, so with the rest of the top at about 20,600 cells no design of
+this arithmetic comes much below 34,000. The first design was over the size
+limit, and the third is 8,648 cells within it (sign-off's count, 42,352).
 
 Function
 --------
 
-Every receive and transmit word equalled the model's (``Top(joint=True)``) on
-the five cases of that document: imbalance at 0.2 and 0.1 on 3-tap channels,
-partial, saturation with image-heavy antennas, one enabled antenna and one
-channel for every antenna and stream. All twelve testbench runs passed in the
-simulator, and the sign-off command's checks passed at both levels on that
-RTL:
+At commit 317e98b every receive and transmit word equalled the model's on
+the five cases (imbalance at 0.2 and 0.1 on 3-tap channels, partial,
+saturation with image-heavy antennas, one enabled antenna, one channel for
+every antenna and stream), and all twelve testbench runs passed. A group's
+elimination takes 234 cycles (26 when it falls back at once), a pair that
+falls back 2,201 cycles, and the workload's frame 35,710 against 43,868. A
+frame in which every pair solves would take about 41,950 cycles; no case puts
+pilots in more than one pair, so that figure is computed. Twenty-two patched
+designs, six of them on the pass order, the fallback cause, the receive
+writes, the ratio reads and the ring clearing, each stopped on its assertion.
+
+Trial layout of the top
+-----------------------
+
+The third design (commit 28f37da, the same logic as 4fe9433) was placed with
+the reduction unit's flops held in a region of the band between the matrix
+SRAMs and the transmit SRAMs, by the data flow. Placement reached 78% of the
+core, and its slow corner showed 20 failing paths, worst -126.8 ps, all from
+the elimination's counters through the operand decode into the lanes:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 84 s
-   figures: bench_solve_cycles=34993 bench_tones_per_kcycle=1000 bench_tone_latency_cycles=9
-   PASS  coverage     3 of 3 items passed, 103 s
-   PASS  mutants      2 of 2 items passed, 358 s
-         note: survivor 97 (control): rtl/iqc_solver_hermitian.sv:501: the case match for
-         'if (result_tag[0]) begin' stuck at 1, in the logic of u_solver.u_reduce.u_hermitian.piece_high
+   Startpoint: u_solver.u_reduce.u_hermitian.position[2]$_DFFE_PP_
+   Endpoint: u_solver.u_reduce.g_lanes[0].u_lanes.u_first.multiplicand_q[13]$_DFF_P_
+                               -126.8   slack (VIOLATED)
 
-Twenty patched designs, four of them on the new pass order, fallback and
-write rules, each stopped on its assertion. A group pair took 2,157 cycles
-and the workload's frame 34,993 against 43,868.
-
-Synthesis
----------
+Commit 317e98b decodes those selects a cycle ahead, which was not placed
+again. The clock tree met setup (+7.4 ps) but global routing did not converge:
 
 .. code-block:: text
 
-   55344 cells, 13022 of them registers, area 12147.9; the clock of 814 ps is missed by 92 ps
+   Total          7016647       1664642           23.72%            36 / 25 / 48834
+   [WARNING GRT-9012] 12% of the die asks for more than detailed routing can fill,
+   up to 453% near (87.8, 319.2) um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Top's own logic
-     - Cells
-     - Registers
-   * - release 1.0, 2 array multipliers
-     - 20,194
-     -
-   * - release 1.0 at 4 array multipliers
-     - 22,401
-     -
-   * - joint estimate, first RTL
-     - 55,344
-     - 13,022
-   * - sign-off limit
-     - 34,000
-     -
-
-By register names the reduction unit holds about 6,420 flip-flops and the
-combining stage about 2,085, against about 1,900 bits that the two reduced
-systems need. Most of the rest are operand and result stages around four
-24x25 multipliers, which are that wide because the elimination shares them.
-The slowest path runs through the chain of the first reciprocal's remainder.
-
-Area pass
----------
-
-A second pass kept the structure and took the reciprocal's remainder compare
-apart. It moved the synthesis estimate from -92 ps to -57 ps but left the top
-at 55,255 cells. Synthesized alone, the units are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-   * - reduction unit, of which
-     - 34,652
-   * - elimination (4x4 solves)
-     - 9,640
-   * - four shared 24x25 multipliers with their adders
-     - 8,035
-   * - two accumulator rings
-     - 4,606
-   * - two reciprocals
-     - 1,436
-   * - control and operand selection
-     - about 10,900
-   * - combining stage
-     - 7,193
-   * - multiplier array at four multipliers
-     - 5,127
-
-Narrower multipliers would save 1,200 to 2,100 cells and fewer staging
-registers cost logic to hold timing, so the structure itself has to change:
-the elimination and the operand selection are wide parallel logic where a
-sequential datapath around the rings would do. The rings, about 1,920 bits of
-accumulator, and the four multipliers that the rate needs are the floor of any
-design of this arithmetic.
+The crowding sits at the region's west edge, where the combining stage's
+buses cross into the reduction unit. A region that reached the east edge left
+too little of the band for the rest (150% of the remaining area at global
+placement). The band of the outline fixed at the freeze holds the release 1.0
+logic at about 55% density, and twice as many cells do not fit it, so the
+band's placement must be redesigned within the outline (the east strip beside
+the band, the channel between the matrix SRAMs) before the top can route.
 
 Partition reused
 ----------------
@@ -115,12 +129,10 @@ another digest for a copy with one byte changed):
    dbab5436f2af17bc661bcfc917911c595be24c4322b903a314d481e10c3781a1  iqc_group.lef (both)
    8b74b7ff0bacd75a75ae8427c95486abb7cd9fe61934e69bee0d8f58c4b2987d  final.gds, dates zeroed (both)
 
-Not run and open
-----------------
+Not run
+-------
 
-No layout, netlist simulation or equivalence check was run on this RTL. A
-bench gap was seen: a reduced system left uncleared after the first group
-pair goes unnoticed, because every case puts pilots in one pair only. The next
-step is an area pass (narrow multipliers for the reduction, one operand stage,
-a reciprocal of two bits per cycle) with a case that spans several pairs,
-before the top is placed again.
+The top was not routed, so none of its layout checks, the flat timing, the
+clock tree and port budget checks, the scan shift simulation of the top or
+the release bars ran on this design. The equivalence of the top's netlist was
+not checked. No case exercises a frame in which every pair solves.
