@@ -174,6 +174,24 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 4,871
+   * - ``iqc_top``
+     - joint estimate at 28f37da, reduction unit in a region of the band
+     - global route, stopped on overflow
+     - -126.8 (placed), +7.4 (clock tree)
+     - -3,304 (placed)
+     - -10.9 (clock tree)
+     - 48,834
+     -
+     -
+   * - ``iqc_top``
+     - joint estimate at 510ecd9, no region, band logic allowed into the strips beside rows 1 and 2
+     - global route, stopped on overflow
+     - -31.3 (clock tree)
+     - -285.7 (clock tree)
+     - +2.3 (clock tree)
+     - 95,868
+     -
+     - 8,824 (placed, with taps)
 
 Records
 -------

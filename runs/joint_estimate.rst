@@ -108,10 +108,23 @@ again. The clock tree met setup (+7.4 ps) but global routing did not converge:
 The crowding sits at the region's west edge, where the combining stage's
 buses cross into the reduction unit. A region that reached the east edge left
 too little of the band for the rest (150% of the remaining area at global
-placement). The band of the outline fixed at the freeze holds the release 1.0
-logic at about 55% density, and twice as many cells do not fit it, so the
-band's placement must be redesigned within the outline (the east strip beside
-the band, the channel between the matrix SRAMs) before the top can route.
+placement). A third trial (commit 510ecd9, the selects decoded ahead) dropped the
+region and let the band's logic into the strips beside the two middle
+partitions. The clock tree stage reached -31.3 ps, but global routing left
+95,868 tracks of overflow, worst at (132.2, 385.3) um, at the east edge of
+``u_group2``, where only M7 crosses the partition.
+
+The area explains both. The placed top holds 8,824 um2 of cells with its
+taps, against 4,871 um2 of cells in the release run. The band between the
+two middle partitions is 157.7 x 87.5 um, and after its four SRAMs and
+their halos about 9,300 um2 of it takes cells, so the release logic filled
+about half of it and the joint estimate fills it almost whole before the
+clock tree and repair. At the 60% to 65% at which the release's band routed,
+the top's logic needs about 14,000 um2, which the band and the strips beside
+the middle partitions (about 6,000 um2 east and 2,000 um2 west) hold only if
+the wires between them can cross where the partitions leave M7 alone. The
+band's placement has to be redesigned for that, or the outline grown, before
+the top can route.
 
 Partition reused
 ----------------
