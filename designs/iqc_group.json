@@ -74,7 +74,8 @@
       "tests/cases/saturation",
       "tests/cases/partial",
       "tests/cases/single",
-      "tests/cases/equal"
+      "tests/cases/equal",
+      "tests/cases/spread"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",

@@ -19,6 +19,11 @@ MIRROR = (-TONES) % FFT_SIZE
 MIRROR = np.where(MIRROR >= FFT_SIZE // 2, MIRROR - FFT_SIZE, MIRROR) + FFT_SIZE // 2
 
 CASE_ORDER = [0, 0] + [k for magnitude in range(1, 128) for k in (magnitude, -magnitude)]
+# the same count of tones spread over every group pair: index i takes the magnitude
+# 128 (i mod 16) + 1 + i / 16, so each pair holds eight mirror pairs
+SPREAD_ORDER = [0, 0] + [
+    k for index in range(1, 128) for k in (128 * (index % 16) + 1 + index // 16, -(128 * (index % 16) + 1 + index // 16))
+]
 FULL_ORDER = [0, 0] + [k for magnitude in range(1, 2048) for k in (magnitude, -magnitude)] + [-2048, -2048]
 
 

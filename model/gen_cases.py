@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from channel import CASE_ORDER, Channel, link_tones, pilot_symbol, qpsk_symbol
+from channel import CASE_ORDER, SPREAD_ORDER, Channel, link_tones, pilot_symbol, qpsk_symbol
 from iqc_model import (
     GROUPS,
     PARTITIONS,
@@ -67,6 +67,14 @@ CASES = {
         enable=[0xFF, 0xFF, 0xFF, 0xFF],
         matrix="identity",
     ),
+    "spread": dict(
+        description="receive and transmit imbalance up to 0.2 and 0.1, pilots in every group pair, so that every pair solves",
+        data_seed=1016,
+        channel=lambda: Channel(seed=16, rx_imbalance=0.2, tx_imbalance=0.1, taps=3),
+        enable=[0xFF, 0xFF, 0xFF, 0xFF],
+        matrix="refined",
+        order=SPREAD_ORDER,
+    ),
     "partial": dict(
         description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
         data_seed=1013,
@@ -87,8 +95,8 @@ def stream_matrix(stream, pairs):
     return entries
 
 
-def case_matrices(kind):
-    pairs = correlated_pairs(CASE_ORDER)
+def case_matrices(kind, order):
+    pairs = correlated_pairs(order)
     matrices = []
     for stream in range(STREAMS):
         for group in range(GROUPS):
@@ -110,15 +118,16 @@ def run_case(name):
     data_samples = channel.samples(qpsk_symbol(np.random.default_rng(case["data_seed"])))
 
     top = Top()
-    matrices = case_matrices(case["matrix"])
+    order = case.get("order", CASE_ORDER)
+    matrices = case_matrices(case["matrix"], order)
     for index, entries in enumerate(matrices):
         top.write_matrix(index, entries)
     for partition, mask in zip(top.partitions, case["enable"]):
         partition.set_enable(mask)
     top.solver_enable = True
 
-    pilot_tones = [link_tones(pilot_samples, link, CASE_ORDER, True) for link in range(PARTITIONS)]
-    data_tones = [link_tones(data_samples, link, CASE_ORDER, False) for link in range(PARTITIONS)]
+    pilot_tones = [link_tones(pilot_samples, link, order, True) for link in range(PARTITIONS)]
+    data_tones = [link_tones(data_samples, link, order, False) for link in range(PARTITIONS)]
 
     # one symbol in pass-through puts every antenna in step
     for partition, tones in zip(top.partitions, data_tones):

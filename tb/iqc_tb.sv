@@ -217,9 +217,25 @@ module iqc_tb;
   logic [63:0]  case_tx_words [128];
   bit           case_loaded;
 
+  // The spread case puts its pilots in every group pair, with the tone of index i at magnitude
+  // 128 (i mod 16) + 1 + i / 16, so that every pair of the frame solves.
+  bit spread_order;
+
+  function automatic logic [11:0] spread_tone_at(int position);
+    int index;
+    int magnitude;
+    index = position / 2;
+    if (index == 0) begin
+      return 12'd0;
+    end
+    magnitude = 128 * (index % 16) + 1 + index / 16;
+    return position % 2 == 1 ? 12'(-magnitude) : 12'(magnitude);
+  endfunction
+
   task automatic load_case(string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
+    spread_order = (name == "spread");
     case_tones[CASE_TONES - 1] = 32'hDEAD_BEEF;
     case_data[CASE_TONES - 1] = 32'hDEAD_BEEF;
     case_data_out[CASE_TONES - 1] = 32'hDEAD_BEEF;
@@ -1390,7 +1406,7 @@ module iqc_tb;
   function automatic stimulus_t make_tone(int link, int antenna, int position, int kind, bit pilot);
     stimulus_t item;
     item.antenna = 3'(antenna);
-    item.tone = tone_at(position);
+    item.tone = spread_order ? spread_tone_at(position) : tone_at(position);
     item.pilot = pilot;
     item.last = position == SYMBOL_TONES - 1;
     item.gap = '0;
@@ -2240,6 +2256,7 @@ module iqc_tb;
 
   task automatic test_case_frame(string name, logic [7:0] mask0, logic [7:0] mask1, logic [7:0] mask2,
                                  logic [7:0] mask3, bit second_frame);
+    longint last_pilot;
     next_scenario();
     load_case(name);
     power_on();
@@ -2256,6 +2273,20 @@ module iqc_tb;
     check_case_frame_words();
     for (int link = 0; link < LINKS; link++) begin
       check_banks(link);
+    end
+
+    // with every pair solving, the frame is at its longest
+    if (name == "spread") begin
+      last_pilot = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        if (mark_cycle[link] > last_pilot) begin
+          last_pilot = mark_cycle[link];
+        end
+      end
+      $display("FIGURE solve_cycles %0d", stream_first_cycle - last_pilot);
+      if (streams_started == 0 || stream_first_cycle - last_pilot > 43868) begin
+        fail($sformatf("solve_cycles %0d over the limit of 43,868 with every pair solving", stream_first_cycle - last_pilot));
+      end
     end
 
     // a second collection of the same pilots, after the crossbar has read every partition, gives the same words
@@ -3403,7 +3434,10 @@ module iqc_tb;
       end
       "matrix_during_frame": test_matrix_during_frame();
       "commit_mid_symbol": test_commit_mid_symbol();
-      "imbalance": test_case_frame("imbalance", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 1);
+      "imbalance": begin
+        test_case_frame("imbalance", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 1);
+        test_case_frame("spread", 8'hFF, 8'hFF, 8'hFF, 8'hFF, 0);
+      end
       "partial": begin
         test_case_frame("partial", 8'hFF, 8'hFF, 8'hFF, 8'h00, 0);
         test_case_frame("single", 8'h01, 8'h00, 8'h00, 8'h00, 0);
