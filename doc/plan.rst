@@ -536,11 +536,9 @@ the corrections, 32 products for each antenna.
 The elimination of a group takes 234 cycles, and 26 when the group falls
 back at once. A group pair whose groups fall back takes 2,201 cycles between
 the write bursts of two pairs. The workload run measures 35,710 cycles from
-the last pilot tone to the first transmit word, with one pair solving, and a
-frame in which every pair solves both groups takes about 35,710 + 15 x 2 x
-208 = 41,950 cycles, against 43,868 in one 35.7 us symbol. No testbench case
-puts pilots in more than one pair, so the last figure is computed from the
-measured solve and not simulated. Above 4 multipliers the stream step stays
+the last pilot tone to the first transmit word, with one pair solving, and
+the spread case, in which every pair solves both groups, 41,956 cycles,
+against 43,868 in one 35.7 us symbol. Above 4 multipliers the stream step stays
 at 8 cycles, so 5 and 6 give the same frame.
 
 The joint estimate more than doubles the top's own logic: synthesis gives

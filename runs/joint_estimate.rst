@@ -71,13 +71,19 @@ Function
 --------
 
 At commit 317e98b every receive and transmit word equalled the model's on
-the five cases (imbalance at 0.2 and 0.1 on 3-tap channels, partial,
-saturation with image-heavy antennas, one enabled antenna, one channel for
-every antenna and stream), and all twelve testbench runs passed. A group's
+the six cases (imbalance at 0.2 and 0.1 on 3-tap channels, spread over every
+group pair, partial, saturation with image-heavy antennas, one enabled
+antenna, one channel for every antenna and stream), and all twelve testbench
+runs passed. A group's
 elimination takes 234 cycles (26 when it falls back at once), a pair that
-falls back 2,201 cycles, and the workload's frame 35,710 against 43,868. A
-frame in which every pair solves would take about 41,950 cycles; no case puts
-pilots in more than one pair, so that figure is computed. Twenty-two patched
+falls back 2,201 cycles, and the workload's frame 35,710 against 43,868. The
+spread case puts its pilots in every group pair, so every pair solves; its
+frame takes 41,956 cycles, and its words too match the model's. It was added
+after the first four cases, which touch one pair only, and on its first run it
+failed: the testbench loaded the matrices of groups 0 and 31 alone, so the
+later pairs solved with the identity matrices left by an earlier scenario.
+Loading every group's matrix for that case made it pass, with no change to
+the RTL. Twenty-two patched
 designs, six of them on the pass order, the fallback cause, the receive
 writes, the ratio reads and the ring clearing, each stopped on its assertion.
 
@@ -148,4 +154,4 @@ Not run
 The top was not routed, so none of its layout checks, the flat timing, the
 clock tree and port budget checks, the scan shift simulation of the top or
 the release bars ran on this design. The equivalence of the top's netlist was
-not checked. No case exercises a frame in which every pair solves.
+not checked.

@@ -1328,12 +1328,16 @@ module iqc_tb;
     matrix_data_shadow[7] = word[255:224];
   endtask
 
-  // the case symbols touch groups 0 and 31 only, so only their matrices matter. The higher streams go
-  // first, so that a write to one matrix macro that also lands in the other shows.
+  // The case symbols touch groups 0 and 31 only, so only their matrices matter, except in the spread
+  // case, which touches every group. The higher streams go first, so that a write to one matrix macro
+  // that also lands in the other shows.
   task automatic load_case_matrices();
     for (int stream = 3; stream >= 0; stream--) begin
-      write_matrix(stream * 32, case_matrix[stream * 32]);
-      write_matrix(stream * 32 + 31, case_matrix[stream * 32 + 31]);
+      for (int group = 0; group < 32; group++) begin
+        if (spread_order || group == 0 || group == 31) begin
+          write_matrix(stream * 32 + group, case_matrix[stream * 32 + group]);
+        end
+      end
     end
   endtask
 
