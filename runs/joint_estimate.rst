@@ -87,6 +87,10 @@ the RTL. Twenty-two patched
 designs, six of them on the pass order, the fallback cause, the receive
 writes, the ratio reads and the ring clearing, each stopped on its assertion.
 
+The equivalence check proved the top's synthesized netlist (RTL of 317e98b)
+equal to its RTL with the scan enable held low, with registers free rather
+than paired one to one (its log lines are in ``tools/logs``).
+
 Trial layout of the top
 -----------------------
 
@@ -153,5 +157,4 @@ Not run
 
 The top was not routed, so none of its layout checks, the flat timing, the
 clock tree and port budget checks, the scan shift simulation of the top or
-the release bars ran on this design. The equivalence of the top's netlist was
-not checked.
+the release bars ran on this design.
