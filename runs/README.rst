@@ -192,6 +192,15 @@ area without fillers, taps and macros.
      - 95,868
      -
      - 8,824 (placed, with taps)
+   * - ``iqc_top``
+     - joint estimate at f963b6b, reduction unit in the east strip beside the band and the middle partitions
+     - global route, stopped on overflow
+     - -62.1 (clock tree)
+     - -5,698.4 (clock tree)
+     - +1.4 (clock tree)
+     - 228,643
+     -
+     -
 
 Records
 -------

@@ -124,7 +124,14 @@ partitions. The clock tree stage reached -31.3 ps, but global routing left
 95,868 tracks of overflow, worst at (132.2, 385.3) um, at the east edge of
 ``u_group2``, where only M7 crosses the partition.
 
-The area explains both. The placed top holds 8,824 um2 of cells with its
+A fourth trial (commit f963b6b) kept the band for the rest of the top and
+held the reduction unit in the east strip beside the band and the two middle
+partitions, 23 um wide and 341 um tall. The clock tree stage reached -62.1 ps
+and global routing left 228,643 tracks of overflow, worst at the corner of
+``u_group1`` where the strip meets the band, which every wire between the
+reduction unit and the band must pass.
+
+The area explains all three. The placed top holds 8,824 um2 of cells with its
 taps, against 4,871 um2 of cells in the release run. The band between the
 two middle partitions is 157.7 x 87.5 um, and after its four SRAMs and
 their halos about 9,300 um2 of it takes cells, so the release logic filled
@@ -132,9 +139,11 @@ about half of it and the joint estimate fills it almost whole before the
 clock tree and repair. At the 60% to 65% at which the release's band routed,
 the top's logic needs about 14,000 um2, which the band and the strips beside
 the middle partitions (about 6,000 um2 east and 2,000 um2 west) hold only if
-the wires between them can cross where the partitions leave M7 alone. The
-band's placement has to be redesigned for that, or the outline grown, before
-the top can route.
+the wires between them can cross where the partitions leave M7 alone, and
+the trials show that they cannot. Three placements within the outline have
+failed, the best with 48,834 tracks of overflow, so the top needs a larger
+band, which moves the outline's die area goal, or an estimate with fewer
+cells.
 
 Partition reused
 ----------------
