@@ -373,13 +373,14 @@ partition's with one (107, as above). The draw numbers moved with the design:
          note: survivor 105 (control): rtl/iqc_coef_bank.sv:113: bit 1 of ring_ahead inverted
 
 Survivors 27, 94 and 105 are the release run's top 20, 94 and 103, with the
-reasons given above. Survivor 22 is new and has no better test yet, so it is
-a listed miss. It sends a matrix write that waits for a solver read to the
-wrong half of the matrix SRAM. A write waits only when it meets one of the
-two read cycles at the end of a stream step. At four array multipliers a
-stream step is 8 ``clk`` cycles, exactly one ``ring_clk`` period of the
-testbench, so by reasoning on the testbench's clocks every ring write lands
-at the same phase of the step and none waits. A test needs a ring clock whose period is not a whole number of core
-cycles (the specification allows any phase, since the clocks are
-asynchronous), which the stall run's timing of its ring writes does not allow
-as it stands.
+reasons given above. Survivor 22 sends a matrix write that waits for a solver
+read to the wrong half of the matrix SRAM. A write waits only when it meets
+one of the two read cycles at the end of a stream step, and at four array
+multipliers a stream step is 8 ``clk`` cycles, exactly one ``ring_clk``
+period of the testbench, so every ring write landed at the same phase of the
+step and none waited. The matrix-during-frame run now repeats writes to group
+15, which no pilot touches, with the ring clock slipped by an eighth of its
+period each time; some wait, and a waiting write sent to group 31 instead
+spoils the next frame's words. On a copy of the RTL with that bit held at 1
+the run fails (``link 0 antenna 7 tone 1: output 3cf47fff, expected 64fb678f
+before or 57986635 after the bank switch``), and it passes on the design.

@@ -2191,6 +2191,19 @@ module iqc_tb;
       ring_expect(hop_of_link(stream), REG_NODE_ID, 32'hFFFF_FFFF, GROUP_NODE_ID, "NODE_ID during the frame");
       write_matrix(stream * 32 + 31, '0);
     end
+
+    // A stream step is exactly one ring_clk period, so every ring write would land at one phase of
+    // it. Writes to group 15, which no pilot touches, are repeated with the ring clock slipped by an
+    // eighth of its period each time, so that some meet the solver's matrix reads and wait. A waiting
+    // write that went to group 31 instead would show in the next frame.
+    for (int slip = 0; slip < 8; slip++) begin
+      ring_period_ns = 6.5104 * 1.0125;
+      repeat (10) @(posedge ring_clk);
+      ring_period_ns = 6.5104;
+      for (int stream = 0; stream < 4; stream++) begin
+        write_matrix(stream * 32 + 15, {stimulus_word(), {7{32'h0123_4567}}});
+      end
+    end
     ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'h0000_0001, 32'h0000_0001, "SOLVER_STATUS after the writes");
 
     // words of groups that no pilot touched change nothing
