@@ -384,3 +384,5 @@ period each time; some wait, and a waiting write sent to group 31 instead
 spoils the next frame's words. On a copy of the RTL with that bit held at 1
 the run fails (``link 0 antenna 7 tone 1: output 3cf47fff, expected 64fb678f
 before or 57986635 after the bank switch``), and it passes on the design.
+The top's mutant check at c855d7f then caught it and left 27, 94 and 105 (29 of
+30, 18 of 20).
