@@ -171,7 +171,7 @@ nothing and leaves the frame as it is:
        pilot generator (60 generic gates against 28)
      - 8 multiplies and about 28 additions per antenna step, 32 loaded
        constants
-   * - solve frame with 2 multipliers
+   * - solve frame with 2 multipliers and the separate ratios
      - 32,848 cycles, unchanged
      - 34,896 cycles on the array, or two more multipliers
    * - words moved by a quarter turn of flat channels without imbalance
