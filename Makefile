@@ -27,7 +27,7 @@ SCAN := flow/scan_procs.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-group synth-top floorplan-group place-group cts-group route-group final-group abstract-group \
-  floorplan-top place-top cts-top route-top final-top signoff-group signoff-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad early-group \
+  floorplan-top place-top cts-top route-top final-top signoff-group signoff-top ci-flow floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-bad-top early-group \
   early-top pictures pictures-routed clean-flow
 
 all: final-top
@@ -133,7 +133,7 @@ $(eval $(call key_rule,$(TOP)/1_floorplan.key,$(TOP)/synth.v $(GROUP)/abstract.k
 $(eval $(call key_rule,$(TOP)/2_scan_swap.key,$(TOP)/1_floorplan.key $(TOP_SETTINGS) $(SCAN) flow/scan_swap.tcl))
 $(eval $(call key_rule,$(TOP)/3_pdn.key,$(TOP)/2_scan_swap.key $(TOP_SETTINGS) flow/pdn_top.tcl))
 $(eval $(call key_rule,$(TOP)/4_scan_stitch.key,$(TOP)/3_pdn.key $(TOP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
-$(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl))
+$(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl flow/place_top.tcl))
 $(eval $(call key_rule,$(TOP)/6_cts.key,$(TOP)/5_place.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/cts_top.tcl))
 $(eval $(call key_rule,$(TOP)/8_route.key,$(TOP)/6_cts.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/route.tcl))
 $(eval $(call key_rule,$(TOP)/9_eco.key,$(TOP)/8_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/eco.tcl))
@@ -151,7 +151,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.key $(TOP)/2_scan_swap.odb
 $(TOP)/4_scan_stitch.odb: $(TOP)/4_scan_stitch.key $(TOP)/3_pdn.odb
 	$(call run_stage,scan_stitch,4_scan_stitch)
 $(TOP)/5_place.odb: $(TOP)/5_place.key $(TOP)/4_scan_stitch.odb
-	$(call run_stage,place,5_place)
+	$(call run_stage,place_top,5_place)
 $(TOP)/6_cts.odb: $(TOP)/6_cts.key $(TOP)/5_place.odb
 	$(call run_stage,cts_top,6_cts)
 $(TOP)/8_route.odb: $(TOP)/8_route.key $(TOP)/6_cts.odb
@@ -198,6 +198,21 @@ floorplan-check-bad: $(GROUP)/5_place.odb
 	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .tcl); check=$${name%%-*}; log=$(GROUP)/logs/case_$$name.log; \
 	  if FLOORPLAN_CASE=$$case FLOW_LEVEL=group FLOW_OUT=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$check " $$log; then \
+	    echo "$$name: $$check did not fail, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$name: $$(grep "^FAIL $$check " $$log)"; \
+	done
+
+# the same for the placed top, whose cases break the band's own rules
+FLOORPLAN_TOP_CASES := $(sort $(wildcard tests/cases/floorplan_top/*.tcl))
+
+floorplan-check-bad-top: $(TOP)/5_place.odb
+	@for case in $(FLOORPLAN_TOP_CASES); do \
+	  name=$$(basename $$case .tcl); check=$${name%%-*}; log=$(TOP)/logs/case_$$name.log; \
+	  if FLOORPLAN_CASE=$$case FLOW_LEVEL=top FLOW_OUT=$(TOP) FLOW_PARTITION=$(GROUP) $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$name: the check passed a bad input"; exit 1; \
 	  fi; \
 	  if ! grep -q "^FAIL $$check " $$log; then \

@@ -42,18 +42,18 @@ foreach name $partitions y $row_y orientation $row_orientations {
 set band_bottom [expr {[lindex $row_y 1] + $side}]
 set band_top [lindex $row_y 2]
 
-# matrix SRAMs at the west end of the band, pins facing the channel between them
+# matrix SRAMs stacked at the west end of the band, pins facing the band's logic
 set matrix [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $matrix_master"] {get_full_name $cell}]]
 lassign [master_size $matrix_master] width height
-set matrix_y [expr {$band_bottom + $partition_halo + $macro_halo}]
-place_macro -macro_name [lindex $matrix 0] -location [list $west_strip $matrix_y] -orientation MY
+place_macro -macro_name [lindex $matrix 0] \
+  -location [list $west_strip [expr {$band_bottom + $partition_halo + $macro_halo}]] -orientation MY
 place_macro -macro_name [lindex $matrix 1] \
-  -location [list [expr {$west_strip + $width + $matrix_channel}] $matrix_y] -orientation R0
+  -location [list $west_strip [expr {$band_top - $partition_halo - $macro_halo - $height}]] -orientation MY
 
-# transmit coefficient SRAMs stacked at the east end of the band, pins to the west
+# transmit coefficient SRAMs stacked at the east edge of the band, beside the tx_coef pins
 set transmit [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $transmit_master"] {get_full_name $cell}]]
 lassign [master_size $transmit_master] width height
-set transmit_x [expr {$west_strip + $side - $width}]
+set transmit_x [expr {$die_width - $core_margin - $macro_halo - $width}]
 set middle [expr {($band_bottom + $band_top) / 2.0}]
 place_macro -macro_name [lindex $transmit 0] \
   -location [list $transmit_x [expr {$middle - $transmit_gap / 2.0 - $height}]] -orientation R0
@@ -73,9 +73,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # The strips and channels beside the partitions carry the clock trunk, the links
 # between rows and the buses of rows 0 and 3. Soft blockages keep the band's logic
-# out of them and still let the repair buffers of those long nets land there.
-create_blockage -region [list 0 0 $die_width $band_bottom] -soft
-create_blockage -region [list 0 $band_top $die_width $die_height] -soft
+# out of them and still let the repair buffers of those long nets land there. The
+# east strip is left open for strip_opening um beside the band.
+set strip_x [expr {$west_strip + $side + $partition_halo}]
+set lower_edge [expr {$band_bottom - $strip_opening}]
+set upper_edge [expr {$band_top + $strip_opening}]
+create_blockage -region [list 0 0 $die_width $lower_edge] -soft
+create_blockage -region [list 0 $upper_edge $die_width $die_height] -soft
+if {$strip_opening > 0} {
+  create_blockage -region [list 0 $lower_edge $strip_x $band_bottom] -soft
+  create_blockage -region [list 0 $band_top $strip_x $upper_edge] -soft
+}
 
 # pins
 proc port_names {args} {

@@ -44,67 +44,85 @@ pdngen
 
 supply_check
 
-# The reduction unit and its elimination take the combining stage's sums and return words to the
-# crossbar and the transmit SRAMs, so their flops are held in the band between the matrix SRAMs
-# and the transmit SRAMs. This is done here and not at the floorplan, because the scan swap makes
-# new flops.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set matrix_box {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $matrix_master} {
-    set box [$inst getBBox]
-    if {$matrix_box eq {}} {
-      set matrix_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $matrix_box x0 y0 x1 y1
-      set matrix_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+# The reduction unit and its elimination take the combining stage's sums, which follow the
+# array beside the matrix SRAMs, and return words to the crossbar and the transmit SRAMs at the
+# east end, so their cells are held in a region across the middle of the band. This is done here
+# and not at the floorplan, because the scan swap makes new flops.
+if {$reduction_region ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set matrix_box {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $matrix_master} {
+      set box [$inst getBBox]
+      if {$matrix_box eq {}} {
+        set matrix_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $matrix_box x0 y0 x1 y1
+        set matrix_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
     }
   }
-}
-if {$matrix_box eq {}} {
-  error "no $matrix_master placed"
-}
-set transmit_west {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $transmit_master} {
-    set x [[$inst getBBox] xMin]
-    set transmit_west [expr {$transmit_west eq {} ? $x : min($transmit_west, $x)}]
+  if {$matrix_box eq {}} {
+    error "no $matrix_master placed"
   }
-}
-if {$transmit_west eq {}} {
-  error "no $transmit_master placed"
-}
-lassign $matrix_box matrix_west matrix_south matrix_east matrix_north
-set band_bottom 0
-set band_top [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    continue
+  set transmit_west {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $transmit_master} {
+      set x [[$inst getBBox] xMin]
+      set transmit_west [expr {$transmit_west eq {} ? $x : min($transmit_west, $x)}]
+    }
   }
-  set box [$inst getBBox]
-  if {[$box yMax] <= $matrix_south} {
-    set band_bottom [expr {max($band_bottom, [$box yMax])}]
-  } elseif {[$box yMin] >= $matrix_north} {
-    set band_top [expr {min($band_top, [$box yMin])}]
+  if {$transmit_west eq {}} {
+    error "no $transmit_master placed"
   }
-}
-set halo [expr {int($partition_halo * $dbu)}]
-set region [odb::dbRegion_create $block $reduction_region]
-odb::dbBox_create $region [expr {$matrix_east + int($macro_halo * $dbu)}] [expr {$band_bottom + $halo}] \
-  [expr {$transmit_west - int($macro_halo * $dbu)}] [expr {$band_top - $halo}]
-$region setRegionType INCLUSIVE
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match $reduction_pattern [$inst getName]]} {
+  lassign $matrix_box matrix_west matrix_south matrix_east matrix_north
+  set band_bottom 0
+  set band_top [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $matrix_south} {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } elseif {[$box yMin] >= $matrix_north} {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    }
+  }
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $reduction_pattern [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no instance matches $reduction_pattern"
+  }
+
+  # the region spans the band's height, its width set by the cells' area at the region's density
+  set halo [expr {int($partition_halo * $dbu)}]
+  set bottom [expr {$band_bottom + $halo}]
+  set top [expr {$band_top - $halo}]
+  set width [expr {int($member_area / $reduction_density / ($top - $bottom))}]
+  set free_west [expr {$matrix_east + int($macro_halo * $dbu)}]
+  set free_east [expr {$transmit_west - int($macro_halo * $dbu)}]
+  set center [expr {$free_west + $reduction_center * ($free_east - $free_west)}]
+  set west [expr {max($free_west, int($center - $width / 2))}]
+  set east [expr {min($free_east, $west + $width)}]
+  set region [odb::dbRegion_create $block $reduction_region]
+  odb::dbBox_create $region $west $bottom $east $top
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
     $region addInst $inst
-    incr members
   }
+  puts [format "region %s: %d instances, %.0f um2 of cells in %.1f x %.1f um from x = %.1f um" $reduction_region \
+    [llength $members] [expr {$member_area / $dbu / $dbu}] [expr {double($east - $west) / $dbu}] \
+    [expr {double($top - $bottom) / $dbu}] [expr {double($west) / $dbu}]]
 }
-if {$members == 0} {
-  error "no instance matches $reduction_pattern"
-}
-puts "region $reduction_region: $members instances"
 
 save_stage 3_pdn

@@ -19,27 +19,32 @@ foreach master $macro_masters {
 set core_margin 1.08
 set west_strip 8.0
 set east_strip 25.0
-set south_strip 8.0
+set south_strip 3.8
 set north_strip 3.08
-set row_channel 10.0
+set row_channel 4.0
 set channel_limit 12.0
-set band_height 87.48
+set band_height 103.68
 set row_orientations {R0 R0 MX MX}
 set utilization_range {0.60 0.80}
 
 # band macros
 set matrix_master fakeram7_64x256
 set transmit_master fakeram7_128x64
-set matrix_channel 16.0
 set transmit_gap 2.0
 set macro_halo 2.0
 set partition_halo 2.0
-set facing_pairs [list matrix $matrix_master]
+set facing_pairs {}
+set facing_sides [list matrix $matrix_master east transmit $transmit_master west]
 set macro_edges {}
+set strip_opening 0.0
 
-# reduction unit and elimination, placed by the data flow
-set reduction_region solver_reduction
+# A region for the reduction unit's flops is closed to every other cell, and with one the
+# band's global route overflowed, so the unit is placed by wire length between the array
+# and the crossbar. A region name turns it on.
+set reduction_region ""
 set reduction_pattern {u_solver.u_reduce.*}
+set reduction_density 0.75
+set reduction_center 0.6
 
 # rows and taps
 set tap_distance 25
@@ -79,6 +84,7 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.6
+set place_routability 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -162,6 +162,24 @@ foreach {role master} $facing_pairs {
   }
   lappend checked "$role [$west getOrient]/[$east getOrient]"
 }
+if {[info exists facing_sides]} {
+  foreach {role master side} $facing_sides {
+    set count 0
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      incr count
+      if {[pin_side $inst] ne $side} {
+        lappend problems "$role: pins of [$inst getName] face [pin_side $inst], planned $side"
+      }
+    }
+    if {$count == 0} {
+      lappend problems "$role: no $master"
+    }
+    lappend checked "$role $side"
+  }
+}
 foreach {role side distance} $macro_edges {
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne [dict get $facing_pairs $role]} {

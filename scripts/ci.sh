@@ -35,7 +35,7 @@ step() {
     step flow make ci-flow
     step equivalence make equivalence-group
     step early make early-ci
-    step floorplan_top make floorplan-check-top
+    step floorplan_top make floorplan-check-top floorplan-check-bad-top
 } &
 wait
 
