@@ -125,6 +125,11 @@ set macros {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   dict set macros [get_full_name $cell] 1
 }
+# The timer finds arrivals only when a report asks for them, and a pin read before
+# that gives an infinite time, so the whole design is timed first.
+report_worst_slack -max
+report_worst_slack -min
+
 set means {}
 foreach clock {clk ring_clk} {
   set sums {}
@@ -155,7 +160,8 @@ proc pin_time {pin property} {
   set values {}
   foreach edge {rise fall} {
     set value [get_property $pin ${property}_$edge]
-    if {[string is double -strict $value]} {
+    # an unreached pin reads as an infinite time, which is no measurement
+    if {[string is double -strict $value] && abs($value) < 1e30} {
       lappend values $value
     }
   }
