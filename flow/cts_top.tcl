@@ -174,6 +174,29 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
+# The partition's input budget leaves the top 163 ps from a scan_in pin to the pin of
+# u_group0, a run of about 125 um up the west strip, but the partition's view counts its own
+# short path inside and leaves the top's timing some 80 ps of slack there, so no repair
+# strengthens the run. Its repeaters become strong buffers here to keep the budget.
+set strong_master [[ord::get_db] findMaster $scan_input_buffer]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong_master
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -106,8 +106,45 @@ set cts_options {
   max_skew 30
 }
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set scan_input_buffer BUFx6f_ASAP7_75t_SL
 set setup_margin 5
 set hold_margin 10
+# The partitions' output budgets leave the top no hold time past a partition's mean register
+# clock, but a partition output changes 38 to 48 ps after that clock at FF (10th to 90th
+# percentile in flat timing: clock to output and the wire to the pin), which the top's own hold
+# check counts, in the view's 150 ps from the clk pin. So the hold repair of the routing stage
+# first runs with the partitions' arcs scaled from the SDC's early 0.95 to 0.62, about 50 ps
+# earlier, which holds every path from a partition output to its budget. The top's output
+# ports are left out, since their budget is the detector's and a padded tone_out path would
+# lose setup.
+set port_hold_margins {partition_output_derate 0.62 left_out {tone_out_* tone_in_ready}}
+
+proc shift_port_hold {margins common} {
+  global partition_master
+  set partitions [get_cells -filter "ref_name == $partition_master"]
+  set kept {}
+  foreach partition $partitions {
+    foreach pattern [dict get $margins left_out] {
+      foreach pin [get_pins -quiet [get_full_name $partition]/$pattern] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+          lappend kept $net
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach net [get_nets -quiet -of_objects $port] {
+      lappend kept $net
+    }
+  }
+  set_dont_touch $kept
+  set_timing_derate -early -cell_delay [dict get $margins partition_output_derate] $partitions
+  repair_timing -hold -hold_margin $common
+  unset_dont_touch $kept
+  unset_timing_derate
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2}
