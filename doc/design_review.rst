@@ -390,6 +390,5 @@ Open
 ----
 
 K6 and K9 above do not depend on the joint estimate and remain open. The
-joint estimate is in the RTL, but its top does not route yet in the band of
-the outline fixed at the freeze, so the top is not laid out
-(``runs/joint_estimate.rst``).
+top with the joint estimate is laid out in a band redesigned within the same
+outline (``runs/joint_estimate.rst``).

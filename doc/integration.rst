@@ -25,16 +25,16 @@ four SRAMs fill a band between rows 1 and 2.
      - y (um)
    * - ``u_group0``, R0
      - 8.0 to 134.9
-     - 8.016 to 134.916
+     - 3.84 to 130.74
    * - ``u_group1``, R0
      - 8.0 to 134.9
-     - 144.912 to 271.812
+     - 134.736 to 261.636
    * - band
      - 1.08 to 158.82
-     - 271.812 to 359.316
+     - 261.636 to 365.316
    * - ``u_group2``, MX
      - 8.0 to 134.9
-     - 359.316 to 486.216
+     - 365.316 to 492.216
    * - ``u_group3``, MX
      - 8.0 to 134.9
      - 496.212 to 623.112
@@ -65,82 +65,82 @@ own partition.
      - 51
      - west
      - M4, M6
-     - y = 50.69 to 69.53
+     - y = 46.48 to 65.30
    * - ``tone_in1_*``
      - 51
      - west
      - M4, M6
-     - y = 187.58 to 206.37
+     - y = 177.42 to 196.24
    * - ``tone_in2_*``
      - 51
      - west
      - M4, M6
-     - y = 424.70 to 443.54
+     - y = 430.76 to 449.55
    * - ``tone_in3_*``
      - 51
      - west
      - M4, M6
-     - y = 561.66 to 580.44
+     - y = 561.68 to 580.43
    * - ``tone_out0_*``
      - 51
      - east
      - M4, M6
-     - y = 96.00 to 100.15
+     - y = 91.79 to 96.01
    * - ``tone_out1_*``
      - 51
      - east
      - M4, M6
-     - y = 232.83 to 237.09
+     - y = 222.73 to 226.86
    * - ``tx_coef_*``
      - 73
      - east
      - M4, M6
-     - y = 307.97 to 319.13
+     - y = 274.70 to 300.11
    * - ``tone_out2_*``
      - 51
      - east
      - M4, M6
-     - y = 393.98 to 398.24
+     - y = 400.04 to 404.27
    * - ``tone_out3_*``
      - 51
      - east
      - M4, M6
-     - y = 530.94 to 535.20
+     - y = 530.96 to 535.18
    * - ``clk``
      - 1
      - south
      - M5
      - x = 3.07 to 3.10
+   * - ``ring_clk``
+     - 1
+     - south
+     - M5
+     - x = 5.09 to 5.11
+   * - ``rst_n``
+     - 1
+     - south
+     - M5
+     - x = 6.05 to 6.07
+   * - ``ring_rst_n``
+     - 1
+     - south
+     - M7
+     - x = 6.14 to 6.18
+   * - ``test_mode``
+     - 1
+     - south
+     - M7
+     - x = 6.91 to 6.94
    * - ``scan_in``, ``scan_out``, ``ring_in_*``, ``ring_out_*``
      - 38
      - south
      - M5, M7
      - x = 7.01 to 9.05
-   * - ``ring_rst_n``
-     - 1
-     - south
-     - M5
-     - x = 16.22 to 16.25
-   * - ``rst_n``
-     - 1
-     - south
-     - M5
-     - x = 36.67 to 36.70
-   * - ``ring_clk``
-     - 1
-     - south
-     - M5
-     - x = 42.05 to 42.07
-   * - ``test_mode``
-     - 1
-     - south
-     - M5
-     - x = 46.18 to 46.20
    * - ``scan_en``
      - 1
      - south
      - M7
-     - x = 83.07 to 83.10
+     - x = 81.28 to 81.31
    * - ``VDD``
      - 7 straps
      - over the block

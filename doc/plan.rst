@@ -776,11 +776,16 @@ north end of each partition's east edge face the band in rows 1 and 2.
      - 125 x 125 um
      - (3,900 um2 of cells + 4,213 um2 of SRAM) / 0.52
    * - channel between rows 0-1 and 2-3
-     - 10 um
-     - scan and ring links only, limit 12 um
+     - 4 um
+     - the two partitions' halos, since the scan and ring links run in the west
+       strip; limit 12 um
    * - band
-     - 78 um high
-     - 2,900 um2 of cells + 3,834 um2 of SRAM at about 55%
+     - 103.68 um high
+     - 8,900 um2 of cells after the clock tree + 3,834 um2 of SRAM, at 78% of
+       the top's core with the partitions
+   * - south strip
+     - 3.8 um
+     - south pins, which route west to the trunk and the west strip
    * - west strip
      - 8 um
      - clock trunk, ring and scan returns
@@ -788,5 +793,15 @@ north end of each partition's east edge face the band in rows 1 and 2.
      - 25 um
      - correlation and coefficient buses of rows 0 and 3 on M5 and M7
 
-These sizes are the plan's first estimate and are recomputed from the first
-synthesis. The outline is fixed at RTL freeze.
+The two matrix SRAMs are stacked at the west end of the band, mirrored so that
+their pins face the array and the combining stage, and the two transmit
+coefficient SRAMs are stacked at the east edge beside the ``tx_coef`` pins,
+with their pins to the west. The crossbar then lies at the east end beside the
+partitions' ``corr_`` pins, and the reduction unit between the array and the
+crossbar, by the placer's wire length alone. A placement region for the
+reduction unit's flops closes the rest of the band to them and left global
+routing with overflow, so none is used.
+
+These sizes were recomputed for the joint estimate, whose logic doubled the
+band's cells. The outline (159.9 x 626.16 um) is fixed at RTL freeze, so the
+band grew into the channels and the south strip.

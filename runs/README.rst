@@ -201,6 +201,42 @@ area without fillers, taps and macros.
      - 228,643
      -
      -
+   * - ``iqc_top``
+     - joint estimate at 390e8a0, band of 103.68 um, reduction unit's flops in a region of 24.5 um across the band
+     - global route, stopped on overflow
+     - +5.5 (clock tree), -282.2 (global route)
+     - -28,781.5 (global route)
+     - -12.6 (global route)
+     - 1,751
+     -
+     -
+   * - ``iqc_top``
+     - the same region, the east strip open for 50 um beside the band
+     - global route, stopped on overflow
+     - +10.8 (clock tree), -775.7 (global route)
+     - -54,453.5 (global route)
+     - -38.0 (global route)
+     - 10,630
+     -
+     -
+   * - ``iqc_top``
+     - band of 103.68 um, no region
+     - GDS, sign-off (levels failed on a restreamed partition GDS; own port budget missed by 6.7 ps)
+     - +20.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,413
+   * - ``iqc_top``
+     - the same, hold repair with the partitions' arcs scaled early to 0.62
+     - GDS
+     - +13.4 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     -
 
 Records
 -------

@@ -145,6 +145,148 @@ failed, the best with 48,834 tracks of overflow, so the top needs a larger
 band, which moves the outline's die area goal, or an estimate with fewer
 cells.
 
+Band redesigned within the outline
+----------------------------------
+
+The outline stays at 159.9 x 626.16 um. The channels between rows 0 and 1
+and between rows 2 and 3 carry nothing that the west strip cannot, so they
+shrank from 10 um to the two partitions' halos (4 um), and the south strip
+from 8 um to 3.8 um. The band grew from 87.48 um to 103.68 um. The matrix
+SRAMs now stand one above the other at the band's west end, both mirrored so
+that their pins face the band, and the transmit SRAMs at its east edge beside
+the ``tx_coef`` pins, which leaves one open block of rows between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - band
+     - 157.7 x 87.48 um
+     - 157.7 x 103.68 um
+   * - rows of the band free of SRAMs and halos
+     - about 9,300 um2
+     - about 11,000 um2
+   * - channels between rows, south strip
+     - 10 um, 8 um
+     - 4 um, 3.8 um
+   * - matrix SRAMs
+     - side by side, pins facing a 16 um channel
+     - stacked at the west end, pins to the east
+   * - transmit SRAMs
+     - stacked at x = 118.2 um
+     - stacked at the east edge, x = 140.1 um
+   * - utilization of the top's core at placement (own bound 80%)
+     - 78% (first trial)
+     - 78.0%
+
+Three placements were made of the same netlist (commit 390e8a0's RTL), with
+the top's global placement also driven by its congestion estimate. They differ
+only in where the reduction unit may go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduction unit
+     - Setup after the tree (ps)
+     - Overflow at global route
+     - Setup at global route (ps)
+   * - its flops in a region of 24.5 x 99.7 um across the band, at 75% density
+     - +5.5
+     - 1,751 tracks, up to 145% at (86.6, 319.2) um
+     - -282.2
+   * - the same region, and the east strip open for 50 um beside the band
+     - +10.8
+     - 10,630 tracks, up to 356% at (132.2, 365.9) um
+     - -775.7
+   * - no region, placed by wire length
+     - +0.6
+     - 0
+     - -11.1
+
+The placer closes a region that holds cells to every other cell, so a region
+wide enough for the reduction unit took rows from the combining stage, whose
+1,321-bit interface then crossed the region's edges. Without a region, the
+placer spreads the solver between the matrix SRAMs' pins at x = 41 um and the
+crossbar beside the partitions' pins, with the reduction unit in the middle
+(the median x of each unit's cells in the final DEF):
+
+.. code-block:: text
+
+   u_solver.u_combine      2105 cells  x median  70.5 um
+   u_solver.u_reciprocal    641 cells  x median  76.5 um
+   u_solver.u_reduce       5080 cells  x median  93.3 um
+   u_solver.u_array         928 cells  x median 101.6 um
+   u_crossbar              1527 cells  x median 132.4 um
+   u_tx_coef                215 cells  x median 152.6 um
+
+The layout without a region was routed. Global routing left no overflow, the
+router ended with no violation, and the ECO stage found no endpoint to mend:
+
+.. code-block:: text
+
+   eco: routed slack setup 14.7 ps at SS, hold 10.1 ps at FF
+   eco: no endpoint below the aim, the routed database is kept
+
+Port budgets of the partitions
+------------------------------
+
+The first routed layout of the redesigned band passed the whole sign-off of
+the top apart from ``levels`` (the partition's GDS had been streamed again
+after its last own run) and ``record``, but the own port budget check failed
+on 83 outputs of ``u_group1`` at FF, in both modes:
+
+.. code-block:: text
+
+   FAIL budget min func FF u_group1: worst scan_out[1], outside -6.7 ps against 0.0 ps, margin -6.7 ps, 83 ports over
+
+The crossbar now lies beside the ``corr_`` pins of ``u_group1``, so its
+capturing registers sit a short wire from them. The top's hold check met its
+10 ps on those paths (hold slacks from 27.7 ps), but it counts the time from
+the partition's mean register clock to the pin, 38 to 48 ps at FF (10th to
+90th percentile over every output), which the partition's budget does not
+grant the top. Two ways of giving the top's hold repair the budget were
+tried on the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - During the hold repair
+     - Hold buffers
+     - Setup after the route (SS)
+     - Budget, min at FF
+   * - a hold uncertainty of 60 ps at the capturing registers' clock pins
+     - about 5,500, most on the scan inputs of the same registers
+     - -95.2 ps
+     - not measured, stopped
+   * - the partitions' arcs scaled early from 0.95 to 0.62
+     - 6,021 in all, against 4,357 before
+     - +13.4 ps
+     - every placement met, worst +2.8 ps (``u_group2``)
+
+The second is in the flow. It adds 0.15 points of utilization (79.35% of the
+core against the own bound of 80%). The top's output ports are left out of
+it, since their own budget is the detector's.
+
+While this was measured, the port budget check read the inputs of
+``u_group0`` as infinite times and passed them with an infinite margin: the
+timer finds arrivals only when a report asks for them, and the check read the
+first partition's input pins before any report had. The check now times the
+whole design first and takes only finite times, so that a port without one
+fails; before the first of those changes it failed 50 inputs of ``u_group0``
+with "no max time at the partition's cells". Earlier runs of the check may
+have passed those inputs unmeasured in the same way.
+
+Measured, the maximum budget of ``scan_in[2]`` of ``u_group0`` in the
+function mode missed by 5.9 ps (575.6 ps against 569.7 ps). Those inputs run
+about 125 um up the west strip from the south pins through two repeaters
+(``BUFx2``, 54 ps and 49 ps at SS), and the top's own timing gave the path
+83 ps of slack, since the partition's view counts its short path inside
+rather than the 30% that the budget leaves it, so no repair strengthens it.
+The clock tree stage now makes the repeaters of every ``scan_in`` run
+``BUFx6f``.
+
 Partition reused
 ----------------
 
