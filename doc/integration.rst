@@ -5,7 +5,7 @@ These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
 below come from the release run of ``make signoff`` from a clean checkout,
-at commit aac8aea (release 1.0), unless a section says otherwise.
+at commit 60b8399 (release 1.1), unless a section says otherwise.
 
 Outline
 -------
@@ -241,7 +241,7 @@ on the tone path, so the tone registers lie inside the partitions.
    * - Registers
      - Mean arrival from ``clk`` at SS (ps)
    * - every port register of the top, sign-off of ``iqc_top``
-     - 396.1 (305.8 at TT, 258.0 at FF)
+     - 406.1 (313.7 at TT, 265.2 at FF)
    * - tone registers of link 0 (``u_group0``), flat
      - 388.7
    * - tone registers of link 1 (``u_group1``), flat
@@ -254,7 +254,10 @@ on the tone path, so the tone registers lie inside the partitions.
      - 399.0
 
 The chip's clock must reach the FFT's and the detector's registers at the
-sign-off figure, 396.1 ps after it reaches ``clk`` at SS. The flat means of
+sign-off figure, 406.1 ps after it reaches ``clk`` at SS. The flat means in
+the table, and the reference arrivals of the SDC views below, are those of
+release 1.0 and were not measured again for release 1.1, whose band and
+band tree changed. In release 1.0, against its sign-off figure of 396.1 ps,
 the tone registers lie 7.4 to 12.4 ps before it, and that of the transmit
 stream registers 2.9 ps after it. A neighbour clocked at the sign-off figure
 is thus slightly late against the tone registers, which takes from the setup
@@ -352,7 +355,7 @@ analysis of the top takes each M9 strap as an ideal source.
 The specification allows 3% of static drop on each rail, shared as 1.0%
 inside each partition and 2.0% at the top. Both shares are measured from
 ideal M9 straps, so the specification leaves no share of the 3% to the
-chip's grid and bumps. The measured sum below leaves 1.24% on VDD and 1.44%
+chip's grid and bumps. The measured sum below leaves 1.06% on VDD and 1.39%
 on VSS of the 3% unused, which chip integration may give to its own grid as
 long as it treats the sum as an estimate.
 
@@ -365,16 +368,16 @@ long as it treats the sum as an estimate.
      - Sum
    * - VDD
      - 0.37%
-     - 1.39%
-     - 1.76% (12.3 mV)
+     - 1.57%
+     - 1.94% (13.6 mV)
    * - VSS
      - 0.30%
-     - 1.25%
-     - 1.56% (10.9 mV)
+     - 1.31%
+     - 1.61% (11.3 mV)
 
-The block draws 232 mW at 0.7 V and TT on the workload test: 47.4 mW in
-each partition and 37.7 mW in the top's four SRAMs, with 5 mW in the top's
-own cells.
+The block draws 238 mW at 0.7 V and TT on the workload test: 47.4 mW in
+each partition and 37.7 mW in the top's four SRAMs, with 10.5 mW in the top's
+own cells, twice release 1.0's 5 mW since the joint estimate doubled them.
 
 Estimates
 ---------

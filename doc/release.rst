@@ -1,5 +1,224 @@
-Solleret-IQC release 1.0
-========================
+Solleret-IQC release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the implementation of Solleret-IQC at commit 60b8399. Its
+top's solver computes the joint least-squares estimate of the receive and
+transmit imbalance (Solleret-IQC specification, Solver) in place of the two
+separate ratios of release 1.0, which fixes design review finding M2. The
+partition is unchanged. It is signed off: one run of ``make signoff`` from a
+clean checkout at that commit gave SIGNOFF PASS at both levels with every own
+check passing, and ``signoff run --release`` on the databases of that run
+passed at both levels. Later commits change only documents and run records.
+
+What changed
+~~~~~~~~~~~~
+
+With both imbalances present, each separate ratio also collected the other
+side's imbalance, so release 1.0 stopped near 28 dB (receive) and 32 dB
+(transmit) and a quarter turn of every channel moved words by up to 1,331 and
+604 LSB. The joint estimate eliminates the antennas' diagonal block to one
+4x4 Hermitian system per group, solves it for the four transmit unknowns, and
+back-substitutes each receive unknown in a second pass over the crossbar
+words. Groups whose system is too weak fall back to the separate ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - worst antenna and stream, \|beta\| 0.2 and \|nu\| 0.1, flat channels (model)
+     - 21.8 dB, 25.2 dB
+     - 55.1 dB, 52.6 dB (target 45 dB)
+   * - the same at d = 0.97, and on 3 taps (model)
+     -
+     - 48.7 dB and 52.5 dB, 47.6 dB and 52.1 dB (target 40 dB)
+   * - largest word movement under a quarter turn (model)
+     - 1,331 LSB (receive), 604 LSB (transmit)
+     - 36 LSB, within each word's bound (smallest 81 LSB)
+   * - ``SOLVER_MULTIPLIERS``
+     - 2
+     - 4
+   * - solve frame, workload (testbench)
+     - 32,848 cycles
+     - 35,710 cycles, and 41,956 with every pair solving (limit 43,868)
+   * - top cells after synthesis
+     - 20,194
+     - 42,352 (limit 51,000)
+   * - band between rows 1 and 2
+     - 87.48 um high, channels 10 um, south strip 8 um
+     - 103.68 um high, channels 4 um, south strip 3.8 um
+
+The top's logic doubled, so the band was redesigned within the same outline
+(159.9 x 626.16 um, die area goal unchanged). The channels between rows and
+the south strip shrank, the matrix SRAMs stand stacked at the band's west end
+with their pins to the east and the transmit SRAMs at its east edge. A
+placement region for the reduction unit was tried and rejected, since the
+placer closes a region to every other cell and global routing then
+overflowed, so the solver's units are placed by wire length between the
+matrix SRAMs and the crossbar. The top's hold repair now keeps the
+partitions' minimum output budgets, and the ``scan_in`` runs up the west
+strip use strong repeaters, so that every port budget holds in all four
+placements. ``runs/joint_estimate.rst`` records the RTL designs, the trial
+layouts and these fixes.
+
+Design review findings H1 to H3 of the release 1.0 review are in: the
+hand-off SDC views stand alone as plain SDC, a partition-level testbench
+checks every partition output through each reset (partition mutant 18 is now
+caught), and ``runs/`` holds legible pictures of the routed top.
+
+Partition reused
+~~~~~~~~~~~~~~~~
+
+The partition's RTL, constraints and layout scripts did not change. The
+release run rebuilt it from a clean checkout, and its final netlist and
+abstract equal those of release 1.0 bit for bit, and its GDS with the
+records' dates zeroed (``scripts/gds_digest.py``):
+
+.. code-block:: text
+
+   3556296e29a07efc92e6aff6aa4e8757e50c4e10bbe784ff8ab7702eedd9078c  final.v
+   dbab5436f2af17bc661bcfc917911c595be24c4322b903a314d481e10c3781a1  iqc_group.lef
+   8b74b7ff0bacd75a75ae8427c95486abb7cd9fe61934e69bee0d8f58c4b2987d  final.gds, dates zeroed
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone at 60b8399 with an empty build folder,
+four threads for synthesis and layout and ``SIGNOFF_ARGS=--record``. It took
+4,991 s, with continuous integration running beside it for the first ten
+minutes.
+
+.. code-block:: text
+
+   PASS layout_group (392 s)
+   PASS signoff_group (635 s)
+   PASS layout_top (237 s)
+   PASS signoff_top (1315 s)
+   PASS own_checks (1774 s)
+   PASS own_checks_bad (616 s)
+   PASS scan_shift (15 s)
+   PASS scan_shift_bad (5 s)
+   PASS reset_xcheck_netlist (2 s)
+   9 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ECO stage found no violation at either level and kept both routed
+databases. The run's top layout equals, digest for digest, the layout that
+the same commit's flow gave in the working build before the run.
+
+``signoff run --release`` then ran on the databases of that run, in the same
+checkout, each level with its own output folder. Its ``record`` check
+compared every figure with ``signoff.csv`` (18 of 18 items at each level):
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then built the 38 views of both levels from the run in
+107 s, and read each delivered SDC back in a fresh session. Continuous
+integration (``make ci``) passed its ten steps at 60b8399 in 9.6 minutes
+from a clean clone with an empty home folder.
+
+Figures
+~~~~~~~
+
+The README's table of targets gives every figure of the release run against
+its limit. The main ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``iqc_group``
+     - ``iqc_top``
+     - Source
+   * - setup at SS, hold at FF
+     - +13.7 ps, +8.3 ps
+     - +37.0 ps, +8.8 ps
+     - sign-off
+   * - flat setup at SS and hold at FF, function mode
+     - +37.0 ps, +8.2 ps
+     -
+     - own check
+   * - insertion delay and skew from the ``clk`` pin
+     - 427.2 ps, 35.5 ps
+     -
+     - own check
+   * - port budgets, worst maximum and minimum margin
+     - +13.5 ps, +2.2 ps
+     -
+     - own check
+   * - static IR drop, VDD and VSS
+     - 0.37%, 0.30%
+     - 1.57%, 1.31%
+     - sign-off (estimates)
+   * - power on the workload, TT
+     - 47.4 mW
+     - 237.9 mW
+     - sign-off (estimates)
+   * - cells after synthesis
+     - 26,775
+     - 42,352
+     - sign-off
+   * - utilization of the core after routing
+     - 61.27%
+     - 79.46%
+     - own check
+   * - SLVT share of cells
+     - 14.6%
+     - 20.7%
+     - own check
+
+Open items
+~~~~~~~~~~
+
+Nothing is open against the specification's limits. The following are known
+and stay open:
+
+* Design review findings K6 and K9, which do not depend on the joint
+  estimate: a partition that joins during a frame has its first-touch bits
+  cleared by that frame's release, and a core reset during a held transmit
+  stream leaves the detector with words of two frames.
+* The top fills 79.46% of its core after routing, against its own bound of
+  80%, and the tightest minimum port budget (``tone_in_data[26]`` of
+  ``u_group2``) holds by 2.2 ps. The top's hold repair pads every path from
+  a partition output to the partitions' minimum output budget, which took
+  6,021 hold buffers in the band against 4,357 without it.
+* The reduction unit is placed by wire length, not in a region of its own,
+  since a region left global routing with overflow.
+* Three mutants survive at the top (27, 94, 105) and one in the partition
+  (107), within the bars, each with its reason in the run records.
+* The port budget check could, before this release, pass an input whose
+  arrival the timer had not found yet; budget figures of release 1.0 may
+  rest on that.
+
+Estimates and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every path into or out of an SRAM, the power of each level, and the
+  static drop of each level and its sum rest on the kit's abstract,
+  typical-only SRAM models and the specification's macro power, and are
+  estimates.
+* The kit has no layout for its SRAM macros, so they are empty cells in
+  both GDS files, and DRC and LVS treat them as black boxes.
+* Timing is signed off at SS (setup) and FF (hold). No limit is judged at
+  TT.
+* The kit has no antenna rules, so no antenna check ran.
+* The ECO stage's repair path did not run in the release run, which had
+  nothing to repair.
+* The integration notes' flat means of the tone registers and the reference
+  arrivals of the SDC views were not measured again for this release.
+* The gate-level simulations of the sign-off command run without delay
+  annotation.
+
+Release 1.0
+-----------
 
 Release 1.0 is the implementation of Solleret-IQC at commit aac8aea: the
 joint transmit and receive IQ imbalance compensator for a 32T32R radio unit,
@@ -11,7 +230,7 @@ the databases of that run passed at both levels. Later commits change only
 documents and run records.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +280,7 @@ design review finding M1 and the restored assertions. The outline of each
 level is the one fixed at the RTL freeze.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone at aac8aea with an empty build folder,
 four threads for synthesis and layout and ``SIGNOFF_ARGS=--record``. It took
@@ -105,7 +324,7 @@ view is frozen and none is rebuilt from another, the kit has no antenna
 rules, no fault is injected, and the partition holds no hardened block.
 
 Figures
--------
+~~~~~~~
 
 The README's table of targets gives every figure of the release run against
 its limit. The main ones are:
@@ -147,7 +366,7 @@ its limit. The main ones are:
      - own check
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` built the 33 views of both levels from the release run in
 56 s. The views are not part of the repository. They are rebuilt from a
@@ -155,7 +374,7 @@ checkout of the release commit by ``make signoff`` followed by
 ``make handoff``.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is open against the specification's limits. The following are known
 and stay open:
@@ -176,7 +395,7 @@ and stay open:
   the bars. The run records give the reason for each.
 
 Estimates and what was not run
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every path into or out of an SRAM, the power of each level, and the
   static drop of each level and its sum rest on the kit's abstract,

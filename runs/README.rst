@@ -230,13 +230,22 @@ area without fillers, taps and macros.
      - 9,413
    * - ``iqc_top``
      - the same, hold repair with the partitions' arcs scaled early to 0.62
-     - GDS
+     - GDS (port budget of ``scan_in[2]`` missed by 5.9 ps)
      - +13.4 (flow)
      - 0
      - +9.7 (flow)
      - 0
      - 0
      -
+   * - ``iqc_top``
+     - release 1.1 at 60b8399, the same with ``BUFx6f`` on the ``scan_in`` runs, clean checkout
+     - GDS, SIGNOFF PASS, release bars
+     - +37.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,669
 
 Records
 -------
@@ -253,8 +262,9 @@ Records
 - ``group_setup.rst``: the partition's twenty worst setup paths.
 - ``clean_signoff.rst``: the runs of ``make signoff`` from a clean
   checkout, the last of them the release run.
-- ``joint_estimate.rst``: the first RTL of the joint estimate, exact on
-  every case and over the top's cell limit at synthesis.
+- ``joint_estimate.rst``: the RTL designs of the joint estimate, the trial
+  layouts of the top, the band redesigned within the outline and the
+  repairs that keep the partitions' port budgets.
 - ``handoff_sdc.rst``: the hand-off SDC views written as plain SDC and read
   back alone.
 - ``eco.rst``: the ECO stage's repair path on a scratch copy of the routed
@@ -263,9 +273,9 @@ Records
   the integration reports of flat timing, the core clock, the port budgets
   and the static drop through the hierarchy.
 
-In the last top run the sign-off measured 396 ps of clock latency and 21 ps
+In the first top run that passed every layout check, the sign-off measured 396 ps of clock latency and 21 ps
 of skew over the top's own registers, 40 ps of clock slew and 1.80% of
-static drop. Its three failed checks are in ``signoff/pending``.
+static drop. Its three failed checks were then listed as open.
 
 The own checks read both sign-off runs. Flat timing of the function mode
 across both levels gave +18.1 ps of setup at SS and +3.1 ps of hold at FF,
@@ -298,7 +308,9 @@ run with ``--record``, and the layout pictures are of its routed databases.
 The third run, at 97ab126, and the release run, at aac8aea, recorded the
 same figures, and the release bars passed on the databases of each.
 
-``iqc_top_route_full.png`` shows the routed top of the release run at
-aac8aea whole, and ``iqc_top_route_band.png`` shows its band between
-``u_group1`` and ``u_group2``, both drawn by ``make pictures-routed`` with
-``PICTURE_FLOW`` set to that run's flow folder.
+``iqc_top_route_full.png`` shows the routed top of the release 1.1 run at
+60b8399 whole, ``iqc_top_route_band.png`` its band between ``u_group1`` and
+``u_group2``, and ``iqc_top_route_small.png`` the whole top at the README's
+size, all drawn by ``make pictures-routed`` (the small one scaled down from
+the whole one) from the working build, whose top layout has the release
+run's digests. ``iqc_top_route.png`` is the top of release 1.0.

@@ -386,3 +386,48 @@ the run fails (``link 0 antenna 7 tone 1: output 3cf47fff, expected 64fb678f
 before or 57986635 after the bank switch``), and it passes on the design.
 The top's mutant check at c855d7f then caught it and left 27, 94 and 105 (29 of
 30, 18 of 20).
+
+Release 1.1 run
+---------------
+
+Commit 60b8399, with the joint estimate in the solver, the band redesigned
+within the outline and the top's repairs that keep the partitions' port
+budgets. ``make signoff`` ran in a fresh clone with an empty build folder,
+four threads and ``SIGNOFF_ARGS=--record``, in 4,991 s:
+
+.. code-block:: text
+
+   PASS layout_group (392 s)
+   PASS signoff_group (635 s)
+   PASS layout_top (237 s)
+   PASS signoff_top (1315 s)
+   PASS own_checks (1774 s)
+   PASS own_checks_bad (616 s)
+   PASS scan_shift (15 s)
+   PASS scan_shift_bad (5 s)
+   PASS reset_xcheck_netlist (2 s)
+   9 passed, 0 failed
+
+Lines of the sign-off and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS setup func SS: worst slack 37.0 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold func FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS setup shift SS: worst slack 210.6 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold shift FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS insertion SS: 427.2 ps at u_solver.u_registers.reg_rdata[23]$_DFFE_PP_/CLK, limit 595 ps
+   PASS skew SS: 35.5 ps, from u_group1/u_correlator.u_writeback.write_request$_DFF_P_/CLK to u_solver.u_registers.reg_rdata[23]$_DFFE_PP_/CLK, limit 100 ps
+   PASS budget max func SS u_group0: worst scan_in[2], outside 556.2 ps against 569.7 ps, margin 13.5 ps, 0 ports over
+   PASS budget min func FF u_group2: worst tone_in_data[26], outside 2.2 ps against 0.0 ps, margin 2.2 ps, 0 ports over
+   PASS vt_share iqc_top: SLVT 20.7% of 63376 cells, limit 35%
+   PASS utilization iqc_top: 79.46% of the core, allowed 60% to 80%
+   scan: PASS, 9 chains
+
+The partition's final netlist, abstract and GDS (dates zeroed) have the
+digests of release 1.0. The top's mutant survivors are 27, 94 and 105 and
+the partition's 107, as above. ``signoff run --release`` at both levels on
+the run's databases then passed (29 and 30 checks, ``record`` 18 of 18 at
+each), and ``make handoff`` built its 38 views in 107 s.

@@ -1,5 +1,5 @@
 name,figure,value
-iqc_group,bench_solve_cycles,32848
+iqc_group,bench_solve_cycles,35710
 iqc_group,bench_tone_latency_cycles,9
 iqc_group,bench_tones_per_kcycle,1000
 iqc_group,cell_area_um2,5238.26
@@ -10,24 +10,24 @@ iqc_group,exceptions,10
 iqc_group,hold_slack_ns,0.008338
 iqc_group,max_delays_ns,0.8
 iqc_group,period_ns,0.8138
-iqc_group,power_mw,47.359
+iqc_group,power_mw,47.4198
 iqc_group,setup_slack_ns,0.013661
 iqc_group,synth_cells,26775
 iqc_group,timed_endpoints,29581
 iqc_group,wire_length_um,288230
-iqc_top,bench_solve_cycles,32848
+iqc_top,bench_solve_cycles,35710
 iqc_top,bench_tone_latency_cycles,9
 iqc_top,bench_tones_per_kcycle,1000
-iqc_top,cell_area_um2,4870.55
+iqc_top,cell_area_um2,9669.34
 iqc_top,core_area_um2,98421.3
 iqc_top,die_area_um2,100123
 iqc_top,excepted_endpoints,370
 iqc_top,exceptions,11
-iqc_top,hold_slack_ns,0.009461
+iqc_top,hold_slack_ns,0.00878
 iqc_top,max_delays_ns,0.8
 iqc_top,period_ns,0.8138
-iqc_top,power_mw,232.205
-iqc_top,setup_slack_ns,0.00779
-iqc_top,synth_cells,20194
-iqc_top,timed_endpoints,29251
-iqc_top,wire_length_um,444752
+iqc_top,power_mw,237.948
+iqc_top,setup_slack_ns,0.036995
+iqc_top,synth_cells,42352
+iqc_top,timed_endpoints,49445
+iqc_top,wire_length_um,755769
