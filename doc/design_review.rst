@@ -362,9 +362,10 @@ method. Every finding was shown by a failing case.
      - The change returns to four array multipliers and adds eight combining
        multipliers, the elimination and about 2,900 accumulator bits with no
        estimate of cells against the fixed band.
-     - The cells after synthesis are given (Order and rate) and the top is
-       placed in its fixed outline.
-     - synthesis and placement of the top
+     - The cells after synthesis are given (Order and rate), and the band is
+       redesigned within the fixed outline (Floorplan).
+     - synthesis (42,352 cells against 51,000); the release 1.1 layout of the
+       top, routed with no overflow and signed off
    * - K12
      - low
      - An antenna faded by 40 dB in one group was left out and kept a
