@@ -659,7 +659,7 @@ rounding of K:
 
    deltaR(r) = delta0 + (sum_s |a| |e(r, s)| + sum_s (|a| |c| deltaT(s) + (e (|a| + |c|) + e^2) |nu(s)|)) / (E - 2 e S)
 
-with |beta| and |nu| read from the words. Two rotations of one channel give
+with \|beta\| and \|nu\| read from the words. Two rotations of one channel give
 words that differ by at most 1 + 2 x 16384 x delta LSB in each part. The bound
 neglects products of errors and the amplification of the 4x4 system, which
 the pivot limit keeps small. It does not hold for channels that change across
