@@ -401,6 +401,12 @@ Requests that meet
    * - frame end against a transmit stream in progress
      - the frame end waits for the stream's last word; no stream mixes two
        frames
+   * - write of ``ANTENNA_ENABLE`` during a solve frame
+     - a partition takes part in a frame only if it is held in the frame's
+       start cycle; one outside that latch reads as zero words for the whole
+       frame, and the frame end releases it only if it then has no enabled
+       antenna. The outcome for each phase of the frame is tabled in the
+       specification (Solver, Taking part in a frame)
    * - packet at a busy node
      - dropped whole and counted in ``RING_DROPPED``
    * - broken pair

@@ -282,7 +282,106 @@ Solver
 The solver turns the correlation words into coefficient words once per
 collection. A frame starts when the solver enable is set, every partition is
 either done or has no enabled antenna, at least one partition has an enabled
-antenna, and no frame is running.
+antenna, and no frame is running. The cycle in which these hold and the frame
+starts is the frame's start cycle.
+
+Taking part in a frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition takes part in a frame when it is held in the frame's start cycle,
+that is when the crossbar's copy of its ``corr_done`` (``partition_done``) is
+high in that cycle. The crossbar latches these four bits in the start cycle
+and keeps them until the next start cycle or a core reset, which clears them.
+Whether a partition has an enabled antenna is not the criterion: an antenna
+enabled in the start cycle does not make its partition held, and a partition
+that was held and then had every antenna disabled is still held.
+
+- Reads. For the whole frame the crossbar returns the zero word for every
+  read of a partition outside the latch, in both passes of every group pair,
+  whatever the partition's memories hold then. Such a partition is solved as
+  one with no enabled antenna: its antennas add nothing to any sum and get
+  the word a = 16384, b = 0 for every group.
+- Release. The frame end pulses ``corr_release`` to each partition that took
+  part and to each partition that has no enabled antenna at the frame end
+  (the crossbar's copy of its ``corr_enabled`` is low). A partition outside
+  the latch that has an enabled antenna is not released: it keeps its
+  complete and first-touch bits and goes on collecting, so a pilot symbol
+  that it started during the frame is accumulated whole, and it takes part
+  in the first frame whose start cycle finds it held.
+- ``coef_commit`` still goes to every partition at every frame end.
+
+Release 1.1 released every partition at every frame end. A partition with no
+enabled antenna at the start that had one enabled during the frame then lost
+its first-touch bits inside its pilot symbol, and read the words of a partial
+symbol in the next frame (design review K6). Releasing every partition with no
+enabled antenna keeps what release 1.1 did for a symbol left behind by a
+disable: the antenna's symbol, once started, runs to its ``last`` tone, since
+whether it is accumulated is decided at its first tone, and the frame end
+clears it (design review E2).
+
+The outcomes below are for a partition P whose first antenna is enabled, or
+whose last enabled antenna is disabled, by a write of ``ANTENNA_ENABLE``. The
+write reaches the partition's register on a ``clk`` edge; ``corr_enabled``
+follows one cycle later and the crossbar's copy one cycle after that, so the
+start condition and the frame end read the enables of two cycles before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - When the write takes effect
+     - First antenna of P enabled (P held no words)
+     - Last enabled antenna of P disabled
+   * - In the start cycle
+     - P is not held, so it is outside the latch: it reads zero in this
+       frame and, having an enabled antenna at the frame end, is not
+       released. Its first pilot symbol is accumulated whole, and P takes
+       part in the next frame (design review E1).
+     - If P was held it takes part: its held words are read, and it is
+       released at the frame end. If it was not held, it is outside the
+       latch, and the frame end releases it since it has no enabled
+       antenna; a symbol that it had started is cleared then.
+   * - During the frame, before P's first pilot symbol starts
+     - As in the start cycle: P reads zero and is not released, so a pilot
+       symbol that starts during the frame and runs across the frame end is
+       accumulated whole (design review K6). P takes part in the first frame
+       that starts after it is held.
+     - P takes part if it was held at the start (words read, released at
+       the end). Otherwise nothing was accumulated, and the frame end
+       releases it.
+   * - During a pilot symbol of P's antenna
+     - The symbol under way is not accumulated, since the decision is at its
+       first tone; P's antenna starts with its next pilot symbol, which is
+       then accumulated whole as in the row above.
+     - A symbol that had started runs to its ``last`` tone and sets the
+       antenna's complete bit, but ``corr_done`` stays low with no enabled
+       antenna. The frame end releases P and clears that symbol (design
+       review E2). If P was held at the start, no symbol was under way.
+   * - After P's ``corr_done`` rises during the frame
+     - P is held but outside the latch: it reads zero in this frame, is not
+       released, and takes part in the next frame with the words it holds.
+     - P reads zero in this frame; having no enabled antenna at the frame
+       end, it is released, and those words are never used.
+   * - With every partition's antennas disabled during a frame
+     - (not applicable)
+     - The frame runs to its end on the words that it latched; the frame end
+       releases every partition. No frame starts until a partition has an
+       enabled antenna and every partition with one is held.
+
+A core reset (``rst_n``) in mid-frame ends the frame without a frame end: the
+solver returns to idle, the latch clears, no ``corr_release`` or
+``coef_commit`` is sent, and every partition's ``corr_done``, complete and
+first-touch bits clear. No word of the interrupted frame reaches a bank that
+becomes active, and the next frame starts from new collections. A ring reset
+(``ring_rst_n``) in mid-frame leaves the core domain, the frame and the latch
+as they are; a write of ``ANTENNA_ENABLE`` that the core had accepted takes
+effect as in the table, and one that was lost with the ring's packets has no
+effect.
+
+An antenna that is disabled inside its pilot symbol while another antenna of
+its partition stays enabled finishes that symbol, and its words are read in
+the next frame that the partition takes part in, together with the other
+antenna's. Release 1.1 did the same between frames.
 
 Solve
 ~~~~~
@@ -553,8 +652,10 @@ Frame end
 
 When every receive and transmit word is written, the solver waits until the
 previous transmit stream has sent its last word. It then pulses
-``corr_release`` and ``coef_commit`` to every partition, swaps the transmit
-banks and starts the stream of the 128 new words. Holding the frame end keeps
+``corr_release`` to every partition that took part in the frame and to every
+partition with no enabled antenna (see Taking part in a frame), pulses
+``coef_commit`` to every partition, swaps the transmit banks and starts the
+stream of the 128 new words. Holding the frame end keeps
 every streamed set from one frame, whatever the detector's back-pressure.
 
 Limit of the estimate
