@@ -270,3 +270,4 @@ include flow/checks.mk
 include flow/ci.mk
 include flow/own.mk
 include flow/handoff.mk
+include flow/eco_top.mk
