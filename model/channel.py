@@ -24,6 +24,8 @@ CASE_ORDER = [0, 0] + [k for magnitude in range(1, 128) for k in (magnitude, -ma
 SPREAD_ORDER = [0, 0] + [
     k for index in range(1, 128) for k in (128 * (index % 16) + 1 + index // 16, -(128 * (index % 16) + 1 + index // 16))
 ]
+# pairs that alternate between groups 0 and 1 (mirrors in 31 and 30), so that every pair closes a sum
+ALTERNATE_ORDER = [k for index in range(128) for k in (index // 2 + 1 + 128 * (index % 2), -(index // 2 + 1 + 128 * (index % 2)))]
 FULL_ORDER = [0, 0] + [k for magnitude in range(1, 2048) for k in (magnitude, -magnitude)] + [-2048, -2048]
 
 

@@ -5,8 +5,9 @@ import sys
 
 import numpy as np
 
-from channel import CASE_ORDER, SPREAD_ORDER, Channel, link_tones, pilot_symbol, qpsk_symbol
+from channel import ALTERNATE_ORDER, CASE_ORDER, SPREAD_ORDER, Channel, link_tones, pilot_symbol, qpsk_symbol
 from iqc_model import (
+    ANTENNAS_PER_PARTITION,
     GROUPS,
     PARTITIONS,
     STREAMS,
@@ -75,6 +76,23 @@ CASES = {
         matrix="refined",
         order=SPREAD_ORDER,
     ),
+    "late_enable": dict(
+        description="joint imbalance; antenna 0 of partition 3 enabled during the first frame, its pilot symbol running across that frame's end, link 3 in the alternate order",
+        data_seed=1017,
+        channel=lambda: Channel(seed=17, rx_imbalance=0.2, tx_imbalance=0.1, taps=3),
+        enable=[0xFF, 0xFF, 0xFF, 0x00],
+        matrix="identity",
+        orders=[CASE_ORDER] * 3 + [ALTERNATE_ORDER],
+        sequence="late_enable",
+    ),
+    "taking_part": dict(
+        description="joint imbalance; partition 1 disabled while held, antenna 0 of partition 3 enabled in the first frame's start cycle, antenna 0 of partition 2 enabled and disabled inside its pilot symbol",
+        data_seed=1018,
+        channel=lambda: Channel(seed=18, rx_imbalance=0.2, tx_imbalance=0.1),
+        enable=[0xFF, 0xFF, 0x00, 0x00],
+        matrix="refined",
+        sequence="taking_part",
+    ),
     "partial": dict(
         description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
         data_seed=1013,
@@ -111,13 +129,71 @@ def case_matrices(kind, order):
     return matrices
 
 
-def run_case(name):
+def antenna_tones(tones, antenna):
+    size = len(tones) // ANTENNAS_PER_PARTITION
+    return tones[antenna * size:(antenna + 1) * size]
+
+
+def late_enable_frames(top, pilot_tones, data_tones, split=128):
+    # antenna 0 of partition 3 is enabled after the first frame starts, and the frame ends after
+    # split tones of its pilot symbol
+    for link in range(3):
+        top.partitions[link].push(pilot_tones[link])
+    if not top.frame_can_start():
+        return None, None
+    first = top.start_frame()
+    late = top.partitions[3]
+    late.set_enable(0x01)
+    symbol = antenna_tones(pilot_tones[3], 0)
+    late.push(symbol[:split])
+    top.end_frame()
+    late.push(symbol[split:])
+
+    for partition, tones in zip(top.partitions, data_tones):
+        partition.push(tones)
+    for link in range(3):
+        top.partitions[link].push(pilot_tones[link])
+    return first, top.try_frame()
+
+
+def taking_part_frames(top, pilot_tones, data_tones, split=100):
+    # partition 1 is disabled once held, antenna 0 of partition 3 is enabled in the start cycle of
+    # the first frame, and antenna 0 of partition 2 is enabled during that frame and disabled
+    # inside its pilot symbol. Antenna 1 of partition 2 is enabled for the second frame.
+    held, stale, start_enabled = top.partitions[1:]
+    held.push(pilot_tones[1])
+    held.set_enable(0x00)
+    top.partitions[0].push(pilot_tones[0])
+    if not top.frame_can_start():
+        return None, None
+    first = top.start_frame()
+    start_enabled.set_enable(0x01)
+    start_enabled.push(antenna_tones(pilot_tones[3], 0))
+    stale.set_enable(0x01)
+    symbol = antenna_tones(pilot_tones[2], 0)
+    stale.push(symbol[:split])
+    stale.set_enable(0x00)
+    stale.push(symbol[split:])
+    top.end_frame()
+
+    for partition, tones in zip(top.partitions, data_tones):
+        partition.push(tones)
+    stale.set_enable(0x02)
+    stale.push(antenna_tones(pilot_tones[2], 1))
+    top.partitions[0].push(pilot_tones[0])
+    return first, top.try_frame()
+
+
+SEQUENCES = {"late_enable": late_enable_frames, "taking_part": taking_part_frames}
+
+
+def run_case(name, top_class=Top, **options):
     case = CASES[name]
     channel = case["channel"]()
     pilot_samples = channel.samples(pilot_symbol())
     data_samples = channel.samples(qpsk_symbol(np.random.default_rng(case["data_seed"])))
 
-    top = Top()
+    top = top_class()
     order = case.get("order", CASE_ORDER)
     matrices = case_matrices(case["matrix"], order)
     for index, entries in enumerate(matrices):
@@ -126,8 +202,9 @@ def run_case(name):
         partition.set_enable(mask)
     top.solver_enable = True
 
-    pilot_tones = [link_tones(pilot_samples, link, order, True) for link in range(PARTITIONS)]
-    data_tones = [link_tones(data_samples, link, order, False) for link in range(PARTITIONS)]
+    orders = case.get("orders", [order] * PARTITIONS)
+    pilot_tones = [link_tones(pilot_samples, link, orders[link], True) for link in range(PARTITIONS)]
+    data_tones = [link_tones(data_samples, link, orders[link], False) for link in range(PARTITIONS)]
 
     # one symbol in pass-through puts every antenna in step
     for partition, tones in zip(top.partitions, data_tones):
@@ -135,9 +212,13 @@ def run_case(name):
         if [tone.data for tone in out] != [tone.data for tone in tones]:
             raise RuntimeError(f"{name}: pass-through changed a tone")
 
-    for partition, tones in zip(top.partitions, pilot_tones):
-        partition.push(tones)
-    frame = top.try_frame()
+    first_frame = None
+    if "sequence" in case:
+        first_frame, frame = SEQUENCES[case["sequence"]](top, pilot_tones, data_tones, **options)
+    else:
+        for partition, tones in zip(top.partitions, pilot_tones):
+            partition.push(tones)
+        frame = top.try_frame()
     if frame is None:
         raise RuntimeError(f"{name}: the solve frame did not start")
 
@@ -145,6 +226,7 @@ def run_case(name):
     return dict(
         channel=channel,
         top=top,
+        first_frame=first_frame,
         frame=frame,
         matrices=matrices,
         pilot_tones=pilot_tones,
@@ -168,6 +250,12 @@ def case_files(name, result):
         "rx_words.hex": ("receive words, index antenna x 32 + group", hex_lines(result["frame"].rx_words, 16)),
         "tx_words.hex": ("transmit words, index stream x 32 + group", hex_lines(result["frame"].tx_words, 16)),
     }
+    if result["first_frame"] is not None:
+        files["data_out.hex"] = ("compensated data symbol, after the second frame's commit", files["data_out.hex"][1])
+        files["rx_words.hex"] = ("receive words of the second frame, index antenna x 32 + group", files["rx_words.hex"][1])
+        files["tx_words.hex"] = ("transmit words of the second frame, index stream x 32 + group", files["tx_words.hex"][1])
+        files["first_rx_words.hex"] = ("receive words of the first frame", hex_lines(result["first_frame"].rx_words, 16))
+        files["first_tx_words.hex"] = ("transmit words of the first frame", hex_lines(result["first_frame"].tx_words, 16))
     return {file: "\n".join([HEADER, f"// {comment}"] + lines) + "\n" for file, (comment, lines) in files.items()}
 
 

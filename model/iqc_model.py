@@ -399,6 +399,8 @@ class Top:
             partition.reset()
         self.solver_enable = False
         self.frame_running = False
+        self.taking_part = [False] * PARTITIONS
+        self.frame = None
         self.tx_active = 0
         self.frames_completed = 0
         self.streamed = []
@@ -425,7 +427,14 @@ class Top:
         return self.run_frame()
 
     def run_frame(self):
+        self.start_frame()
+        return self.end_frame()
+
+    def start_frame(self):
+        # The held partitions' memories stay as they are until the frame end, so every word is formed
+        # here. A partition outside the latch reads zero for the whole frame.
         self.frame_running = True
+        self.taking_part = [partition.corr_done for partition in self.partitions]
         rx_words = [None] * (ANTENNAS * GROUPS)
         tx_words = [None] * (STREAMS * GROUPS)
         self.solutions = {}
@@ -471,24 +480,40 @@ class Top:
                     rx_words[index] = coefficient_word(sums, self.statistics)
                     partition.coef_write(local * GROUPS + g, rx_words[index])
 
-        # frame end
-        for partition in self.partitions:
-            partition.corr_release()
+        self.frame = FrameResult(rx_words, tx_words, None)
+        return self.frame
+
+    def releases(self):
+        # the partitions that took part, and every partition with no enabled antenna
+        return [took_part or not partition.corr_enabled for partition, took_part in zip(self.partitions, self.taking_part)]
+
+    def end_frame(self):
+        if not self.frame_running:
+            raise RuntimeError("frame end without a frame")
+        for partition, release in zip(self.partitions, self.releases()):
+            if release:
+                partition.corr_release()
             partition.coef_commit()
         self.tx_active ^= 1
         stream = [(index, self.tx_banks[self.tx_active][index]) for index in range(STREAMS * GROUPS)]
         self.streamed += stream
         self.frames_completed += 1
         self.frame_running = False
-        return FrameResult(rx_words, tx_words, stream)
+        self.frame.stream = stream
+        return self.frame
+
+    def read_word(self, index, address):
+        if not self.taking_part[index]:
+            return 0
+        return self.partitions[index].corr_read(address)
 
     def antenna_terms(self, antenna, group):
         # both words of the pair through the matrices, then the sums of both groups' equations
         mirror_group = GROUPS - 1 - group
-        partition = self.partitions[antenna // ANTENNAS_PER_PARTITION]
+        index = antenna // ANTENNAS_PER_PARTITION
         local = antenna % ANTENNAS_PER_PARTITION
-        word = partition.corr_read(local * GROUPS + group)
-        mirror_word = partition.corr_read(local * GROUPS + mirror_group)
+        word = self.read_word(index, local * GROUPS + group)
+        mirror_word = self.read_word(index, local * GROUPS + mirror_group)
         estimates = []
         for stream in range(STREAMS):
             h0, h1, w0, w1 = solve(self.matrix(stream, group), correlation_fields(word, stream), self.statistics)

@@ -624,6 +624,111 @@ def transmit_stream_alternates_banks():
     assert [word for _, word in second.stream] == second.tx_words != first.tx_words
 
 
+# taking part in a frame
+
+class ReleaseEvery(Top):
+    # release 1.1 released every partition at every frame end
+    def releases(self):
+        return [True] * len(self.partitions)
+
+
+class ReleaseTakingPart(Top):
+    def releases(self):
+        return list(self.taking_part)
+
+
+def collect_orders(channel, orders, enable):
+    top = Top()
+    for index in range(STREAMS * GROUPS):
+        top.write_matrix(index, identity_matrix())
+    for partition, mask in zip(top.partitions, enable):
+        partition.set_enable(mask)
+    top.solver_enable = True
+    samples = channel.samples(pilot_symbol())
+    for link, partition in enumerate(top.partitions):
+        partition.push(link_tones(samples, link, orders[link], False))
+        partition.push(link_tones(samples, link, orders[link], True))
+    return top
+
+
+def case_words(name, top_class=Top, **options):
+    result = gen_cases.run_case(name, top_class, **options)
+    return result["top"], result["first_frame"], result["frame"]
+
+
+@test
+def symbol_across_frame_end_accumulated_whole():
+    top, first, second = case_words("late_enable")
+    assert top.taking_part == [True] * 4, "partition 3 did not take part in the second frame"
+
+    channel = gen_cases.CASES["late_enable"]["channel"]
+    alone = collect_orders(channel(), gen_cases.CASES["late_enable"]["orders"], (0xFF, 0xFF, 0xFF, 0x00)).try_frame()
+    assert words_of(first) == words_of(alone), "partition 3 entered the frame that started without it"
+    whole = collect_orders(channel(), gen_cases.CASES["late_enable"]["orders"], (0xFF, 0xFF, 0xFF, 0x01)).try_frame()
+    assert words_of(second) == words_of(whole), "the pilot symbol across the frame end was not accumulated whole"
+
+    for split in (2, 60, 254):
+        _, _, frame = case_words("late_enable", split=split)
+        assert words_of(frame) == words_of(whole), f"words depend on where the frame end met the symbol ({split} tones)"
+    _, _, frame = case_words("late_enable", ReleaseEvery)
+    moved = sum(a != b for a, b in zip(frame.rx_words, whole.rx_words))
+    print(f"    release of every partition at the frame end: {moved} receive words differ")
+    assert moved > 0, "the case does not tell the release of every partition apart"
+
+
+@test
+def enable_in_start_cycle_takes_part_next_frame():
+    top, first, second = case_words("taking_part")
+    assert top.taking_part == [True, False, True, True], f"second frame latched {top.taking_part}"
+    assert not top.partitions[1].corr_done and top.partitions[1].complete == 0, "partition 1 was not released"
+
+    # partition 3 is held during the first frame but reads zero, and keeps its words for the second
+    channel = gen_cases.CASES["taking_part"]["channel"]
+    expected = collect(channel(), enable=(0xFF, 0xFF, 0x00, 0x00), refined=True).try_frame()
+    assert words_of(first) == words_of(expected), "the first frame did not read exactly partitions 0 and 1"
+
+
+@test
+def disabled_after_done_takes_part():
+    channel = Channel(111, rx_imbalance=0.1, tx_imbalance=0.05)
+    expected = collect(channel).try_frame()
+    top = collect(channel)
+    top.partitions[2].set_enable(0x00)
+    assert top.partitions[2].corr_done and top.frame_can_start()
+    frame = top.run_frame()
+    assert top.taking_part == [True] * 4, "a held partition with no enabled antenna was left out"
+    assert words_of(frame) == words_of(expected), "the held words of the disabled partition were not read"
+    assert not top.partitions[2].corr_done and not any(top.partitions[2].first_touch), "it was not released"
+
+
+@test
+def symbol_left_by_disable_cleared_at_frame_end():
+    top, _, second = case_words("taking_part")
+    stale = top.partitions[2]
+    assert stale.enable == 0x02 and not stale.corr_done, "partition 2 was not released after the second frame"
+
+    # the second frame holds antenna 1 of partition 2 alone, beside antenna 0 of partition 3
+    channel = gen_cases.CASES["taking_part"]["channel"]()
+    fresh = collect(channel, enable=(0xFF, 0x00, 0x02, 0x00), refined=True)
+    fresh.partitions[3].set_enable(0x01)
+    fresh.partitions[3].push(gen_cases.antenna_tones(link_tones(channel.samples(pilot_symbol()), 3, CASE_ORDER, True), 0))
+    assert words_of(second) == words_of(fresh.try_frame()), "the symbol left by the disable entered the next frame"
+
+    _, _, kept = case_words("taking_part", ReleaseTakingPart)
+    assert words_of(kept) != words_of(second), "the case does not tell a release of the partitions taking part alone apart"
+
+
+@test
+def core_reset_ends_frame_without_frame_end():
+    top = collect(Channel(121))
+    top.start_frame()
+    assert top.frame_running
+    top.reset()
+    assert not top.frame_running and top.taking_part == [False] * 4 and top.frames_completed == 0
+    assert not any(partition.corr_done or any(partition.first_touch) for partition in top.partitions)
+    assert not any(partition.pending[0] for partition in top.partitions), "a commit was sent"
+
+
 # generated cases
 
 @test
