@@ -1,16 +1,18 @@
 diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 --- a/tb/iqc_tb.sv	2026-12-26 01:25:26.250092539 +0000
-+++ b/tb/iqc_tb.sv	2026-12-26 02:37:03.188987911 +0000
-@@ -215,6 +215,8 @@
++++ b/tb/iqc_tb.sv	2026-12-26 02:59:00.833647749 +0000
+@@ -215,6 +215,10 @@
    logic [255:0] case_matrix [128];
    logic [63:0]  case_rx_words [1024];
    logic [63:0]  case_tx_words [128];
 +  logic [63:0]  case_first_rx_words [1024];
 +  logic [63:0]  case_first_tx_words [128];
++  logic [63:0]  case_second_rx_words [1024];
++  logic [63:0]  case_second_tx_words [128];
    bit           case_loaded;
  
    // The spread case puts its pilots in every group pair, with the tone of index i at magnitude
-@@ -232,10 +234,21 @@
+@@ -232,10 +236,21 @@
      return position % 2 == 1 ? 12'(-magnitude) : 12'(magnitude);
    endfunction
  
@@ -32,12 +34,12 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      case_tones[CASE_TONES - 1] = 32'hDEAD_BEEF;
      case_data[CASE_TONES - 1] = 32'hDEAD_BEEF;
      case_data_out[CASE_TONES - 1] = 32'hDEAD_BEEF;
-@@ -275,6 +288,22 @@
+@@ -275,6 +290,35 @@
      end
    endtask
  
-+  // the words of the first of a case's two frames
-+  task automatic load_first_frame(string name);
++  // the words of the frames before a case's last
++  task automatic load_earlier_frames(string name, int count);
 +    string folder;
 +    folder = {"tests/cases/", name, "/"};
 +    case_first_rx_words[1023] = {2{32'hDEAD_BEEF}};
@@ -50,12 +52,25 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    if (case_first_tx_words[127] === {2{32'hDEAD_BEEF}} || $isunknown(case_first_tx_words[127])) begin
 +      fail({"case ", name, ": first_tx_words.hex missing or short"});
 +    end
++    if (count < 2) begin
++      return;
++    end
++    case_second_rx_words[1023] = {2{32'hDEAD_BEEF}};
++    case_second_tx_words[127] = {2{32'hDEAD_BEEF}};
++    $readmemh({folder, "second_rx_words.hex"}, case_second_rx_words);
++    $readmemh({folder, "second_tx_words.hex"}, case_second_tx_words);
++    if (case_second_rx_words[1023] === {2{32'hDEAD_BEEF}} || $isunknown(case_second_rx_words[1023])) begin
++      fail({"case ", name, ": second_rx_words.hex missing or short"});
++    end
++    if (case_second_tx_words[127] === {2{32'hDEAD_BEEF}} || $isunknown(case_second_tx_words[127])) begin
++      fail({"case ", name, ": second_tx_words.hex missing or short"});
++    end
 +  endtask
 +
    function automatic int case_index(int link, int antenna, int position);
      return link * ANTENNAS * SYMBOL_TONES + antenna * SYMBOL_TONES + position;
    endfunction
-@@ -443,6 +472,7 @@
+@@ -443,6 +487,7 @@
      tx_ready_mode = 0;
      tx_ready_percent = 100;
      case_loaded = 0;
@@ -63,7 +78,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      reset_tx_model();
      for (int link = 0; link < LINKS; link++) begin
        reset_link_model(link);
-@@ -1329,12 +1359,12 @@
+@@ -1329,12 +1374,12 @@
    endtask
  
    // The case symbols touch groups 0 and 31 only, so only their matrices matter, except in the spread
@@ -79,7 +94,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
            write_matrix(stream * 32 + group, case_matrix[stream * 32 + group]);
          end
        end
-@@ -1411,6 +1441,9 @@
+@@ -1411,6 +1456,9 @@
      stimulus_t item;
      item.antenna = 3'(antenna);
      item.tone = spread_order ? spread_tone_at(position) : tone_at(position);
@@ -89,7 +104,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      item.pilot = pilot;
      item.last = position == SYMBOL_TONES - 1;
      item.gap = '0;
-@@ -1647,17 +1680,31 @@
+@@ -1647,17 +1695,34 @@
    endfunction
  
    // a frame's words land in the inactive banks, and its commit comes with the next stream
@@ -97,6 +112,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +  localparam int WORDS_IDENTITY = 0;
 +  localparam int WORDS_CASE = 1;
 +  localparam int WORDS_FIRST = 2;
++  localparam int WORDS_SECOND = 3;
 +
 +  function automatic void expect_frame(int words);
 +    logic [63:0] word;
@@ -108,6 +124,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +        case (words)
 +          WORDS_CASE: word = case_rx_words[link * 256 + address];
 +          WORDS_FIRST: word = case_first_rx_words[link * 256 + address];
++          WORDS_SECOND: word = case_second_rx_words[link * 256 + address];
 +          default: word = IDENTITY_WORD;
 +        endcase
 +        write_bank(link, address, word, words == WORDS_CASE);
@@ -119,12 +136,13 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      case (words)
 +        WORDS_CASE: stream_expect.push_back(case_tx_words[index]);
 +        WORDS_FIRST: stream_expect.push_back(case_first_tx_words[index]);
++        WORDS_SECOND: stream_expect.push_back(case_second_tx_words[index]);
 +        default: stream_expect.push_back(IDENTITY_WORD);
 +      endcase
      end
      stream_expect_known.push_back(1);
    endfunction
-@@ -3409,8 +3456,235 @@
+@@ -3409,8 +3474,243 @@
      check_nothing_dropped();
    endtask
  
@@ -172,7 +190,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    int position;
 +    next_scenario();
 +    load_case("late_enable");
-+    load_first_frame("late_enable");
++    load_earlier_frames("late_enable", 1);
 +    power_on();
 +    check_node_ids();
 +    load_case_matrices();
@@ -288,13 +306,13 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +
 +  // Partition 1 is held and then disabled, antenna 0 of partition 3 is enabled in the start cycle of
 +  // the first frame and its pilot symbol completes early in that frame, and antenna 0 of partition 2
-+  // is enabled during the frame and disabled inside its pilot symbol. In the second frame, partition 2
-+  // holds its antenna 1 alone.
++  // is enabled during the frame and disabled inside its pilot symbol. Partition 2 stays disabled for
++  // two frame ends, and holds its antenna 1 alone in the third frame.
 +  task automatic test_taking_part();
 +    longint landing;
 +    next_scenario();
 +    load_case("taking_part");
-+    load_first_frame("taking_part");
++    load_earlier_frames("taking_part", 2);
 +    power_on();
 +    check_node_ids();
 +    load_case_matrices();
@@ -335,20 +353,28 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    expect_status(3, 32'hFF00_0003, 32'h0100_0003, "after the first frame (kept)");
 +
 +    apply_frame_words();
-+    ring_write(hop_of_link(2), REG_ANTENNA_ENABLE, 32'h02);
-+    push_symbol(2, 1, KIND_CASE_PILOT, 1, 0);
-+    expect_frame(WORDS_CASE);
++    expect_frame(WORDS_SECOND);
 +    push_round(0, KIND_CASE_PILOT, 1, 1);
 +    wait_drained(20000);
 +    wait_frame_running(60000);
 +    note($sformatf("the second frame runs %0d cycles after the last tone of its collection", cycle - mark_cycle[0]));
 +    wait_stream(2, 120000, "second frame");
++    expect_status(2, 32'hFF00_0003, 32'h0000_0000, "after the second frame");
++    expect_status(3, 32'hFF00_0003, 32'h0000_0002, "after the second frame (released)");
++
++    apply_frame_words();
++    ring_write(hop_of_link(2), REG_ANTENNA_ENABLE, 32'h02);
++    push_symbol(2, 1, KIND_CASE_PILOT, 1, 0);
++    push_symbol(3, 0, KIND_CASE_PILOT, 1, 0);
++    expect_frame(WORDS_CASE);
++    push_round(0, KIND_CASE_PILOT, 1, 0);
++    wait_stream(3, 120000, "third frame");
 +    apply_frame_words();
 +    check_case_frame_words();
 +    for (int link = 0; link < LINKS; link++) begin
-+      expect_status(link, 32'h0000_0001, 32'h0000_0000, "after the second frame (released)");
++      expect_status(link, 32'h0000_0001, 32'h0000_0000, "after the third frame (released)");
 +    end
-+    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0002_0000, "SOLVER_STATUS after two frames");
++    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0003_0000, "SOLVER_STATUS after three frames");
 +    check_pair_errors();
 +    check_nothing_dropped();
 +  endtask
@@ -360,7 +386,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
  
    task automatic finish_run();
      finished = 1;
-@@ -3441,7 +3715,25 @@
+@@ -3441,7 +3741,25 @@
        end
      end
      #1;
@@ -387,7 +413,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        "workload": test_workload();
        "backpressure": test_backpressure();
        "broken_pair": test_broken_pair();
-@@ -3464,10 +3756,11 @@
+@@ -3464,10 +3782,11 @@
        "reset_ring": test_reset(0, 1);
        "reset_both": test_reset(1, 1);
        "stream_stall": test_stream_stall();

@@ -140,7 +140,7 @@ def late_enable_frames(top, pilot_tones, data_tones, split=128):
     for link in range(3):
         top.partitions[link].push(pilot_tones[link])
     if not top.frame_can_start():
-        return None, None
+        return [None]
     first = top.start_frame()
     late = top.partitions[3]
     late.set_enable(0x01)
@@ -153,20 +153,21 @@ def late_enable_frames(top, pilot_tones, data_tones, split=128):
         partition.push(tones)
     for link in range(3):
         top.partitions[link].push(pilot_tones[link])
-    return first, top.try_frame()
+    return [first, top.try_frame()]
 
 
 def taking_part_frames(top, pilot_tones, data_tones, split=100):
-    # partition 1 is disabled once held, antenna 0 of partition 3 is enabled in the start cycle of
-    # the first frame, and antenna 0 of partition 2 is enabled during that frame and disabled
-    # inside its pilot symbol. Antenna 1 of partition 2 is enabled for the second frame.
+    # Partition 1 is disabled once held, antenna 0 of partition 3 is enabled in the start cycle of
+    # the first frame, and antenna 0 of partition 2 is enabled during that frame and disabled inside
+    # its pilot symbol. Partition 2 stays disabled for two frame ends, and its antenna 1 is then
+    # enabled for the third frame.
     held, stale, start_enabled = top.partitions[1:]
     held.push(pilot_tones[1])
     held.set_enable(0x00)
     top.partitions[0].push(pilot_tones[0])
     if not top.frame_can_start():
-        return None, None
-    first = top.start_frame()
+        return [None]
+    frames = [top.start_frame()]
     start_enabled.set_enable(0x01)
     start_enabled.push(antenna_tones(pilot_tones[3], 0))
     stale.set_enable(0x01)
@@ -178,10 +179,17 @@ def taking_part_frames(top, pilot_tones, data_tones, split=100):
 
     for partition, tones in zip(top.partitions, data_tones):
         partition.push(tones)
+    top.partitions[0].push(pilot_tones[0])
+    frames.append(top.try_frame())
+
+    for partition, tones in zip(top.partitions, data_tones):
+        partition.push(tones)
     stale.set_enable(0x02)
     stale.push(antenna_tones(pilot_tones[2], 1))
+    start_enabled.push(antenna_tones(pilot_tones[3], 0))
     top.partitions[0].push(pilot_tones[0])
-    return first, top.try_frame()
+    frames.append(top.try_frame())
+    return frames
 
 
 SEQUENCES = {"late_enable": late_enable_frames, "taking_part": taking_part_frames}
@@ -212,22 +220,21 @@ def run_case(name, top_class=Top, **options):
         if [tone.data for tone in out] != [tone.data for tone in tones]:
             raise RuntimeError(f"{name}: pass-through changed a tone")
 
-    first_frame = None
     if "sequence" in case:
-        first_frame, frame = SEQUENCES[case["sequence"]](top, pilot_tones, data_tones, **options)
+        frames = SEQUENCES[case["sequence"]](top, pilot_tones, data_tones, **options)
     else:
         for partition, tones in zip(top.partitions, pilot_tones):
             partition.push(tones)
-        frame = top.try_frame()
-    if frame is None:
-        raise RuntimeError(f"{name}: the solve frame did not start")
+        frames = [top.try_frame()]
+    if None in frames:
+        raise RuntimeError(f"{name}: a solve frame did not start")
 
     data_out = [partition.push(tones) for partition, tones in zip(top.partitions, data_tones)]
     return dict(
         channel=channel,
         top=top,
-        first_frame=first_frame,
-        frame=frame,
+        earlier_frames=frames[:-1],
+        frame=frames[-1],
         matrices=matrices,
         pilot_tones=pilot_tones,
         data_tones=data_tones,
@@ -250,12 +257,13 @@ def case_files(name, result):
         "rx_words.hex": ("receive words, index antenna x 32 + group", hex_lines(result["frame"].rx_words, 16)),
         "tx_words.hex": ("transmit words, index stream x 32 + group", hex_lines(result["frame"].tx_words, 16)),
     }
-    if result["first_frame"] is not None:
-        files["data_out.hex"] = ("compensated data symbol, after the second frame's commit", files["data_out.hex"][1])
-        files["rx_words.hex"] = ("receive words of the second frame, index antenna x 32 + group", files["rx_words.hex"][1])
-        files["tx_words.hex"] = ("transmit words of the second frame, index stream x 32 + group", files["tx_words.hex"][1])
-        files["first_rx_words.hex"] = ("receive words of the first frame", hex_lines(result["first_frame"].rx_words, 16))
-        files["first_tx_words.hex"] = ("transmit words of the first frame", hex_lines(result["first_frame"].tx_words, 16))
+    if result["earlier_frames"]:
+        files["data_out.hex"] = ("compensated data symbol, after the last frame's commit", files["data_out.hex"][1])
+        files["rx_words.hex"] = ("receive words of the last frame, index antenna x 32 + group", files["rx_words.hex"][1])
+        files["tx_words.hex"] = ("transmit words of the last frame, index stream x 32 + group", files["tx_words.hex"][1])
+    for prefix, frame in zip(("first", "second"), result["earlier_frames"]):
+        files[f"{prefix}_rx_words.hex"] = (f"receive words of the {prefix} frame", hex_lines(frame.rx_words, 16))
+        files[f"{prefix}_tx_words.hex"] = (f"transmit words of the {prefix} frame", hex_lines(frame.tx_words, 16))
     return {file: "\n".join([HEADER, f"// {comment}"] + lines) + "\n" for file, (comment, lines) in files.items()}
 
 

@@ -653,7 +653,7 @@ def collect_orders(channel, orders, enable):
 
 def case_words(name, top_class=Top, **options):
     result = gen_cases.run_case(name, top_class, **options)
-    return result["top"], result["first_frame"], result["frame"]
+    return result["top"], result["earlier_frames"][0], result["frame"]
 
 
 @test
@@ -678,14 +678,18 @@ def symbol_across_frame_end_accumulated_whole():
 
 @test
 def enable_in_start_cycle_takes_part_next_frame():
-    top, first, second = case_words("taking_part")
-    assert top.taking_part == [True, False, True, True], f"second frame latched {top.taking_part}"
+    result = gen_cases.run_case("taking_part")
+    top = result["top"]
+    first, second = result["earlier_frames"]
+    assert top.taking_part == [True, False, True, True], f"third frame latched {top.taking_part}"
     assert not top.partitions[1].corr_done and top.partitions[1].complete == 0, "partition 1 was not released"
 
     # partition 3 is held during the first frame but reads zero, and keeps its words for the second
     channel = gen_cases.CASES["taking_part"]["channel"]
     expected = collect(channel(), enable=(0xFF, 0xFF, 0x00, 0x00), refined=True).try_frame()
     assert words_of(first) == words_of(expected), "the first frame did not read exactly partitions 0 and 1"
+    kept = collect(channel(), enable=(0xFF, 0x00, 0x00, 0x01), refined=True).try_frame()
+    assert words_of(second) == words_of(kept), "the second frame did not read partition 3's words of the first"
 
 
 @test
@@ -707,7 +711,7 @@ def symbol_left_by_disable_cleared_at_frame_end():
     stale = top.partitions[2]
     assert stale.enable == 0x02 and not stale.corr_done, "partition 2 was not released after the second frame"
 
-    # the second frame holds antenna 1 of partition 2 alone, beside antenna 0 of partition 3
+    # the third frame holds antenna 1 of partition 2 alone, beside antenna 0 of partition 3
     channel = gen_cases.CASES["taking_part"]["channel"]()
     fresh = collect(channel, enable=(0xFF, 0x00, 0x02, 0x00), refined=True)
     fresh.partitions[3].set_enable(0x01)
