@@ -406,7 +406,12 @@ Requests that meet
        start cycle; one outside that latch reads as zero words for the whole
        frame, and the frame end releases it only if it then has no enabled
        antenna. The outcome for each phase of the frame is tabled in the
-       specification (Solver, Taking part in a frame)
+       specification (Solver, Taking part in a frame). After disabling the
+       last antenna of a partition, the master keeps its antennas disabled
+       until two frame ends have passed (``SOLVER_STATUS`` frames completed)
+   * - clear of the solver enable during a solve frame
+     - the frame runs to its end, with its release and commit; no new frame
+       starts
    * - packet at a busy node
      - dropped whole and counted in ``RING_DROPPED``
    * - broken pair

@@ -282,8 +282,23 @@ Solver
 The solver turns the correlation words into coefficient words once per
 collection. A frame starts when the solver enable is set, every partition is
 either done or has no enabled antenna, at least one partition has an enabled
-antenna, and no frame is running. The cycle in which these hold and the frame
-starts is the frame's start cycle.
+antenna, no frame is running, and at least one symbol (43,868 cycles) has
+passed since the last frame end. The cycle in which these hold and the frame
+starts is the frame's start cycle. The solver stays busy for 8 cycles after a
+frame end, so that the released partitions' ``corr_done`` has fallen before a
+start is considered. Clearing the solver enable stops new frames from
+starting; a frame that has started runs to its end, with its release and its
+commit.
+
+The wait of one symbol keeps the bank switches apart from the next frame's
+writes. A frame end commits new words to every antenna, and each antenna
+switches bank at its next symbol start, so within one symbol every antenna has
+switched. A partition that collected during a frame and is not released at
+its end can let the next frame start at once, and without the wait that
+frame's writes would meet the pending switches, leaving an active bank with
+the words of two frames. Partitions that are released must collect a new pilot
+symbol first, so in ordinary operation the wait has passed before they are
+held.
 
 Taking part in a frame
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +338,10 @@ The outcomes below are for a partition P whose first antenna is enabled, or
 whose last enabled antenna is disabled, by a write of ``ANTENNA_ENABLE``. The
 write reaches the partition's register on a ``clk`` edge; ``corr_enabled``
 follows one cycle later and the crossbar's copy one cycle after that, so the
-start condition and the frame end read the enables of two cycles before.
+start condition and the frame end read the enables of two cycles before. A
+row names the cycle in which the write reaches the partition. An enable that
+reaches it two or more cycles before a would-be start cycle is seen by the
+start condition, which then waits for P to be held.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +355,8 @@ start condition and the frame end read the enables of two cycles before.
        frame and, having an enabled antenna at the frame end, is not
        released. Its first pilot symbol is accumulated whole, and P takes
        part in the next frame (design review E1).
-     - If P was held it takes part: its held words are read, and it is
-       released at the frame end. If it was not held, it is outside the
-       latch, and the frame end releases it since it has no enabled
-       antenna; a symbol that it had started is cleared then.
+     - The start condition still sees P enabled, so P is held and takes
+       part: its held words are read, and it is released at the frame end.
    * - During the frame, before P's first pilot symbol starts
      - As in the start cycle: P reads zero and is not released, so a pilot
        symbol that starts during the frame and runs across the frame end is
@@ -360,8 +376,10 @@ start condition and the frame end read the enables of two cycles before.
    * - After P's ``corr_done`` rises during the frame
      - P is held but outside the latch: it reads zero in this frame, is not
        released, and takes part in the next frame with the words it holds.
-     - P reads zero in this frame; having no enabled antenna at the frame
-       end, it is released, and those words are never used.
+     - P reads zero in this frame. If the write reaches P at least two
+       cycles before the frame end, P is released there and those words are
+       never used. A later write leaves P held and unreleased, so it takes
+       part in the next frame with those words.
    * - With every partition's antennas disabled during a frame
      - (not applicable)
      - The frame runs to its end on the words that it latched; the frame end
@@ -371,8 +389,10 @@ start condition and the frame end read the enables of two cycles before.
 A core reset (``rst_n``) in mid-frame ends the frame without a frame end: the
 solver returns to idle, the latch clears, no ``corr_release`` or
 ``coef_commit`` is sent, and every partition's ``corr_done``, complete and
-first-touch bits clear. No word of the interrupted frame reaches a bank that
-becomes active, and the next frame starts from new collections. A ring reset
+first-touch bits clear. The next frame starts from new collections, with no
+wait. The interrupted frame's words stay in the inactive banks, and they
+become active only if a ring write of ``COEF_COMMIT`` comes before the next
+frame end. A ring reset
 (``ring_rst_n``) in mid-frame leaves the core domain, the frame and the latch
 as they are; a write of ``ANTENNA_ENABLE`` that the core had accepted takes
 effect as in the table, and one that was lost with the ring's packets has no
@@ -381,7 +401,21 @@ effect.
 An antenna that is disabled inside its pilot symbol while another antenna of
 its partition stays enabled finishes that symbol, and its words are read in
 the next frame that the partition takes part in, together with the other
-antenna's. Release 1.1 did the same between frames.
+antenna's. Release 1.1 did the same between frames. The partition cannot
+raise ``corr_done`` while that symbol is under way, since the symbol's open
+sums are not written back until its ``last`` tone.
+
+A release does not end a pilot symbol under way: the partition goes on
+accumulating it into the cleared memories and sets its complete bit at its
+``last`` tone. A frame end that releases a partition whose last antenna was
+disabled inside its symbol therefore leaves the rest of that symbol behind. A
+later frame end with no enabled antenna clears it, but if an antenna of the
+partition is enabled again first, the partition is held at once on that part
+of a symbol. Release 1.1 left the same remainder at every frame end. The ring
+master must therefore keep a partition's antennas disabled until two frame
+ends (``SOLVER_STATUS`` frames completed) have passed after disabling its last
+antenna; frame ends are more than one symbol apart, so the second one comes
+after the symbol's end.
 
 Solve
 ~~~~~
