@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+# Synthesis restructures logic far from a small change, so cones are compared by their
+# values under random patterns at like-named leaves (registers, macros, partitions and
+# ports), not by their gates. Sign-off's equivalence check then proves the patched layout.
+
+import argparse
+import gzip
+import hashlib
+import random
+import json
+import re
+import sys
+
+OUTPUT_PINS_STD = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+BUFFER = re.compile(r"^(BUF|HB)")
+STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+def split_top_level(text):
+    parts = []
+    depth = 0
+    current = ""
+    for char in text:
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        if char == "," and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += char
+    parts.append(current)
+    return [part.strip() for part in parts]
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def expand(expr):
+    expr = expr.strip()
+    if expr.startswith("{"):
+        inner = expr[1:expr.rindex("}")]
+        bits = []
+        for part in split_top_level(inner):
+            bits.extend(expand(part))
+        return bits
+    if expr == "":
+        return [None]
+    if re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ]+", expr):
+        raise ValueError(f"constant {expr} in a connection is not handled")
+    return [net_name(expr)]
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.instances = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.directions = directions
+        with open(path) as stream:
+            text = stream.read()
+        body = text[text.index(");") + 2:]
+        for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", body, re.M):
+            kind = match.group(1)
+            names = [name.strip() for name in match.group(5).split(",")]
+            for name in names:
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    bits = [f"{name}[{index}]" for index in range(low, high + 1)]
+                else:
+                    bits = [name]
+                (self.inputs if kind == "input" else self.outputs).update(bits)
+        pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);\s*$",
+                             re.M | re.S)
+        for match in pattern.finditer(body):
+            master = match.group(1)
+            if master in ("input", "output", "wire", "module"):
+                continue
+            name = net_name(match.group(2))
+            pins = {}
+            for pin_match in re.finditer(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(3)):
+                pin = pin_match.group(1)
+                bits = expand(pin_match.group(2))
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    width = len(bits)
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{width - 1 - index}]"] = bit
+            self.instances[name] = (master, pins)
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                if self.is_output(master, pin, directions):
+                    if net in self.driver:
+                        raise ValueError(f"net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    @staticmethod
+    def is_output(master, pin, directions):
+        if STD_CELL.search(master):
+            return pin in OUTPUT_PINS_STD
+        base = re.sub(r"\[\d+\]$", "", pin)
+        pins = directions.get(master)
+        if pins is None:
+            raise ValueError(f"no LEF for {master}")
+        direction = pins.get(pin, pins.get(base))
+        if direction is None:
+            raise ValueError(f"no direction for {master} {pin}")
+        return direction == "OUTPUT"
+
+    def is_leaf_master(self, master):
+        return not STD_CELL.search(master) or SEQUENTIAL.match(master)
+
+    def endpoints(self):
+        points = []
+        for name, (master, pins) in self.instances.items():
+            if not self.is_leaf_master(master):
+                continue
+            for pin, net in pins.items():
+                if net is None or self.is_output(master, pin, self.directions):
+                    continue
+                points.append(((name, pin), net))
+        for port in self.outputs:
+            points.append((("", port), port))
+        return points
+
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for cell_match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text):
+            cell = cell_match.group(1)
+            end = text.find("\n  cell (", cell_match.end())
+            body = text[cell_match.end():end if end > 0 else len(text)]
+            for pin_match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                block = body[pin_match.end():pin_match.end() + 400]
+                function = re.match(r"[^{}]*?function\s*:\s*\"([^\"]*)\"", block, re.S)
+                if function:
+                    functions.setdefault(cell, {})[pin_match.group(1)] = function.group(1)
+    return functions
+
+
+def python_expression(function):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if re.search(r"[^\w\s()~&|^]", expression):
+        raise ValueError(f"function {function} is not handled")
+    return expression
+
+
+class Signatures:
+    """Values of every net under the same random patterns at like-named leaves."""
+
+    def __init__(self, netlist, functions, bits):
+        self.netlist = netlist
+        self.functions = functions
+        self.mask = (1 << bits) - 1
+        self.bits = bits
+        self.memo = {}
+        self.compiled = {}
+
+    def leaf_value(self, key):
+        seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+        return random.Random(seed).getrandbits(self.bits)
+
+    def evaluate(self, master, pin, values):
+        key = (master, pin)
+        if key not in self.compiled:
+            function = self.functions.get(master, {}).get(pin)
+            if function is None:
+                raise ValueError(f"no function for {master} {pin}")
+            self.compiled[key] = compile(python_expression(function), key[0], "eval")
+        return eval(self.compiled[key], {}, values) & self.mask
+
+    def value(self, net):
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            leaf = self.leaf_key(current)
+            if leaf is not None:
+                self.memo[current] = self.leaf_value(leaf)
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            inputs = {input_pin: pins[input_pin] for input_pin in pins
+                      if not self.netlist.is_output(master, input_pin, self.netlist.directions)}
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((input_net, False) for input_net in inputs.values() if input_net not in self.memo)
+                continue
+            values = {input_pin: self.memo[input_net] for input_pin, input_net in inputs.items()}
+            self.memo[current] = self.evaluate(master, pin, values)
+        return self.memo[net]
+
+    def leaf_key(self, net):
+        if net in self.netlist.inputs:
+            return f"port:{net}"
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            raise ValueError(f"net {net} has no driver")
+        name, pin = driver
+        master, _ = self.netlist.instances[name]
+        if self.netlist.is_leaf_master(master):
+            return f"leaf:{name}:{pin}"
+        return None
+
+
+def cone_cells(netlist, net, cells):
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in netlist.inputs:
+            continue
+        name, pin = netlist.driver[current]
+        master, pins = netlist.instances[name]
+        if netlist.is_leaf_master(master) or name in cells:
+            continue
+        cells.add(name)
+        for input_pin, input_net in pins.items():
+            if input_net is not None and not netlist.is_output(master, input_pin, netlist.directions):
+                stack.append(input_net)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    directions = read_lef_directions(args.lef)
+    functions = read_functions(args.liberty)
+    old = Netlist(args.old, directions)
+    new = Netlist(args.new, directions)
+    old_values = Signatures(old, functions, args.patterns)
+    new_values = Signatures(new, functions, args.patterns)
+
+    old_points = dict(old.endpoints())
+    changed = []
+    for point, net in sorted(new.endpoints()):
+        if point not in old_points or old_values.value(old_points[point]) != new_values.value(net):
+            changed.append((point, net))
+
+    new_registers = sorted(name for name, (master, _) in new.instances.items()
+                           if name not in old.instances and new.is_leaf_master(master))
+    removed = sorted(name for name, (master, _) in old.instances.items()
+                     if name not in new.instances and old.is_leaf_master(master))
+    if removed:
+        sys.exit(f"registers or macros removed by the change: {' '.join(removed[:20])}")
+
+    cells = set()
+    for _, net in changed:
+        cone_cells(new, net, cells)
+
+    def reference(net):
+        if net in new.inputs:
+            return {"port": net}
+        name, pin = new.driver[net]
+        if name in cells:
+            return {"net": net}
+        return {"leaf": [name, pin]}
+
+    result = {
+        "changed": [{"inst": inst, "pin": pin, "source": reference(net)} for (inst, pin), net in changed],
+        "new_registers": [{"name": name, "master": new.instances[name][0],
+                           "pins": {pin: reference(net) for pin, net in new.instances[name][1].items()
+                                    if net is not None and not new.is_output(new.instances[name][0], pin, directions)}}
+                          for name in new_registers],
+        "cells": [{"name": name, "master": new.instances[name][0],
+                   "pins": {pin: (reference(net) if not new.is_output(new.instances[name][0], pin, directions)
+                                  else {"net": net})
+                            for pin, net in new.instances[name][1].items() if net is not None}}
+                  for name in sorted(cells)],
+    }
+    with open(args.out, "w") as stream:
+        json.dump(result, stream, indent=1)
+    print(f"eco cones: {len(changed)} changed endpoints, {len(new_registers)} new registers, "
+          f"{len(cells)} cone cells")
+    for (inst, pin), _ in changed:
+        print(f"changed {inst or 'port'} {pin}")
+
+
+if __name__ == "__main__":
+    main()
