@@ -261,6 +261,19 @@ def cone_cells(netlist, net, cells):
                 stack.append(input_net)
 
 
+def tcl_value(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{tcl_value(key)} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    text = str(value)
+    if text == "" or re.search(r"[{}\\\s]", text):
+        if re.search(r"[{}\\]", text):
+            raise ValueError(f"name {text} cannot be written as a Tcl word")
+        return "{" + text + "}"
+    return "{" + text + "}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -316,7 +329,10 @@ def main():
                   for name in sorted(cells)],
     }
     with open(args.out, "w") as stream:
-        json.dump(result, stream, indent=1)
+        if args.out.endswith(".tcl"):
+            stream.write(f"set cones {tcl_value(result)}\n")
+        else:
+            json.dump(result, stream, indent=1)
     print(f"eco cones: {len(changed)} changed endpoints, {len(new_registers)} new registers, "
           f"{len(cells)} cone cells")
     for (inst, pin), _ in changed:

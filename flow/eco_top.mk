@@ -27,3 +27,61 @@ $(ECO_TOP)/synth.v: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && $(SYNTH_RUN) iqc_top $(CURDIR)/$(@D) > $(CURDIR)/$(@D)/logs/synth.log 2>&1 || { tail -20 $(CURDIR)/$(@D)/logs/synth.log; exit 1; }
 
 synth-eco: $(ECO_TOP)/synth.v
+
+# the changed cones, from the released and the patched synthesis
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach kind,SIMPLE AO OA INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+
+$(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(GROUP)/iqc_group.lef flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(TOP)/synth.v --new $(ECO_TOP)/synth.v \
+	  --lef $(GROUP)/iqc_group.lef $(MACRO_LEFS) --liberty $(ECO_LIBERTY) --out $@ > $(@D)/logs/cones.log
+	@head -1 $(@D)/logs/cones.log
+
+# the ECO's layout stages, on the release's routed top
+$(ECO_TOP)/%: export FLOW_LEVEL := top
+$(ECO_TOP)/%: export FLOW_OUT := $(ECO_TOP)
+$(ECO_TOP)/%: export FLOW_NETLIST := $(ECO_TOP)/synth.v
+$(ECO_TOP)/%: export FLOW_SDC := $(TOP_SDC)
+$(ECO_TOP)/%: export FLOW_PARTITION := $(GROUP)
+
+ECO_SETTINGS := $(TOP_SETTINGS) $(SCAN)
+$(eval $(call key_rule,$(ECO_TOP)/1_patch.key,$(ECO_TOP)/cones.tcl $(TOP)/final.key $(ECO_SETTINGS) flow/eco_patch.tcl))
+$(eval $(call key_rule,$(ECO_TOP)/2_route.key,$(ECO_TOP)/1_patch.key $(TOP_SETTINGS) flow/eco_route.tcl flow/eco_blockers.py tools/eco_route_hook.tcl))
+$(eval $(call key_rule,$(ECO_TOP)/9_eco.key,$(ECO_TOP)/2_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/eco_timing.tcl))
+$(eval $(call key_rule,$(ECO_TOP)/final.key,$(ECO_TOP)/9_eco.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(ECO_TOP)/gds.key,$(ECO_TOP)/final.key $(GROUP)/gds.key flow/gds_merge.py))
+
+$(ECO_TOP)/1_patch.odb: export ECO_START := $(TOP)/final.odb
+$(ECO_TOP)/1_patch.odb: export ECO_START_REPORTS := $(TOP)/reports
+$(ECO_TOP)/1_patch.odb: export ECO_CONES := $(ECO_TOP)/cones.tcl
+$(ECO_TOP)/1_patch.odb: $(ECO_TOP)/1_patch.key $(ECO_TOP)/cones.tcl $(TOP)/final.odb
+	$(call run_stage,eco_patch,1_patch)
+
+# the changed nets, and the held nets whose M1 and M2 wires cross a new cell's pins
+$(ECO_TOP)/2_route.odb: export ECO_ROUTE_START := $(ECO_TOP)/1_patch.odb
+$(ECO_TOP)/2_route.odb: export ECO_ROUTE_NETS := $(ECO_TOP)/route_nets.txt
+$(ECO_TOP)/2_route.odb: export ECO_ROUTE_STAGE := 2_route
+$(ECO_TOP)/2_route.odb: $(ECO_TOP)/2_route.key $(ECO_TOP)/1_patch.odb flow/eco_blockers.py
+	python3 flow/eco_blockers.py --def $(ECO_TOP)/1_patch.def --lef $(CELL_LEFS) $(GROUP)/iqc_group.lef $(MACRO_LEFS) \
+	  --nets $(ECO_TOP)/eco_nets.txt --cells $(ECO_TOP)/eco_cells.txt > $(ECO_TOP)/blocker_nets.txt
+	cat $(ECO_TOP)/eco_nets.txt $(ECO_TOP)/blocker_nets.txt > $(ECO_TOP)/route_nets.txt
+	$(call run_stage,eco_route,2_route)
+
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.key $(ECO_TOP)/2_route.odb
+	ECO_TIMING_MODE=shift $(MAKE) --no-print-directory $(ECO_TOP)/timing_shift.txt
+	$(call run_stage,eco_timing,9_eco)
+
+$(ECO_TOP)/9_eco.odb: export ECO_TIMING_MODE = func
+$(ECO_TOP)/timing_shift.txt: FORCE
+	$(call run_stage,eco_timing,9_eco_shift)
+	@grep "^eco timing" $(@D)/logs/9_eco_shift.log > $@
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.key $(ECO_TOP)/9_eco.odb
+	$(call run_stage,finish,final)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.key $(ECO_TOP)/final.odb $(GROUP)/final.gds
+	$(call stream_gds,$(GROUP)/iqc_group.lef $(MACRO_LEFS),$(CELL_GDS) $(GROUP)/final.gds)
+
+.PHONY: patch-eco route-eco final-eco
+patch-eco: $(ECO_TOP)/1_patch.odb
+route-eco: $(ECO_TOP)/2_route.odb
+final-eco: $(ECO_TOP)/final.gds
