@@ -1,4 +1,4 @@
-include = ["signoff/iqc_top_eco.limits.toml", "signoff/iqc_crossings.toml"]
+include = ["signoff/iqc_top_eco.limits.toml", "signoff/iqc_crossings.toml", "signoff/iqc_top_eco_frozen.toml"]
 design = "designs/iqc_top_eco.json"
 patience = 4
 
@@ -75,3 +75,20 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
 modes = ["func"]
 reason = "each partition releases its resets through its own iqc_reset_sync, whose structure the partition's sign-off checks"
+
+# the ECO's own targets, derived from the patch in the specification (Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 360
+
+[[goal]]
+figure = "cells_removed"
+max = 290
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 580
