@@ -323,10 +323,11 @@ method. Every finding was shown by a failing case.
        frame, has its first-touch bits cleared by the frame's
        ``corr_release`` while its antenna accumulates, so 14 of its words
        read zero in the next frame.
-     - Not fixed in release 1.1. It does not depend on the joint estimate
-       and was present in release 1.0. The fix latches the partitions that
-       take part at frame start and releases only those.
-     - none; open
+     - Fixed in release 1.2 by an ECO of the top (see Release 1.2 below):
+       the partitions held in the start cycle are latched, and a frame end
+       releases only those and the partitions with no enabled antenna.
+     - test=late_enable +then=taking_part, which fails on the release 1.1
+       RTL; see Release 1.2 for its run on the ECO's final netlist
    * - K7
      - medium
      - An enable cleared after ``corr_done`` removed an antenna in the model
@@ -387,9 +388,139 @@ method. Every finding was shown by a failing case.
      - The outcome is stated in the interface specification (Resets).
      - reading; no run transfers a tone on that edge
 
+Release 1.2
+-----------
+
+Finding K6 is fixed by a functional ECO of the released top. Findings E1 to
+E5 came from working cases through the plan of the change against the
+released RTL, flow scripts and the sign-off command's notes on frozen
+designs. G1 to G7 came from an independent reading of the requirements and
+the changed sections of the specifications alone, before the patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Taking part keyed on an enable bit is wrong both ways: an antenna
+       enabled in the start cycle is counted and then released in mid-symbol,
+       and a partition held and then disabled is never released. A
+       partition that becomes held during a frame is read in part.
+     - The crossbar latches its copy of ``corr_done`` of the start cycle and
+       returns the zero word for a partition outside the latch for the whole
+       frame.
+     - test=late_enable +then=taking_part (enable reaching the partition in
+       the start cycle, disable after ``corr_done``); model:
+       ``enable_in_start_cycle_takes_part_next_frame``,
+       ``disabled_after_done_takes_part``; assertion "word of a
+       partition outside the frame"
+   * - E2
+     - medium
+     - A partition outside the latch is never released, so a pilot symbol
+       left by a disable is read frames later and moves every transmit word.
+     - A frame end also releases every partition with no enabled antenna.
+     - test=late_enable +then=taking_part (antenna enabled and disabled
+       inside its symbol, another enabled two frame ends later); model:
+       ``symbol_left_by_disable_cleared_at_frame_end``
+   * - E3
+     - medium
+     - A configuration includes the locked limits file of its own name, so
+       the ECO's configuration fails the lock check with the top's.
+     - The locked limits hold ``signoff/iqc_top_eco.limits.toml``, equal to
+       the top's; the ECO's own targets are goals in its configuration.
+     - sign-off ``lock`` of ``iqc_top_eco``
+   * - E4
+     - medium
+     - The release's timing ECO stage relegalizes without locks and times
+       the function mode only, so it would move unchanged cells and miss a
+       shift-mode hold on a new scan link.
+     - The ECO's own timing stage times both modes at SS and FF and stops on
+       a miss; placement runs with every start cell locked.
+     - the ECO's ``[frozen]`` placement check and sign-off ``slack`` in both
+       modes
+   * - E5
+     - medium
+     - Routing the changed nets also moves neighbours and the clock trunks.
+     - The changed nets are routed with every other net's wiring fixed
+       (``flow/eco_route.tcl``); nets whose M1 and M2 wires cross a new cell
+       are listed and rerouted too, since they shut in its pins. The bound is
+       a goal derived before the first sign-off run.
+     - ``nets_rerouted`` goal; ``scripts/eco_wires_held.py`` on the start and
+       final DEFs; the own clock tree check on the ECO's layout
+   * - G1
+     - high
+     - A release does not end a pilot symbol under way. A partition whose
+       last antenna is disabled early in its symbol is released at the next
+       frame end, accumulates the rest of the symbol into the cleared
+       memories and sets the antenna's complete bit; enabled again before a
+       later frame end, it is held at once on part of a symbol. Release 1.1
+       left the same remainder at every frame end.
+     - Not fixed: ending a symbol at a release is the partition's
+       correlator, which the ECO of the top cannot change. The interface
+       specification gives the ring master's rule (keep the antennas of a
+       partition disabled for two frame ends after disabling its last).
+     - open; test=late_enable +then=taking_part keeps the rule, and no run
+       breaks it
+   * - G2
+     - high
+     - A disabled antenna's symbol under way while ``corr_done`` rises would
+       be read in part.
+     - No fault: the symbol's open sums are not written back until its
+       ``last`` tone, and ``corr_done`` waits for them. The specification now
+       says so (Taking part in a frame).
+     - reading of the correlator's drain condition; no run
+   * - G3
+     - medium
+     - The registered copy of ``corr_done`` is still high for a cycle or two
+       after a release, so a frame could start on partitions just released.
+     - No fault: the solver waits 8 cycles after a frame end; the
+       specification now states it (Solver).
+     - every run with more than one frame
+   * - G4
+     - medium
+     - A partition not released at a frame end can let the next frame start
+       at once, whose writes then meet the bank switches that the last commit
+       left pending, so an active bank holds the words of two frames.
+     - Within one symbol (43,868 cycles) after a frame end, the crossbar shows
+       no partition as held until one released there is held again.
+     - assertion "frame started within a symbol of a frame end with no
+       partition collected again" in every run; test=late_enable
+       +then=taking_part
+   * - G5
+     - low
+     - Table rows did not fit the two-cycle delay of the crossbar's copy of
+       the enables (a start-cycle disable of a partition that is not held
+       cannot occur; a disable in the last two cycles leaves the partition
+       held).
+     - The table is stated by the cycle in which the write reaches the
+       partition, and the rows corrected.
+     - reading
+   * - G6
+     - low
+     - The outcome of clearing the solver enable during a frame was not
+       stated.
+     - The frame runs to its end; no new frame starts (Solver; interface
+       specification, requests that meet).
+     - reading of the solver; no run
+   * - G7
+     - low
+     - "No word of the interrupted frame reaches an active bank" is false
+       when the ring writes ``COEF_COMMIT`` after a core reset.
+     - The statement is corrected (Taking part in a frame).
+     - reading
+
 Open
 ----
 
-K6 and K9 above do not depend on the joint estimate and remain open. The
+K9 above does not depend on the joint estimate and remains open: it needs a
+frame marker pin, which a functional ECO cannot add. G1 remains open, since
+its fix lies in the partition. The
 top with the joint estimate is laid out in a band redesigned within the same
 outline (``runs/joint_estimate.rst``).

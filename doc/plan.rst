@@ -940,3 +940,67 @@ routing with overflow, so none is used.
 These sizes were recomputed for the joint estimate, whose logic doubled the
 band's cells. The outline (159.9 x 626.16 um) is fixed at RTL freeze, so the
 band grew into the channels and the south strip.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 is made as a functional ECO on the routed top of release 1.1, so
+that the partition, the floorplan, the clock tree and every unchanged wire
+stay as signed off. The RTL of release 1.1 is kept, and the change is a patch
+in ``eco/`` applied to a copy. Only the crossbar changes, with one new output
+of the solver (``frame_start``), so the top's pins and the partitions'
+interfaces are unchanged.
+
+The patched copy is synthesized with the release's script. Its changed
+register inputs are found by comparing each input's cone with the released
+netlist's under 4,096 random patterns at like-named registers, macros and
+ports, since synthesis reshapes gates far from the change. The changed and
+new registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Change
+   * - ``u_crossbar.corr_release[3:0]``
+     - next state gated by the latch and the enables
+   * - ``u_crossbar.read_source[3:0]``
+     - masked by the latch
+   * - ``u_crossbar.partition_done[3:0]``
+     - hidden during the wait after a frame end
+   * - ``u_crossbar.frame_member[3:0]``, ``done_before[3:0]``
+     - new: the latch and the copy of the start cycle
+   * - ``u_crossbar.partition_released[3:0]``
+     - new: the partitions released at the last frame end
+   * - ``u_crossbar.symbol_wait[15:0]``, ``symbol_waiting``
+     - new: the wait of one symbol
+
+The cones of those 70 register inputs take 127 gates. The new registers are
+scan flip-flops in the chain of the band's crossbar region, on the nearest
+leaf of the existing clock tree. The gates that drove only the old cones are
+removed. New cells take free sites beside their loads with every other cell
+locked, and only the fillers under them are replaced. The changed nets are
+routed with every other net's wiring fixed, together with the nets whose M1
+and M2 wires cross a new cell, since these wires shut in the new cell's pins.
+The ECO's own targets follow from these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Target
+   * - cells added
+     - 29 registers and 127 gates, and up to 198 fillers in the gaps beside
+       them
+     - at most 360
+   * - cells removed
+     - 32 gates swept, and 251 fillers under the new cells
+     - at most 290
+   * - cells moved
+     - every start cell is locked
+     - 0
+   * - nets rerouted
+     - 215 nets on new or changed pins, and 359 nets whose M1 and M2 wires
+       cross a new cell
+     - at most 580
