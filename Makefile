@@ -271,3 +271,4 @@ include flow/ci.mk
 include flow/own.mk
 include flow/handoff.mk
 include flow/eco_top.mk
+include flow/eco_checks.mk
