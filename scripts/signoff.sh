@@ -48,7 +48,7 @@ step signoff_eco make signoff-eco
 # flat session takes about 3.5 GB.
 {
     step own_checks_eco make -k -j2 own-checks-eco
-    step own_checks_bad_eco make -k own-checks-bad-eco
+    step own_checks_bad_eco make -k -j2 own-checks-bad-eco
 } &
 own_lane=$!
 names="layout_group signoff_group partition_digests layout_top layout_eco scan_shift_eco scan_shift_bad
