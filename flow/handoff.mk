@@ -10,6 +10,13 @@ HANDOFF_SIGNOFF ?= build/signoff
 
 HANDOFF_GROUP := $(HANDOFF)/iqc_group
 HANDOFF_TOP := $(HANDOFF)/iqc_top
+HANDOFF_LAYOUT_group = $(HANDOFF_FLOW)/iqc_group
+HANDOFF_SIGNOFF_group = $(HANDOFF_SIGNOFF)/iqc_group
+
+# The top is delivered from its release 1.2 ECO, under the top's own names, because the
+# ECO keeps the module, its ports and the outline. The partition is the release's.
+HANDOFF_LAYOUT_top = $(HANDOFF_FLOW)/iqc_top_eco
+HANDOFF_SIGNOFF_top = $(HANDOFF_SIGNOFF)/iqc_top_eco
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -57,7 +64,7 @@ endef
 # view the slow delays.
 define handoff_timing
 { FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/$(basename $(@F)) FLOW_PARTITION=$(HANDOFF_FLOW)/iqc_group \
-  HANDOFF_DB=$(HANDOFF_FLOW)/iqc_$(1)/final.odb HANDOFF_SDC=$(3) HANDOFF_CORNER=$(2) \
+  HANDOFF_DB=$(HANDOFF_LAYOUT_$(1))/final.odb HANDOFF_SDC=$(3) HANDOFF_CORNER=$(2) \
   $(4) \
   $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF)/logs/$(basename $(@F)).log 2>&1 \
   || { grep -E "^(Error|\[ERROR)" $(HANDOFF)/logs/$(basename $(@F)).log | tail -5; \
@@ -90,33 +97,33 @@ $(HANDOFF_GROUP)/%: constraints/% FORCE
 
 # top
 $(HANDOFF_TOP)/iqc_top.gds: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_top/final.gds $(HANDOFF_FLOW)/iqc_group/final.gds,\
-	  { $(KLAYOUT) -zz -r scripts/handoff_gds_check.py -rd top_gds=$(HANDOFF_FLOW)/iqc_top/final.gds \
+	$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.gds $(HANDOFF_FLOW)/iqc_group/final.gds,\
+	  { $(KLAYOUT) -zz -r scripts/handoff_gds_check.py -rd top_gds=$(HANDOFF_LAYOUT_top)/final.gds \
 	      -rd block_gds=$(HANDOFF_FLOW)/iqc_group/final.gds -rd block=iqc_group > $(HANDOFF)/logs/iqc_top_gds.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(HANDOFF)/logs/iqc_top_gds.log; \
 	    [ $$status -eq 0 ] || { echo "handoff: $@ failed (see $(HANDOFF)/logs/iqc_top_gds.log)"; exit 1; }; } && \
-	  cp $(HANDOFF_FLOW)/iqc_top/final.gds $@)
+	  cp $(HANDOFF_LAYOUT_top)/final.gds $@)
 
 $(HANDOFF_TOP)/iqc_top.v: FORCE
-	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_top/layout/final.v,cp $(HANDOFF_SIGNOFF)/iqc_top/layout/final.v $@)
+	$(call handoff_view,$(HANDOFF_SIGNOFF_top)/layout/final.v,cp $(HANDOFF_SIGNOFF_top)/layout/final.v $@)
 
 $(HANDOFF_TOP)/iqc_top.odb $(HANDOFF_TOP)/iqc_top.def: $(HANDOFF_TOP)/iqc_top.%: FORCE
-	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_top/layout/final.$*,cp $(HANDOFF_SIGNOFF)/iqc_top/layout/final.$* $@)
+	$(call handoff_view,$(HANDOFF_SIGNOFF_top)/layout/final.$*,cp $(HANDOFF_SIGNOFF_top)/layout/final.$* $@)
 
 $(HANDOFF_TOP)/iqc_top_%.spef: FORCE
-	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_top/parasitics/$*.spef,cp $(HANDOFF_SIGNOFF)/iqc_top/parasitics/$*.spef $@)
+	$(call handoff_view,$(HANDOFF_SIGNOFF_top)/parasitics/$*.spef,cp $(HANDOFF_SIGNOFF_top)/parasitics/$*.spef $@)
 
 # each corner and mode reads the partition view of the same corner and mode
 define handoff_top_timing
 $(HANDOFF_TOP)/iqc_top_$(1)_$(2).lib: $(HANDOFF_GROUP)/iqc_group_$(1)_$(2).lib FORCE
-	$$(call handoff_view,$(HANDOFF_FLOW)/iqc_top/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef constraints/iqc_top_$(1).sdc,\
+	$$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef constraints/iqc_top_$(1).sdc,\
 	  $$(call handoff_timing,top,$(2),constraints/iqc_top_$(1).sdc,HANDOFF_PARTITION_LIB=$(HANDOFF_GROUP)/iqc_group_$(1)_$(2).lib HANDOFF_LIB=$$@))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_timing,$(mode),$(corner)))))
 
 # the flow writes no abstract of the top
 $(HANDOFF_TOP)/iqc_top.lef: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_top/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef,\
+	$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef,\
 	  $(call handoff_timing,top,SS,,HANDOFF_LEF=$@))
 
 # Constraints are delivered for each mode and corner as plain SDC, with every port delay
@@ -132,9 +139,9 @@ handoff_spef = $(HANDOFF_DIR_$(1))/iqc_$(1)_$(or $(HANDOFF_SPEF_CORNER_$(1)_$(2)
 define handoff_sdc
 $(HANDOFF_DIR_$(1))/iqc_$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR_$(1))/iqc_$(1).v $(call handoff_spef,$(1),$(3)) \
   $(if $(filter top,$(1)),$(HANDOFF_GROUP)/iqc_group.lef $(HANDOFF_GROUP)/iqc_group_$(2)_$(3).lib) FORCE
-	$$(call handoff_view,$(HANDOFF_FLOW)/iqc_$(1)/final.odb $(HANDOFF_SIGNOFF)/iqc_$(1)/parasitics/$(3).spef constraints/iqc_$(1)_$(2).sdc,\
+	$$(call handoff_view,$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef constraints/iqc_$(1)_$(2).sdc,\
 	  { FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3) FLOW_PARTITION=$(HANDOFF_FLOW)/iqc_group \
-	      HANDOFF_DB=$(HANDOFF_FLOW)/iqc_$(1)/final.odb HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/iqc_$(1)/parasitics/$(3).spef \
+	      HANDOFF_DB=$(HANDOFF_LAYOUT_$(1))/final.odb HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef \
 	      HANDOFF_SDC=constraints/iqc_$(1)_$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	      HANDOFF_PORTS=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3)/flow_ports.txt HANDOFF_OUT_SDC=$$@ $(call handoff_partition_lib,$(1),$(2),$(3)) \
 	      $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/iqc_$(1)_$(2)_$(3)_sdc.log 2>&1 \
