@@ -80,11 +80,16 @@ proc reference_net {reference} {
   return $net
 }
 
+# New gates stand where the locked layout leaves room, often some microns from their loads,
+# so a gate of the weakest drive takes the next one where the library has it.
 set cell_index 0
 foreach cell [dict get $cones cells] {
   set master [$db findMaster [dict get $cell master]]
   if {$master eq "NULL"} {
     error "eco: no master [dict get $cell master]"
+  }
+  if {[regsub {x1_ASAP7} [$master getName] {x2_ASAP7} stronger] && [$db findMaster $stronger] ne "NULL"} {
+    set master [$db findMaster $stronger]
   }
   set inst [odb::dbInst_create $block $master "eco_cell_$cell_index"]
   incr cell_index
@@ -123,6 +128,7 @@ foreach point [dict get $cones changed] {
 
 # sweep the gates that drive nothing now
 set removed {}
+set removed_nets {}
 while {[llength $orphans] > 0} {
   set net [$block findNet [lindex $orphans 0]]
   set orphans [lrange $orphans 1 end]
@@ -165,6 +171,7 @@ while {[llength $orphans] > 0} {
   odb::dbInst_destroy $driver
   if {[llength [$net getITerms]] == 0} {
     dict unset touched [$net getName]
+    lappend removed_nets [$net getName]
     odb::dbNet_destroy $net
   }
 }
@@ -239,9 +246,26 @@ proc nearest_flop {x y {filter ""}} {
   error "eco: no scan flop fits near $x $y"
 }
 
+# a leaf of the free-running clk tree: buffers only between the flop and the clk port
+proc ungated {inst} {
+  global block
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 foreach inst $registers {
   lassign [dict get $target [$inst getName]] x y
-  set neighbour [nearest_flop $x $y [list apply {{inst} {expr {[clock_root $inst] eq "clk"}}}]]
+  set neighbour [nearest_flop $x $y ungated]
   set clock_net [[$neighbour findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   touch $clock_net
@@ -326,15 +350,32 @@ set order [lsort -real -index 1 [lmap inst $registers {
   lassign [$anchor getLocation] ax ay
   list $inst [expr {abs($x - $ax) + abs($y - $ay)}]
 }]]
+# Each new scan link gets a buffer, since flops placed side by side leave the shift path
+# too short for hold at FF.
+set link_index 0
+proc scan_link {from to_iterm place_x place_y} {
+  global block db added target link_index
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_scan_hold_$link_index"]
+  incr link_index
+  lappend added $buffer
+  dict set target [$buffer getName] [list $place_x $place_y]
+  [$buffer findITerm A] connect $from
+  set net [new_net]
+  [$buffer findITerm Y] connect $net
+  $to_iterm connect $net
+}
+
 $successor disconnect
 set previous [[$anchor findITerm QN] getNet]
 touch $previous
 foreach entry $order {
   set inst [lindex $entry 0]
-  [$inst findITerm SI] connect $previous
+  lassign [dict get $target [$inst getName]] x y
+  scan_link $previous [$inst findITerm SI] $x $y
   set previous [[$inst findITerm QN] getNet]
 }
-$successor connect $previous
+lassign [pin_centre $successor] x y
+scan_link $previous $successor $x $y
 touch $previous
 puts "eco: [llength $registers] scan flops join chain $chain behind [$anchor getName]"
 
@@ -413,6 +454,9 @@ foreach inst $added {
 }
 set stream [open [file join $out_dir eco_nets.txt] w]
 puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set stream [open [file join $out_dir eco_removed_nets.txt] w]
+puts $stream [join [lsort $removed_nets] \n]
 close $stream
 set stream [open [file join $out_dir eco_cells.txt] w]
 foreach inst $added {

@@ -81,7 +81,21 @@ $(ECO_TOP)/final.odb: $(ECO_TOP)/final.key $(ECO_TOP)/9_eco.odb
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.key $(ECO_TOP)/final.odb $(GROUP)/final.gds
 	$(call stream_gds,$(GROUP)/iqc_group.lef $(MACRO_LEFS),$(CELL_GDS) $(GROUP)/final.gds)
 
-.PHONY: patch-eco route-eco final-eco
+.PHONY: patch-eco route-eco final-eco eco-frozen-check eco-wires-held
 patch-eco: $(ECO_TOP)/1_patch.odb
 route-eco: $(ECO_TOP)/2_route.odb
 final-eco: $(ECO_TOP)/final.gds
+
+# the committed [frozen] table must be the one that this patch stage gives
+ECO_FROZEN := signoff/iqc_top_eco_frozen.toml
+
+eco-frozen-check: $(ECO_TOP)/1_patch.odb
+	python3 scripts/eco_frozen.py $(ECO_TOP)/eco_cells.txt > $(ECO_TOP)/frozen.toml
+	@diff -q $(ECO_TOP)/frozen.toml $(ECO_FROZEN) > /dev/null || \
+	  { echo "eco: $(ECO_FROZEN) differs from the patch stage's cells, rewrite it with scripts/eco_frozen.py"; exit 1; }
+	@echo "eco: $(ECO_FROZEN) matches the patch stage"
+
+# every net outside the route list keeps its release wiring
+eco-wires-held: $(ECO_TOP)/final.gds
+	python3 scripts/eco_wires_held.py --removed $(ECO_TOP)/eco_removed_nets.txt \
+	  $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_TOP)/route_nets.txt
