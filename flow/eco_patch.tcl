@@ -35,7 +35,9 @@ foreach register [dict get $cones new_registers] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [dict get $register master] -> drive flavor]} {
     error "eco: new register $name is a [dict get $register master], which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}] $name]
+  # bus brackets in a register's name are escaped, as the netlist reader stores the others
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}] \
+    [string map {[ \\[ ] \\]} $name]]
   [$inst findITerm QN] connect [new_net]
   lappend added $inst
   lappend registers $inst
@@ -64,7 +66,7 @@ proc reference_net {reference} {
     return [$bterm getNet]
   }
   lassign [dict get $reference leaf] name pin
-  set inst [$block findInst $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco: no instance $name in the start database"
   }
@@ -101,7 +103,7 @@ foreach cell [dict get $cones cells] {
 
 # inputs of the new registers, the clock aside
 foreach register [dict get $cones new_registers] {
-  set inst [$block findInst [dict get $register name]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [dict get $register name]]]
   dict for {pin reference} [dict get $register pins] {
     if {$pin ne "CLK"} {
       [$inst findITerm $pin] connect [reference_net $reference]
@@ -114,10 +116,10 @@ set orphans {}
 foreach point [dict get $cones changed] {
   set name [dict get $point inst]
   set pin [dict get $point pin]
-  if {$name eq "" || [lsearch -exact [lmap inst $registers {$inst getName}] $name] >= 0} {
+  if {$name eq "" || [lsearch -exact [lmap inst $registers {$inst getName}] [string map {[ \\[ ] \\]} $name]] >= 0} {
     continue
   }
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $name]] findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
   touch $old

@@ -14,9 +14,9 @@ with open(cells) as stream:
             continue
         if words[0] == "added":
             if words[2].startswith("SDF"):
-                flops.append(words[1])
+                flops.append(words[1].replace("\\", ""))
         elif words[0] == "removed":
-            removed.append(words[1])
+            removed.append(words[1].replace("\\", ""))
         elif words[0] not in ("filled", "filler"):
             sys.exit(f"eco frozen: unknown line in {cells}: {line.strip()}")
 if not flops:
