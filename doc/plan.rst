@@ -975,9 +975,11 @@ new registers are:
    * - ``u_crossbar.symbol_wait[15:0]``, ``symbol_waiting``
      - new: the wait of one symbol
 
-The cones of those 70 register inputs take 127 gates. The new registers are
-scan flip-flops in the chain of the band's crossbar region, on the nearest
-leaf of the existing clock tree. The gates that drove only the old cones are
+The cones of those 70 register inputs take 127 gates, and gates of the
+weakest drive take the next one, since the locked layout leaves their sites
+some microns from their loads. The new registers are scan flip-flops on the
+nearest leaf of the free-running clock tree, chained behind the nearest band
+flop with a buffer on each new scan link for hold in shift. The gates that drove only the old cones are
 removed. New cells take free sites beside their loads with every other cell
 locked, and only the fillers under them are replaced. The changed nets are
 routed with every other net's wiring fixed, together with the nets whose M1
@@ -991,16 +993,16 @@ The ECO's own targets follow from these counts:
      - Derivation
      - Target
    * - cells added
-     - 29 registers and 127 gates, and up to 198 fillers in the gaps beside
-       them
+     - 29 registers, 127 gates and 30 scan-link buffers (186), and the
+       fillers in the gaps beside them
      - at most 360
    * - cells removed
-     - 32 gates swept, and 251 fillers under the new cells
+     - 32 gates swept, and the fillers under the new cells
      - at most 290
    * - cells moved
      - every start cell is locked
      - 0
    * - nets rerouted
-     - 215 nets on new or changed pins, and 359 nets whose M1 and M2 wires
-       cross a new cell
+     - 237 nets on new or changed pins, and 405 nets whose M1 and M2 wires
+       cross a new cell, of which 569 come out with other wiring
      - at most 580

@@ -1,0 +1,123 @@
+ECO of release 1.2
+==================
+
+Release 1.2 fixes design review finding K6 by a functional ECO of the routed
+release 1.1 top. The patch in ``eco/rtl.patch`` changes the crossbar alone
+(Solleret-IQC specification, Taking part in a frame and ECO of release 1.2),
+and the ECO's stages in ``flow/eco_top.mk`` lay it into the release 1.1
+database that ``make`` rebuilds from the unchanged sources.
+
+The frozen sources
+------------------
+
+``rtl/``, ``tb/``, ``constraints/``, the sign-off configurations of release
+1.1 and the scripts of every release 1.1 stage are byte-equal to release 1.1.
+The command below prints nothing; the Makefile gained only the two lines that
+include the ECO's make files.
+
+.. code-block:: text
+
+   $ git diff --stat 60b8399 -- rtl tb constraints sim designs/iqc_top.json \
+       designs/iqc_group.json signoff/iqc_top.toml signoff/iqc_group.toml \
+       signoff/iqc_crossings.toml flow/settings_*.tcl flow/scan_procs.tcl \
+       flow/floorplan_*.tcl flow/scan_swap.tcl flow/pdn_*.tcl flow/scan_stitch.tcl \
+       flow/place*.tcl flow/cts_*.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl \
+       flow/abstract.tcl flow/gds_merge.py tools/synth.tcl tools/tools.mk
+
+The top's stages rebuilt from them in this build gave a final netlist equal
+to the clean release 1.1 run's (MD5 ``fbcca3de...`` for both).
+
+K6 on the release 1.1 RTL
+-------------------------
+
+The new run ``test=late_enable +then=taking_part`` was first run on the release
+1.1 RTL with the patched testbench. Partition 3's first antenna is enabled
+during a frame and its pilot symbol runs 79 pairs across the frame end; the
+frame end released every partition, so the next frame's words are those of a
+partial symbol:
+
+.. code-block:: text
+
+   note late_enable: cycle 49747: pilot symbol of partition 3 from cycle 41935 to 49734, 79 pairs before the frame end at 49421
+   BENCH FAIL late_enable: cycle 90430: transmit stream: word 0 is 40000000fcad03c5, expected 40000000fcad03c6
+   BENCH FAIL late_enable: cycle 90462: transmit stream: word 32 is 400000000358fdfd, expected 400000000356fdfa
+   BENCH FAIL late_enable: 41 checks failed
+
+On the patched RTL every word of the run's five frames equals the model's.
+
+Trials of the ECO stages
+------------------------
+
+Each row is one run of the ECO's stages on the release 1.1 top, in the flow's
+own timing (SS setup, FF hold, function mode with ``scan_en`` free) or in a
+sign-off run of ``signoff/iqc_top_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outcome
+     - Cause and fix
+   * - first patch, route with every other net fixed
+     - route stopped: no access point for the pins of a new AO332 and of an
+       existing inverter (DRT-0073)
+     - fixed M1 and M2 wires of held nets lay over the new cells' pins; the
+       nets whose M1 and M2 wires cross a new cell are listed and rerouted
+       too (``flow/eco_blockers.py``), 0 router violations
+   * - the wait of one symbol as a 16-bit count compared with zero
+     - setup -136.0 ps at SS, ``symbol_wait`` through a chain of six AND
+       gates into ``partition_done``
+     - a flag that falls with the count's last step hides the partitions
+   * - the latch fed by the solver's start condition
+     - setup -56.3 ps at SS, ``partition_done`` through the copied start
+       condition into ``frame_member``
+     - the latch takes a copy of the previous cycle when the solver's
+       ``frame_start`` register follows the start cycle; +2.9 ps
+   * - first sign-off run
+     - equiv: 29 new registers differ from synthesis; the workload fails on
+       the final netlist; hold -3.7 ps at FF on the new chain's last link;
+       slew 0.41 ns on a new gate's input; ``[frozen]`` except listed names
+       that its views do not count
+     - the new flops had taken the clock of the nearest flop, a gated
+       branch, and now take the nearest leaf of the free-running tree; a
+       buffer on each new scan link; new gates of drive x1 take x2; the
+       except list holds the 29 new clock sinks and the 32 swept gates
+   * - second sign-off run
+     - parasitics: 98 rerouted nets without parasitics on some pins
+     - the new registers' names lacked the escaped bus brackets that the
+       released registers carry, so extraction and the netlist named their
+       pins differently; the names are escaped
+   * - third sign-off run
+     - see below
+     -
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top
+     - ECO
+   * - cells added
+     -
+     - 186 (29 scan flops, 127 gates, 30 scan-link buffers), and 200 fillers
+   * - cells removed
+     -
+     - 32 gates swept, and 288 fillers under new cells
+   * - cells moved
+     -
+     - 0
+   * - nets listed for the route
+     -
+     - 642 (237 new or changed, 405 crossing a new cell)
+   * - nets with changed wiring (``make eco-wires-held``)
+     -
+     - 569; every other net's wiring unchanged
+   * - setup at SS, flow
+     - +21.9 ps
+     - +4.7 ps (``partition_released`` to ``partition_done``)
+   * - hold at FF, flow
+     - +9.1 ps
+     - +9.1 ps
