@@ -37,6 +37,8 @@ group_lane=$!
 
 step layout_top make final-top
 step layout_eco make final-eco
+step eco_frozen_table make eco-frozen-check
+step eco_wires_held make eco-wires-held
 step scan_shift_eco make scan-shift-eco
 step scan_shift_bad make scan-shift-bad SCAN_STAGE=final
 step reset_xcheck_netlist_eco make xcheck-netlist-eco
@@ -51,7 +53,7 @@ step signoff_eco make signoff-eco
     step own_checks_bad_eco make -k -j2 own-checks-bad-eco
 } &
 own_lane=$!
-names="layout_group signoff_group partition_digests layout_top layout_eco scan_shift_eco scan_shift_bad
+names="layout_group signoff_group partition_digests layout_top layout_eco eco_frozen_table eco_wires_held scan_shift_eco scan_shift_bad
     reset_xcheck_netlist_eco signoff_eco own_checks_eco own_checks_bad_eco"
 if [ "${SIGNOFF_FROZEN_TOP:-0}" = 1 ]; then
     step signoff_top signoff run signoff/iqc_top.toml $SIGNOFF_ARGS
