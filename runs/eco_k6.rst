@@ -88,8 +88,25 @@ sign-off run of ``signoff/iqc_top_eco.toml``.
        released registers carry, so extraction and the netlist named their
        pins differently; the names are escaped
    * - third sign-off run
-     - see below
-     -
+     - every check passed but the ``nets_rerouted`` goal, 601 against at most
+       580 (569 nets with new wiring and the 32 nets of the swept gates), and
+       the checks that read the partition's own report, which this build
+       lacked; mutant 105 (the wait's last-step compare inverted) survived
+     - the goal is a target set before the first sign-off run, so the route
+       list was narrowed instead (next rows)
+   * - route list by pin bar: M2 only where it runs over a pin, and over the
+       whole outline of a flop
+     - 510 nets listed, route clean, but setup -0.2 ps in the flow:
+       ``partition_done[2]`` drove 18.4 fF (0.6 fF in the release) to a new
+       gate placed 56 um away
+     - the stage stops on a miss
+   * - buffers on the released outputs that the cones load, beside their
+       drivers, and new flops beside the register they sample
+     - held clock leaves shorted the new scan-enable wiring over a new flop
+       on M2; with those leaves freed, setup -11.0 to -40.3 ps, since the
+       rerouted leaves moved the latency of their other flops
+     - left; the release takes the third sign-off run's layout, and the goal
+       stands in the pending list with its best figure
 
 Figures
 -------
@@ -115,6 +132,9 @@ Figures
    * - nets with changed wiring (``make eco-wires-held``)
      -
      - 569; every other net's wiring unchanged
+   * - nets rerouted (sign-off, with the 32 removed)
+     -
+     - 601 (goal at most 580, pending)
    * - setup at SS, flow
      - +21.9 ps
      - +4.7 ps (``partition_released`` to ``partition_done``)
