@@ -327,7 +327,8 @@ method. Every finding was shown by a failing case.
        the partitions held in the start cycle are latched, and a frame end
        releases only those and the partitions with no enabled antenna.
      - test=late_enable +then=taking_part, which fails on the release 1.1
-       RTL; see Release 1.2 for its run on the ECO's final netlist
+       RTL and passes on the ECO's final netlist (sign-off ``gatesim`` of the
+       release 1.2 run)
    * - K7
      - medium
      - An enable cleared after ``corr_done`` removed an antenna in the model
@@ -491,8 +492,9 @@ written.
      - Within one symbol (43,868 cycles) after a frame end, the crossbar shows
        no partition as held until one released there is held again.
      - assertion "frame started within a symbol of a frame end with no
-       partition collected again" in every run; test=late_enable
-       +then=taking_part
+       partition collected again" in every run, seen to fire in ``make
+       assertions-bad``; no bench run reaches the wait itself, so mutant 105
+       (its last-step compare inverted) survived the release 1.2 run
    * - G5
      - low
      - Table rows did not fit the two-cycle delay of the crossbar's copy of

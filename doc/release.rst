@@ -1,6 +1,142 @@
 Solleret-IQC release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the implementation of Solleret-IQC at commit 1b0af74. It fixes
+design review finding K6 by a functional ECO of the release 1.1 top, so the
+partition, the floorplan, the clock tree and every unchanged wire stay as in
+release 1.1. It is not signed off: one run of ``make signoff`` from a clean
+checkout at that commit gave SIGNOFF PASS at ``iqc_group`` and SIGNOFF OPEN
+at ``iqc_top_eco``, whose only open item is the ECO's own target on rerouted
+nets (601 against at most 580, ``signoff/pending``). Every other check and
+every own check passed in that run.
+
+The fault and its fix
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 pulsed ``corr_release`` to every partition at every frame end. A
+partition with no enabled antenna at the start of a frame that had one
+enabled during it lost its first-touch bits inside its pilot symbol and
+read a partial symbol in the next frame. In release 1.2 a partition takes
+part in a frame when it is held in the start cycle; the crossbar latches
+those partitions, reads zero words for the others for the whole frame, and
+releases at the frame end only the partitions that took part and those with
+no enabled antenna. Within one symbol after a frame end, no partition is
+shown as held until one released there is held again, so that the next
+frame's writes never meet the bank switches that the last commit left
+pending (design review G4). The outcomes of an enable and a disable in each
+phase of a frame are tabled in the specification (Taking part in a frame).
+
+The testbench run ``test=late_enable +then=taking_part`` fails on the release
+1.1 RTL (41 words differ) and passes on the patched RTL, on the patched
+synthesized netlist and on the ECO's final netlist (sign-off ``bench`` and
+``gatesim``). Design review findings E1 to E5 and G1 to G7 are in
+``doc/design_review.rst``; K6 is fixed, G1 and K9 stay open.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, the constraints and the scripts of the release 1.1 stages
+are unchanged, so ``make`` rebuilds the release 1.1 top database. The change
+is ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make`` applies to a copy.
+The patched copy is synthesized with the release's script; the changed
+register inputs are found by value under random patterns; their cones are
+laid into the release 1.1 database with register names kept, the gates left
+without loads are swept, the new cells take free sites with every start cell
+locked, and the changed nets are routed with every other net's wiring fixed
+(``flow/eco_top.mk``). ``runs/eco_k6.rst`` records each trial of the stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top
+     - Release 1.2 ECO
+     - Source
+   * - cells added
+     -
+     - 186 (29 scan flops, 127 gates, 30 scan-link buffers), target 360
+     - sign-off, frozen
+   * - cells removed
+     -
+     - 32, target 290
+     - sign-off, frozen
+   * - cells moved
+     -
+     - 0, target 0
+     - sign-off, frozen
+   * - nets rerouted
+     -
+     - 601, target 580 (open)
+     - sign-off, frozen
+   * - ``[frozen]``: ports, pins, pin order, outline, placement, clock tree
+     -
+     - 7 of 7 passed, except the 32 swept gates and the 29 new clock sinks
+     - sign-off, frozen
+   * - setup at SS, function mode
+     - +37.0 ps
+     - +28.9 ps
+     - sign-off, slack
+   * - hold at FF
+     - +8.8 ps
+     - +8.4 ps
+     - sign-off, slack
+   * - cells after synthesis
+     - 42,352
+     - 42,373
+     - sign-off, size
+   * - utilization of the core
+     - 79.46%
+     - 79.49%
+     - sign-off, placement
+   * - static IR drop
+     - 1.57%
+     - 1.57%
+     - sign-off, ir
+   * - power on the workload, TT
+     - 237.9 mW
+     - 238.0 mW
+     - sign-off, power (estimate)
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone at 1b0af74 with an empty build folder,
+four threads and ``SIGNOFF_ARGS=--record``. It rebuilt the partition, the
+release 1.1 top and the ECO. The unpatched top was not signed off in this
+run (``SIGNOFF_FROZEN_TOP`` unset); release 1.1's own run signed it off.
+
+.. code-block:: text
+
+   PASS layout_group (270 s)
+   PASS layout_top (345 s)
+   PASS layout_eco (179 s)
+   PASS eco_frozen_table (21 s)
+   PASS eco_wires_held (50 s)
+   PASS scan_shift_eco (24 s)
+   PASS scan_shift_bad (9 s)
+   PASS reset_xcheck_netlist_eco (3 s)
+   PASS signoff_group (743 s)
+   PASS partition_digests (4 s)
+   PASS signoff_eco (2068 s)
+   SIGNOFF PASS iqc_group
+   SIGNOFF OPEN iqc_top_eco (not signed off): 29 passed; open: goals
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+* The ``nets_rerouted`` target is missed: the nets whose M1 and M2 wires
+  cross a new cell were rerouted so that its pins could be reached, and two
+  narrower route lists failed (``runs/eco_k6.rst``).
+* Mutant 105 (the wait's last-step compare inverted) survived the release
+  run; mutants 27, 94 and 106 are release 1.1's survivors. The bars passed.
+* The testbench took 49 s in all, over the 40 s that sign-off aims at.
+* Design review G1 (a release does not end a pilot symbol under way) and K9
+  need changes in the partition or at the pins, which an ECO of the top
+  cannot make.
+
 Release 1.1
 -----------
 

@@ -246,10 +246,41 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 9,669
+   * - ``iqc_top_eco``
+     - ECO on the release 1.1 top, route list by cell outline, working build
+     - GDS, sign-off failed on parasitics (new registers' names unescaped)
+     - +28.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,693
+   * - ``iqc_top_eco``
+     - route list by pin bar, working build
+     - ECO timing stage stopped
+     - -0.2 (flow)
+     -
+     - +8.9 (flow)
+     - 0
+     - 0
+     -
+   * - ``iqc_top_eco``
+     - release 1.2 at 1b0af74, clean checkout
+     - GDS, SIGNOFF OPEN (``nets_rerouted`` 601 against 580)
+     - +28.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,693
 
 Records
 -------
 
+- ``eco_k6.rst``: the ECO of release 1.2, its K6 run on the release 1.1 RTL
+  and each trial of its stages.
+- ``eco_route.rst``: the ECO route with every other net held, tried on the
+  release 1.1 top.
 - ``group_route.rst``: SRAM clocks, port buffers and the hold margin of the
   partition.
 - ``top_trunk.rst``: how the band's tree is built below the top's trunk.
