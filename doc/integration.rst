@@ -4,8 +4,10 @@ Solleret-IQC integration notes
 These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
-below come from the release run of ``make signoff`` from a clean checkout,
-at commit 60b8399 (release 1.1), unless a section says otherwise.
+below come from the release 1.2 run of ``make signoff`` from a clean checkout,
+at commit 1b0af74, whose top is the ECO of release 1.1's (``iqc_top_eco``),
+unless a section says otherwise. The ECO leaves the outline, pins, placement
+of the release 1.1 cells and the clock tree as they were.
 
 Outline
 -------
@@ -240,8 +242,8 @@ on the tone path, so the tone registers lie inside the partitions.
 
    * - Registers
      - Mean arrival from ``clk`` at SS (ps)
-   * - every port register of the top, sign-off of ``iqc_top``
-     - 406.1 (313.7 at TT, 265.2 at FF)
+   * - every port register of the top, sign-off of ``iqc_top_eco``
+     - 406.8 (314.3 at TT, 265.6 at FF); release 1.1: 406.1
    * - tone registers of link 0 (``u_group0``), flat
      - 388.7
    * - tone registers of link 1 (``u_group1``), flat
@@ -254,7 +256,7 @@ on the tone path, so the tone registers lie inside the partitions.
      - 399.0
 
 The chip's clock must reach the FFT's and the detector's registers at the
-sign-off figure, 406.1 ps after it reaches ``clk`` at SS. The flat means in
+sign-off figure, 406.8 ps after it reaches ``clk`` at SS. The flat means in
 the table, and the reference arrivals of the SDC views below, are those of
 release 1.0 and were not measured again for release 1.1, whose band and
 band tree changed. In release 1.0, against its sign-off figure of 396.1 ps,
@@ -308,6 +310,18 @@ the same.
 same cycle, so the detector's ready must arrive within its budget. Every other
 port is registered inside the block. The minimum budgets are 0, so a
 neighbour must never drive a change before its own mean clock arrival.
+
+Antenna enables
+---------------
+
+A write of ``ANTENNA_ENABLE`` may come at any time, and its outcome in each
+phase of a solve frame is tabled in the specification (Taking part in a
+frame). A partition enabled during a frame collects its pilot symbol and
+takes part in the next frame. After disabling the last antenna of a
+partition, the ring master must keep that partition's antennas disabled until
+two frame ends have passed (``SOLVER_STATUS`` frames completed), since a
+release does not end a pilot symbol under way and the partition could
+otherwise be held on part of one.
 
 Ring
 ----
