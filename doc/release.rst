@@ -121,8 +121,27 @@ run (``SIGNOFF_FROZEN_TOP`` unset); release 1.1's own run signed it off.
    PASS signoff_group (743 s)
    PASS partition_digests (4 s)
    PASS signoff_eco (2068 s)
-   SIGNOFF PASS iqc_group
+   PASS own_checks_eco (1040 s)
+   PASS own_checks_bad_eco (447 s)
+   13 passed, 0 failed
+   SIGNOFF PASS iqc_group: 29 passed
    SIGNOFF OPEN iqc_top_eco (not signed off): 29 passed; open: goals
+
+The run took 4,572 s. SIGNOFF OPEN exits 0, so the ECO's sign-off step reads
+PASS. The partition's final netlist, LEF and GDS (dates zeroed) have release
+1.1's digests. On the ECO's layout the own checks gave flat setup +28.9 ps at
+SS and hold +8.2 ps at FF in the function mode (+210.6 and +8.2 ps in shift),
+433.3 ps of insertion and 41.6 ps of skew from the ``clk`` pin (427.2 and 35.5
+in release 1.1, since the new flops hang on the nearest leaf), port budgets in
+all four placements with +12.3 ps (max) and +2.2 ps (min) at worst, 20.6% SLVT
+and 79.49% utilization; the scan shift ran through all nine chains and the
+four-state reset check passed. ``make handoff`` built the 38 views, the top's
+from the ECO, in 206 s and read every SDC back in a fresh session
+(``runs/clean_signoff.rst``).
+
+``signoff run --release`` on the run's databases passed at ``iqc_group`` (29
+checks). At ``iqc_top_eco`` the release bars cannot pass while an item is
+open.
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~

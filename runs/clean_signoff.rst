@@ -1,11 +1,73 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run four times from a fresh clone with an empty build
+``make signoff`` was run from a fresh clone with an empty build
 folder, four threads for synthesis and layout, and ``SIGNOFF_ARGS=--record``.
 It rebuilds both levels to GDS, runs the sign-off command on the partition
 and then on the top, and then the project's own checks, the scan shift
 simulation and the four-state reset check, each with its bad input.
+
+Release 1.2 run
+---------------
+
+Commit 1b0af74. The run rebuilds the partition, the release 1.1 top and the
+ECO, signs off the partition and the ECO (``iqc_top_eco``), and runs the own
+checks, the scan shift simulation and the four-state reset check on the
+ECO's layout. The partition's sign-off ran beside the layout steps.
+
+.. code-block:: text
+
+   PASS layout_group (270 s)
+   PASS layout_top (345 s)
+   PASS layout_eco (179 s)
+   PASS eco_frozen_table (21 s)
+   PASS eco_wires_held (50 s)
+   PASS scan_shift_eco (24 s)
+   PASS scan_shift_bad (9 s)
+   PASS reset_xcheck_netlist_eco (3 s)
+   PASS signoff_group (743 s)
+   PASS partition_digests (4 s)
+   PASS signoff_eco (2068 s)
+   PASS own_checks_eco (1040 s)
+   PASS own_checks_bad_eco (447 s)
+   13 passed, 0 failed
+
+It took 4,572 s. The partition gave SIGNOFF PASS (29 checks). The ECO gave
+SIGNOFF OPEN, which exits 0, so its step reads PASS:
+
+.. code-block:: text
+
+   OPEN  goals        7 of 8 items passed, 0 s
+   SIGNOFF OPEN iqc_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The open goal is ``nets_rerouted``, 601 against at most 580
+(``signoff/pending``, ``eco_k6.rst``). Its ``[frozen]`` check passed 7 of 7
+items, and ``cells_added``, ``cells_removed`` and ``cells_moved`` met their
+goals (186, 32, 0). The partition's final netlist, LEF and GDS (dates zeroed)
+have release 1.1's digests. The own checks on the ECO's layout:
+
+.. code-block:: text
+
+   PASS setup func SS: worst slack 28.9 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold func FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS setup shift SS: worst slack 210.6 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold shift FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS insertion SS: 433.3 ps at u_crossbar.partition_released[1]$_DFFE_PP_/CLK, limit 595 ps
+   PASS skew SS: 41.6 ps, from u_group1/u_correlator.u_writeback.write_request$_DFF_P_/CLK to u_crossbar.partition_released[1]$_DFFE_PP_/CLK, limit 100 ps
+   PASS budget max func SS u_group0: worst scan_in[2], outside 557.3 ps against 569.7 ps, margin 12.3 ps, 0 ports over
+   PASS budget min func FF u_group2: worst tone_in_data[26], outside 2.2 ps against 0.0 ps, margin 2.2 ps, 0 ports over
+   PASS vt_share iqc_top: SLVT 20.6% of 63530 cells, limit 35%
+   PASS utilization iqc_top: 79.49% of the core, allowed 60% to 80%
+
+The new flops on the ``clk`` tree's nearest leaf put the latest sink at
+433.3 ps (427.2 in release 1.1) and the skew at 41.6 ps (35.5). The scan
+shift ran through all nine chains of the ECO's top, chain 1 now with the 29
+new flops. The mutants check passed its bars with 29 of 30 and 17 of 20;
+the survivors are 27, 94 and 106 (release 1.1's 27, 94 and 105), and 105, the
+new wait's last-step compare inverted, which no bench run reaches.
+
+``make handoff`` then built the 38 views from the run in 206 s, the top's from
+the ECO, and read every SDC back in a fresh session.
 
 First run
 ---------
