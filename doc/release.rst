@@ -140,8 +140,13 @@ from the ECO, in 206 s and read every SDC back in a fresh session
 (``runs/clean_signoff.rst``).
 
 ``signoff run --release`` on the run's databases passed at ``iqc_group`` (29
-checks). At ``iqc_top_eco`` the release bars cannot pass while an item is
-open.
+checks) and failed at ``iqc_top_eco`` on the open goal alone, since the
+release bars allow no open item:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL iqc_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~

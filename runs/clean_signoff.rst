@@ -67,7 +67,10 @@ the survivors are 27, 94 and 106 (release 1.1's 27, 94 and 105), and 105, the
 new wait's last-step compare inverted, which no bench run reaches.
 
 ``make handoff`` then built the 38 views from the run in 206 s, the top's from
-the ECO, and read every SDC back in a fresh session.
+the ECO, and read every SDC back in a fresh session. ``signoff run --release``
+on the run's databases, each level with its own output folder, passed at
+``iqc_group`` (29 checks) and failed at ``iqc_top_eco`` on the open goal alone
+(30 passed; failed: goals).
 
 First run
 ---------
