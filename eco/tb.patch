@@ -1,7 +1,7 @@
 diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
---- a/tb/iqc_tb.sv	2026-12-26 01:25:26.250092539 +0000
-+++ b/tb/iqc_tb.sv	2026-12-26 02:59:00.833647749 +0000
-@@ -215,6 +215,10 @@
+--- a/tb/iqc_tb.sv	2026-12-26 04:45:36.864464505 +0000
++++ b/tb/iqc_tb.sv	2026-12-26 04:45:50.222981011 +0000
+@@ -215,6 +215,14 @@
    logic [255:0] case_matrix [128];
    logic [63:0]  case_rx_words [1024];
    logic [63:0]  case_tx_words [128];
@@ -9,10 +9,14 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +  logic [63:0]  case_first_tx_words [128];
 +  logic [63:0]  case_second_rx_words [1024];
 +  logic [63:0]  case_second_tx_words [128];
++  logic [63:0]  case_fourth_rx_words [1024];
++  logic [63:0]  case_fourth_tx_words [128];
++  logic [63:0]  case_fifth_rx_words [1024];
++  logic [63:0]  case_fifth_tx_words [128];
    bit           case_loaded;
  
    // The spread case puts its pilots in every group pair, with the tone of index i at magnitude
-@@ -232,10 +236,21 @@
+@@ -232,10 +240,21 @@
      return position % 2 == 1 ? 12'(-magnitude) : 12'(magnitude);
    endfunction
  
@@ -34,7 +38,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      case_tones[CASE_TONES - 1] = 32'hDEAD_BEEF;
      case_data[CASE_TONES - 1] = 32'hDEAD_BEEF;
      case_data_out[CASE_TONES - 1] = 32'hDEAD_BEEF;
-@@ -275,6 +290,35 @@
+@@ -275,6 +294,57 @@
      end
    endtask
  
@@ -67,10 +71,32 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    end
 +  endtask
 +
++  // the words of the two frames after a three-frame case's data symbol
++  task automatic load_later_frames(string name);
++    string folder;
++    folder = {"tests/cases/", name, "/"};
++    case_fourth_rx_words[1023] = {2{32'hDEAD_BEEF}};
++    case_fourth_tx_words[127] = {2{32'hDEAD_BEEF}};
++    case_fifth_rx_words[1023] = {2{32'hDEAD_BEEF}};
++    case_fifth_tx_words[127] = {2{32'hDEAD_BEEF}};
++    $readmemh({folder, "fourth_rx_words.hex"}, case_fourth_rx_words);
++    $readmemh({folder, "fourth_tx_words.hex"}, case_fourth_tx_words);
++    $readmemh({folder, "fifth_rx_words.hex"}, case_fifth_rx_words);
++    $readmemh({folder, "fifth_tx_words.hex"}, case_fifth_tx_words);
++    if (case_fourth_rx_words[1023] === {2{32'hDEAD_BEEF}} || $isunknown(case_fourth_rx_words[1023])
++        || case_fourth_tx_words[127] === {2{32'hDEAD_BEEF}} || $isunknown(case_fourth_tx_words[127])) begin
++      fail({"case ", name, ": fourth frame's words missing or short"});
++    end
++    if (case_fifth_rx_words[1023] === {2{32'hDEAD_BEEF}} || $isunknown(case_fifth_rx_words[1023])
++        || case_fifth_tx_words[127] === {2{32'hDEAD_BEEF}} || $isunknown(case_fifth_tx_words[127])) begin
++      fail({"case ", name, ": fifth frame's words missing or short"});
++    end
++  endtask
++
    function automatic int case_index(int link, int antenna, int position);
      return link * ANTENNAS * SYMBOL_TONES + antenna * SYMBOL_TONES + position;
    endfunction
-@@ -443,6 +487,7 @@
+@@ -443,6 +513,7 @@
      tx_ready_mode = 0;
      tx_ready_percent = 100;
      case_loaded = 0;
@@ -78,7 +104,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      reset_tx_model();
      for (int link = 0; link < LINKS; link++) begin
        reset_link_model(link);
-@@ -1329,12 +1374,12 @@
+@@ -1329,12 +1400,12 @@
    endtask
  
    // The case symbols touch groups 0 and 31 only, so only their matrices matter, except in the spread
@@ -94,7 +120,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
            write_matrix(stream * 32 + group, case_matrix[stream * 32 + group]);
          end
        end
-@@ -1411,6 +1456,9 @@
+@@ -1411,6 +1482,9 @@
      stimulus_t item;
      item.antenna = 3'(antenna);
      item.tone = spread_order ? spread_tone_at(position) : tone_at(position);
@@ -104,7 +130,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      item.pilot = pilot;
      item.last = position == SYMBOL_TONES - 1;
      item.gap = '0;
-@@ -1647,17 +1695,34 @@
+@@ -1647,17 +1721,40 @@
    endfunction
  
    // a frame's words land in the inactive banks, and its commit comes with the next stream
@@ -113,6 +139,8 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +  localparam int WORDS_CASE = 1;
 +  localparam int WORDS_FIRST = 2;
 +  localparam int WORDS_SECOND = 3;
++  localparam int WORDS_FOURTH = 4;
++  localparam int WORDS_FIFTH = 5;
 +
 +  function automatic void expect_frame(int words);
 +    logic [63:0] word;
@@ -125,6 +153,8 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +          WORDS_CASE: word = case_rx_words[link * 256 + address];
 +          WORDS_FIRST: word = case_first_rx_words[link * 256 + address];
 +          WORDS_SECOND: word = case_second_rx_words[link * 256 + address];
++          WORDS_FOURTH: word = case_fourth_rx_words[link * 256 + address];
++          WORDS_FIFTH: word = case_fifth_rx_words[link * 256 + address];
 +          default: word = IDENTITY_WORD;
 +        endcase
 +        write_bank(link, address, word, words == WORDS_CASE);
@@ -137,12 +167,14 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +        WORDS_CASE: stream_expect.push_back(case_tx_words[index]);
 +        WORDS_FIRST: stream_expect.push_back(case_first_tx_words[index]);
 +        WORDS_SECOND: stream_expect.push_back(case_second_tx_words[index]);
++        WORDS_FOURTH: stream_expect.push_back(case_fourth_tx_words[index]);
++        WORDS_FIFTH: stream_expect.push_back(case_fifth_tx_words[index]);
 +        default: stream_expect.push_back(IDENTITY_WORD);
 +      endcase
      end
      stream_expect_known.push_back(1);
    endfunction
-@@ -3409,8 +3474,243 @@
+@@ -3409,8 +3506,292 @@
      check_nothing_dropped();
    endtask
  
@@ -313,6 +345,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    next_scenario();
 +    load_case("taking_part");
 +    load_earlier_frames("taking_part", 2);
++    load_later_frames("taking_part");
 +    power_on();
 +    check_node_ids();
 +    load_case_matrices();
@@ -375,8 +408,56 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      expect_status(link, 32'h0000_0001, 32'h0000_0000, "after the third frame (released)");
 +    end
 +    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0003_0000, "SOLVER_STATUS after three frames");
++    held_through_frame_end();
 +    check_pair_errors();
 +    check_nothing_dropped();
++  endtask
++
++  // A frame end commits every antenna, which switches at its next symbol start, so within a symbol
++  // of it no frame starts on a partition that the end did not release. Partitions 2 and 3 are disabled
++  // and partition 0 starts the fourth frame alone. Antenna 0 of partition 1, disabled since before
++  // the first frame, is enabled during it and completes its pilot symbol, and partition 0 is disabled
++  // before the end, so partition 1 alone is enabled and held when the frame ends.
++  localparam int SYMBOL_CYCLES = 43868;
++  localparam int STATUS_READ_MARGIN = 1000;
++  localparam int WAIT_END_LIMIT = 2000;
++
++  task automatic held_through_frame_end();
++    longint fourth_end;
++    ring_write(hop_of_link(2), REG_ANTENNA_ENABLE, 32'h00);
++    ring_write(hop_of_link(3), REG_ANTENNA_ENABLE, 32'h00);
++    expect_frame(WORDS_FOURTH);
++    push_round(0, KIND_CASE_PILOT, 1, 0);
++    wait_frame_running(60000);
++    ring_write(hop_of_link(1), REG_ANTENNA_ENABLE, 32'h01);
++    push_symbol(1, 0, KIND_CASE_PILOT, 1, 0);
++    wait_drained(20000);
++    ring_write(hop_of_link(0), REG_ANTENNA_ENABLE, 32'h00);
++    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0001, 32'h0003_0001, "SOLVER_STATUS after partition 0 is disabled");
++    expect_status(1, 32'hFF00_0003, 32'h0100_0003, "held during the fourth frame that started without it");
++
++    wait_stream(4, 120000, "fourth frame");
++    fourth_end = stream_start_cycle;
++    expect_status(0, 32'hFF00_0003, 32'h0000_0000, "after the fourth frame (released)");
++    expect_status(1, 32'hFF00_0003, 32'h0100_0003, "after the fourth frame (kept)");
++    expect_status(2, 32'hFF00_0003, 32'h0000_0000, "after the fourth frame (released)");
++    expect_status(3, 32'hFF00_0003, 32'h0000_0000, "after the fourth frame (released)");
++    apply_frame_words();
++
++    // The stream starts a few cycles after the frame end, so a read issued this early is answered
++    // from inside the symbol. A frame started since the end is either running or counted.
++    expect_frame(WORDS_FIFTH);
++    while (cycle < fourth_end + SYMBOL_CYCLES - STATUS_READ_MARGIN) begin
++      @(negedge clk);
++    end
++    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0001, 32'h0004_0000,
++                $sformatf("SOLVER_STATUS %0d cycles after the fourth frame end", cycle - fourth_end));
++    wait_frame_running(STATUS_READ_MARGIN + WAIT_END_LIMIT);
++    note($sformatf("the fifth frame runs %0d cycles after the fourth frame's stream started", cycle - fourth_end));
++    wait_stream(5, 120000, "fifth frame");
++    apply_frame_words();
++    expect_status(1, 32'hFF00_0003, 32'h0000_0002, "after the fifth frame (released)");
++    ring_expect(HOP_TOP, REG_SOLVER_STATUS, 32'hFFFF_0003, 32'h0005_0000, "SOLVER_STATUS after five frames");
 +  endtask
 +
    // watchdog and run selection
@@ -386,7 +467,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
  
    task automatic finish_run();
      finished = 1;
-@@ -3441,7 +3741,25 @@
+@@ -3441,7 +3822,25 @@
        end
      end
      #1;
@@ -413,7 +494,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        "workload": test_workload();
        "backpressure": test_backpressure();
        "broken_pair": test_broken_pair();
-@@ -3464,10 +3782,11 @@
+@@ -3464,10 +3863,11 @@
        "reset_ring": test_reset(0, 1);
        "reset_both": test_reset(1, 1);
        "stream_stall": test_stream_stall();

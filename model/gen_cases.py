@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import pathlib
 import sys
 
@@ -92,6 +93,7 @@ CASES = {
         enable=[0xFF, 0xFF, 0x00, 0x00],
         matrix="refined",
         sequence="taking_part",
+        later="held_wait",
     ),
     "partial": dict(
         description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
@@ -192,7 +194,29 @@ def taking_part_frames(top, pilot_tones, data_tones, split=100):
     return frames
 
 
+def held_wait_frames(top, pilot_tones, data_tones):
+    # Partitions 2 and 3 are disabled and partition 0 alone starts the fourth frame. Antenna 0 of
+    # partition 1 is enabled during it and completes its pilot symbol, and partition 0 is disabled
+    # before the end, so the fifth frame reads partition 1 alone, which that end did not release.
+    top.partitions[2].set_enable(0x00)
+    top.partitions[3].set_enable(0x00)
+    top.partitions[0].push(pilot_tones[0])
+    if not top.frame_can_start():
+        return [None]
+    fourth = top.start_frame()
+    top.partitions[1].set_enable(0x01)
+    top.partitions[1].push(antenna_tones(pilot_tones[1], 0))
+    top.partitions[0].set_enable(0x00)
+    top.end_frame()
+
+    for partition, tones in zip(top.partitions, data_tones):
+        partition.push(tones)
+    return [fourth, top.try_frame()]
+
+
 SEQUENCES = {"late_enable": late_enable_frames, "taking_part": taking_part_frames}
+LATER_SEQUENCES = {"held_wait": held_wait_frames}
+ORDINALS = ("first", "second", "third", "fourth", "fifth", "sixth")
 
 
 def run_case(name, top_class=Top, **options):
@@ -230,6 +254,15 @@ def run_case(name, top_class=Top, **options):
         raise RuntimeError(f"{name}: a solve frame did not start")
 
     data_out = [partition.push(tones) for partition, tones in zip(top.partitions, data_tones)]
+
+    # frames after the data symbol run on a copy, so that the result's top stays at the last frame
+    later_frames = []
+    later_top = None
+    if "later" in case:
+        later_top = copy.deepcopy(top)
+        later_frames = LATER_SEQUENCES[case["later"]](later_top, pilot_tones, data_tones)
+        if None in later_frames:
+            raise RuntimeError(f"{name}: a later solve frame did not start")
     return dict(
         channel=channel,
         top=top,
@@ -239,6 +272,8 @@ def run_case(name, top_class=Top, **options):
         pilot_tones=pilot_tones,
         data_tones=data_tones,
         data_out=data_out,
+        later_frames=later_frames,
+        later_top=later_top,
     )
 
 
@@ -261,9 +296,15 @@ def case_files(name, result):
         files["data_out.hex"] = ("compensated data symbol, after the last frame's commit", files["data_out.hex"][1])
         files["rx_words.hex"] = ("receive words of the last frame, index antenna x 32 + group", files["rx_words.hex"][1])
         files["tx_words.hex"] = ("transmit words of the last frame, index stream x 32 + group", files["tx_words.hex"][1])
-    for prefix, frame in zip(("first", "second"), result["earlier_frames"]):
+    for prefix, frame in zip(ORDINALS, result["earlier_frames"]):
         files[f"{prefix}_rx_words.hex"] = (f"receive words of the {prefix} frame", hex_lines(frame.rx_words, 16))
         files[f"{prefix}_tx_words.hex"] = (f"transmit words of the {prefix} frame", hex_lines(frame.tx_words, 16))
+    later = ORDINALS[len(result["earlier_frames"]) + 1:]
+    for prefix, frame in zip(later, result["later_frames"]):
+        comment = f"receive words of the {prefix} frame, after the data symbol"
+        files[f"{prefix}_rx_words.hex"] = (comment, hex_lines(frame.rx_words, 16))
+        comment = f"transmit words of the {prefix} frame, after the data symbol"
+        files[f"{prefix}_tx_words.hex"] = (comment, hex_lines(frame.tx_words, 16))
     return {file: "\n".join([HEADER, f"// {comment}"] + lines) + "\n" for file, (comment, lines) in files.items()}
 
 

@@ -723,6 +723,27 @@ def symbol_left_by_disable_cleared_at_frame_end():
 
 
 @test
+def held_partition_kept_at_frame_end_takes_part_next():
+    result = gen_cases.run_case("taking_part")
+    fourth, fifth = result["later_frames"]
+    top = result["later_top"]
+    assert top.taking_part == [False, True, False, False], f"fifth frame latched {top.taking_part}"
+    assert top.frames_completed == 5
+
+    channel = gen_cases.CASES["taking_part"]["channel"]
+    alone = collect(channel(), enable=(0xFF, 0x00, 0x00, 0x00), refined=True).try_frame()
+    assert words_of(fourth) == words_of(alone), "the fourth frame did not read partition 0 alone"
+    late = collect(channel(), enable=(0x00, 0x01, 0x00, 0x00), refined=True).try_frame()
+    assert words_of(fifth) == words_of(late), "the fifth frame did not read the words partition 1 kept"
+
+    # releasing every partition at the fourth frame end leaves partition 1 empty, and no fifth frame starts
+    every = result["top"]
+    every.__class__ = ReleaseEvery
+    frames = gen_cases.held_wait_frames(every, result["pilot_tones"], result["data_tones"])
+    assert frames[-1] is None, "the case does not tell the release of every partition apart"
+
+
+@test
 def core_reset_ends_frame_without_frame_end():
     top = collect(Channel(121))
     top.start_frame()
