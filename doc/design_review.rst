@@ -493,8 +493,10 @@ written.
        no partition as held until one released there is held again.
      - assertion "frame started within a symbol of a frame end with no
        partition collected again" in every run, seen to fire in ``make
-       assertions-bad``; no bench run reaches the wait itself, so mutant 105
-       (its last-step compare inverted) survived the release 1.2 run
+       assertions-bad``; mutant 105 (the wait's last-step compare inverted)
+       survived the release 1.2 run, and test=taking_part then gained a
+       frame end that leaves one held partition unreleased, which fails on
+       that mutant
    * - G5
      - low
      - Table rows did not fit the two-cycle delay of the crossbar's copy of

@@ -156,7 +156,11 @@ Not run or not met
   narrower route lists failed (``runs/eco_k6.rst``).
 * Mutant 105 (the wait's last-step compare inverted) survived the release
   run; mutants 27, 94 and 106 are release 1.1's survivors. The bars passed.
-* The testbench took 49 s in all, over the 40 s that sign-off aims at.
+  After the run, commit 6f805db extended ``test=taking_part`` with a frame end
+  that leaves one held partition unreleased; it fails on mutant 105 applied
+  by hand and passes on the patched RTL. The mutants check was not run again.
+* The testbench took 49 s in all, and about 52 s with that test, over the 40 s
+  that sign-off aims at.
 * Design review G1 (a release does not end a pilot symbol under way) and K9
   need changes in the partition or at the pins, which an ECO of the top
   cannot make.

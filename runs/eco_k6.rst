@@ -108,6 +108,27 @@ sign-off run of ``signoff/iqc_top_eco.toml``.
      - left; the release takes the third sign-off run's layout, and the goal
        stands in the pending list with its best figure
 
+Mutant 105
+----------
+
+The release run's mutants check left mutant 105 alive: the wait's last-step
+compare inverted, so the wait of one symbol ends after one cycle. No run had
+a frame end that leaves only an unreleased, held partition enabled. Commit
+6f805db adds such a frame end to ``test=taking_part`` (a fourth frame with
+partition 0 alone, partition 1 collecting during it and left held, and a fifth
+frame that must not start within a symbol). On the mutant, applied by hand to
+a copy of the patched RTL with its assertions removed, the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL taking_part: cycle 271088: link 0 antenna 2 tone 0: output fc2c09e3, expected fd8809dd (x fc2c09e3, partner fc2c09e3,  compensated)
+   BENCH FAIL taking_part: 40 checks failed
+
+The failures come from the early fifth frame's words; the status read that
+checks the wait itself was not reached on that copy. The whole bench passes
+on the patched RTL (16 of 16 items). The sign-off mutants check was not run
+again after the change.
+
 Figures
 -------
 
