@@ -450,9 +450,11 @@ written.
      - medium
      - Routing the changed nets also moves neighbours and the clock trunks.
      - The changed nets are routed with every other net's wiring fixed
-       (``flow/eco_route.tcl``); nets whose M1 and M2 wires cross a new cell
-       are listed and rerouted too, since they shut in its pins. The bound is
-       a goal derived before the first sign-off run.
+       (``flow/eco_route.tcl``); held nets that would shut in a new cell's
+       pins (an M1 shape over it, an M2 shape at its own M2 shapes, or on the
+       blocked tracks of a pin left with fewer than two access points) are
+       listed and rerouted too (``flow/eco_blockers.py``). The bound is a goal
+       derived before the first sign-off run.
      - ``nets_rerouted`` goal; ``scripts/eco_wires_held.py`` on the start and
        final DEFs; the own clock tree check on the ECO's layout
    * - G1

@@ -979,12 +979,20 @@ The cones of those 70 register inputs take 127 gates, and gates of the
 weakest drive take the next one, since the locked layout leaves their sites
 some microns from their loads. The new registers are scan flip-flops on the
 nearest leaf of the free-running clock tree, chained behind the nearest band
-flop with a buffer on each new scan link for hold in shift. The gates that drove only the old cones are
+flop with a buffer on each new scan link for hold in shift. A new cell more
+than 30 um from the driver of a released net that it loads hangs behind a
+buffer placed beside that driver, so that the new wire does not load the
+driver's released paths (11 buffers). The gates that drove only the old cones are
 removed. New cells take free sites beside their loads with every other cell
 locked, and only the fillers under them are replaced. The changed nets are
-routed with every other net's wiring fixed, together with the nets whose M1
-and M2 wires cross a new cell, since these wires shut in the new cell's pins.
-The ECO's own targets follow from these counts:
+routed with every other net's wiring fixed, together with the held nets that
+would shut in a new cell's pins: those with an M1 shape over the new cell,
+those with an M2 shape within 40 nm of a new cell's own M2 shapes (the
+flip-flops' pins and obstructions), and, for a pin left with fewer than two
+free access points (a via from the pin to an M2 track that no held M2 shape
+comes within the spacing of), those on its blocked tracks until it has two.
+The ECO's own targets were set from the first layout of the patch, before the
+first sign-off run, and are not raised:
 
 .. list-table::
    :header-rows: 1
@@ -993,8 +1001,8 @@ The ECO's own targets follow from these counts:
      - Derivation
      - Target
    * - cells added
-     - 29 registers, 127 gates and 30 scan-link buffers (186), and the
-       fillers in the gaps beside them
+     - 29 registers, 127 gates and 30 scan-link buffers (186), 11 buffers
+       beside far drivers, and the fillers in the gaps beside them
      - at most 360
    * - cells removed
      - 32 gates swept, and the fillers under the new cells
@@ -1003,6 +1011,8 @@ The ECO's own targets follow from these counts:
      - every start cell is locked
      - 0
    * - nets rerouted
-     - 237 nets on new or changed pins, and 405 nets whose M1 and M2 wires
-       cross a new cell, of which 569 come out with other wiring
+     - first layout: 237 nets on new or changed pins, and 405 nets whose M1
+       and M2 wires lay within 40 nm of a new cell's outline, of which 569
+       came out with other wiring; with access points counted as above,
+       248 and 77 nets
      - at most 580

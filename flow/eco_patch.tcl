@@ -224,6 +224,60 @@ foreach pass {1 2 3} {
   }
 }
 
+# A new cell far from the driver of a released net would load that driver's released paths
+# with its wire (partition_done[2] drove 0.6 fF in the release and 18 fF with a new gate
+# 56 um away), so such loads hang behind a buffer placed beside the driver.
+set isolate_distance 30000
+set far_loads [dict create]
+foreach inst $added {
+  if {![dict exists $target [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $target [$inst getName]] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $added [$driver getInst]] >= 0} {
+      continue
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $isolate_distance} {
+      dict lappend far_loads [$net getName] $iterm
+    }
+  }
+}
+set isolate_index 0
+dict for {name iterms} $far_loads {
+  set net [$block findNet $name]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_isolate_$isolate_index"]
+  incr isolate_index
+  lappend added $buffer
+  dict set target [$buffer getName] [pin_centre $driver]
+  [$buffer findITerm A] connect $net
+  set load_net [new_net]
+  [$buffer findITerm Y] connect $load_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  touch $net
+}
+puts "eco: $isolate_index buffers beside released drivers for new loads more than [expr {$isolate_distance / 1000}] um away"
+
 # scan flops of the clock domain, for the clock, the scan enable and the chain
 set scan_flops {}
 foreach inst [$block getInsts] {

@@ -56,13 +56,15 @@ $(ECO_TOP)/1_patch.odb: export ECO_CONES := $(ECO_TOP)/cones.tcl
 $(ECO_TOP)/1_patch.odb: $(ECO_TOP)/1_patch.key $(ECO_TOP)/cones.tcl $(TOP)/final.odb
 	$(call run_stage,eco_patch,1_patch)
 
-# the changed nets, and the held nets whose M1 and M2 wires cross a new cell's pins
+# the changed nets, and the held nets whose M1 wires cross a new cell or whose M2 wires
+# take the access points of its pins
 $(ECO_TOP)/2_route.odb: export ECO_ROUTE_START := $(ECO_TOP)/1_patch.odb
 $(ECO_TOP)/2_route.odb: export ECO_ROUTE_NETS := $(ECO_TOP)/route_nets.txt
 $(ECO_TOP)/2_route.odb: export ECO_ROUTE_STAGE := 2_route
 $(ECO_TOP)/2_route.odb: $(ECO_TOP)/2_route.key $(ECO_TOP)/1_patch.odb flow/eco_blockers.py
 	python3 flow/eco_blockers.py --def $(ECO_TOP)/1_patch.def --lef $(CELL_LEFS) $(GROUP)/iqc_group.lef $(MACRO_LEFS) \
-	  --nets $(ECO_TOP)/eco_nets.txt --cells $(ECO_TOP)/eco_cells.txt > $(ECO_TOP)/blocker_nets.txt
+	  --nets $(ECO_TOP)/eco_nets.txt --cells $(ECO_TOP)/eco_cells.txt --report $(ECO_TOP)/reports/access_points.txt \
+	  > $(ECO_TOP)/blocker_nets.txt
 	cat $(ECO_TOP)/eco_nets.txt $(ECO_TOP)/blocker_nets.txt > $(ECO_TOP)/route_nets.txt
 	$(call run_stage,eco_route,2_route)
 
@@ -99,3 +101,15 @@ eco-frozen-check: $(ECO_TOP)/1_patch.odb
 eco-wires-held: $(ECO_TOP)/final.gds
 	python3 scripts/eco_wires_held.py --removed $(ECO_TOP)/eco_removed_nets.txt \
 	  $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_TOP)/route_nets.txt
+
+# picture of the part of the band that holds the new registers, with the new cells and the
+# wiring of the nets routed again (runs/iqc_top_eco_band.png); the legend is in the .txt
+.PHONY: picture-eco
+ECO_PICTURE = $(PICTURE_OUT)/iqc_top_eco_band.png
+
+picture-eco: $(ECO_TOP)/final.def flow/picture_eco.py
+	@mkdir -p $(PICTURE_OUT)
+	python3 flow/picture_eco.py --def $(ECO_TOP)/final.def --lef $(CELL_LEFS) $(GROUP)/iqc_group.lef $(MACRO_LEFS) \
+	  --cells $(ECO_TOP)/eco_cells.txt --nets $(ECO_TOP)/route_nets.txt --out $(ECO_PICTURE:.png=.svg) > $(ECO_PICTURE:.png=.txt)
+	$(MAGICK) $(ECO_PICTURE:.png=.svg) +dither -colors 64 PNG8:$(ECO_PICTURE)
+	@cat $(ECO_PICTURE:.png=.txt)
