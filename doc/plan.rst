@@ -980,9 +980,9 @@ weakest drive take the next one, since the locked layout leaves their sites
 some microns from their loads. The new registers are scan flip-flops on the
 nearest leaf of the free-running clock tree, chained behind the nearest band
 flop with a buffer on each new scan link for hold in shift. A new cell more
-than 30 um from the driver of a released net that it loads hangs behind a
-buffer placed beside that driver, so that the new wire does not load the
-driver's released paths (11 buffers). The gates that drove only the old cones are
+than 30 um from the driver of a released net that it loads, where that net
+keeps released loads, hangs behind a buffer placed beside the driver, so that
+the new wire does not load the driver's released paths (7 buffers). The gates that drove only the old cones are
 removed. New cells take free sites beside their loads with every other cell
 locked, and only the fillers under them are replaced. The changed nets are
 routed with every other net's wiring fixed, together with the held nets that
@@ -1001,7 +1001,7 @@ first sign-off run, and are not raised:
      - Derivation
      - Target
    * - cells added
-     - 29 registers, 127 gates and 30 scan-link buffers (186), 11 buffers
+     - 29 registers, 127 gates and 30 scan-link buffers (186), 7 buffers
        beside far drivers, and the fillers in the gaps beside them
      - at most 360
    * - cells removed
@@ -1014,5 +1014,5 @@ first sign-off run, and are not raised:
      - first layout: 237 nets on new or changed pins, and 405 nets whose M1
        and M2 wires lay within 40 nm of a new cell's outline, of which 569
        came out with other wiring; with access points counted as above,
-       248 and 77 nets
+       244 and 77 nets
      - at most 580

@@ -248,6 +248,16 @@ foreach inst $added {
     if {$driver eq "" || [lsearch -exact $added [$driver getInst]] >= 0} {
       continue
     }
+    # a net whose released loads were all swept keeps no released path to spare
+    set released_loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [lsearch -exact $added [$other getInst]] < 0} {
+        incr released_loads
+      }
+    }
+    if {$released_loads == 0} {
+      continue
+    }
     lassign [pin_centre $driver] driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $isolate_distance} {
       dict lappend far_loads [$net getName] $iterm
