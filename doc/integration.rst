@@ -5,7 +5,7 @@ These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
 below come from the release 1.2 run of ``make signoff`` from a clean checkout,
-at commit 1b0af74, whose top is the ECO of release 1.1's (``iqc_top_eco``),
+at commit c0173cc, whose top is the ECO of release 1.1's (``iqc_top_eco``),
 unless a section says otherwise. The ECO leaves the outline, pins, placement
 of the release 1.1 cells and the clock tree as they were.
 

@@ -265,7 +265,7 @@ area without fillers, taps and macros.
      - 0
      -
    * - ``iqc_top_eco``
-     - release 1.2 at 1b0af74, clean checkout
+     - first cut of release 1.2 at 1b0af74, clean checkout
      - GDS, SIGNOFF OPEN (``nets_rerouted`` 601 against 580)
      - +28.9
      - 0
@@ -273,6 +273,25 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 9,693
+   * - ``iqc_top_eco``
+     - route list by access point, 11 far-driver buffers, at 39ba339, clean
+       checkout
+     - GDS, SIGNOFF PASS (``nets_rerouted`` 353; ``corr_done`` budget +2.0)
+     - +37.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,694
+   * - ``iqc_top_eco``
+     - release 1.2 at c0173cc, clean checkout, 7 far-driver buffers
+     - GDS, SIGNOFF PASS (``nets_rerouted`` 349)
+     - +36.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,694
 
 Records
 -------

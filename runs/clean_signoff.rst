@@ -10,6 +10,127 @@ simulation and the four-state reset check, each with its bad input.
 Release 1.2 run
 ---------------
 
+Commit c0173cc. The run rebuilds the partition, the release 1.1 top and the
+ECO, signs off the partition and the ECO (``iqc_top_eco``), and runs the own
+checks, the scan shift simulation and the four-state reset check on the
+ECO's layout. The partition's sign-off ran beside the layout steps.
+
+.. code-block:: text
+
+   PASS layout_group (255 s)
+   PASS layout_top (323 s)
+   PASS layout_eco (190 s)
+   PASS eco_frozen_table (19 s)
+   PASS eco_wires_held (49 s)
+   PASS scan_shift_eco (24 s)
+   PASS scan_shift_bad (8 s)
+   PASS reset_xcheck_netlist_eco (2 s)
+   PASS signoff_group (687 s)
+   PASS partition_digests (4 s)
+   PASS signoff_eco (1580 s)
+   PASS own_checks_eco (960 s)
+   PASS own_checks_bad_eco (364 s)
+   13 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It took 3,851 s. The ECO's ``[frozen]`` check passed 7 of 7 items and its
+goals 8 of 8: cells added 193, removed 32, moved 0, nets rerouted 349 (317
+nets with new wiring, of the 321 listed, and the 32 nets of the swept
+gates). ``make eco-wires-held`` found every other net's wiring unchanged:
+
+.. code-block:: text
+
+   listed nets: 321, rerouted nets: 317
+   listed but unchanged: 4 (_25637_ _32017_ _42936_ net20282)
+   PASS every net outside the list keeps its wiring
+
+The partition's final netlist, LEF and GDS (dates zeroed) have release 1.1's
+digests. The own checks on the ECO's layout:
+
+.. code-block:: text
+
+   PASS setup func SS: worst slack 37.0 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold func FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS setup shift SS: worst slack 210.6 ps, 0 endpoints failing, total 0.0 ps
+   PASS hold shift FF: worst slack 8.2 ps, 0 endpoints failing, total 0.0 ps
+   PASS insertion SS: 433.5 ps at u_crossbar.partition_released[1]$_DFFE_PP_/CLK, limit 595 ps
+   PASS skew SS: 41.8 ps, from u_group1/u_correlator.u_writeback.write_request$_DFF_P_/CLK to u_crossbar.partition_released[1]$_DFFE_PP_/CLK, limit 100 ps
+   PASS budget max func SS u_group0: worst scan_in[2], outside 556.6 ps against 569.7 ps, margin 13.1 ps, 0 ports over
+   PASS budget min func FF u_group2: worst tone_in_data[26], outside 3.6 ps against 0.0 ps, margin 3.6 ps, 0 ports over
+   PASS vt_share iqc_top: SLVT 20.6% of 63537 cells, limit 35%
+   PASS utilization iqc_top: 79.49% of the core, allowed 60% to 80%
+
+The scan shift ran through all nine chains, chain 1 with the 29 new flops,
+and the four-state reset check found the 11 control outputs known for 400
+cycles after reset. The mutants check caught 29 of 30 and 18 of 20; mutant
+105 of the first cut is caught by the extended ``test=taking_part``, and the
+survivors are release 1.1's:
+
+.. code-block:: text
+
+   survivor 27 (all): iqc_reset_sync.sv:11: u_group1.u_ring_reset.stage[0] stuck at 1
+   survivor 94 (control): iqc_ring_node.sv:150: 'rx_index == 3'd6' stuck at 0 as the condition of 'rx_mode <= RX_IDLE;'
+   survivor 106 (control): iqc_coef_bank.sv:113: bit 1 of the value after 'ring_ahead <= queue_count + 3'(crossbar_write) - 3'(queue_go);' inverted
+
+``make handoff`` then built the 38 views from the run in 109 s, the top's
+from the ECO, read every SDC back in a fresh session and found the
+partition's GDS in the top's GDS equal to its own. ``signoff run --release``
+on the run's databases, each level with its own output folder, passed at
+both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars' bench run of the ECO noted 49 s for the testbench, over the
+40 s that sign-off aims at (the make signoff run gave no such note).
+
+Run at 39ba339
+--------------
+
+The first run with the route list by access point (``eco_k6.rst``). The
+layout lane's steps and both sign-off runs passed:
+
+.. code-block:: text
+
+   PASS layout_group (279 s)
+   PASS layout_top (340 s)
+   PASS layout_eco (181 s)
+   PASS eco_frozen_table (19 s)
+   PASS eco_wires_held (49 s)
+   PASS scan_shift_eco (23 s)
+   PASS scan_shift_bad (8 s)
+   PASS reset_xcheck_netlist_eco (3 s)
+   PASS signoff_group (720 s)
+   PASS partition_digests (4 s)
+   PASS signoff_eco (1466 s)
+   PASS own_checks_eco (958 s)
+   PASS own_checks_bad_eco (378 s)
+   13 passed, 0 failed
+   SIGNOFF PASS iqc_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It took 3,805 s. ``nets_rerouted`` was 353, cells added 197, setup +37.0 ps
+and hold +7.8 ps. The mutants check caught 29 of 30 and 18 of 20: mutant 105
+of the first cut is caught by the extended ``test=taking_part``, and 27, 94
+and 106 survive as in release 1.1. The own port budgets passed, but the tightest maximum
+budget had fallen to +2.0 ps:
+
+.. code-block:: text
+
+   PASS budget max func SS u_group3: worst corr_done, outside 567.7 ps against 569.7 ps, margin 2.0 ps, 0 ports over
+
+Four of the eleven buffers that the patch stage had placed beside far
+drivers sat on the partitions' ``corr_done`` nets, whose released loads had
+all been swept, so they only lengthened those paths. The patch stage now
+places such a buffer only where the driver's net keeps released loads
+(commit c0173cc). The release bars were not applied to this run.
+
+First cut of release 1.2
+------------------------
+
 Commit 1b0af74. The run rebuilds the partition, the release 1.1 top and the
 ECO, signs off the partition and the ECO (``iqc_top_eco``), and runs the own
 checks, the scan shift simulation and the four-state reset check on the

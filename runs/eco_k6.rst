@@ -105,8 +105,36 @@ sign-off run of ``signoff/iqc_top_eco.toml``.
      - held clock leaves shorted the new scan-enable wiring over a new flop
        on M2; with those leaves freed, setup -11.0 to -40.3 ps, since the
        rerouted leaves moved the latency of their other flops
-     - left; the release takes the third sign-off run's layout, and the goal
-       stands in the pending list with its best figure
+     - left; the first cut of release 1.2 (1b0af74) took the third sign-off
+       run's layout, with the goal in the pending list at 601
+   * - route list by access point, M2 judged at the pins' access points
+       alone
+     - 39 held nets listed; the route ended with 42 violations (26 shorts,
+       end-of-line and corner spacing) at the new flops' M2 pins and
+       obstructions
+     - the held M2 within 40 nm of a new cell's own M2 shapes is listed too
+   * - route list by access point: a held net is listed where its M1 lies
+       over a new cell, its M2 comes within 40 nm of a new cell's own M2
+       shapes (a flop's pins and obstructions), or a new pin would keep
+       fewer than two free access points (a via to an M2 track with no held
+       M2 shape within the spacing of its landing); new cells more than
+       30 um from the driver of a released net that they load hang behind a
+       buffer placed beside the driver
+     - 325 nets listed (248 new or changed, 77 held), route clean; setup
+       +20.7 ps at SS in the flow (``partition_done[2]`` now drives a
+       buffer beside it). The clean ``make signoff`` run at 39ba339 gave
+       SIGNOFF PASS at both levels with ``nets_rerouted`` 353, but four of
+       the eleven buffers sat on the partitions' ``corr_done`` nets, whose
+       released loads had all been swept, and the maximum port budget of
+       ``corr_done`` at ``u_group3`` fell to +2.0 ps (+12.3 ps at
+       ``scan_in[2]`` in the first cut)
+     - a buffer only where the driver's net keeps released loads
+   * - as above, seven buffers
+     - 321 nets listed (244 new or changed, 77 held), route clean; setup
+       +20.8 ps at SS and hold +9.0 ps at FF in the flow; on the work build
+       sign-off gave ``nets_rerouted`` 349, setup +36.2 ps, hold +8.2 ps,
+       and the own port budgets +13.1 ps (max) and +3.6 ps (min)
+     - the release takes this layout (commit c0173cc)
 
 Mutant 105
 ----------
@@ -132,6 +160,9 @@ again after the change.
 Figures
 -------
 
+The ECO column is the release 1.2 run at c0173cc; the first cut at 1b0af74
+is given where it differs.
+
 .. list-table::
    :header-rows: 1
 
@@ -140,25 +171,44 @@ Figures
      - ECO
    * - cells added
      -
-     - 186 (29 scan flops, 127 gates, 30 scan-link buffers), and 200 fillers
+     - 193 (29 scan flops, 127 gates, 30 scan-link buffers, 7 buffers
+       beside far drivers), and the fillers in the gaps beside them; 186 in
+       the first cut
    * - cells removed
      -
-     - 32 gates swept, and 288 fillers under new cells
+     - 32 gates swept, and the fillers under new cells
    * - cells moved
      -
      - 0
    * - nets listed for the route
      -
-     - 642 (237 new or changed, 405 crossing a new cell)
-   * - nets with changed wiring (``make eco-wires-held``)
-     -
-     - 569; every other net's wiring unchanged
+     - 321 (244 new or changed, 77 held); 642 in the first cut (237 and 405)
    * - nets rerouted (sign-off, with the 32 removed)
      -
-     - 601 (goal at most 580, pending)
+     - 349 (goal at most 580); 601 in the first cut
+   * - setup at SS, sign-off
+     - +37.0 ps
+     - +36.2 ps; +28.9 ps in the first cut
+   * - hold at FF, sign-off
+     - +8.8 ps
+     - +8.2 ps; +8.4 ps in the first cut
    * - setup at SS, flow
      - +21.9 ps
-     - +4.7 ps (``partition_released`` to ``partition_done``)
+     - +20.8 ps; +4.7 ps in the first cut (``partition_done[2]`` loaded by
+       a new gate 67 um away)
    * - hold at FF, flow
      - +9.1 ps
-     - +9.1 ps
+     - +9.0 ps
+
+Picture
+-------
+
+``make picture-eco`` draws the part of the band that holds the new registers,
+from the release 1.2 run's final DEF. New registers are dark red, new gates
+and buffers red and the other cells grey; the wiring of the nets that the ECO
+routed again is drawn by layer (M2 blue, M3 green, M4 orange, M5 purple, M6
+brown, M7 cyan), and the held wiring is left out. The area spans x = 66.3 to
+124.3 um and y = 251.8 to 333.8 um; 11 of the 193 new cells (buffers beside
+far drivers and scan-link buffers) lie outside it.
+
+.. image:: iqc_top_eco_band.png

@@ -34,16 +34,16 @@ iqc_top,wire_length_um,755769
 iqc_top_eco,bench_solve_cycles,35710
 iqc_top_eco,bench_tone_latency_cycles,9
 iqc_top_eco,bench_tones_per_kcycle,1000
-iqc_top_eco,cell_area_um2,9693.47
+iqc_top_eco,cell_area_um2,9693.98
 iqc_top_eco,core_area_um2,98421.3
 iqc_top_eco,die_area_um2,100123
 iqc_top_eco,excepted_endpoints,370
 iqc_top_eco,exceptions,11
-iqc_top_eco,hold_slack_ns,0.008428
+iqc_top_eco,hold_slack_ns,0.008217
 iqc_top_eco,max_delays_ns,0.8
 iqc_top_eco,period_ns,0.8138
-iqc_top_eco,power_mw,238.028
-iqc_top_eco,setup_slack_ns,0.028909
+iqc_top_eco,power_mw,238.027
+iqc_top_eco,setup_slack_ns,0.036157
 iqc_top_eco,synth_cells,42373
 iqc_top_eco,timed_endpoints,49561
-iqc_top_eco,wire_length_um,759978
+iqc_top_eco,wire_length_um,760040
