@@ -139,7 +139,10 @@ chains and the four-state reset check passed. The mutants check caught 29 of
 30 and 18 of 20. ``make handoff`` built the 38 views, the top's from the ECO,
 in 109 s and read every SDC back in a fresh session. ``signoff run --release``
 on the run's databases passed at ``iqc_group`` (29 checks) and
-``iqc_top_eco`` (31 checks) (``runs/clean_signoff.rst``).
+``iqc_top_eco`` (31 checks) (``runs/clean_signoff.rst``). The unpatched
+top, the ECO's start, which the run rebuilds from the release 1.1 sources,
+gave SIGNOFF PASS (30 checks, its record figures within 2% of release 1.1's)
+in a sign-off run of its own on the same build.
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
@@ -150,8 +153,6 @@ Not run or not met
 * Design review G1 (a release does not end a pilot symbol under way) and K9
   need changes in the partition or at the pins, which an ECO of the top
   cannot make.
-* The unpatched top, the ECO's start, is rebuilt by the run but signed off
-  only by release 1.1's run.
 
 Release 1.1
 -----------

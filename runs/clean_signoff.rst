@@ -84,6 +84,15 @@ both levels:
    SIGNOFF PASS iqc_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS iqc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+The unpatched top, the ECO's start, was signed off on the same build in a
+run of its own (``signoff run signoff/iqc_top.toml``, 4,478 s beside the
+release bars' runs):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The release bars' bench run of the ECO noted 49 s for the testbench, over the
 40 s that sign-off aims at (the make signoff run gave no such note).
 
