@@ -75,7 +75,9 @@
       "tests/cases/partial",
       "tests/cases/single",
       "tests/cases/equal",
-      "tests/cases/spread"
+      "tests/cases/spread",
+      "tests/cases/late_enable",
+      "tests/cases/taking_part"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -88,9 +90,9 @@
       "+test=imbalance",
       "+test=partial",
       "+test=reset_core +verilator+rand+reset+2",
-      "+test=reset_ring +verilator+rand+reset+2",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=stream_stall"
+      "+test=reset_ring +then=reset_both +verilator+rand+reset+2",
+      "+test=stream_stall",
+      "+test=late_enable +then=taking_part"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,10 @@ the ECO's own target on rerouted nets (601 against at most 580); its route
 list took every held M1 and M2 wire near a new cell, where the release takes
 only those that would shut in a new cell's pins.
 
+Later commits fold the ECO's patches into ``rtl/`` and ``tb/`` and remove
+the ECO's configuration, so release 1.2 is rebuilt from its own commit:
+``git checkout c0173cc`` and ``make signoff``.
+
 The fault and its fix
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,6 @@
 CI_OUT := build/ci
 
-.PHONY: ci model-test function-group function-top function-eco equivalence-group early-ci
+.PHONY: ci model-test function-group function-top equivalence-group early-ci
 
 ci:
 	scripts/ci.sh
@@ -15,10 +15,6 @@ function-top:
 	signoff run signoff/iqc_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_top
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-
-# the patched copy of the ECO
-function-eco: eco-sources
-	signoff run signoff/iqc_top_eco.toml --only lock,design,bench --out $(CI_OUT)/function_eco
 
 # the last netlist of the CI flow against the RTL
 $(GROUP)/placed.v: $(GROUP)/5_place.odb

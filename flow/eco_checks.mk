@@ -7,7 +7,7 @@ ECO_OWN ?= build/own_eco
 ECO_CHECKS ?= $(CHECKS)/eco
 
 .PHONY: own-checks-eco own-checks-bad-eco own-bad-vt-share-top own-bad-utilization-top \
-  scan-shift-eco xcheck-netlist-eco signoff-eco assertions-bad-eco
+  scan-shift-eco xcheck-netlist-eco signoff-eco
 
 # Each own.mk target takes the top's inputs from these variables alone (FLAT_ENV and
 # LEVEL_ENV_top), and the partition's LEF is found under GROUP.
@@ -48,33 +48,12 @@ scan-shift-eco: $(ECO_LAYOUT)/final.odb $(ECO_PARTITION)/final.odb
 xcheck-netlist-eco: $(ECO_LAYOUT)/synth.v $(ECO_PARTITION)/synth.v
 	$(CHECK_ENV) scripts/xcheck_reset.sh $(ECO_CHECKS)/xcheck_netlist $(ECO_LAYOUT)/synth.v $(ECO_PARTITION)/synth.v
 
-# the configuration names the ECO's flow folder and the partition's views itself
+# the change's own configuration names its flow folder and the partition's views
+ECO_CONFIGURATION ?= signoff/iqc_top_eco.toml
+
 signoff-eco: $(ECO_FLOW)/final.gds $(GROUP)/final.gds $(GROUP_VIEWS)
-	signoff run signoff/iqc_top_eco.toml $(SIGNOFF_ARGS)
-
-# Each case breaks one assertion of the patched RTL. The testbench reads its case data
-# from tests/cases under the folder that it runs in, so the cases run in a folder that
-# holds copies of the patched rtl/, tb/ and sim/ beside a link to the repository's tests/.
-ECO_ASSERTION_CASES := $(patsubst tests/cases/eco_assertions/%.patch,%,$(sort $(wildcard tests/cases/eco_assertions/*.patch)))
-ECO_ASSERTION_SOURCES := $(ASSERTIONS_BAD)/eco_sources
-
-assertions-bad: assertions-bad-eco
-
-assertions-bad-eco: $(addprefix assertions-bad-eco-,$(ECO_ASSERTION_CASES))
-	@[ -n "$(ECO_ASSERTION_CASES)" ] || { echo "$@: no case in tests/cases/eco_assertions"; exit 1; }
-
-$(ECO_ASSERTION_SOURCES)/staged: $(ECO_SRC)/patched
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(@D)/
-	ln -s $(CURDIR)/tests $(@D)/tests
-	touch $@
-
-.PHONY: $(addprefix assertions-bad-eco-,$(ECO_ASSERTION_CASES))
-
-$(addprefix assertions-bad-eco-,$(ECO_ASSERTION_CASES)): assertions-bad-eco-%: $(ECO_ASSERTION_SOURCES)/staged
-	@cd $(ECO_ASSERTION_SOURCES) && $(CHECK_ENV) $(CURDIR)/scripts/assertion_case.sh \
-	  $(CURDIR)/$(ASSERTIONS_BAD)/eco_$* $(CURDIR)/tests/cases/eco_assertions/$*.patch
+	@[ -s $(ECO_CONFIGURATION) ] || { echo "eco: no configuration $(ECO_CONFIGURATION)"; exit 1; }
+	signoff run $(ECO_CONFIGURATION) $(SIGNOFF_ARGS)
 
 # The partition keeps its release views. A GDS is hashed with its dates set to zero,
 # since every write stamps them.

@@ -1,8 +1,9 @@
-# Release 1.2 is a functional ECO on the routed release 1.1 top. rtl/, tb/ and the
-# constraints stay as released; the patches in eco/ are applied to a copy here.
+# A late change to the released top is made as a functional ECO on its routed database:
+# rtl/, tb/ and the constraints stay as released, the change stands as patches in eco/,
+# and these stages apply them to a copy here. They run only when eco/ holds a patch.
 ECO_OUT := build/eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 TB := $(sort $(wildcard tb/*.sv tb/*/*))
 SIM_MODELS := $(sort $(wildcard sim/*/*))
 
@@ -11,6 +12,7 @@ SIM_MODELS := $(sort $(wildcard sim/*/*))
 $(eval $(call key_rule,$(ECO_OUT)/sources.key,$(RTL) $(TB) $(SIM_MODELS) $(CONSTRAINTS) $(TOOL_FILES) $(ECO_PATCHES)))
 
 $(ECO_SRC)/patched: $(ECO_OUT)/sources.key
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: no patch in eco/, so there is no change to make"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints sim tools $(ECO_SRC)/
@@ -89,7 +91,7 @@ route-eco: $(ECO_TOP)/2_route.odb
 final-eco: $(ECO_TOP)/final.gds
 
 # the committed [frozen] table must be the one that this patch stage gives
-ECO_FROZEN := signoff/iqc_top_eco_frozen.toml
+ECO_FROZEN ?= signoff/iqc_top_eco_frozen.toml
 
 eco-frozen-check: $(ECO_TOP)/1_patch.odb
 	python3 scripts/eco_frozen.py $(ECO_TOP)/eco_cells.txt > $(ECO_TOP)/frozen.toml

@@ -13,10 +13,8 @@ HANDOFF_TOP := $(HANDOFF)/iqc_top
 HANDOFF_LAYOUT_group = $(HANDOFF_FLOW)/iqc_group
 HANDOFF_SIGNOFF_group = $(HANDOFF_SIGNOFF)/iqc_group
 
-# The top is delivered from its release 1.2 ECO, under the top's own names, because the
-# ECO keeps the module, its ports and the outline. The partition is the release's.
-HANDOFF_LAYOUT_top = $(HANDOFF_FLOW)/iqc_top_eco
-HANDOFF_SIGNOFF_top = $(HANDOFF_SIGNOFF)/iqc_top_eco
+HANDOFF_LAYOUT_top = $(HANDOFF_FLOW)/iqc_top
+HANDOFF_SIGNOFF_top = $(HANDOFF_SIGNOFF)/iqc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 

@@ -22,6 +22,7 @@ module iqc_solver #(
   output logic [7:0]   coef_write_address,
   output logic [63:0]  coef_write_data,
   output logic         frame_end,
+  output logic         frame_start,
   output logic         tx_write,
   output logic [6:0]   tx_write_address,
   output logic [63:0]  tx_write_data,
@@ -91,7 +92,6 @@ module iqc_solver #(
   } state_t;
 
   state_t     state;
-  logic       frame_start;
   logic       start_condition;
   logic       sequence_last;
   logic       sequence_pause;

@@ -329,6 +329,7 @@ module iqc_top (
   logic [7:0]   coef_write_address;
   logic [63:0]  coef_write_data;
   logic         frame_end;
+  logic         frame_start;
   logic         tx_write;
   logic [6:0]   tx_write_address;
   logic [63:0]  tx_write_data;
@@ -356,6 +357,7 @@ module iqc_top (
     .coef_write_address   (coef_write_address),
     .coef_write_data      (coef_write_data),
     .frame_end            (frame_end),
+    .frame_start          (frame_start),
     .tx_write             (tx_write),
     .tx_write_address     (tx_write_address),
     .tx_write_data        (tx_write_data),
@@ -376,6 +378,7 @@ module iqc_top (
     .write_address     (coef_write_address),
     .write_data        (coef_write_data),
     .frame_end         (frame_end),
+    .frame_start       (frame_start),
     .partition_done    (partition_done),
     .partition_enabled (partition_enabled),
     .corr_read         (corr_read),

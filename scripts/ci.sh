@@ -21,7 +21,6 @@ step() {
 
 # Four lanes run side by side, and the steps of one lane share no build folder with
 # another lane's. The flow lane keeps its order, since each step reads the one before.
-# The ECO's bench and the assertion cases both make the patched copy, so they share a lane.
 {
     step function_top make function-top
 } &
@@ -32,7 +31,6 @@ step() {
     step reset_xcheck_bad make xcheck-bad
 } &
 {
-    step function_eco make function-eco
     step assertions_bad make assertions-bad
 } &
 {
@@ -46,7 +44,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model function_group function_top function_eco flow equivalence early floorplan_top \
+for name in model function_group function_top flow equivalence early floorplan_top \
     reset_xcheck reset_xcheck_bad assertions_bad; do
     result=build/ci/results/$name
     if [ ! -s $result ]; then

@@ -1,7 +1,6 @@
 #!/bin/bash
-# rebuilds the partition, the release top and its ECO to GDS, runs the sign-off command on the
-# partition and the ECO and then the own checks on the ECO's layout, going on after a failure,
-# and ends with one count line. SIGNOFF_FROZEN_TOP=1 also signs off the unpatched top.
+# rebuilds the partition and the top to GDS, runs the sign-off command on both and then the
+# own checks, going on after a failure, and ends with one count line
 cd "$(dirname "$0")/.."
 steps=build/signoff_steps
 rm -rf $steps/results
@@ -22,11 +21,9 @@ step() {
     fi
 }
 
-# Two lanes run side by side once the partition is built. The sign-off of a top takes up to
-# 30 GB of the machine's 47, so the ECO's and the release top's never run together, and the
-# partition's runs beside the top's layout steps. The ECO's sign-off reads the partition's
-# report, so it waits for that lane. The partition's sign-off is called directly, because
-# make would rewrite the partition's stage keys that the layout lane is reading.
+# The partition's sign-off runs beside the top's layout steps, and the top's sign-off waits
+# for it, since it reads the partition's report. The partition's sign-off is called directly,
+# because make would rewrite the partition's stage keys that the layout lane is reading.
 step layout_group make final-group
 
 {
@@ -36,30 +33,32 @@ step layout_group make final-group
 group_lane=$!
 
 step layout_top make final-top
-step layout_eco make final-eco
-step eco_frozen_table make eco-frozen-check
-step eco_wires_held make eco-wires-held
-step scan_shift_eco make scan-shift-eco
+step scan_shift make scan-shift SCAN_STAGE=final
 step scan_shift_bad make scan-shift-bad SCAN_STAGE=final
-step reset_xcheck_netlist_eco make xcheck-netlist-eco
+step reset_xcheck_netlist make xcheck-netlist
 wait $group_lane
 
-step signoff_eco make signoff-eco
+step signoff_top make signoff-top
+names="layout_group signoff_group partition_digests layout_top scan_shift scan_shift_bad reset_xcheck_netlist signoff_top"
 
-# The own checks have no make prerequisites, so they can run beside a sign-off. Each
-# flat session takes about 3.5 GB.
-{
+# The own checks read the top's sign-off folder. Each flat session takes about 3.5 GB.
+step own_checks make -k -j2 own-checks
+step own_checks_bad make -k -j2 own-checks-bad
+names="$names own_checks own_checks_bad"
+
+# a late change, when eco/ holds one, on the routed top of this run
+if ls eco/*.patch > /dev/null 2>&1; then
+    step layout_eco make final-eco
+    step eco_frozen_table make eco-frozen-check
+    step eco_wires_held make eco-wires-held
+    step scan_shift_eco make scan-shift-eco
+    step reset_xcheck_netlist_eco make xcheck-netlist-eco
+    step signoff_eco make signoff-eco
     step own_checks_eco make -k -j2 own-checks-eco
     step own_checks_bad_eco make -k -j2 own-checks-bad-eco
-} &
-own_lane=$!
-names="layout_group signoff_group partition_digests layout_top layout_eco eco_frozen_table eco_wires_held scan_shift_eco scan_shift_bad
-    reset_xcheck_netlist_eco signoff_eco own_checks_eco own_checks_bad_eco"
-if [ "${SIGNOFF_FROZEN_TOP:-0}" = 1 ]; then
-    step signoff_top signoff run signoff/iqc_top.toml $SIGNOFF_ARGS
-    names="$names signoff_top"
+    names="$names layout_eco eco_frozen_table eco_wires_held scan_shift_eco reset_xcheck_netlist_eco signoff_eco
+        own_checks_eco own_checks_bad_eco"
 fi
-wait $own_lane
 
 passed=0
 failed=0

@@ -104,3 +104,12 @@ max = 14
 [[goal]]
 figure = "die_area_um2"
 max = 100123
+
+# area and power recovery: no more than release 1.1, with the K6 logic and the spare cells in
+[[goal]]
+figure = "cell_area_um2"
+max = 9669
+
+[[goal]]
+figure = "power_mw"
+max = 237.9

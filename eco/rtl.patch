@@ -1,204 +1,0 @@
-diff -ruN a/rtl/iqc_crossbar.sv b/rtl/iqc_crossbar.sv
---- a/rtl/iqc_crossbar.sv	2026-12-26 01:48:21.000277706 +0000
-+++ b/rtl/iqc_crossbar.sv	2026-12-26 03:26:30.925982750 +0000
-@@ -12,6 +12,7 @@
-   input  logic [7:0]          write_address,
-   input  logic [63:0]         write_data,
-   input  logic                frame_end,
-+  input  logic                frame_start,
-   output logic [3:0]          partition_done,
-   output logic [3:0]          partition_enabled,
-   output logic [3:0]          corr_read,
-@@ -31,11 +32,23 @@
-   // five edges after corr_read rises.
-   localparam int CAPTURE_DELAY = 5;
- 
-+  // A frame end commits new words to every antenna, which switches bank at its next
-+  // symbol start. Within one symbol after a frame end, the partitions are shown as held
-+  // only once one released there is held again, so that the next frame's writes never
-+  // meet a pending switch.
-+  localparam int SYMBOL_CYCLES = 43868;
-+
-   logic [3:0]                   read_selected;
-   logic [3:0]                   write_selected;
-   logic [CAPTURE_DELAY-1:0][3:0] read_pending;
-   logic [3:0]                   read_returned;
-   logic [3:0][255:0]            corr_word;
-+  logic [3:0]                   frame_member;
-+  logic [3:0]                   done_before;
-+  logic [3:0]                   partition_released;
-+  logic [15:0]                  symbol_wait;
-+  logic                         symbol_waiting;
-+  logic                         done_hidden;
- 
-   for (genvar partition = 0; partition < 4; partition++) begin : g_partition
-     assign read_selected[partition]  = read_request && (read_partition == 2'(partition));
-@@ -51,7 +64,7 @@
-       end else begin
-         corr_read[partition]    <= read_selected[partition];
-         coef_write[partition]   <= write_selected[partition];
--        corr_release[partition] <= frame_end;
-+        corr_release[partition] <= frame_end && (frame_member[partition] || !partition_enabled[partition]);
-         coef_commit[partition]  <= frame_end;
-       end
-     end
-@@ -90,21 +103,45 @@
-     end
-   end
- 
-+  // taking part in a frame
-+  assign done_hidden = symbol_waiting && ((corr_done & partition_released) == '0);
-+
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      read_pending      <= '0;
--      partition_done    <= '0;
--      partition_enabled <= '0;
-+      read_pending       <= '0;
-+      partition_done     <= '0;
-+      partition_enabled  <= '0;
-+      frame_member       <= '0;
-+      done_before        <= '0;
-+      partition_released <= '0;
-+      symbol_wait        <= '0;
-+      symbol_waiting     <= 1'b0;
-     end else begin
-       read_pending      <= {read_pending[CAPTURE_DELAY-2:0], corr_read};
--      partition_done    <= corr_done;
-+      partition_done    <= done_hidden ? 4'd0 : corr_done;
-       partition_enabled <= corr_enabled;
-+      // frame_start follows the start cycle, so the copy of one cycle before is latched
-+      done_before <= partition_done;
-+      if (frame_start) begin
-+        frame_member <= done_before;
-+      end
-+      // the flag falls with the count's last step, so the compare stays off the done path
-+      if (frame_end) begin
-+        partition_released <= frame_member | ~partition_enabled;
-+        symbol_wait        <= 16'(SYMBOL_CYCLES - 1);
-+        symbol_waiting     <= 1'b1;
-+      end else if (symbol_waiting) begin
-+        symbol_wait <= symbol_wait - 16'd1;
-+        if (symbol_wait == 16'd1) begin
-+          symbol_waiting <= 1'b0;
-+        end
-+      end
-     end
-   end
- 
-   // One partition returns at a time. read_data keeps the word of the last
-   // return until the next one, because the solver reads its second word of
--  // an antenna step from here.
-+  // an antenna step from here. A partition outside the frame returns zero.
-   logic [3:0] read_source;
- 
-   assign read_returned = read_pending[CAPTURE_DELAY-1];
-@@ -114,7 +151,7 @@
-     if (!rst_n) begin
-       read_source <= '0;
-     end else if (|read_pending[CAPTURE_DELAY-2]) begin
--      read_source <= read_pending[CAPTURE_DELAY-2];
-+      read_source <= read_pending[CAPTURE_DELAY-2] & frame_member;
-     end
-   end
- 
-@@ -127,4 +164,53 @@
-     end
-   end
- 
-+
-+  // assertions
-+  // The flag is low from power-up and set at the first edge in reset, so that a random
-+  // start state is never judged. Only assertions read it, and synthesis drops it.
-+  logic reset_seen = 1'b0;
-+
-+  always @(posedge clk) begin
-+    if (!rst_n) begin
-+      reset_seen <= 1'b1;
-+    end
-+  end
-+
-+  for (genvar partition = 0; partition < 4; partition++) begin : g_check
-+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-+      (frame_end && !frame_member[partition] && partition_enabled[partition]) |=> !corr_release[partition])
-+      else $error("release of an enabled partition outside the frame");
-+  end
-+
-+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-+    (read_valid && ((read_returned & frame_member) == '0)) |-> (read_data == '0))
-+    else $error("word of a partition outside the frame");
-+
-+  // within a symbol of a frame end, a start needs a partition released there and held again
-+  logic        frame_ended;
-+  logic [15:0] since_end;
-+  logic [3:0]  release_seen;
-+
-+  always @(posedge clk) begin
-+    if (!rst_n) begin
-+      frame_ended  <= 1'b0;
-+      since_end    <= '0;
-+      release_seen <= '0;
-+    end else if (frame_end) begin
-+      frame_ended  <= 1'b1;
-+      since_end    <= 16'd1;
-+      release_seen <= '0;
-+    end else begin
-+      release_seen <= release_seen | corr_release;
-+      if (since_end != '1) begin
-+        since_end <= since_end + 16'd1;
-+      end
-+    end
-+  end
-+
-+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-+    !(frame_start && frame_ended && (since_end <= 16'(SYMBOL_CYCLES))
-+      && ((done_before & release_seen) == '0)))
-+    else $error("frame started within a symbol of a frame end with no partition collected again");
-+
- endmodule
-diff -ruN a/rtl/iqc_solver.sv b/rtl/iqc_solver.sv
---- a/rtl/iqc_solver.sv	2026-12-26 01:48:21.001007152 +0000
-+++ b/rtl/iqc_solver.sv	2026-12-26 03:26:35.005658923 +0000
-@@ -22,6 +22,7 @@
-   output logic [7:0]   coef_write_address,
-   output logic [63:0]  coef_write_data,
-   output logic         frame_end,
-+  output logic         frame_start,
-   output logic         tx_write,
-   output logic [6:0]   tx_write_address,
-   output logic [63:0]  tx_write_data,
-@@ -91,7 +92,6 @@
-   } state_t;
- 
-   state_t     state;
--  logic       frame_start;
-   logic       start_condition;
-   logic       sequence_last;
-   logic       sequence_pause;
-diff -ruN a/rtl/iqc_top.sv b/rtl/iqc_top.sv
---- a/rtl/iqc_top.sv	2026-12-26 01:48:21.001996194 +0000
-+++ b/rtl/iqc_top.sv	2026-12-26 03:26:30.926696828 +0000
-@@ -329,6 +329,7 @@
-   logic [7:0]   coef_write_address;
-   logic [63:0]  coef_write_data;
-   logic         frame_end;
-+  logic         frame_start;
-   logic         tx_write;
-   logic [6:0]   tx_write_address;
-   logic [63:0]  tx_write_data;
-@@ -356,6 +357,7 @@
-     .coef_write_address   (coef_write_address),
-     .coef_write_data      (coef_write_data),
-     .frame_end            (frame_end),
-+    .frame_start          (frame_start),
-     .tx_write             (tx_write),
-     .tx_write_address     (tx_write_address),
-     .tx_write_data        (tx_write_data),
-@@ -376,6 +378,7 @@
-     .write_address     (coef_write_address),
-     .write_data        (coef_write_data),
-     .frame_end         (frame_end),
-+    .frame_start       (frame_start),
-     .partition_done    (partition_done),
-     .partition_enabled (partition_enabled),
-     .corr_read         (corr_read),
