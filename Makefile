@@ -272,3 +272,4 @@ include flow/own.mk
 include flow/handoff.mk
 include flow/eco_top.mk
 include flow/eco_checks.mk
+include flow/classify.mk
