@@ -273,3 +273,4 @@ include flow/handoff.mk
 include flow/eco_top.mk
 include flow/eco_checks.mk
 include flow/classify.mk
+include flow/budgets.mk
