@@ -1016,3 +1016,166 @@ first sign-off run, and are not raised:
        came out with other wiring; with access points counted as above,
        244 and 77 nets
      - at most 580
+
+Release 1.3 budgets, margins and targets
+----------------------------------------
+
+Release 1.3 rebuilds the top from its sources with the K6 change folded in,
+and removes cost that the release 1.2 top carried. The cells that its layout
+added to the synthesized netlist were counted by cause before the flow
+changed (make classify, on the release 1.2 run at c0173cc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - hold buffers on scan links (a flop's output to the next scan input)
+     - 3,564
+   * - hold buffers from partition outputs into the band
+     - 1,512
+   * - hold buffers into SRAM inputs
+     - 478
+   * - hold buffers between band registers
+     - 312
+   * - hold buffers behind the top's input ports
+     - 217
+   * - threshold-voltage changes of synthesized cells
+     - 11,049
+
+The partition outputs were padded because the partition's minimum output
+budget of 0 let an output change at its mean register clock, while it
+changes at least 44 ps later, and the top's hold repair stood in for the
+budget by scaling the partitions' arcs early to 0.62. The scan links were
+padded because chains ran between flops of different clock leaves.
+
+Minimum port budgets
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's registered outputs, timed on its sign-off netlist and
+parasitics at FF with the derates (``make partition-output-times``), change
+no earlier than these times after the mean clock arrival at its registers
+(101.3 ps behind ``clk``, 43.1 ps behind ``ring_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Earliest change (ps)
+   * - ``corr_data``
+     - 44.0
+   * - ``tone_out_*``
+     - 47.8
+   * - ``scan_out[7:0]``
+     - 45.6
+   * - ``tone_in_ready``, ``corr_done``, ``corr_enabled``
+     - 57.7, 62.3, 65.8
+   * - ``ring_out_*`` (``ring_clk``)
+     - 66.7
+
+The partition's flow repairs hold 10 ps past each check, so a budget at the
+measured figure would pad every output that meets it narrowly. The budgets
+take the measured figure less that margin, rounded down to 5 ps: a ``clk``
+output changes no earlier than 30 ps and a ``ring_clk`` output no earlier
+than 55 ps after the mean edge. The hold check adds the 8 ps of hold
+uncertainty on both sides, so the minimum output delays are -22 ps and
+-47 ps. The crossbar's inputs (``corr_read``, ``corr_address``,
+``corr_release``, ``coef_write``, ``coef_address``, ``coef_data``,
+``coef_commit``) come from band registers, whose clocks arrive no more than
+20 ps ahead of the partitions' mean, and whose outputs change no earlier than
+30 ps after their clock at FF, so their minimum input budget is 10 ps. On the
+release 1.2 layout the earliest of them changed 29.0 ps after the mean. Tone, ring and scan inputs can
+come straight from the top's pins, and ``tone_out_ready`` drives the FIFO's
+pop without a register, so theirs stays 0 ps. The partition's sign-off reads
+these budgets in its SDC, and the port budget check holds the top to them in
+all four placements.
+
+Budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout is timed in four scenes, the function and the shift mode at
+SS and at FF, each with a constraint set of its own. From the clock tree on,
+an implementation-only file (``constraints/iqc_top_budgets.tcl``) times every
+pin of every partition copy against its budget, maximum and minimum, in each
+scene. A budget counts from the copy's mean register clock at the scene's
+corner: the mean of the early and late arrival at the copy's clock pin, plus
+the mean latency behind that pin that the partition writes for each corner
+and mode (``iqc_group_latency_SS.txt`` and its like, with the clock pin driven
+by a 50 ps edge at SS and 40 ps at FF, as the top drives it). A partition
+input becomes an endpoint that the data must reach within its budget, and a
+partition output a start that may change anywhere within its budget. The
+sign-off constraints hold none of this.
+
+On the release 1.2 layout, with the budgets that its check read, the flow's
+slack and the port budget check's margin were compared port by port
+(``make budget-compare``, ``runs/budget_compare.rst``). At the partitions'
+inputs the two agree within -3.7 ps to +8.1 ps on the minimum side. At the
+outputs the flow reads 10 ps to 45 ps less, since a path from a budget edge
+gets no credit for the clock path that its capture shares with the
+partition's, and the top's output ports count from another reference in the
+flat run. The flow is thus the stricter at every output.
+
+Hold margin
+~~~~~~~~~~~
+
+On the release 1.2 layout the flow's routed hold slack at FF was compared
+with the sign-off's at every endpoint below 50 ps (15,556 endpoints,
+``runs/classify_r12.rst``). The flow read between 9.05 ps less and 7.06 ps
+more, 1.96 ps more at the 95th percentile. The flow's hold margin is the
+largest excess, rounded up to the next picosecond and one more for rounding
+in the reports: 8 ps, in the clock tree and routing stages, and the routed
+database is repaired again wherever its extracted hold slack is below 8 ps.
+
+Targets
+~~~~~~~
+
+The release's own targets were set from the classification before the first
+run of the changed flow, and are not raised. The top's cell area and power
+are limits of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Derivation
+     - Target
+   * - hold buffers at the top
+     - 6,083
+     - scan links within a clock leaf need none and about one leaf in two
+       ends a chain run, the partition outputs lose about 36 ps of padding,
+       the other 1,007 stay
+     - at most 2,500
+   * - utilization of the top
+     - 79.49%
+     - about 3,600 fewer hold buffers (285 um2) less the spare cells
+     - at most 79.3%
+   * - tightest port budget margin
+     - +3.6 ps
+     - the tone inputs are timed against their budget in the flow, with the
+       8 ps margin and the flow's lead of at most 2.6 ps there
+     - at least +5.0 ps
+   * - SLVT share of the top's cells
+     - 20.6%
+     - threshold swaps after routing where slack and budgets allow
+     - at most 18.0%
+   * - leakage of the top's own cells
+     - 0.755 mW
+     - fewer cells and fewer SLVT cells
+     - at most 0.70 mW
+   * - partition cell area
+     - 5,238.3 um2
+     - the budgets only ease or meet the partition's checks
+     - no more than release 1.2
+   * - partition power
+     - 47.42 mW
+     - as above
+     - no more than release 1.2
+   * - top cell area
+     - 9,694 um2
+     - limit of the sign-off configuration
+     - at most 9,669 um2
+   * - top power
+     - 238.0 mW
+     - limit of the sign-off configuration
+     - at most 237.9 mW
