@@ -19,9 +19,26 @@ extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patt
 
 write_timing_model -corner $corner -library_name ${design}_$::env(FLOW_CORNER) \
   [file join $out_dir ${design}_$::env(FLOW_CORNER).lib]
-# the top delays its band's tree to this mean register arrival behind the clock pin
-set stream [open [file join $out_dir ${design}_clock_$::env(FLOW_CORNER).txt] w]
-puts $stream [format %.2f [mean_clock_arrival clk $corner]]
+# Mean register arrival behind each clock pin, in both modes, for the top's band tree and
+# its budget constraints. The top drives the pins with a slower edge than the ideal one
+# of the views, which moves the mean by some 14 ps at SS, so that edge is set here.
+foreach clock {clk ring_clk} {
+  set_input_transition [dict get $clock_pin_slew $corner $clock] [get_ports $clock]
+}
+set stream [open [file join $out_dir ${design}_latency_$::env(FLOW_CORNER).txt] w]
+foreach {mode sdc} [list func $::env(FLOW_SDC) shift [file join [file dirname $::env(FLOW_SDC)] ${design}_shift.sdc]] {
+  if {$mode ne "func"} {
+    set_mode $mode
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    foreach clock {clk ring_clk} {
+      set_input_transition [dict get $clock_pin_slew $corner $clock] [get_ports $clock]
+    }
+  }
+  foreach clock {clk ring_clk} {
+    puts $stream [format "%s %s %.2f" $mode $clock [mean_clock_arrival $clock $corner]]
+  }
+}
 close $stream
 
 # The top places the same abstract in R0 and MX rows, and the written LEF states no

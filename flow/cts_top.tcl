@@ -130,9 +130,17 @@ estimate_parasitics -placement
 
 # Delay the band's branch until its registers arrive at the partitions' mean register
 # arrival, which is the arrival at a partition's clock pin plus its own mean latency.
-set stream [open [file join $partition_dir ${partition_master}_clock_SS.txt] r]
-set partition_latency [string trim [read $stream]]
+set stream [open [file join $partition_dir ${partition_master}_latency_SS.txt] r]
+set partition_latency ""
+foreach line [split [read $stream] \n] {
+  if {[lrange $line 0 1] eq {func clk}} {
+    set partition_latency [lindex $line 2]
+  }
+}
 close $stream
+if {![string is double -strict $partition_latency]} {
+  error "no function-mode clk latency from the partition"
+}
 proc pin_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -174,28 +182,8 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-# The partition's input budget leaves the top 163 ps from a scan_in pin to the pin of
-# u_group0, a run of about 125 um up the west strip, but the partition's view counts its own
-# short path inside and leaves the top's timing some 80 ps of slack there, so no repair
-# strengthens the run. Its repeaters become strong buffers here to keep the budget.
-set strong_master [[ord::get_db] findMaster $scan_input_buffer]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst swapMaster $strong_master
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-}
+# Every partition pin is timed against its budget from here on, in all four scenes.
+read_budgets
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -15,11 +15,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The repair aims at zero slack on the extracted routes. ECO_SETUP_TARGET and
 # ECO_HOLD_TARGET raise the aim, to run the repair on a layout that already meets it.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
+set hold_target [expr {[info exists routed_hold_aim] ? $routed_hold_aim : 0}]
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
+  set hold_target $::env(ECO_HOLD_TARGET)
+}
 
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set setup_slack [corner_slack ss max]
-set hold_slack [corner_slack ff min]
+if {[info commands read_budgets] ne ""} {
+  read_budgets
+}
+set setup_slack [tcl::mathfunc::min {*}[lmap scene [corner_scenes ss] {corner_slack $scene max}]]
+set hold_slack [tcl::mathfunc::min {*}[lmap scene [corner_scenes ff] {corner_slack $scene min}]]
 puts [format "eco: routed slack setup %s ps at SS, hold %s ps at FF" $setup_slack $hold_slack]
 
 if {$setup_slack >= $setup_target && $hold_slack >= $hold_target} {

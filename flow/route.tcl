@@ -19,6 +19,10 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -verbose -congestion_report_file $report.congestion.rpt
 estimate_parasitics -global_routing
+# the top times its partitions' pins against their budgets on these parasitics
+if {[info commands read_budgets] ne ""} {
+  read_budgets
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -77,8 +77,9 @@ proc read_constraints {sdc} {
   }
   # Once the tree is built the constraints time the design while they are read, and the
   # libraries' own notes come out then: arcs passed by (STA-1122) and a partition view's
-  # pins that switch together (STA-3792). They say nothing about the constraints.
-  set problems [regexp -all -inline -line {^\[(WARNING (?!STA-1122|STA-3792)|ERROR)[^\n]*} $text]
+  # pins that switch together (STA-3792). A mode read before its scene is made is not yet
+  # timed (STA-3373). They say nothing about the constraints.
+  set problems [regexp -all -inline -line {^\[(WARNING (?!STA-1122|STA-3792|STA-3373)|ERROR)[^\n]*} $text]
   if {[llength $problems] > 0} {
     foreach {line kind} $problems {
       puts $line
@@ -270,6 +271,11 @@ proc report_clock_tree_summary {report} {
 }
 
 set filler_masters {DECAPx10_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# the scenes of a corner: the corner itself and, where a level times more modes, theirs
+proc corner_scenes {corner} {
+  lsearch -all -inline -regexp [lmap scene [get_scenes] {get_name $scene}] "^${corner}(_|\$)"
+}
 
 # worst slack of one corner, from the first path that the timer reports
 proc corner_slack {corner kind} {

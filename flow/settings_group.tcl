@@ -71,6 +71,12 @@ set cts_options {
   max_skew 30
 }
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+# edges (ps) at the partition's clock pins in the top, for the latency that it writes
+set clock_pin_slew {
+  ss {clk 50 ring_clk 16}
+  ff {clk 40 ring_clk 12}
+  tt {clk 45 ring_clk 14}
+}
 set max_wire_length 100
 set setup_margin 5
 set hold_margin 10
