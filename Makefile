@@ -19,7 +19,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 TOOL_FILES := $(sort $(wildcard tools/*.tcl tools/*.mk))
 GROUP_SDC := constraints/iqc_group_func.sdc
 TOP_SDC := constraints/iqc_top_func.sdc
-CONSTRAINTS := $(sort $(wildcard constraints/*))
+# the top's budget constraints are the layout's alone, so they start no synthesis
+BUDGET_CONSTRAINTS := constraints/iqc_top_budgets.tcl
+CONSTRAINTS := $(filter-out $(BUDGET_CONSTRAINTS),$(sort $(wildcard constraints/*)))
 COMMON := flow/settings_common.tcl
 GROUP_SETTINGS := $(COMMON) flow/settings_group.tcl
 TOP_SETTINGS := $(COMMON) flow/settings_top.tcl
@@ -134,10 +136,10 @@ $(eval $(call key_rule,$(TOP)/2_scan_swap.key,$(TOP)/1_floorplan.key $(TOP_SETTI
 $(eval $(call key_rule,$(TOP)/3_pdn.key,$(TOP)/2_scan_swap.key $(TOP_SETTINGS) flow/pdn_top.tcl))
 $(eval $(call key_rule,$(TOP)/4_scan_stitch.key,$(TOP)/3_pdn.key $(TOP_SETTINGS) $(SCAN) flow/scan_stitch.tcl))
 $(eval $(call key_rule,$(TOP)/5_place.key,$(TOP)/4_scan_stitch.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/place.tcl flow/place_top.tcl))
-$(eval $(call key_rule,$(TOP)/6_cts.key,$(TOP)/5_place.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/cts_top.tcl))
-$(eval $(call key_rule,$(TOP)/8_route.key,$(TOP)/6_cts.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/route.tcl))
-$(eval $(call key_rule,$(TOP)/9_eco.key,$(TOP)/8_route.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/eco.tcl))
-$(eval $(call key_rule,$(TOP)/final.key,$(TOP)/9_eco.key $(CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
+$(eval $(call key_rule,$(TOP)/6_cts.key,$(TOP)/5_place.key $(CONSTRAINTS) $(BUDGET_CONSTRAINTS) $(TOP_SETTINGS) $(SCAN) flow/scan_order.tcl flow/spares.tcl flow/cts_top.tcl))
+$(eval $(call key_rule,$(TOP)/8_route.key,$(TOP)/6_cts.key $(CONSTRAINTS) $(BUDGET_CONSTRAINTS) $(TOP_SETTINGS) $(SCAN) flow/scan_order.tcl flow/recover.tcl flow/route.tcl))
+$(eval $(call key_rule,$(TOP)/9_eco.key,$(TOP)/8_route.key $(CONSTRAINTS) $(BUDGET_CONSTRAINTS) $(TOP_SETTINGS) flow/recover.tcl flow/eco.tcl))
+$(eval $(call key_rule,$(TOP)/final.key,$(TOP)/9_eco.key $(CONSTRAINTS) $(BUDGET_CONSTRAINTS) $(TOP_SETTINGS) flow/finish.tcl))
 $(eval $(call key_rule,$(TOP)/gds.key,$(TOP)/final.key $(GROUP)/gds.key flow/gds_merge.py))
 
 GROUP_VIEWS := $(GROUP)/iqc_group.lef $(GROUP)/iqc_group_SS.lib $(GROUP)/iqc_group_FF.lib $(GROUP)/iqc_group_TT.lib

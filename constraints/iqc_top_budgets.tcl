@@ -1,8 +1,11 @@
 # Implementation only: the top's repairs time every pin of every partition copy against the
 # partition's port budgets, counted from the copy's own mean register clock at the scene's
 # corner. The sign-off constraints hold none of this, and the port budget check stays the
-# measure. The flow sets budget_scene, budget_latency ({clock ps} behind the copy's clock
-# pin, as the partition writes it for this corner and mode) and budget_uncertainty.
+# measure. The flow sets budget_scene, budget_sides (the maximum budgets hold at SS and the
+# minimum ones at FF, as the partition states them), budget_latency ({clock ps} behind the
+# copy's clock pin, as the partition writes it for this corner and mode) and
+# budget_uncertainty, and names in budget_left_out the ports whose paths run straight to
+# the top's own ports, whose constraints time them.
 
 set budget_file [file join [file dirname [info script]] iqc_group_budget.tcl]
 if {[info exists budget_source]} {
@@ -96,10 +99,15 @@ foreach copy $budget_copies {
   }
 }
 
+puts "budgets: mean register clock in $budget_scene, [join [lmap {copy clocks} $budget_means {format {%s %.1f ps} $copy [dict get $clocks clk]}] {, }]"
+
 set budget_count 0
 foreach copy $budget_copies {
   set copy_name [get_full_name $copy]
   dict for {pattern budget} $budget_ports {
+    if {$pattern in $budget_left_out} {
+      continue
+    }
     set clock [dict get $budget clock]
     set period [get_property [get_clocks $clock] period]
     set setup [dict get $budget_uncertainty setup]
@@ -117,13 +125,21 @@ foreach copy $budget_copies {
     # A partition input is an endpoint that the data must reach within its budget; a
     # partition output is a start that may change anywhere within its budget.
     if {[dict get $budget direction] eq "input"} {
-      set_output_delay -clock $clock -max [expr {$period - $setup - $mean - [dict get $budget max]}] $pins
-      set_output_delay -clock $clock -min [expr {$hold - $mean - [dict get $budget min]}] $pins
+      if {"max" in $budget_sides} {
+        set_output_delay -clock $clock -max [expr {$period - $setup - $mean - [dict get $budget max]}] $pins
+      }
+      if {"min" in $budget_sides} {
+        set_output_delay -clock $clock -min [expr {$hold - $mean - [dict get $budget min]}] $pins
+      }
     } else {
-      set_input_delay -clock $clock -max [expr {$mean + $period - $setup - [dict get $budget max]}] $pins
-      set_input_delay -clock $clock -min [expr {$mean + $hold - [dict get $budget min]}] $pins
+      if {"max" in $budget_sides} {
+        set_input_delay -clock $clock -max [expr {$mean + $period - $setup - [dict get $budget max]}] $pins
+      }
+      if {"min" in $budget_sides} {
+        set_input_delay -clock $clock -min [expr {$mean + $hold - [dict get $budget min]}] $pins
+      }
     }
     incr budget_count [llength $pins]
   }
 }
-puts "budgets: $budget_count partition pins timed against their budgets in $budget_scene"
+puts "budgets: $budget_count partition pins timed against their $budget_sides budgets in $budget_scene"

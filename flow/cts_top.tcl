@@ -1,10 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings_common.tcl]
 source [file join $flow_dir settings_top.tcl]
+source [file join $flow_dir scan_order.tcl]
 
 read_physical $macro_lefs
 read_timing $corners $macro_libs
 read_db [file join $out_dir 5_place.odb]
+source [file join $flow_dir spares.tcl]
 read_constraints $::env(FLOW_SDC)
 set_parasitic_model
 set_dont_use $dont_use_cells
@@ -169,6 +171,10 @@ for {set i 1} {$i <= $band_delay_limit} {incr i} {
   estimate_parasitics -placement
 }
 
+# the band's scan segments follow the clock leaves, so that a link rarely needs padding
+order_scan_by_leaf
+estimate_parasitics -placement
+
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
@@ -187,6 +193,7 @@ read_budgets
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_shift_hold $shift_sdc $::env(FLOW_SDC) $scan_delay_cells $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -31,6 +31,8 @@ puts [format "eco: routed slack setup %s ps at SS, hold %s ps at FF" $setup_slac
 if {$setup_slack >= $setup_target && $hold_slack >= $hold_target} {
   puts "eco: no endpoint below the aim, the routed database is kept"
   file copy -force [file join $out_dir 8_route.odb] [file join $out_dir 9_eco.odb]
+  # a copy keeps the source's date, which make would take for a stale stage
+  file mtime [file join $out_dir 9_eco.odb] [clock seconds]
 } else {
 
 # cells as routed
@@ -47,7 +49,7 @@ if {$setup_slack < $setup_target} {
   repair_timing -setup -setup_margin $setup_target
 }
 if {$hold_slack < $hold_target} {
-  repair_timing -hold -hold_margin $hold_target
+  repair_timing -hold -hold_margin $hold_target {*}$hold_repair_options
 }
 detailed_placement
 filler_placement $filler_masters
@@ -89,4 +91,11 @@ detailed_route -output_drc [file join $report_dir eco.drc.rpt] -bottom_routing_l
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 puts [format "eco: repaired slack setup %s ps at SS, hold %s ps at FF" [corner_slack ss max] [corner_slack ff min]]
 save_stage 9_eco
+}
+
+# After routing only threshold swaps, which keep each cell's footprint and pins.
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file join $flow_dir recover.tcl]
+  recover_threshold
+  save_stage 9_eco
 }

@@ -29,13 +29,22 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists shift_sdc]} {
+  source [file join $flow_dir scan_order.tcl]
+  repair_shift_hold $shift_sdc $::env(FLOW_SDC) $scan_delay_cells $hold_margin
+}
 if {[info exists port_hold_margins]} {
   shift_port_hold $port_hold_margins $hold_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 if {[info exists port_hold_margins]} {
   read_constraints $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
+}
+# the top narrows cells with slack to spare, only here, before fill and the detailed route
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file join $flow_dir recover.tcl]
+  recover_drive
 }
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $report.congestion_repair.rpt

@@ -270,6 +270,9 @@ proc report_clock_tree_summary {report} {
   }
 }
 
+# options of the hold repair that a level adds to its margin
+set hold_repair_options {}
+
 set filler_masters {DECAPx10_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # the scenes of a corner: the corner itself and, where a level times more modes, theirs

@@ -11,6 +11,15 @@ set scene_sdc [dict create shift [file join [file dirname [file normalize [info 
 set budget_constraints [file join [file dirname [file normalize [info script]]] .. constraints iqc_top_budgets.tcl]
 # as the top's SDC sets them
 set budget_uncertainty {setup 25 hold 8}
+# A minimum budget states the earliest change at FF and a maximum one the latest at SS,
+# so each is timed in the scenes of its corner; an output changes far later at SS.
+set budget_corner_sides {ss max ff min tt {max min}}
+# The tone outputs and tone_in_ready run straight to the top's ports, so the FFT's and the
+# detector's budgets in the top's SDC time them. On the release 1.2 layout the flow read
+# these pins 38 ps to 53 ps stricter than the port budget check, from the reference that
+# the top's port constraints take in the flow.
+set budget_left_out {tone_out_data* tone_out_antenna* tone_out_tone* tone_out_pilot tone_out_last tone_out_valid
+  tone_in_ready}
 
 rename read_timing read_timing_corners
 proc read_timing {corner_list macro_libs} {
@@ -65,6 +74,7 @@ proc read_constraints {sdc} {
 # in hand, so it is called again whenever those change
 proc read_budgets {} {
   global scene_libraries scene_sdc budget_constraints partition_dir partition_master budget_scene budget_latency
+  global budget_corner_sides budget_sides budget_left_out
   set modes [concat func [dict keys $scene_sdc]]
   foreach corner [dict keys $scene_libraries] {
     set file [file join $partition_dir ${partition_master}_latency_[string toupper $corner].txt]
@@ -84,6 +94,7 @@ proc read_budgets {} {
         error "budgets: no $mode latency in $file"
       }
       set budget_scene [scene_name $mode $corner]
+      set budget_sides [dict get $budget_corner_sides $corner]
       set budget_latency [dict get $latencies $mode]
       set_mode ${mode}_$corner
       read_budget_file $budget_constraints
@@ -193,12 +204,48 @@ set scan_chains {clk 8 ring_clk 1}
 set scan_splice_row 2
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+# shift-mode hold of the scan links, padded with delay cells alone
+set shift_sdc [file join [file dirname [file normalize [info script]]] .. constraints iqc_top_shift.sdc]
+set scan_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # placement
 set place_density 0.6
 set place_routability 1
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# spare cells: one fixed mix in every group
+set spare_masters {
+  SDFH SDFHx1_ASAP7_75t_R
+  INV INVx1_ASAP7_75t_R
+  BUF BUFx2_ASAP7_75t_R
+  AO32 AO32x1_ASAP7_75t_R
+  AND2 AND2x2_ASAP7_75t_R
+  OA21 OA21x2_ASAP7_75t_R
+  AO21 AO21x1_ASAP7_75t_R
+  AO22 AO22x1_ASAP7_75t_R
+  NAND2 NAND2x1_ASAP7_75t_R
+  NOR2 NOR2x1_ASAP7_75t_R
+}
+set spare_mix {SDFH 2 INV 3 BUF 3 AO32 3 AND2 2 OA21 2 AO21 1 AO22 1 NAND2 1 NOR2 1}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+# Inputs of the inverting spares are tied high and all others low, so that every open
+# output rests at 0. The flops' D, SI and SE are low.
+set spare_inverting {INV NAND2 NOR2}
+
+# grid over the band: every second lattice point, and every point in a dense window
+set spare_pitch 14.0
+set spare_dense_windows {
+  crossbar {u_crossbar.*}
+  solver_control {u_solver.state* u_solver.sequence_* u_solver.settle_count* u_solver.pending_address*
+    u_solver.corr_read_* u_solver.matrix_sram_address* u_solver.matrix_ce* u_solver.frame_*}
+}
+# a window spans the 10th to 90th percentile of its unit's cells, widened on each side
+set spare_window_quantile 0.1
+set spare_window_margin 8.0
+set spare_group_row_width 2.8
+set spare_group_clearance {3.0 1.2}
 
 # clock trunk in the west strip, placed by script
 set trunk_x 3.0
@@ -224,5 +271,12 @@ set setup_margin 5
 # 8 ps past each hold check, and the routed database is repaired again below that.
 set hold_margin 8
 set routed_hold_aim 8
+# On the global routes and the routed database the repair otherwise pads ends that
+# already meet the margin, for the wires to come: 2,672 buffers on 136 ends on the global
+# routes, and 2,064 on 5 ends on the extracted routes. The margin already covers the step
+# to sign-off, and the routed database is repaired again below it. The clock tree stage
+# keeps that padding, since without it the routing stage's setup repair cost hold slack
+# and was taken back whole.
+set hold_repair_options {-hold_missed_only}
 # routing
 set routing_adjustments {M2 0.3 M3 0.2}

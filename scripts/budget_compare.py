@@ -28,7 +28,7 @@ for line in lines[1:]:
     words = line.split()
     if len(words) != 5:
         fail(f"unread line in {arguments.flow_report}: {line}")
-    flow[tuple(words[:4])] = None if words[4] == "-" else float(words[4])
+    flow[tuple(words[:4])] = words[4] if words[4] in ("-", "left") else float(words[4])
 
 check = {}
 runs = {"func-SS": ("func", "max"), "func-FF": ("func", "min"), "shift-SS": ("shift", "max"), "shift-FF": ("shift", "min")}
@@ -47,8 +47,12 @@ if not check:
     fail("the check's reports hold no port")
 
 spread = collections.defaultdict(list)
+left = set()
 for key, margin in check.items():
-    if flow.get(key) is None:
+    if flow.get(key) == "left":
+        left.add(re.sub(r"\[\d+\]", "", key[1]))
+        continue
+    if not isinstance(flow.get(key), float):
         fail(f"no flow slack for {' '.join(key)}")
     port_class = re.sub(r"\[\d+\]", "", key[1])
     direction = "output" if port_class.startswith(("corr_data", "corr_done", "corr_enabled", "ring_out", "scan_out", "tone_out_", "tone_in_ready")) and port_class != "tone_out_ready" else "input"
@@ -59,3 +63,5 @@ print(f"{'mode':6} {'side':4} {'pin':6} {'port':18} {'count':>5} {'least':>8} {'
 for key in sorted(spread):
     values = spread[key]
     print(f"{key[0]:6} {key[1]:4} {key[2]:6} {key[3]:18} {len(values):5d} {min(values):8.1f} {statistics.median(values):8.1f} {max(values):8.1f}")
+if left:
+    print(f"# left to the top's port constraints in the flow: {' '.join(sorted(left))}")

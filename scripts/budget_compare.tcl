@@ -35,8 +35,18 @@ foreach copy [lsort [lmap cell [get_cells -filter "ref_name == $partition_master
       continue
     }
     set direction [get_property $pin direction]
+    set left 0
+    foreach pattern $budget_left_out {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+        set left 1
+      }
+    }
     foreach mode {func shift} {
       foreach {side corner} {max ss min ff} {
+        if {$left} {
+          puts $stream [format "%-10s %-24s %-6s %-4s %10s" $copy $name $mode $side left]
+          continue
+        }
         set slack [pin_slack $pin $side [scene_name $mode $corner] $direction]
         puts $stream [format "%-10s %-24s %-6s %-4s %10s" $copy $name $mode $side [expr {$slack eq "" ? "-" : $slack}]]
       }

@@ -35,16 +35,23 @@ group_lane=$!
 step layout_top make final-top
 step scan_shift make scan-shift SCAN_STAGE=final
 step scan_shift_bad make scan-shift-bad SCAN_STAGE=final
+step scan_order_bad make scan-order-bad
+step spare_map make spare-map spare-map-bad
+step recover_guard_bad make recover-guard-bad
 step reset_xcheck_netlist make xcheck-netlist
 wait $group_lane
 
 step signoff_top make signoff-top
-names="layout_group signoff_group partition_digests layout_top scan_shift scan_shift_bad reset_xcheck_netlist signoff_top"
+names="layout_group signoff_group partition_digests layout_top scan_shift scan_shift_bad scan_order_bad spare_map
+    recover_guard_bad reset_xcheck_netlist signoff_top"
 
-# The own checks read the top's sign-off folder. Each flat session takes about 3.5 GB.
+# The own checks, the cell classification and the budget comparison read the top's sign-off
+# folder. Each flat session takes about 3.5 GB.
 step own_checks make -k -j2 own-checks
 step own_checks_bad make -k -j2 own-checks-bad
-names="$names own_checks own_checks_bad"
+step classify make classify classify-bad
+step budget_compare make budget-compare budget-compare-bad
+names="$names own_checks own_checks_bad classify budget_compare"
 
 # a late change, when eco/ holds one, on the routed top of this run
 if ls eco/*.patch > /dev/null 2>&1; then
