@@ -50,10 +50,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# partition budgets: the top and the outside take 70% of the period
+# partition budgets: the top and the outside take 70% of the period. The crossbar's inputs
+# come from band registers and change no earlier than 10 ps (1.23% of clk) after the mean
+# clock edge; every input that can come straight from a pin of the top changes at 0 ps.
+[[timing.port]]
+name = "tone_in*"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "tone_out_ready"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "ring_in*"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 70.0]
+
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 70.0]
+input_pct = [1.23, 70.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
