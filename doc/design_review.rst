@@ -522,6 +522,92 @@ written.
      - The statement is corrected (Taking part in a frame).
      - reading
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds the top to remove area and power that the release 1.2
+top carried. P1 names the cause that the cell classification of the release
+1.2 top showed. A1 to A5 came from working cases through the plan of the
+release against the released floorplan, clock tree script, budget file and
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The top's repairs were blind to the partitions' port budgets. The
+       minimum output budget of 0 let a partition output change at the
+       partition's mean register clock, and the routing stage stood in for
+       the budget by scaling the partitions' arcs early to 0.62, and a
+       ``scan_in`` run by a swap of its repeaters to ``BUFx6f`` by name:
+       1,512 hold buffers padded partition outputs into the band.
+     - The minimum budgets state what each side guarantees at FF (Solleret-IQC
+       specification, Minimum port budgets), and the top's flow times every
+       partition pin against its budget in all four scenes from the clock
+       tree on (``constraints/iqc_top_budgets.tcl``). The derate and the swap
+       are gone.
+     - the port budget check in all four placements on the release layout;
+       ``make budget-compare`` on the release 1.2 layout before the flow used
+       the file
+   * - A1
+     - high
+     - A spare flip-flop in a strip is about 450 um of wire from the band
+       tree's start: balanced on the tree it makes every band register late
+       against the partitions, left unbalanced it is about 140 ps late.
+     - Spare flip-flops stand only in the band, with their clock pins on the
+       band's net before the tree is built, so the tree balances them.
+     - the own clock tree check (insertion delay and skew from ``clk``) and
+       the port budget check on the release layout
+   * - A2
+     - medium
+     - Spares sized by a share of the cells (1% in groups of eight) give
+       about 27 flip-flops in the band, while K6 alone needed 29 flip-flops
+       and about 130 gates at the crossbar.
+     - The spares are sized so that a change of K6's size maps onto them
+       within 50 um of its loads, denser beside the crossbar and the solver's
+       control. The RTL and the synthesized count hold none; the
+       specification and the integration notes list them.
+     - ``make spare-map`` on the release layout, ``make spare-map-bad``;
+       the table in the specification (Spare cells)
+   * - A3
+     - medium
+     - A minimum budget at FF counted from the SS latency puts the reference
+       about 55 ps late, padding the band-to-partition inputs beyond their
+       budget and crediting the outputs with time they do not have.
+     - The partition writes its mean latency for each corner and mode, and
+       each scene counts from the copy's clock pin arrival at its own corner
+       plus that latency. A minimum budget is timed in the FF scenes and a
+       maximum one in the SS scenes.
+     - ``make budget-compare`` on the release 1.2 layout; the port budget
+       check on the release layout
+   * - A4
+     - medium
+     - Recovery judged on slack alone undoes budgets and clock balance: the
+       ``scan_in[2]`` run of ``u_group0`` keeps 60 ps of slack with its
+       repeaters downsized while its budget misses, and slower SLVT tree
+       buffers move the band's mean arrival.
+     - Both recovery steps run with the budgets loaded in all four scenes,
+       leave out clock tree cells, synchronizer flops and kept cells, and
+       keep a set only when slack, every partition pin's budget slack and the
+       clock arrivals of the band and the partition pins pass again.
+     - ``make recover-guard-bad``; the port budget and own clock tree checks
+       on the release layout
+   * - A5
+     - medium
+     - A narrower master after fill leaves a row gap, and after routing its
+       wires end on the old pin shapes.
+     - Drive is lowered only in the routing stage before fill and the
+       detailed route; after routing only threshold swaps, whose masters
+       are checked in the LEFs for the same footprint and pins.
+     - sign-off ``drc`` and ``routing`` on the release layout
+
 Open
 ----
 

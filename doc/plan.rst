@@ -1179,3 +1179,133 @@ are limits of the sign-off configuration.
      - 238.0 mW
      - limit of the sign-off configuration
      - at most 237.9 mW
+
+Spare cells
+-----------
+
+The band of the top holds 35 groups of spare cells for metal-only changes.
+They are no part of the function: the RTL holds none, the synthesized netlist
+and its cell count leave them out, every input is tied and every output is
+left open. A later change rewires them in the metal layers without moving a
+cell or a wire of the base layers.
+
+The spares are sized from the one late change that the block has had.
+Release 1.2 (design review finding K6) added 193 cells at the crossbar: 29
+scan flip-flops, 43 inverters, 38 buffers and 83 other gates, about 0.3% of
+the band's cells. A cell of a function that the mix holds takes one spare,
+and every other function of the change is built from a short recipe whose
+unused inputs go to the group's tie cells. The recipes keep to the
+non-inverting AND-OR and OR-AND cells, since in this kit the x1 AO21 and AO32
+are smaller than the x1 AOI21 and NAND3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function of the change
+     - Spares
+   * - AND3
+     - AO32 (B1 tied low)
+   * - AND4
+     - AND2, AO32
+   * - AND5, AO332
+     - AO32, AO32
+   * - AO221
+     - AO22, AO21 (A2 tied high)
+   * - AOI21, AOI22, OAI21
+     - AO21, AO22 or OA21, with INV
+   * - NAND3
+     - AO32, INV
+   * - OA211
+     - OA21, AND2
+   * - OA22
+     - OA21, OA21
+   * - OA33, OA331
+     - four OA21
+   * - OA332
+     - five OA21
+   * - OR2, OR3
+     - one or two OA21 (B tied high)
+   * - XNOR2
+     - NOR2, AO21
+   * - XOR2
+     - AND2, NOR2, NOR2
+
+Built this way, the K6 change needs 233 spare cells: 29 SDFH, 45 INV, 38 BUF,
+39 AO32, 21 AND2, 31 OA21, 15 AO21, 7 AO22, 6 NOR2 and 2 NAND2. Every group
+holds the same mix, in those proportions for two flip-flops, with one NAND2
+and one NOR2 besides. The masters are the smallest of each function that the
+flow's dont-use list allows, in RVT, since a spare only leaks until it is
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Per group
+     - In the band
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 70
+   * - INV, BUF, AO32
+     - ``INVx1``, ``BUFx2``, ``AO32x1`` (``_ASAP7_75t_R``)
+     - 3 each
+     - 105 each
+   * - AND2, OA21
+     - ``AND2x2``, ``OA21x2``
+     - 2 each
+     - 70 each
+   * - AO21, AO22 (with an INV, a MUX2), NAND2, NOR2
+     - ``AO21x1``, ``AO22x1``, ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 35 each
+   * - tie high, tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 70
+   * - total
+     -
+     - 21
+     - 735 cells, 80.1 um2
+
+The groups stand on a lattice of about 14 um over the band, between
+``u_group1`` and ``u_group2`` with each side's 2 um halo left out: on every
+second point in both directions, and on every point inside two dense windows,
+which span the 10th to 90th percentile of the placed cells of the crossbar
+and of the solver's control registers (state, sequence, settle count, pending
+and correlation read address, matrix SRAM address and enable, frame),
+widened by 8 um. A point whose group would come within 3 um horizontally or
+1.2 um vertically of a macro's halo or the band's edge carries none. On the
+release 1.3 placement the windows span x 103.7 to 158.0 um by y 257.1 to
+314.4 um (crossbar) and x 45.4 to 129.6 um by y 265.2 to 318.8 um (solver
+control), and 28 of the 35 groups stand in them. Each group's cells are laid
+in short rows around its point, the design is legalized once, and the spares
+are then fixed. Spare flip-flops stand only in the band; none stands in the
+strips beside the partitions, whose only clock is the partitions' trunk.
+
+Each group has one ``TIEHIx1`` and one ``TIELOx1``. The inputs of INV, NAND2
+and NOR2 are tied high and those of the other gates low, so every open output
+rests at 0. A spare flip-flop has D, SI and SE tied low, is on no scan chain,
+and has its clock pin on ``clk`` before the tree is built, so the tree
+balances it like any band register. Every spare, tie cell and tie net is
+fixed and kept from the repairs. A spare is named
+``spare_<group>_<function>_<index>`` (``spare_10_ao32_2``) and a tie cell
+``spare_<group>_tiehi`` or ``_tielo``; the flow writes every spare's name,
+master, group and place to ``reports/spares.txt``.
+
+A change is synthesized alone, and its added cells are mapped onto spares by
+``scripts/spare_map.py``: each cell takes the nearest unused spare of each
+function of its recipe within 50 um of every load, the cells with the fewest
+choices first. The change then moves the chosen spares' inputs from their tie
+nets to their drivers and joins their outputs to the loads. A spare flip-flop
+taken into use keeps its clock leaf and joins the scan chain of its region,
+as the release 1.2 change stitched its new flip-flops. Every rewired net is
+routed with all other wires held. The ECO stages' sweep follows only nets
+that a change leaves without loads, and a spare's output has no net, so it
+never removes a spare.
+
+The K6 change, with its loads where the release 1.2 layout placed them, maps
+onto the spares of the release 1.3 layout within 50 um (``make spare-map``).
+``doc/spare_map.txt``, written by ``scripts/spare_map.py`` (``make
+spare-map-doc``), lists each added cell's spares and its farthest load.
