@@ -24,7 +24,7 @@ BUDGET_CONSTRAINTS := constraints/iqc_top_budgets.tcl
 CONSTRAINTS := $(filter-out $(BUDGET_CONSTRAINTS),$(sort $(wildcard constraints/*)))
 COMMON := flow/settings_common.tcl
 GROUP_SETTINGS := $(COMMON) flow/settings_group.tcl
-TOP_SETTINGS := $(COMMON) flow/settings_top.tcl
+TOP_SETTINGS := $(COMMON) flow/settings_top.tcl tools/repair_hook.tcl
 SCAN := flow/scan_procs.tcl
 
 .DELETE_ON_ERROR:

@@ -1,4 +1,5 @@
 set recover_root [file dirname [file dirname [file normalize [info script]]]]
+source [file join $recover_root tools repair_hook.tcl]
 
 foreach {name value} {
   recover_sync_modules {iqc_sync iqc_reset_sync}
@@ -680,9 +681,7 @@ proc recover_drive {} {
   if {[llength $held] > 0} {
     set_dont_touch $held
   }
-  begin_trial
-  repair_timing -recover_power 100 -setup_margin $setup_margin -skip_vt_swap -skip_buffering \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves
+  propose_power_recovery $setup_margin
   set recover_proposals {}
   set other 0
   set kept 0
@@ -707,7 +706,7 @@ proc recover_drive {} {
     dict set recover_proposals $name [$master getName]
   }
   incr other [expr {[dict size $before] - $kept}]
-  end_trial -undo
+  undo_trial
   if {[llength $held] > 0} {
     unset_dont_touch $held
   }

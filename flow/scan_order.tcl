@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] scan_procs.tcl]
+source [file join [file dirname [file normalize [info script]]] .. tools repair_hook.tcl]
 
 # partition whose scan inputs close the band's segments
 proc scan_splice_partition {} {
@@ -480,7 +481,7 @@ proc repair_shift_hold {shift_sdc function_sdc delay_cells margin} {
   }
   set_dont_use $barred
 
-  repair_timing -hold -hold_margin $margin -skip_cell_moves
+  repair_hold_in_place $margin
 
   unset_dont_use $barred
   if {[llength $freed] > 0} {

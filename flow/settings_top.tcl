@@ -271,12 +271,12 @@ set setup_margin 5
 # 8 ps past each hold check, and the routed database is repaired again below that.
 set hold_margin 8
 set routed_hold_aim 8
-# On the global routes and the routed database the repair otherwise pads ends that
-# already meet the margin, for the wires to come: 2,672 buffers on 136 ends on the global
-# routes, and 2,064 on 5 ends on the extracted routes. The margin already covers the step
-# to sign-off, and the routed database is repaired again below it. The clock tree stage
-# keeps that padding, since without it the routing stage's setup repair cost hold slack
-# and was taken back whole.
-set hold_repair_options {-hold_missed_only}
+# On the global routes and the routed database the hold repair pads only the ends below
+# the margin (hold_repair_options of the tool's hook); padding ends that meet it, for the
+# wires to come, took 2,672 buffers on 136 ends on the global routes and 2,064 on 5 ends on
+# the extracted routes. The margin already covers the step to sign-off, and the routed
+# database is repaired again below it. The clock tree stage keeps that padding, since
+# without it the routing stage's setup repair cost hold slack and was taken back whole.
+source [file join [file dirname [file normalize [info script]]] .. tools repair_hook.tcl]
 # routing
 set routing_adjustments {M2 0.3 M3 0.2}
