@@ -311,6 +311,40 @@ same cycle, so the detector's ready must arrive within its budget. Every other
 port is registered inside the block. The minimum budgets are 0, so a
 neighbour must never drive a change before its own mean clock arrival.
 
+Partition port budgets
+----------------------
+
+The partition's timing view is delivered with its port budgets
+(``iqc_group_budget.tcl``), which every placement meets. Each budget counts
+from the mean clock arrival at the partition's registers. A port's maximum
+leaves 70% of its clock's period outside the partition. The minimum budgets
+state what each side guarantees at FF after derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Earliest change after the mean edge
+     - Minimum delay in the SDC
+   * - registered ``clk`` outputs (``corr_*``, ``tone_out_*``,
+       ``tone_in_ready``, ``scan_out[7:0]``)
+     - 30 ps
+     - output, -22 ps
+   * - ``ring_clk`` outputs (``ring_out_*``, ``scan_out[8]``)
+     - 55 ps
+     - output, -47 ps
+   * - crossbar inputs (``corr_read``, ``corr_address``, ``corr_release``,
+       ``coef_write``, ``coef_address``, ``coef_data``, ``coef_commit``)
+     - 10 ps
+     - input, 10 ps
+   * - tone, ring and scan inputs, ``tone_out_ready``, ``scan_en``,
+       ``test_mode``
+     - 0 ps
+     - input, 0 ps
+
+The output figures carry the 8 ps of hold uncertainty on both sides of the
+check. Release 1.2 and earlier stated 0 ps for every minimum.
+
 Antenna enables
 ---------------
 
@@ -357,6 +391,22 @@ edge. Packets on the ring during a ring reset are lost.
 ``test_mode`` must be 0 and ``scan_en`` 0 in function mode. Scan shift runs
 at 100 MHz with eight chains on ``clk`` and one on ``ring_clk``
 (``scan_in[8]``, ``scan_out[8]``).
+
+Spare cells
+-----------
+
+The band holds 35 groups of spare cells for metal-only changes, placed and
+fixed before the clock tree (Solleret-IQC specification, Spare cells). Each
+group holds two ``SDFHx1`` scan flip-flops, three ``INVx1``, ``BUFx2`` and
+``AO32x1``, two ``AND2x2`` and ``OA21x2``, one ``AO21x1``, ``AO22x1``,
+``NAND2x1`` and ``NOR2x1``, and a ``TIEHIx1`` and a ``TIELOx1`` that tie every
+input (all RVT): 665 spares and 70 tie cells, 80.1 um2. Outputs are open. The
+spare flip-flops have their clock pins on the band's tree and are on no scan
+chain, so scan tests do not cover them. The spares are named
+``spare_<group>_<function>_<index>``, and the top's flow folder lists each
+with its master and place in ``reports/spares.txt``. They are no part of the
+function, the RTL and the synthesized netlist hold none, and equivalence
+checks see them as unloaded logic.
 
 Power
 -----
