@@ -98,7 +98,7 @@ $(eval $(call key_rule,$(GROUP)/4_scan_stitch.key,$(GROUP)/3_pdn.key $(GROUP_SET
 $(eval $(call key_rule,$(GROUP)/5_place.key,$(GROUP)/4_scan_stitch.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/place.tcl))
 $(eval $(call key_rule,$(GROUP)/6_cts.key,$(GROUP)/5_place.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/cts_group.tcl))
 $(eval $(call key_rule,$(GROUP)/8_route.key,$(GROUP)/6_cts.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/route.tcl))
-$(eval $(call key_rule,$(GROUP)/9_eco.key,$(GROUP)/8_route.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/eco.tcl))
+$(eval $(call key_rule,$(GROUP)/9_eco.key,$(GROUP)/8_route.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/recover.tcl tools/repair_hook.tcl flow/eco.tcl))
 $(eval $(call key_rule,$(GROUP)/final.key,$(GROUP)/9_eco.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/finish.tcl))
 $(eval $(call key_rule,$(GROUP)/gds.key,$(GROUP)/final.key flow/gds_merge.py))
 $(eval $(call key_rule,$(GROUP)/abstract.key,$(GROUP)/final.key $(CONSTRAINTS) $(GROUP_SETTINGS) flow/abstract.tcl))

@@ -94,8 +94,6 @@ save_stage 9_eco
 }
 
 # After routing only threshold swaps, which keep each cell's footprint and pins.
-if {$::env(FLOW_LEVEL) eq "top"} {
-  source [file join $flow_dir recover.tcl]
-  recover_threshold
-  save_stage 9_eco
-}
+source [file join $flow_dir recover.tcl]
+recover_threshold
+save_stage 9_eco

@@ -137,7 +137,7 @@ proc recover_rtl_sync_paths {} {
       set full [expr {$path eq "" ? $instance : "$path.$instance"}]
       if {$child in $recover_sync_modules} {
         lappend found $full
-      } elseif {$child ne $partition_master} {
+      } elseif {![info exists partition_master] || $child ne $partition_master} {
         lappend queue [list $child $full]
       }
     }
@@ -277,7 +277,10 @@ proc recover_measure {} {
 
   if {![info exists ::recover_clock_pins]} {
     set ::recover_clock_pins [recover_band_clock_pins]
-    set ::recover_partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] {get_full_name $cell}]]
+    set ::recover_partitions {}
+    if {[info exists partition_master]} {
+      set ::recover_partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] {get_full_name $cell}]]
+    }
   }
   foreach corner $corners {
     set total 0.0
