@@ -445,6 +445,8 @@ def main():
                     cause = "resized, drive"
                 else:
                     cause = "resized, threshold voltage"
+        elif name.startswith("spare_"):
+            cause = "spare cells and their tie cells"
         elif TIE.match(master):
             cause = "tie cells"
         else:

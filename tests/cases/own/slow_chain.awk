@@ -1,4 +1,4 @@
-# Puts 24 delay cells ahead of the D pin of the first scan flop (where=data) or ahead of
+# Puts 24 delay cells ahead of the D pin of the first scan flop that is no spare (where=data), or ahead of
 # the clock pin of u_group3 (where=clock).
 function chain(source,    i, previous) {
   previous = source
@@ -13,7 +13,7 @@ function chain(source,    i, previous) {
 }
 
 # the flop's lines are held until its end, so that the chain goes in ahead of it
-where == "data" && !done && /^ SDFHx/ {
+where == "data" && !done && /^ SDFHx/ && $2 !~ /^spare_/ {
   held = ""
   inside = 1
 }
