@@ -2,6 +2,15 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings_common.tcl]
 source [file join $flow_dir settings_$::env(FLOW_LEVEL).tcl]
 
+# Each session times one corner and one mode, as each view is written, so the
+# top's four-scene reading of the layout stages gives way to the plain one.
+if {[info commands read_timing_corners] ne ""} {
+  rename read_timing ""
+  rename read_timing_corners read_timing
+  rename read_constraints ""
+  rename read_constraints_checked read_constraints
+}
+
 # one corner per session, as for the flow's own partition views
 set corner [string tolower $::env(HANDOFF_CORNER)]
 set corner_libs [dict get $macro_libs $corner]
