@@ -553,9 +553,10 @@ run records.
        partition pin against its budget in all four scenes from the clock
        tree on (``constraints/iqc_top_budgets.tcl``). The derate and the swap
        are gone.
-     - the port budget check in all four placements on the release layout;
-       ``make budget-compare`` on the release 1.2 layout before the flow used
-       the file
+     - fixed: the port budget check passed in all four placements of the
+       release 1.3 run (tightest margin +11.9 ps), with 1,287 hold buffers
+       at the top against 6,083; ``make budget-compare`` on the release 1.2
+       layout before the flow used the file
    * - A1
      - high
      - A spare flip-flop in a strip is about 450 um of wire from the band
@@ -611,7 +612,9 @@ run records.
 Open
 ----
 
-K9 above does not depend on the joint estimate and remains open: it needs a
+P1 and A1 to A5 are fixed by release 1.3 and covered by its run
+(``runs/release13.rst``). K9 above does not depend on the joint estimate and
+remains open: it needs a
 frame marker pin, which a functional ECO cannot add. G1 remains open, since
 its fix lies in the partition. The
 top with the joint estimate is laid out in a band redesigned within the same

@@ -4,10 +4,9 @@ Solleret-IQC integration notes
 These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
-below come from the release 1.2 run of ``make signoff`` from a clean checkout,
-at commit c0173cc, whose top is the ECO of release 1.1's (``iqc_top_eco``),
-unless a section says otherwise. The ECO leaves the outline, pins, placement
-of the release 1.1 cells and the clock tree as they were.
+below come from the release 1.3 run of ``make signoff`` from a clean checkout,
+at commit 7867cc9, unless a section says otherwise. Release 1.3 keeps the
+outline, the pins and the ports of release 1.2, and rebuilds the layout.
 
 Outline
 -------
@@ -242,32 +241,30 @@ on the tone path, so the tone registers lie inside the partitions.
 
    * - Registers
      - Mean arrival from ``clk`` at SS (ps)
-   * - every port register of the top, sign-off of ``iqc_top_eco``
-     - 406.8 (314.3 at TT, 265.6 at FF); release 1.1: 406.1
+   * - every port register of the top, sign-off of ``iqc_top``
+     - 424.5 (327.4 at TT, 275.8 at FF); release 1.2: 406.8
    * - tone registers of link 0 (``u_group0``), flat
-     - 388.7
+     - 406.4
    * - tone registers of link 1 (``u_group1``), flat
-     - 387.9
+     - 405.4
    * - tone registers of link 2 (``u_group2``), flat
-     - 384.4
+     - 407.0
    * - tone registers of link 3 (``u_group3``), flat
-     - 383.7
+     - 406.0
    * - transmit stream registers (band), flat
-     - 399.0
+     - 424.9
 
 The chip's clock must reach the FFT's and the detector's registers at the
-sign-off figure, 406.8 ps after it reaches ``clk`` at SS. The flat means in
-the table, and the reference arrivals of the SDC views below, are those of
-release 1.0 and were not measured again for release 1.1, whose band and
-band tree changed. In release 1.0, against its sign-off figure of 396.1 ps,
-the tone registers lie 7.4 to 12.4 ps before it, and that of the transmit
-stream registers 2.9 ps after it. A neighbour clocked at the sign-off figure
-is thus slightly late against the tone registers, which takes from the setup
-margin of the tone inputs and adds to their hold margin. Against the
-partitions' own mean the tone inputs keep at least 118.3 ps on the maximum
-side at SS and only 2.9 ps on the minimum side at FF (see the record of the
-partition port budgets), so the FFT's clock must never arrive earlier than
-the mean of its link's tone registers.
+sign-off figure, 424.5 ps after it reaches ``clk`` at SS. The flat means in
+the table were measured again in the release 1.3 run by the own clock tree
+check: the tone registers lie 17.5 to 19.1 ps before the sign-off figure,
+and the transmit stream registers 0.4 ps after it. A neighbour clocked at the
+sign-off figure is thus late against the tone registers, which takes from
+the setup margin of the tone inputs and adds to their hold margin. Against
+the partitions' own mean the tone inputs keep their port budgets in all four
+placements (tightest minimum margin +11.9 ps at FF in the release 1.3 run),
+but the FFT's clock must never arrive earlier than the mean of its link's
+tone registers.
 
 The hand-off's SDC views (``iqc_top_<mode>_<corner>.sdc``) give these
 budgets as plain numbers, counted from the edge at the ``clk`` or
@@ -275,7 +272,7 @@ budgets as plain numbers, counted from the edge at the ``clk`` or
 file. Each number is the budget moved by the clock arrival at the register
 that the top's sign-off takes as the mean, late on maximum input and minimum
 output delays and early on the others. At SS the ``tone_in*`` inputs thus
-read 749.8 ps maximum (325.5 + 424.2) and 367.7 ps minimum.
+read 781.5 ps maximum (325.5 + 456.0) and 392.9 ps minimum.
 
 .. list-table::
    :header-rows: 1
@@ -286,24 +283,25 @@ read 749.8 ps maximum (325.5 + 424.2) and 367.7 ps minimum.
      - ``ring_clk`` early (ps)
      - ``ring_clk`` late (ps)
    * - SS
-     - 367.7
-     - 424.2
-     - 247.9
-     - 283.4
+     - 392.9
+     - 456.0
+     - 259.5
+     - 294.9
    * - TT
-     - 283.7
-     - 327.8
-     - 194.5
-     - 221.5
+     - 303.8
+     - 351.1
+     - 206.2
+     - 234.0
    * - FF
-     - 240.5
-     - 275.5
-     - 165.8
-     - 188.4
+     - 256.3
+     - 295.4
+     - 178.4
+     - 202.1
 
 A plain delay gets no credit for the clock path that this register shares
-with the register behind an output, so output paths read up to 39 ps lower
-in a session of these files than in the top's sign-off. Input paths time
+with the register behind an output, so output paths read up to 35.7 ps
+lower in a session of these files than in the top's flow (release 1.3
+hand-off). Input paths time
 the same.
 
 ``tone_out*_ready`` and ``tx_coef_ready`` act on the output handshake in the
@@ -395,12 +393,12 @@ at 100 MHz with eight chains on ``clk`` and one on ``ring_clk``
 Spare cells
 -----------
 
-The band holds 35 groups of spare cells for metal-only changes, placed and
+The band holds 33 groups of spare cells for metal-only changes, placed and
 fixed before the clock tree (Solleret-IQC specification, Spare cells). Each
 group holds two ``SDFHx1`` scan flip-flops, three ``INVx1``, ``BUFx2`` and
 ``AO32x1``, two ``AND2x2`` and ``OA21x2``, one ``AO21x1``, ``AO22x1``,
 ``NAND2x1`` and ``NOR2x1``, and a ``TIEHIx1`` and a ``TIELOx1`` that tie every
-input (all RVT): 665 spares and 70 tie cells, 80.1 um2. Outputs are open. The
+input (all RVT): 627 spares and 66 tie cells, 75.5 um2. Outputs are open. The
 spare flip-flops have their clock pins on the band's tree and are on no scan
 chain, so scan tests do not cover them. The spares are named
 ``spare_<group>_<function>_<index>``, and the top's flow folder lists each
@@ -419,7 +417,7 @@ analysis of the top takes each M9 strap as an ideal source.
 The specification allows 3% of static drop on each rail, shared as 1.0%
 inside each partition and 2.0% at the top. Both shares are measured from
 ideal M9 straps, so the specification leaves no share of the 3% to the
-chip's grid and bumps. The measured sum below leaves 1.06% on VDD and 1.39%
+chip's grid and bumps. The measured sum below leaves 1.06% on VDD and 1.42%
 on VSS of the 3% unused, which chip integration may give to its own grid as
 long as it treats the sum as an estimate.
 
@@ -431,17 +429,17 @@ long as it treats the sum as an estimate.
      - Top
      - Sum
    * - VDD
-     - 0.37%
-     - 1.57%
+     - 0.36%
+     - 1.58%
      - 1.94% (13.6 mV)
    * - VSS
-     - 0.30%
+     - 0.27%
      - 1.31%
-     - 1.61% (11.3 mV)
+     - 1.58% (11.1 mV)
 
-The block draws 238 mW at 0.7 V and TT on the workload test: 47.4 mW in
-each partition and 37.7 mW in the top's four SRAMs, with 10.5 mW in the top's
-own cells, twice release 1.0's 5 mW since the joint estimate doubled them.
+The block draws 237.6 mW at 0.7 V and TT on the workload test: 47.37 mW in
+each partition and 37.7 mW in the top's four SRAMs, with 10.4 mW in the top's
+own cells.
 
 Estimates
 ---------

@@ -1,6 +1,101 @@
 Solleret-IQC release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the implementation of Solleret-IQC at commit 7867cc9. It is a
+full rebuild of the top with the K6 change of release 1.2 in its sources, and
+removes area and power that the release 1.2 top carried, whose cause was the
+top's repair being blind to the partitions' port budgets (design review P1).
+It also adds spare cells for metal-only changes. The function, the RTL of
+release 1.2 and the locked testbench are unchanged. One run of ``make
+signoff`` from a clean checkout at that commit gave SIGNOFF PASS at
+``iqc_group`` and ``iqc_top`` with every own check, and ``signoff run
+--release`` passed at both levels on its databases (``runs/release13.rst``).
+Later commits change only documents, run records and the hand-off scripts.
+At 7867cc9 ``make handoff`` stopped at the top's first SDC view, since the
+top's settings now read four timing scenes and each hand-off session reads
+one; a3bc503 gives those sessions the plain reading, and ``make handoff``
+then delivered all 38 views from the release run's databases in 139 s, each
+SDC read back in a fresh session.
+
+What changed
+~~~~~~~~~~~~
+
+* Sources: the release 1.2 patches are folded into ``rtl/`` and ``tb/``; the
+  ECO's configuration and patches are gone, and the ECO stages stay for the
+  next late change (``flow/README.rst``, Late changes).
+* Budgets: a partition's minimum budgets state what each side guarantees at
+  FF: registered ``clk`` outputs change no earlier than 30 ps after the
+  partition's mean register clock and ``ring_clk`` outputs 55 ps, and the
+  crossbar's inputs 10 ps. The top's flow times every partition pin against
+  its budget, in the function and shift modes at SS and FF, from the copy's
+  own mean register clock at that corner (Solleret-IQC specification,
+  Release 1.3 budgets, margins and targets). The early derate of the
+  partitions' arcs and the swap of the ``scan_in`` repeaters by name are
+  gone.
+* Hold: the flow's hold margin is 8 ps, from the largest amount by which
+  its routed hold slack exceeded the sign-off's on the release 1.2 layout.
+  The band's scan chains are ordered by clock leaf, and the scan links'
+  shift-mode hold is padded with delay cells in the shift scenes alone.
+* Recovery: the top narrows cells with slack to spare before fill and the
+  detailed route, and both levels swap SLVT cells to LVT or RVT after
+  routing, each set kept only when slack, the partitions' budgets and the
+  clock arrivals pass a guard again.
+* Spare cells: 33 groups, 627 spares and 66 tie cells (75.5 um2) in the band,
+  which take a change of K6's size within 50 um of its loads (Solleret-IQC
+  specification, Spare cells).
+* The partition is rebuilt: its eased input hold and the threshold swaps
+  change its layout (new digests), and its LEF is unchanged.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Source
+   * - top cell area
+     - 9,694 um2
+     - 9,206 um2, limit 9,669
+     - sign-off, goals
+   * - top power on the workload, TT
+     - 238.03 mW
+     - 237.59 mW, limit 237.9
+     - sign-off, goals (estimate)
+   * - top leakage
+     - 0.755 mW
+     - 0.630 mW, target 0.70
+     - sign-off, power
+   * - partition cell area, power
+     - 5,238.3 um2, 47.42 mW
+     - 5,182.6 um2, 47.37 mW
+     - sign-off of ``iqc_group``
+   * - setup at SS, top
+     - +36.2 ps
+     - +10.4 ps
+     - sign-off, slack
+   * - hold at FF, top
+     - +8.2 ps
+     - +8.3 ps
+     - sign-off, slack
+   * - utilization of the top's core
+     - 79.49%
+     - 78.99%, target 79.3%
+     - sign-off, placement
+   * - placed cells of the top
+     - 63,537
+     - 58,648
+     - sign-off, placement
+
+The release's own targets, the flat timing, the clock tree, the port
+budgets and the class-by-class comparison are in ``runs/release13.rst`` and
+the README.
+
 Release 1.2
 -----------
 

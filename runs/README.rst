@@ -292,10 +292,58 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 9,694
+   * - ``iqc_top``
+     - release 1.3 flow, run 2 (spares, scan order, recovery), working
+       build
+     - GDS
+     - -0.2 (flow)
+     -
+     - +8.9 (flow)
+     - 0
+     - 0
+     -
+   * - ``iqc_top``
+     - release 1.3 flow, run 5, working build
+     - GDS
+     - +5.1 (flow)
+     -
+     - +8.5 (flow)
+     - 0
+     - 0
+     -
+   * - ``iqc_top``
+     - release 1.3 flow at b6acc17, clean checkout
+     - GDS, SIGNOFF PASS; classification and a bad input of the own checks
+       failed on the spares
+     - +12.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,095
+   * - ``iqc_top``
+     - release 1.3 at 7867cc9 (layout of 08ebb4e), clean checkout, the
+       partition with threshold swaps
+     - GDS, SIGNOFF PASS, every own check
+     - +10.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,206
 
 Records
 -------
 
+- ``release13.rst``: the release 1.3 runs of ``make signoff``, its own
+  checks, its targets and the cells of the top by class before and after.
+- ``recovery_r13.rst``: the five working runs of the release 1.3 flow and
+  what each decided.
+- ``classify_r12.rst``: the cells that the layout added to the release 1.2
+  top, by cause, path class and place, and the flow-to-sign-off hold slack.
+- ``budget_compare.rst``: the top's budget constraints against the port
+  budget check on the release 1.2 layout, port by port
+  (``budget_compare_r12.txt``).
 - ``eco_k6.rst``: the ECO of release 1.2, its K6 run on the release 1.1 RTL
   and each trial of its stages.
 - ``eco_route.rst``: the ECO route with every other net held, tried on the
@@ -358,9 +406,8 @@ run with ``--record``, and the layout pictures are of its routed databases.
 The third run, at 97ab126, and the release run, at aac8aea, recorded the
 same figures, and the release bars passed on the databases of each.
 
-``iqc_top_route_full.png`` shows the routed top of the release 1.1 run at
-60b8399 whole, ``iqc_top_route_band.png`` its band between ``u_group1`` and
+``iqc_top_route_full.png`` shows the routed top of the release 1.3 run at
+7867cc9 whole, ``iqc_top_route_band.png`` its band between ``u_group1`` and
 ``u_group2``, and ``iqc_top_route_small.png`` the whole top at the README's
 size, all drawn by ``make pictures-routed`` (the small one scaled down from
-the whole one) from the working build, whose top layout has the release
-run's digests. ``iqc_top_route.png`` is the top of release 1.0.
+the whole one) from that run's build. ``iqc_top_route.png`` is the top of release 1.0.
