@@ -1159,7 +1159,7 @@ are limits of the sign-off configuration.
      - 20.6%
      - threshold swaps after routing where slack and budgets allow
      - at most 18.0%
-   * - leakage of the top's own cells
+   * - leakage of the top level, partitions aside (its cells and SRAMs, as sign-off's power reports it)
      - 0.755 mW
      - fewer cells and fewer SLVT cells
      - at most 0.70 mW

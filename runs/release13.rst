@@ -135,7 +135,7 @@ targets):
      - 20.6%
      - 7.6%
      - yes
-   * - leakage of the top's own cells, at most 0.70 mW
+   * - leakage of the top level, partitions aside, at most 0.70 mW
      - 0.755 mW
      - 0.630 mW
      - yes
