@@ -6,16 +6,17 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 TB := $(sort $(wildcard tb/*.sv tb/*/*))
 SIM_MODELS := $(sort $(wildcard sim/*/*))
+MODEL := $(sort $(wildcard model/*.py))
 
 .PHONY: eco-sources synth-eco
 
-$(eval $(call key_rule,$(ECO_OUT)/sources.key,$(RTL) $(TB) $(SIM_MODELS) $(CONSTRAINTS) $(TOOL_FILES) $(ECO_PATCHES)))
+$(eval $(call key_rule,$(ECO_OUT)/sources.key,$(RTL) $(TB) $(SIM_MODELS) $(MODEL) $(CONSTRAINTS) $(TOOL_FILES) $(ECO_PATCHES)))
 
 $(ECO_SRC)/patched: $(ECO_OUT)/sources.key
 	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: no patch in eco/, so there is no change to make"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints sim tools $(ECO_SRC)/
+	cp -r rtl tb model constraints sim tools $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 

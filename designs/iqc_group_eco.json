@@ -1,0 +1,115 @@
+{
+  "top": "iqc_group",
+  "files": [
+    "build/eco/src/rtl/iqc_reset_sync.sv",
+    "build/eco/src/rtl/iqc_sync.sv",
+    "build/eco/src/rtl/iqc_clock_gate.sv",
+    "build/eco/src/rtl/iqc_sram_256x64.sv",
+    "build/eco/src/rtl/iqc_sram_256x128.sv",
+    "build/eco/src/rtl/iqc_ring_node_core.sv",
+    "build/eco/src/rtl/iqc_ring_node.sv",
+    "build/eco/src/rtl/iqc_group_registers.sv",
+    "build/eco/src/rtl/iqc_pilot_generator.sv",
+    "build/eco/src/rtl/iqc_ingest.sv",
+    "build/eco/src/rtl/iqc_correlator_sum.sv",
+    "build/eco/src/rtl/iqc_correlator_writeback.sv",
+    "build/eco/src/rtl/iqc_correlator.sv",
+    "build/eco/src/rtl/iqc_coef_bank.sv",
+    "build/eco/src/rtl/iqc_compensator.sv",
+    "build/eco/src/rtl/iqc_egress.sv",
+    "build/eco/src/rtl/iqc_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 6.5104,
+      "target_ns": 6.5104
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "iqc_tb",
+    "files": [
+      "build/eco/src/rtl/iqc_sram_64x256.sv",
+      "build/eco/src/rtl/iqc_sram_128x64.sv",
+      "build/eco/src/rtl/iqc_solver_multiplier.sv",
+      "build/eco/src/rtl/iqc_solver_array.sv",
+      "build/eco/src/rtl/iqc_solver_combine.sv",
+      "build/eco/src/rtl/iqc_joint_multiplier.sv",
+      "build/eco/src/rtl/iqc_solver_lanes.sv",
+      "build/eco/src/rtl/iqc_solver_reciprocal.sv",
+      "build/eco/src/rtl/iqc_solver_system.sv",
+      "build/eco/src/rtl/iqc_solver_hermitian.sv",
+      "build/eco/src/rtl/iqc_solver_reduce.sv",
+      "build/eco/src/rtl/iqc_reciprocal_divider.sv",
+      "build/eco/src/rtl/iqc_reciprocal.sv",
+      "build/eco/src/rtl/iqc_top_registers.sv",
+      "build/eco/src/rtl/iqc_solver.sv",
+      "build/eco/src/rtl/iqc_tx_coef.sv",
+      "build/eco/src/rtl/iqc_crossbar.sv",
+      "build/eco/src/rtl/iqc_top.sv",
+      "build/eco/src/tb/iqc_tb_pkg.sv",
+      "build/eco/src/tb/iqc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/imbalance",
+      "tests/cases/saturation",
+      "tests/cases/partial",
+      "tests/cases/single",
+      "tests/cases/equal",
+      "tests/cases/spread"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=broken_pair",
+      "+test=saturation",
+      "+test=matrix_during_frame",
+      "+test=commit_mid_symbol",
+      "+test=imbalance",
+      "+test=partial",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_ring +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=stream_stall"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/iqc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings_group.tcl",
+    "sdc": [
+      "constraints/iqc_group_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
