@@ -349,11 +349,17 @@ Antenna enables
 A write of ``ANTENNA_ENABLE`` may come at any time, and its outcome in each
 phase of a solve frame is tabled in the specification (Taking part in a
 frame). A partition enabled during a frame collects its pilot symbol and
-takes part in the next frame. After disabling the last antenna of a
-partition, the ring master must keep that partition's antennas disabled until
-two frame ends have passed (``SOLVER_STATUS`` frames completed), since a
-release does not end a pilot symbol under way and the partition could
-otherwise be held on part of one.
+takes part in the next frame. An enable that reaches the partition within a
+cycle before or two cycles after a frame end can lose the symbol that starts
+then, which is counted in ``SKIPPED_SYMBOLS``, and the partition collects the
+next one.
+
+A partition of release 1.4 needs no rule after its last antenna is disabled,
+because the frame end that releases it also ends its pilot symbol under way.
+Partitions of release 1.3 and earlier accumulate the rest of that symbol into
+the released memories and could be held on part of it. With those, the ring
+master must keep the partition's antennas disabled until two frame ends have
+passed (``SOLVER_STATUS`` frames completed) after disabling its last antenna.
 
 Ring
 ----

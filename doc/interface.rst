@@ -151,7 +151,8 @@ on), and these ports towards the top's crossbar and solver:
    * - ``corr_release``
      - in
      - 1
-     - one-cycle pulse: end the hold
+     - one-cycle pulse: end the hold and drop the collection, with any pilot
+       symbol under way
    * - ``coef_write``
      - in
      - 1
@@ -200,6 +201,17 @@ after the one that sampled ``corr_read`` until the next read. A word whose
 first-touch bit is clear reads as zero. A read while ``corr_done`` is low
 returns zero and does not touch the memories. The partition accepts one read
 a cycle.
+
+A pulse on ``corr_release`` in cycle C releases the partition on the edge
+that ends C+1. ``corr_done`` and the complete bits of ``STATUS`` are low
+from C+2, and every correlation word reads as zero until a new pilot symbol
+writes it. A pilot symbol under way is ended there: its remaining tones are
+ignored, nothing of it is written, and it counts in ``SKIPPED_SYMBOLS`` if
+its antenna is enabled in C+1. The antenna collects again from its next
+pilot symbol. The outcome in each cycle around a symbol's tones and the
+write-back is tabled in the specification (Collection and ``corr_done``).
+Partitions of release 1.3 and earlier accumulate the rest of the symbol
+instead.
 
 ``coef_write`` writes ``coef_data`` to the inactive receive bank of antenna
 ``coef_address[7:5]`` at group ``coef_address[4:0]``, one write a cycle.
@@ -302,7 +314,8 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
      - ``SKIPPED_SYMBOLS``
      - R, W clears
      - 0
-     - [15:0] pilot symbols not accumulated, saturating
+     - [15:0] pilot symbols of enabled antennas not accumulated, also those
+       that a release ends, saturating
    * - 0x14
      - ``COEF_ADDRESS``
      - RW
@@ -404,11 +417,21 @@ Requests that meet
    * - write of ``ANTENNA_ENABLE`` during a solve frame
      - a partition takes part in a frame only if it is held in the frame's
        start cycle; one outside that latch reads as zero words for the whole
-       frame, and the frame end releases it only if it then has no enabled
-       antenna. The outcome for each phase of the frame is tabled in the
-       specification (Solver, Taking part in a frame). After disabling the
-       last antenna of a partition, the master keeps its antennas disabled
-       until two frame ends have passed (``SOLVER_STATUS`` frames completed)
+       frame, and the frame end releases it only if it had no enabled
+       antenna two cycles before the frame end. An antenna enabled from the
+       cycle before the frame end to two cycles after it can have its first
+       pilot tone accepted and its symbol ended by that release, which
+       counts it in ``SKIPPED_SYMBOLS``. The outcome for each phase of the
+       frame is tabled in the specification (Solver, Taking part in a
+       frame). The master may write the enables at any time
+   * - ``corr_release`` against a pilot symbol under way
+     - the release ends the symbol and drops its open sums and writes; no
+       word of it is left, and the antenna starts again at its next pilot
+       symbol
+   * - disable of the last antenna of a partition of release 1.3 or earlier
+     - a release does not end its symbol under way, so the master keeps that
+       partition's antennas disabled until two frame ends have passed
+       (``SOLVER_STATUS`` frames completed)
    * - clear of the solver enable during a solve frame
      - the frame runs to its end, with its release and commit; no new frame
        starts

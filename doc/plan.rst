@@ -240,15 +240,108 @@ Collection and ``corr_done``
 Whether a pilot symbol is accumulated is decided at its first tone. It is
 accumulated when the antenna is enabled and in step, the memories are not
 held, and the antenna has not already completed a symbol in this collection.
-A pilot symbol of an enabled, in-step antenna that is not accumulated
-increments ``SKIPPED_SYMBOLS``. When an accumulated symbol's ``last`` tone
-passes, the antenna is complete.
+The antenna then collects the symbol until its ``last`` tone passes, which
+makes the antenna complete, or until a release ends it. A pilot symbol of an
+enabled, in-step antenna that is not accumulated increments
+``SKIPPED_SYMBOLS``.
 
 The partition raises ``corr_done`` and holds its memories when at least one
 antenna is enabled, every enabled antenna is complete, and all sums are
 written back. ``corr_enabled`` is high when any antenna is enabled. The
-memories stay held until ``corr_release``, which clears ``corr_done``, the
-complete bits and every first-touch bit in one cycle.
+memories stay held until a release.
+
+A pulse on ``corr_release`` is registered at the partition's pin and takes
+effect on the edge that ends the next cycle, called the release cycle R
+below. On that edge the partition drops its whole collection:
+
+- ``corr_done``, every complete bit and every first-touch bit clear;
+- every antenna's collecting bit clears, so a pilot symbol under way ends;
+- both open sums are dropped with their whole state, that is the valid bits
+  (``sum_valid``), the address trackers (``track_valid``) and a pending
+  flush decision (``flush``);
+- the tone in the front stage is dropped, and so is the tone on the pair
+  stream in R, which starts no symbol, sets no collecting or complete bit,
+  and opens or closes no sum;
+- the write-back queue empties, every read-modify-write in flight is
+  dropped, and a sum pushed in R by a tone's close or a flush is not queued.
+
+No write reaches a correlation memory after R, so every word reads as zero
+until a new symbol's write-back sets its first-touch bit again. The address
+trackers must clear with the valid bits: a tracker left set would let the
+next tone of another address close the dropped sum into the cleared memory,
+and a tone of the same address add onto it (design review B1).
+
+After R an antenna collects again from the first tone of its next pilot
+symbol, if it is enabled then. The remaining tones of a symbol that the
+release ended carry no symbol start and are ignored.
+
+A release that ends a pilot symbol of an antenna enabled in R increments
+``SKIPPED_SYMBOLS`` by one. That is the case when an antenna has both its
+collecting bit and its enable bit set in R, or when the tone on the pair
+stream in R is the first tone of a pilot symbol that would have been
+accepted. A release counts at most one symbol, which is all that can be
+under way while each antenna's symbol is contiguous. A symbol of an antenna that is disabled in R ends without a
+count, and a symbol whose ``last`` tone passed before R is complete and is
+cleared with the collection, also without a count. The counter moves on the
+edge that ends R+1, one edge after the release, as it does one edge after a
+skipped first tone.
+
+The tables give the outcome by the cycle of the release. Cycles are those of
+the correlator's pair stream, which carries a tone three cycles after its
+transfer at ``tone_in``. T is the cycle of a pilot symbol's first tone and L
+that of its ``last`` tone, for an antenna enabled throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Release cycle R
+     - Outcome for the symbol
+     - ``SKIPPED_SYMBOLS``
+   * - T-1 or earlier
+     - The symbol starts after the release and is accumulated whole.
+     - unchanged
+   * - T
+     - The first tone is dropped, so the symbol is not accumulated. The
+       antenna starts with its next pilot symbol.
+     - +1
+   * - T+1 to L
+     - The symbol ends. Its tones in the front stage and in R, its open
+       sums and its queued and in-flight writes are dropped, so none of it
+       reaches the memories. A ``last`` tone in R sets no complete bit, and
+       the tones after R are ignored.
+     - +1
+   * - L+1 or later
+     - The antenna is complete. The release clears its complete bit and its
+       words, and drops the part of the symbol that is not yet written.
+     - unchanged
+
+An open sum whose antenna has ended its symbol is flushed. The flush is
+decided in a cycle D with no tone on the pair stream or in the front stage,
+and pushed in D+1. A queued sum's read-modify-write is issued in a cycle I,
+which is the cycle of its push when the write-back is idle. The SRAMs read
+the word at the end of I+1, the sum is formed in I+3, which sets the word's
+first-touch bit, and the SRAMs write it at the end of I+4. These rows do not
+move ``SKIPPED_SYMBOLS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Release cycle R
+     - Outcome for the sum
+   * - D
+     - The flush decision is cancelled and nothing is pushed.
+   * - D+1
+     - The pushed sum is not queued.
+   * - after the push, up to I+3
+     - The sum is dropped and no write is made. The word's first-touch bit
+       stays clear.
+   * - I+4
+     - The write is made on the edge that ends R, which also clears the
+       word's first-touch bit, so the word reads as zero.
+   * - I+5 or later
+     - The word was written before R, and its first-touch bit clears.
 
 Compensation
 ------------
@@ -322,17 +415,19 @@ that was held and then had every antenna disabled is still held.
   the latch that has an enabled antenna is not released: it keeps its
   complete and first-touch bits and goes on collecting, so a pilot symbol
   that it started during the frame is accumulated whole, and it takes part
-  in the first frame whose start cycle finds it held.
+  in the first frame whose start cycle finds it held. With the frame end in
+  cycle F, ``corr_release`` is high at the partition's pin in F+1, the
+  release cycle is F+2, and the first transmit word is valid on ``tx_coef``
+  in F+3.
 - ``coef_commit`` still goes to every partition at every frame end.
 
 Release 1.1 released every partition at every frame end. A partition with no
 enabled antenna at the start that had one enabled during the frame then lost
 its first-touch bits inside its pilot symbol, and read the words of a partial
 symbol in the next frame (design review K6). Releasing every partition with no
-enabled antenna keeps what release 1.1 did for a symbol left behind by a
-disable: the antenna's symbol, once started, runs to its ``last`` tone, since
-whether it is accumulated is decided at its first tone, and the frame end
-clears it (design review E2).
+enabled antenna clears a symbol left behind by a disable, as release 1.1 did
+(design review E2). The release ends that symbol if it is still under way,
+and clears its words and complete bit if it has ended.
 
 The outcomes below are for a partition P whose first antenna is enabled, or
 whose last enabled antenna is disabled, by a write of ``ANTENNA_ENABLE``. The
@@ -341,7 +436,10 @@ follows one cycle later and the crossbar's copy one cycle after that, so the
 start condition and the frame end read the enables of two cycles before. A
 row names the cycle in which the write reaches the partition. An enable that
 reaches it two or more cycles before a would-be start cycle is seen by the
-start condition, which then waits for P to be held.
+start condition, which then waits for P to be held. A write that reaches P in
+F-2 or earlier is seen by the frame end in F, and one in F-1 or later is not.
+Tones are counted in cycles of the correlator's pair stream (see Collection
+and ``corr_done``).
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +455,7 @@ start condition, which then waits for P to be held.
        part in the next frame (design review E1).
      - The start condition still sees P enabled, so P is held and takes
        part: its held words are read, and it is released at the frame end.
-   * - During the frame, before P's first pilot symbol starts
+   * - During the frame up to F-2, before P's first pilot symbol starts
      - As in the start cycle: P reads zero and is not released, so a pilot
        symbol that starts during the frame and runs across the frame end is
        accumulated whole (design review K6). P takes part in the first frame
@@ -365,14 +463,31 @@ start condition, which then waits for P to be held.
      - P takes part if it was held at the start (words read, released at
        the end). Otherwise nothing was accumulated, and the frame end
        releases it.
-   * - During a pilot symbol of P's antenna
+   * - During a pilot symbol of P's antenna, up to F-2
      - The symbol under way is not accumulated, since the decision is at its
-       first tone; P's antenna starts with its next pilot symbol, which is
-       then accumulated whole as in the row above.
-     - A symbol that had started runs to its ``last`` tone and sets the
-       antenna's complete bit, but ``corr_done`` stays low with no enabled
-       antenna. The frame end releases P and clears that symbol (design
-       review E2). If P was held at the start, no symbol was under way.
+       first tone, and it is not counted. P's antenna starts with its next
+       pilot symbol, which is then accumulated whole as in the row above.
+     - The antenna goes on collecting the symbol, but ``corr_done`` stays
+       low with no enabled antenna. The frame end releases P in F+2, which
+       ends the symbol if it is still under way and clears it if it has
+       ended, so no word of it is left (design review G1). The ended symbol
+       is not counted, since its antenna is disabled in the release cycle.
+       If P was held at the start, no symbol was under way.
+   * - In F-1, F, F+1 or F+2, around the frame end
+     - The frame end still sees P with no enabled antenna and releases it in
+       F+2. A first pilot tone from the write up to F+2 is accepted and the
+       release then ends its symbol, or the release drops the tone itself in
+       F+2. That symbol counts in ``SKIPPED_SYMBOLS``, leaves the complete
+       bit clear and writes no word, and the antenna's next pilot symbol is
+       accumulated whole. A first tone in F+3 or later comes after the
+       release and its symbol is accumulated whole (design review B2). A
+       symbol of one pair with its first tone in F-1 or F has ended before
+       the release, which clears it without a count.
+     - The frame end still sees P enabled, so it releases P only if P took
+       part. Otherwise a symbol under way runs to its ``last`` tone and sets
+       the complete bit, and the next frame end clears it as in the row
+       above. If an antenna of P is enabled again before then, P keeps the
+       symbol, which is whole.
    * - After P's ``corr_done`` rises during the frame
      - P is held but outside the latch: it reads zero in this frame, is not
        released, and takes part in the next frame with the words it holds.
@@ -405,17 +520,18 @@ antenna's. Release 1.1 did the same between frames. The partition cannot
 raise ``corr_done`` while that symbol is under way, since the symbol's open
 sums are not written back until its ``last`` tone.
 
-A release does not end a pilot symbol under way: the partition goes on
-accumulating it into the cleared memories and sets its complete bit at its
-``last`` tone. A frame end that releases a partition whose last antenna was
-disabled inside its symbol therefore leaves the rest of that symbol behind. A
-later frame end with no enabled antenna clears it, but if an antenna of the
-partition is enabled again first, the partition is held at once on that part
-of a symbol. Release 1.1 left the same remainder at every frame end. The ring
-master must therefore keep a partition's antennas disabled until two frame
-ends (``SOLVER_STATUS`` frames completed) have passed after disabling its last
-antenna; frame ends are more than one symbol apart, so the second one comes
-after the symbol's end.
+Because a release ends a pilot symbol under way, a partition whose last
+antenna was disabled inside its symbol holds nothing of that symbol after the
+frame end that releases it. An antenna enabled again later holds the
+partition only after a whole later symbol, so the ring master may enable and
+disable antennas at any time. Partitions of release 1.3 and earlier do not
+end the symbol at a release. They accumulate its rest into the cleared
+memories and set its complete bit at its ``last`` tone, and an antenna
+enabled again before a later frame end holds the partition at once on part
+of a symbol (design review G1). For those partitions the ring master must
+keep a partition's antennas disabled until two frame ends (``SOLVER_STATUS``
+frames completed) have passed after disabling its last antenna. Frame ends
+are more than one symbol apart, so the second comes after the symbol's end.
 
 Solve
 ~~~~~
