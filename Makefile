@@ -274,5 +274,6 @@ include flow/own.mk
 include flow/handoff.mk
 include flow/eco_top.mk
 include flow/eco_checks.mk
+include flow/eco_group.mk
 include flow/classify.mk
 include flow/budgets.mk

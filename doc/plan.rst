@@ -1425,3 +1425,149 @@ The K6 change, with its loads where the release 1.2 layout placed them, maps
 onto the spares of the release 1.3 layout within 50 um (``make spare-map``).
 ``doc/spare_map.txt``, written by ``scripts/spare_map.py`` (``make
 spare-map-doc``), lists each added cell's spares and its farthest load.
+
+ECO of release 1.4
+------------------
+
+Release 1.4 makes a release end every pilot symbol under way in the
+partition (design review finding G1). It is a functional ECO on the routed
+partition of release 1.3, so the top, the partition's abstract and its port
+budgets stay as signed off. The RTL of release 1.3 is kept, and the change is
+a patch in ``eco/`` applied to a copy, from which the partition is
+synthesized with the release's script.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The changed register inputs are found as for release 1.2, by comparing each
+input's cone with the released netlist's under random patterns at like-named
+registers, macros and ports. The change touches 33 register inputs in the
+correlator and adds no register, so no scan chain or clock leaf changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Change
+     - Gate on the input
+   * - ``u_correlator.collecting[7:0]``
+     - cleared by a release
+     - AND2
+   * - ``u_correlator.sum_valid[1:0]``, ``track_valid[1:0]``, ``flush[1:0]``
+     - the open sums' whole state cleared by a release
+     - AND2
+   * - ``u_correlator.front_accumulate``
+     - the front stage's tone dropped
+     - AND2
+   * - ``u_correlator.u_writeback.write_pointer[3:0]``, ``issue_pointer[3:0]``,
+       ``retire_pointer[3:0]``
+     - the write-back queue emptied
+     - AND2
+   * - ``u_correlator.u_writeback.add_stage``, ``read_request``, ``read_data``,
+       ``write_request``, ``sram_we``
+     - the in-flight stages and the write strobe dropped
+     - AND2
+   * - ``u_correlator.symbol_skipped``
+     - also set where a release ends a symbol of an enabled antenna
+     - OR2
+
+Method
+~~~~~~
+
+Each changed input's new value is its released value ANDed with the
+inverted ``u_correlator.release_pin``, or, for ``symbol_skipped``, ORed with
+the dropped-symbol term. The patch therefore keeps every released cone and
+puts one two-input gate on each register input, fed by the released net that
+drove the pin and by the QN output of ``release_pin`` (the OR gate by the
+dropped-symbol term). A gate is taken only
+where the patterns that can tell candidates apart (those on which the
+released value is 1 for an AND, 0 for an OR) number at least 64. The
+released value of ``flush[1:0]`` is rarely 1, so there the comparison is
+repeated on 64 times as many patterns. The dropped-symbol term takes 11
+gates, with 10 of their inputs on released nets that already carry the
+needed values. No gate is left without a load, so nothing is swept.
+
+New cells are placed in free sites beside their loads with every start cell
+locked, and only the fillers under them are replaced. A cell's target is the
+mean of its nets' pin centres, leaving out a net of more than 8 pins, so the
+32 AND gates stand beside their registers and not at the centre of
+``release_pin``'s loads (with that net counted, the worst gate added 64 ps
+and the routed layout missed setup by 52 ps). One buffer stands beside the
+``release_pin`` flop for the gates more than 30 um from it. The changed nets
+are routed with every other net's wiring held.
+
+The timing stage times the function and the shift mode at SS and FF in one
+session, with the partition's own constraints, which hold its port budgets.
+Own cells in LVT or SLVT go to RVT where the worst slacks stay at the aims.
+Where a scene misses, the repair may size the own cells and add buffers,
+with every released cell kept from it and locked around legalization. The
+nets of the changed cells are then routed again with the others held, and
+the result is timed once more. On the first layout the routed function mode
+missed setup at SS by 1.8 ps (``u_ingest.ts_antenna[1]`` to
+``u_correlator.collecting[1]``), and the repair moved one AND gate to LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup (ps)
+     - Hold (ps)
+   * - function, SS
+     - +3.6
+     - +30.8
+   * - function, FF
+     - +107.8
+     - +8.7
+   * - shift, SS
+     - +454.7
+     - +30.8
+   * - shift, FF
+     - +635.6
+     - +8.7
+
+Abstract and digests
+~~~~~~~~~~~~~~~~~~~~
+
+The LEF written from the changed layout is byte-equal to release 1.3's, and
+the budget file is unchanged, so the four placements need nothing new from
+the top. The release 1.3 digests are checked on the rebuilt start before the
+patch stage, since they prove that the ``[frozen]`` start is the signed-off
+partition. The change's netlist and GDS have a digest file of their own
+(``signoff/iqc_group_eco.digests``), whose LEF line is release 1.3's.
+
+The ``[frozen]`` table of the change keeps ports, pins, pin order, outline,
+placement and the clock tree of the release 1.3 partition. It excepts no
+cell, since no gate is removed and no flip-flop is added.
+
+Targets
+~~~~~~~
+
+The change's own targets were set from the first layout of the patch, before
+the first sign-off run, and are not raised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Target
+   * - cells added
+     - 33 gates on register inputs, 11 gates of the dropped-symbol term and
+       1 buffer beside ``release_pin`` (45), and up to 15 cells that the
+       repair may add, fillers aside
+     - at most 60
+   * - cells removed
+     - no gate is swept, fillers aside
+     - 0
+   * - cells moved
+     - every start cell is locked
+     - 0
+   * - nets rerouted
+     - first layout: 113 nets on new or changed pins and 11 held nets beside
+       new cells (124), and up to 36 more for the repair
+     - at most 160
+   * - partition power
+     - the top's power of 237.587 mW leaves 0.313 mW under its locked
+       237.9 mW and counts each of the four copies' own power, so each copy
+       may rise by 0.078 mW over release 1.3's 47.370 mW
+     - at most 47.448 mW

@@ -2,6 +2,8 @@
 # Synthesis restructures logic far from a small change, so cones are compared by their
 # values under random patterns at like-named leaves (registers, macros, partitions and
 # ports), not by their gates. Sign-off's equivalence check then proves the patched layout.
+# With --reuse, a cone stops at any net of the start layout that carries the same value, so
+# the patch copies only the logic that the change makes new.
 
 import argparse
 import gzip
@@ -245,11 +247,32 @@ class Signatures:
         return None
 
 
-def cone_cells(netlist, net, cells):
+def cone_nets(netlist, net):
+    """Every net in the fan-in cone of a net, down to the leaves and ports."""
+    found = set()
     stack = [net]
     while stack:
         current = stack.pop()
+        if current in found:
+            continue
+        found.add(current)
         if current in netlist.inputs:
+            continue
+        name, _ = netlist.driver[current]
+        master, pins = netlist.instances[name]
+        if netlist.is_leaf_master(master):
+            continue
+        for input_pin, input_net in pins.items():
+            if input_net is not None and not netlist.is_output(master, input_pin, netlist.directions):
+                stack.append(input_net)
+    return found
+
+
+def cone_cells(netlist, net, cells, reused):
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in netlist.inputs or current in reused:
             continue
         name, pin = netlist.driver[current]
         master, pins = netlist.instances[name]
@@ -259,6 +282,45 @@ def cone_cells(netlist, net, cells):
         for input_pin, input_net in pins.items():
             if input_net is not None and not netlist.is_output(master, input_pin, netlist.directions):
                 stack.append(input_net)
+
+
+def read_locations(path):
+    locations = {}
+    with open(path) as stream:
+        text = stream.read()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section, re.M):
+        locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return locations
+
+
+def reusable_nets(start, functions, bits, locations, centre):
+    """References to the start layout's nets by value. A port or a register's own output is
+    taken first, then the gate nearest the changed registers. Buffers and delay cells come
+    last, since a repair or a hold fix may have put them on a late copy of the value."""
+    values = Signatures(start, functions, bits)
+    # A value that is nearly constant under the patterns tells little, and two such nets can
+    # agree on every pattern while they differ.
+    least = bits // 64
+    found = {}
+    for port in start.inputs:
+        found[values.value(port)] = ((0, 0, port), {"port": port})
+    for net, (name, pin) in start.driver.items():
+        master = start.instances[name][0]
+        try:
+            value = values.value(net)
+        except (ValueError, KeyError):
+            continue
+        ones = bin(value).count("1")
+        if min(ones, bits - ones) < least:
+            continue
+        x, y = locations.get(name, centre)
+        kind = 0 if start.is_leaf_master(master) else 2 if BUFFER.match(master) else 1
+        rank = (kind, abs(x - centre[0]) + abs(y - centre[1]), name)
+        if value not in found or rank < found[value][0]:
+            found[value] = (rank, {"leaf": [name, pin]})
+    return {value: reference for value, (_, reference) in found.items()}
 
 
 def tcl_value(value):
@@ -281,6 +343,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--reuse", help="netlist of the start layout, whose nets the cones may take")
+    parser.add_argument("--def", dest="def_file", help="placement of the start layout, to choose among equal nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -304,25 +368,108 @@ def main():
     if removed:
         sys.exit(f"registers or macros removed by the change: {' '.join(removed[:20])}")
 
+    # nets of the new cones that the start layout already carries
+    reused = {}
+    gated = {}
+    roots = [net for _, net in changed]
+    if args.reuse:
+        start = Netlist(args.reuse, directions)
+        locations = read_locations(args.def_file) if args.def_file else {}
+        points = [locations[inst] for (inst, _), _ in changed if inst in locations]
+        centre = (sum(x for x, _ in points) // max(len(points), 1), sum(y for _, y in points) // max(len(points), 1))
+        available = reusable_nets(start, functions, args.patterns, locations, centre)
+
+        # A register input whose new value is its old one ANDed or ORed with a value of its
+        # new cone keeps its released cone, and one gate on its pin joins that value in. Only
+        # the patterns where the old value is 1 (for AND) or 0 (for OR) tell candidates apart,
+        # so where those are few, the patterns are taken 64 times as many.
+        least = args.patterns // 64
+        wide = {}
+        for point, net in changed:
+            if point not in old_points or not point[0]:
+                continue
+            best = None
+            for master in ("AND2x2_ASAP7_75t_R", "OR2x2_ASAP7_75t_R"):
+                old_values_now, new_values_now = old_values, new_values
+                old_value = old_values.value(old_points[point])
+                ones = bin(old_value).count("1")
+                told = ones if master.startswith("AND") else args.patterns - ones
+                if told < least:
+                    if not wide:
+                        wide["old"] = Signatures(old, functions, args.patterns * 64)
+                        wide["new"] = Signatures(new, functions, args.patterns * 64)
+                    old_values_now, new_values_now = wide["old"], wide["new"]
+                    old_value = old_values_now.value(old_points[point])
+                    ones = bin(old_value).count("1")
+                    told = ones if master.startswith("AND") else args.patterns * 64 - ones
+                    if told < least:
+                        continue
+                new_value = new_values_now.value(net)
+                for candidate in sorted(cone_nets(new, net)):
+                    value = new_values_now.value(candidate)
+                    result = old_value & value if master.startswith("AND") else old_value | value
+                    if result != new_value:
+                        continue
+                    cost = 0
+                    if new_values.value(candidate) not in available:
+                        needed = set()
+                        cone_cells(new, candidate, needed, {})
+                        cost = len(needed) + 1
+                    if best is None or cost < best[0]:
+                        best = (cost, master, candidate)
+            if best is not None:
+                gated[point] = best[1:]
+        roots = [net for point, net in changed if point not in gated] + [candidate for _, candidate in gated.values()]
+
+        stack = list(roots)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net in new.inputs:
+                continue
+            seen.add(net)
+            name, pin = new.driver[net]
+            master, pins = new.instances[name]
+            if new.is_leaf_master(master):
+                continue
+            value = new_values.value(net)
+            if value in available:
+                reused[net] = available[value]
+                continue
+            for input_pin, input_net in pins.items():
+                if input_net is not None and not new.is_output(master, input_pin, directions):
+                    stack.append(input_net)
+
     cells = set()
-    for _, net in changed:
-        cone_cells(new, net, cells)
+    for net in roots:
+        cone_cells(new, net, cells, reused)
 
     def reference(net):
         if net in new.inputs:
             return {"port": net}
+        if net in reused:
+            return reused[net]
         name, pin = new.driver[net]
         if name in cells:
             return {"net": net}
         return {"leaf": [name, pin]}
 
+    gates = []
+    sources = {}
+    for index, ((inst, pin), (master, candidate)) in enumerate(sorted(gated.items())):
+        output = f"eco_gate_{index}"
+        gates.append({"name": output, "master": master,
+                      "pins": {"A": {"leaf": [inst, pin]}, "B": reference(candidate), "Y": {"net": output}}})
+        sources[(inst, pin)] = {"net": output}
+
     result = {
-        "changed": [{"inst": inst, "pin": pin, "source": reference(net)} for (inst, pin), net in changed],
+        "changed": [{"inst": inst, "pin": pin, "source": sources.get((inst, pin)) or reference(net)}
+                    for (inst, pin), net in changed],
         "new_registers": [{"name": name, "master": new.instances[name][0],
                            "pins": {pin: reference(net) for pin, net in new.instances[name][1].items()
                                     if net is not None and not new.is_output(new.instances[name][0], pin, directions)}}
                           for name in new_registers],
-        "cells": [{"name": name, "master": new.instances[name][0],
+        "cells": gates + [{"name": name, "master": new.instances[name][0],
                    "pins": {pin: (reference(net) if not new.is_output(new.instances[name][0], pin, directions)
                                   else {"net": net})
                             for pin, net in new.instances[name][1].items() if net is not None}}
@@ -334,9 +481,13 @@ def main():
         else:
             json.dump(result, stream, indent=1)
     print(f"eco cones: {len(changed)} changed endpoints, {len(new_registers)} new registers, "
-          f"{len(cells)} cone cells")
+          f"{len(cells)} cone cells, {len(gates)} gates on released register inputs, "
+          f"{len(reused)} nets of the start layout reused")
     for (inst, pin), _ in changed:
-        print(f"changed {inst or 'port'} {pin}")
+        how = f" gated by {gated[(inst, pin)][0].split('x')[0]}" if (inst, pin) in gated else ""
+        print(f"changed {inst or 'port'} {pin}{how}")
+    for net, reference in sorted(reused.items()):
+        print(f"reused {net} as {' '.join(reference.get('leaf', [reference.get('port')]))}")
 
 
 if __name__ == "__main__":

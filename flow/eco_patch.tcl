@@ -126,6 +126,7 @@ foreach point [dict get $cones changed] {
   lappend orphans [$old getName]
   set net [reference_net [dict get $point source]]
   $iterm connect $net
+  touch $net
 }
 
 # sweep the gates that drive nothing now
@@ -179,7 +180,9 @@ while {[llength $orphans] > 0} {
 }
 puts "eco: [llength $added] cells added, [llength $removed] gates swept"
 
-# placement targets: the mean of the pins each new cell meets, new cells' own last
+# Placement targets: the mean over a new cell's nets of the pins each net meets, new cells'
+# own last. Nets of more than 8 pins, such as a select that fans out to every gated register,
+# are left out where the cell has others, or they would draw every such gate to one spot.
 proc pin_centre {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -189,16 +192,31 @@ proc pin_centre {iterm} {
   return [list $x $y]
 }
 
+set spread_pins 8
 set target [dict create]
 foreach pass {1 2 3} {
   foreach inst $added {
-    set xs {}
-    set ys {}
+    set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
       }
+    }
+    set small {}
+    foreach net $nets {
+      if {[llength [$net getITerms]] <= $spread_pins} {
+        lappend small $net
+      }
+    }
+    if {[llength $small] > 0} {
+      set nets $small
+    }
+    set xs {}
+    set ys {}
+    foreach net $nets {
+      set net_xs {}
+      set net_ys {}
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {
@@ -207,14 +225,18 @@ foreach pass {1 2 3} {
         if {[lsearch -exact $added $neighbour] >= 0} {
           if {[dict exists $target [$neighbour getName]]} {
             lassign [dict get $target [$neighbour getName]] x y
-            lappend xs $x
-            lappend ys $y
+            lappend net_xs $x
+            lappend net_ys $y
           }
         } elseif {[[$neighbour getMaster] getType] ne "BLOCK" || [llength [$net getITerms]] < 4} {
           lassign [pin_centre $other] x y
-          lappend xs $x
-          lappend ys $y
+          lappend net_xs $x
+          lappend net_ys $y
         }
+      }
+      if {[llength $net_xs] > 0} {
+        lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / [llength $net_xs]}]
+        lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / [llength $net_ys]}]
       }
     }
     if {[llength $xs] > 0} {
@@ -288,175 +310,181 @@ dict for {name iterms} $far_loads {
 }
 puts "eco: $isolate_index buffers beside released drivers for new loads more than [expr {$isolate_distance / 1000}] um away"
 
-# scan flops of the clock domain, for the clock, the scan enable and the chain
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $registers $inst] < 0} {
-    lappend scan_flops $inst
-  }
-}
+# a change without new registers leaves the chains and their report as released
+if {[llength $registers] > 0} {
 
-proc nearest_flop {x y {filter ""}} {
-  global scan_flops
-  set distances {}
-  foreach inst $scan_flops {
-    lassign [$inst getLocation] fx fy
-    lappend distances [list $inst [expr {abs($fx - $x) + abs($fy - $y)}]]
-  }
-  foreach entry [lsort -real -index 1 $distances] {
-    set inst [lindex $entry 0]
-    if {$filter eq "" || [{*}$filter $inst]} {
-      return $inst
+  # scan flops of the clock domain, for the clock, the scan enable and the chain
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $registers $inst] < 0} {
+      lappend scan_flops $inst
     }
   }
-  error "eco: no scan flop fits near $x $y"
-}
 
-# a leaf of the free-running clk tree: buffers only between the flop and the clk port
-proc ungated {inst} {
-  global block
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk"}]
+  proc nearest_flop {x y {filter ""}} {
+    global scan_flops
+    set distances {}
+    foreach inst $scan_flops {
+      lassign [$inst getLocation] fx fy
+      lappend distances [list $inst [expr {abs($fx - $x) + abs($fy - $y)}]]
     }
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
+    foreach entry [lsort -real -index 1 $distances] {
+      set inst [lindex $entry 0]
+      if {$filter eq "" || [{*}$filter $inst]} {
+        return $inst
+      }
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    error "eco: no scan flop fits near $x $y"
   }
-  return 0
-}
 
-foreach inst $registers {
-  lassign [dict get $target [$inst getName]] x y
-  set neighbour [nearest_flop $x $y ungated]
-  set clock_net [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
-  touch $clock_net
-  set enable_net [[$neighbour findITerm SE] getNet]
-  [$inst findITerm SE] connect $enable_net
-  touch $enable_net
-}
+  # a leaf of the free-running clk tree: buffers only between the flop and the clk port
+  proc ungated {inst} {
+    global block
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [expr {[$bterm getName] eq "clk"}]
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        return 0
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+  }
 
-# next element of a chain behind a net: a flop's SI, or the end of the band's segment at a
-# partition's scan_in or a scan_out port, through buffers
-proc chain_next {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      return [list flop $inst $iterm]
-    }
-    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
-      return [list end $chain $iterm]
-    }
-    if {[is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set next [chain_next [$output getNet]]
-          if {[llength $next] > 0} {
-            return [lreplace $next 2 2 $iterm]
+  foreach inst $registers {
+    lassign [dict get $target [$inst getName]] x y
+    set neighbour [nearest_flop $x $y ungated]
+    set clock_net [[$neighbour findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock_net
+    touch $clock_net
+    set enable_net [[$neighbour findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable_net
+    touch $enable_net
+  }
+
+  # next element of a chain behind a net: a flop's SI, or the end of the band's segment at a
+  # partition's scan_in or a scan_out port, through buffers
+  proc chain_next {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list flop $inst $iterm]
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+        return [list end $chain $iterm]
+      }
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [chain_next [$output getNet]]
+            if {[llength $next] > 0} {
+              return [lreplace $next 2 2 $iterm]
+            }
           }
         }
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
-      return [list end $chain $bterm]
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+        return [list end $chain $bterm]
+      }
     }
+    return {}
   }
-  return {}
-}
 
-# The new flops join one chain behind the band flop nearest to them whose output feeds
-# the next flop of its chain directly.
-proc direct_link {inst} {
-  set next [chain_next [[$inst findITerm QN] getNet]]
-  return [expr {[lindex $next 0] eq "flop" && [[[lindex $next 2] getMTerm] getName] eq "SI"}]
-}
-
-set xs {}
-set ys {}
-foreach inst $registers {
-  lassign [dict get $target [$inst getName]] x y
-  lappend xs $x
-  lappend ys $y
-}
-set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-set anchor [nearest_flop $centre_x $centre_y direct_link]
-set successor [lindex [chain_next [[$anchor findITerm QN] getNet]] 2]
-
-set chain ""
-set inst $anchor
-for {set step 0} {$step < 100000} {incr step} {
-  set next [chain_next [[$inst findITerm QN] getNet]]
-  if {[llength $next] == 0} {
-    error "eco: the chain behind [$anchor getName] stops at [$inst getName]"
+  # The new flops join one chain behind the band flop nearest to them whose output feeds
+  # the next flop of its chain directly.
+  proc direct_link {inst} {
+    set next [chain_next [[$inst findITerm QN] getNet]]
+    return [expr {[lindex $next 0] eq "flop" && [[[lindex $next 2] getMTerm] getName] eq "SI"}]
   }
-  if {[lindex $next 0] eq "end"} {
-    set chain [lindex $next 1]
-    break
+
+  set xs {}
+  set ys {}
+  foreach inst $registers {
+    lassign [dict get $target [$inst getName]] x y
+    lappend xs $x
+    lappend ys $y
   }
-  set inst [lindex $next 1]
-}
-if {$chain eq ""} {
-  error "eco: no chain end found behind [$anchor getName]"
-}
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set anchor [nearest_flop $centre_x $centre_y direct_link]
+  set successor [lindex [chain_next [[$anchor findITerm QN] getNet]] 2]
 
-# new flops in order of distance along the band from the anchor
-set order [lsort -real -index 1 [lmap inst $registers {
-  lassign [dict get $target [$inst getName]] x y
-  lassign [$anchor getLocation] ax ay
-  list $inst [expr {abs($x - $ax) + abs($y - $ay)}]
-}]]
-# Each new scan link gets a buffer, since flops placed side by side leave the shift path
-# too short for hold at FF.
-set link_index 0
-proc scan_link {from to_iterm place_x place_y} {
-  global block db added target link_index
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_scan_hold_$link_index"]
-  incr link_index
-  lappend added $buffer
-  dict set target [$buffer getName] [list $place_x $place_y]
-  [$buffer findITerm A] connect $from
-  set net [new_net]
-  [$buffer findITerm Y] connect $net
-  $to_iterm connect $net
-}
-
-$successor disconnect
-set previous [[$anchor findITerm QN] getNet]
-touch $previous
-foreach entry $order {
-  set inst [lindex $entry 0]
-  lassign [dict get $target [$inst getName]] x y
-  scan_link $previous [$inst findITerm SI] $x $y
-  set previous [[$inst findITerm QN] getNet]
-}
-lassign [pin_centre $successor] x y
-scan_link $previous $successor $x $y
-touch $previous
-puts "eco: [llength $registers] scan flops join chain $chain behind [$anchor getName]"
-
-# chain report of the patched layout
-set stream [open [file join $::env(ECO_START_REPORTS) scan_chains.rpt] r]
-set lines [split [string trim [read $stream]] \n]
-close $stream
-set stream [open [file join $report_dir scan_chains.rpt] w]
-foreach line $lines {
-  if {[regexp {^(chain ([0-9]+) \S+ )([0-9]+)( .*)$} $line -> head number count tail] && $number == $chain} {
-    set line "$head[expr {$count + [llength $registers]}]$tail"
+  set chain ""
+  set inst $anchor
+  for {set step 0} {$step < 100000} {incr step} {
+    set next [chain_next [[$inst findITerm QN] getNet]]
+    if {[llength $next] == 0} {
+      error "eco: the chain behind [$anchor getName] stops at [$inst getName]"
+    }
+    if {[lindex $next 0] eq "end"} {
+      set chain [lindex $next 1]
+      break
+    }
+    set inst [lindex $next 1]
   }
-  puts $stream $line
+  if {$chain eq ""} {
+    error "eco: no chain end found behind [$anchor getName]"
+  }
+
+  # new flops in order of distance along the band from the anchor
+  set order [lsort -real -index 1 [lmap inst $registers {
+    lassign [dict get $target [$inst getName]] x y
+    lassign [$anchor getLocation] ax ay
+    list $inst [expr {abs($x - $ax) + abs($y - $ay)}]
+  }]]
+  # Each new scan link gets a buffer, since flops placed side by side leave the shift path
+  # too short for hold at FF.
+  set link_index 0
+  proc scan_link {from to_iterm place_x place_y} {
+    global block db added target link_index
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_scan_hold_$link_index"]
+    incr link_index
+    lappend added $buffer
+    dict set target [$buffer getName] [list $place_x $place_y]
+    [$buffer findITerm A] connect $from
+    set net [new_net]
+    [$buffer findITerm Y] connect $net
+    $to_iterm connect $net
+  }
+
+  $successor disconnect
+  set previous [[$anchor findITerm QN] getNet]
+  touch $previous
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    lassign [dict get $target [$inst getName]] x y
+    scan_link $previous [$inst findITerm SI] $x $y
+    set previous [[$inst findITerm QN] getNet]
+  }
+  lassign [pin_centre $successor] x y
+  scan_link $previous $successor $x $y
+  touch $previous
+  puts "eco: [llength $registers] scan flops join chain $chain behind [$anchor getName]"
+
+  # chain report of the patched layout
+  set stream [open [file join $::env(ECO_START_REPORTS) scan_chains.rpt] r]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set stream [open [file join $report_dir scan_chains.rpt] w]
+  foreach line $lines {
+    if {[regexp {^(chain ([0-9]+) \S+ )([0-9]+)( .*)$} $line -> head number count tail] && $number == $chain} {
+      set line "$head[expr {$count + [llength $registers]}]$tail"
+    }
+    puts $stream $line
+  }
+  close $stream
+} else {
+  file copy -force [file join $::env(ECO_START_REPORTS) scan_chains.rpt] [file join $report_dir scan_chains.rpt]
 }
-close $stream
 
 # Only the fillers under the new cells go: every filler is taken out for the placer and put
 # back where no new cell landed, and the gaps left beside new cells are filled under new names.

@@ -1,4 +1,4 @@
-include = ["signoff/iqc_group.limits.toml", "signoff/iqc_crossings.toml"]
+include = ["signoff/iqc_group.limits.toml", "signoff/iqc_crossings.toml", "signoff/iqc_group_eco_frozen.toml"]
 design = "designs/iqc_group_eco.json"
 patience = 3
 
@@ -83,3 +83,25 @@ input_pct = [1.23, 70.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the change's own targets, derived from the patch in the specification (ECO of release 1.4)
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 160
+
+# each copy's share of the top's locked power margin
+[[goal]]
+figure = "power_mw"
+max = 47.448
