@@ -609,6 +609,82 @@ run records.
        are checked in the LEFs for the same footprint and pins.
      - sign-off ``drc`` and ``routing`` on the release layout
 
+Release 1.4
+-----------
+
+Release 1.4 fixes finding G1 by a functional ECO of the routed release 1.3
+partition, with the top's database frozen. B1 to B5 came from working cases
+through the plan of the change against the released correlator RTL, the ECO
+flow, the digest check and the sign-off command's notes on frozen designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - Dropping the open sums by ``sum_valid`` alone brings G1 back: the
+       address tracker stays set, so the next tone of another antenna closes
+       the dropped sum into the cleared memory, and a restart of the same
+       antenna in the same group adds onto it.
+     - A release clears the open sums' whole state (``sum_valid``,
+       ``track_valid``, ``flush``), stated so in the specification
+       (Collection and ``corr_done``).
+     - partition test=open_sums (both sums open at seven positions, then
+       another antenna's symbol and the same antenna again in the same
+       group, words against the model); assertion "pushed sum is not open",
+       seen to fire in ``make eco-release-bad`` on a copy that keeps
+       ``track_valid``
+   * - B2
+     - medium
+     - An antenna enabled just around a frame end has its first pilot tone
+       accepted and then dropped by the release, and ``SKIPPED_SYMBOLS`` does
+       not move.
+     - A symbol of an enabled antenna that a release ends counts in
+       ``SKIPPED_SYMBOLS``; the specification and the model give the window
+       F-1 to F+2 (Taking part in a frame).
+     - partition test=enable_window (an enable in each cycle from F-3 to
+       F+3, the first tone in each cycle up to F+3, 28 pairs); model test
+       ``enable_around_frame_end_drops_and_counts``; ``make
+       eco-release-bad`` (count removed, first tone not counted)
+   * - B3
+     - none
+     - The lock check was expected to fail on ECO configurations that
+       include the base levels' locked limits, as in release 1.2 (E3).
+     - No fault: ``signoff/iqc_group_eco.toml`` and
+       ``signoff/iqc_top_eco.toml`` include the locked limits files as they
+       are, and no ECO limits file is locked.
+     - sign-off ``lock`` on both ECO configurations (every sign-off run of
+       the ECO, the release run among them)
+   * - B4
+     - medium
+     - The top's locked power goal leaves 0.313 mW and counts each copy's
+       own power, so a patch that copies whole cones could take the margin,
+       and the miss would first show in the frozen top's run.
+     - The partition's ECO carries a power goal of 47.448 mW derived from
+       that margin (ECO of release 1.4), judged in its own run before the
+       top's. Each changed register input is gated on the released net that
+       carries its old value (45 cells against 197 for whole cones).
+     - ``power_mw`` goal of ``iqc_group_eco``; the locked power goal of
+       ``iqc_top_eco``
+   * - B5
+     - medium
+     - Writing the ECO's digests over the release's breaks the proof that
+       the ECO starts from the signed-off partition and leaves the
+       byte-equal abstract unchecked.
+     - ``signoff/iqc_group.digests`` stays as release 1.3's and is checked
+       on the rebuilt start before the patch stage. The ECO's netlist and
+       GDS have their own digest file with release 1.3's LEF line.
+     - ``make eco-group-start`` and ``make eco-group-digests``, each seen
+       to fail in ``make eco-group-start-bad`` (one byte added to the
+       start's netlist) and ``make eco-group-digests-bad`` (one byte of the
+       ECO's LEF changed)
+
 Open
 ----
 

@@ -93,7 +93,7 @@ diff -ruN a/rtl/iqc_correlator.sv b/rtl/iqc_correlator.sv
  endmodule
 diff -ruN a/rtl/iqc_correlator_writeback.sv b/rtl/iqc_correlator_writeback.sv
 --- a/rtl/iqc_correlator_writeback.sv	2026-12-26 18:10:29.883941599 +0000
-+++ b/rtl/iqc_correlator_writeback.sv	2026-12-26 18:10:30.036964008 +0000
++++ b/rtl/iqc_correlator_writeback.sv	2026-12-26 19:08:34.164501221 +0000
 @@ -65,8 +65,9 @@
    assign unissued = write_pointer != issue_pointer;
    assign issue = (unissued | push) & ~read_request & ~add_stage;
@@ -114,3 +114,23 @@ diff -ruN a/rtl/iqc_correlator_writeback.sv b/rtl/iqc_correlator_writeback.sv
      end
    end
  
+@@ -271,4 +272,19 @@
+     end
+   end
+ 
++  // assertions
++  // The flag is low from power-up and set at the first edge in reset, so that a random
++  // start state is never judged. Only the assertion reads it, and synthesis drops it.
++  logic reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
++    release_memories |=> !sram_we)
++    else $error("correlation memory written after a release");
++
+ endmodule

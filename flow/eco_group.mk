@@ -185,3 +185,17 @@ eco-group-timing-check-bad: $(ECO_GROUP)/9_eco.odb
 	@grep -q "after the repair, under 1000" $(ECO_GROUP_BAD)/timing/check.log || \
 	  { echo "$@: the check stopped for another reason, see $(ECO_GROUP_BAD)/timing/check.log"; exit 1; }
 	@echo "$@: failed as expected: $$(grep -m1 -o 'eco timing: setup.*' $(ECO_GROUP_BAD)/timing/check.log)"
+
+# the patched model's tests, and the release's rules broken one at a time in copies of the
+# patched RTL and model, each of which a bench run, an assertion or a model test must catch
+.PHONY: eco-model-test eco-model-bad eco-release-bad
+
+eco-model-test: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/model/test_model.py
+
+eco-model-bad: $(ECO_SRC)/patched
+	tests/cases/eco_model/run.sh $(CHECKS)/eco_model
+
+eco-release-bad: $(ECO_SRC)/patched
+	$(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) tests/cases/eco_assertions/run.sh $(CHECKS)/eco_release \
+	  tests/cases/eco_assertions/*.patch tests/cases/eco_release/*.patch

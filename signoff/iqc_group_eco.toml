@@ -33,6 +33,10 @@ plusargs = [
   "+test=reset_core +verilator+rand+reset+2",
   "+test=reset_ring +verilator+rand+reset+2",
   "+test=reset_both +verilator+rand+reset+2",
+  "+test=release_in_symbol",
+  "+test=release_window",
+  "+test=open_sums",
+  "+test=enable_window",
 ]
 
 [[mode]]
