@@ -199,3 +199,8 @@ eco-model-bad: $(ECO_SRC)/patched
 eco-release-bad: $(ECO_SRC)/patched
 	$(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) tests/cases/eco_assertions/run.sh $(CHECKS)/eco_release \
 	  tests/cases/eco_assertions/*.patch tests/cases/eco_release/*.patch
+
+# G1's cases of the patched testbench on the release 1.3 RTL, which they must fail
+.PHONY: eco-g1-release13
+eco-g1-release13:
+	$(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) scripts/eco_g1_release13.sh $(CHECKS)/eco_g1_release13
