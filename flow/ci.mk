@@ -16,6 +16,19 @@ function-top:
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
+# A late change runs both of its configurations on the patched copy, which make eco-sources
+# writes once before the lanes start.
+.PHONY: function-group-eco function-top-eco
+CI_ECO_FUNCTION ?= lock,design,bench,mutants
+
+function-group-eco:
+	$(call eco_inputs,$(ECO_SRC)/patched)
+	signoff run signoff/iqc_group_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_OUT)/function_group_eco
+
+function-top-eco:
+	$(call eco_inputs,$(ECO_SRC)/patched)
+	signoff run signoff/iqc_top_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_OUT)/function_top_eco
+
 # the last netlist of the CI flow against the RTL
 $(GROUP)/placed.v: $(GROUP)/5_place.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(GROUP)/logs/write_netlist.log 2>&1

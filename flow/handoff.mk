@@ -3,15 +3,26 @@
 # empty folder and the views at a scratch one:
 #   mkdir -p build/handoff/empty
 #   make handoff HANDOFF_FLOW=build/handoff/empty HANDOFF=build/handoff/bad
-# which stops at the first view with "handoff: no view build/handoff/empty/iqc_group/final.gds".
+# which stops at the first view with "handoff: no view build/handoff/empty/iqc_group/final.gds"
+# (iqc_group_eco while eco/ holds a patch).
 HANDOFF ?= build/handoff
 HANDOFF_FLOW ?= build/flow
 HANDOFF_SIGNOFF ?= build/signoff
 
 HANDOFF_GROUP := $(HANDOFF)/iqc_group
 HANDOFF_TOP := $(HANDOFF)/iqc_top
-HANDOFF_LAYOUT_group = $(HANDOFF_FLOW)/iqc_group
-HANDOFF_SIGNOFF_group = $(HANDOFF_SIGNOFF)/iqc_group
+
+# With a late change of the partition in eco/, the partition's views are the ECO's, and the
+# top, whose database stays as released, delivers its GDS merged with the changed partition.
+ifneq ($(wildcard eco/*.patch),)
+HANDOFF_PARTITION ?= iqc_group_eco
+HANDOFF_TOP_GDS ?= $(HANDOFF_FLOW)/iqc_top_eco/final.gds
+endif
+HANDOFF_PARTITION ?= iqc_group
+HANDOFF_TOP_GDS ?= $(HANDOFF_FLOW)/iqc_top/final.gds
+
+HANDOFF_LAYOUT_group = $(HANDOFF_FLOW)/$(HANDOFF_PARTITION)
+HANDOFF_SIGNOFF_group = $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION)
 
 HANDOFF_LAYOUT_top = $(HANDOFF_FLOW)/iqc_top
 HANDOFF_SIGNOFF_top = $(HANDOFF_SIGNOFF)/iqc_top
@@ -61,7 +72,7 @@ endef
 # session of its own, because a second corner loaded beside the first gives the fast
 # view the slow delays.
 define handoff_timing
-{ FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/$(basename $(@F)) FLOW_PARTITION=$(HANDOFF_FLOW)/iqc_group \
+{ FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/$(basename $(@F)) FLOW_PARTITION=$(HANDOFF_LAYOUT_group) \
   HANDOFF_DB=$(HANDOFF_LAYOUT_$(1))/final.odb HANDOFF_SDC=$(3) HANDOFF_CORNER=$(2) \
   $(4) \
   $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF)/logs/$(basename $(@F)).log 2>&1 \
@@ -71,23 +82,23 @@ endef
 
 # partition
 $(HANDOFF_GROUP)/iqc_group.gds: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/final.gds,cp $(HANDOFF_FLOW)/iqc_group/final.gds $@)
+	$(call handoff_view,$(HANDOFF_LAYOUT_group)/final.gds,cp $(HANDOFF_LAYOUT_group)/final.gds $@)
 
 $(HANDOFF_GROUP)/iqc_group.lef: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/iqc_group.lef,cp $(HANDOFF_FLOW)/iqc_group/iqc_group.lef $@)
+	$(call handoff_view,$(HANDOFF_LAYOUT_group)/iqc_group.lef,cp $(HANDOFF_LAYOUT_group)/iqc_group.lef $@)
 
 $(HANDOFF_GROUP)/iqc_group.v: FORCE
-	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_group/layout/final.v,cp $(HANDOFF_SIGNOFF)/iqc_group/layout/final.v $@)
+	$(call handoff_view,$(HANDOFF_SIGNOFF_group)/layout/final.v,cp $(HANDOFF_SIGNOFF_group)/layout/final.v $@)
 
 $(HANDOFF_GROUP)/iqc_group_%.spef: FORCE
-	$(call handoff_view,$(HANDOFF_SIGNOFF)/iqc_group/parasitics/$*.spef,cp $(HANDOFF_SIGNOFF)/iqc_group/parasitics/$*.spef $@)
+	$(call handoff_view,$(HANDOFF_SIGNOFF_group)/parasitics/$*.spef,cp $(HANDOFF_SIGNOFF_group)/parasitics/$*.spef $@)
 
 # the flow writes the functional views, and the shift views are written here
 $(HANDOFF_GROUP)/iqc_group_func_%.lib: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/iqc_group_$*.lib,cp $(HANDOFF_FLOW)/iqc_group/iqc_group_$*.lib $@)
+	$(call handoff_view,$(HANDOFF_LAYOUT_group)/iqc_group_$*.lib,cp $(HANDOFF_LAYOUT_group)/iqc_group_$*.lib $@)
 
 $(HANDOFF_GROUP)/iqc_group_shift_%.lib: FORCE
-	$(call handoff_view,$(HANDOFF_FLOW)/iqc_group/final.odb constraints/iqc_group_shift.sdc,\
+	$(call handoff_view,$(HANDOFF_LAYOUT_group)/final.odb constraints/iqc_group_shift.sdc,\
 	  $(call handoff_timing,group,$*,constraints/iqc_group_shift.sdc,HANDOFF_LIB=$@))
 
 $(HANDOFF_GROUP)/%: constraints/% FORCE
@@ -95,12 +106,12 @@ $(HANDOFF_GROUP)/%: constraints/% FORCE
 
 # top
 $(HANDOFF_TOP)/iqc_top.gds: FORCE
-	$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.gds $(HANDOFF_FLOW)/iqc_group/final.gds,\
-	  { $(KLAYOUT) -zz -r scripts/handoff_gds_check.py -rd top_gds=$(HANDOFF_LAYOUT_top)/final.gds \
-	      -rd block_gds=$(HANDOFF_FLOW)/iqc_group/final.gds -rd block=iqc_group > $(HANDOFF)/logs/iqc_top_gds.log 2>&1; \
+	$(call handoff_view,$(HANDOFF_TOP_GDS) $(HANDOFF_LAYOUT_group)/final.gds,\
+	  { $(KLAYOUT) -zz -r scripts/handoff_gds_check.py -rd top_gds=$(HANDOFF_TOP_GDS) \
+	      -rd block_gds=$(HANDOFF_LAYOUT_group)/final.gds -rd block=iqc_group > $(HANDOFF)/logs/iqc_top_gds.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(HANDOFF)/logs/iqc_top_gds.log; \
 	    [ $$status -eq 0 ] || { echo "handoff: $@ failed (see $(HANDOFF)/logs/iqc_top_gds.log)"; exit 1; }; } && \
-	  cp $(HANDOFF_LAYOUT_top)/final.gds $@)
+	  cp $(HANDOFF_TOP_GDS) $@)
 
 $(HANDOFF_TOP)/iqc_top.v: FORCE
 	$(call handoff_view,$(HANDOFF_SIGNOFF_top)/layout/final.v,cp $(HANDOFF_SIGNOFF_top)/layout/final.v $@)
@@ -114,14 +125,14 @@ $(HANDOFF_TOP)/iqc_top_%.spef: FORCE
 # each corner and mode reads the partition view of the same corner and mode
 define handoff_top_timing
 $(HANDOFF_TOP)/iqc_top_$(1)_$(2).lib: $(HANDOFF_GROUP)/iqc_group_$(1)_$(2).lib FORCE
-	$$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef constraints/iqc_top_$(1).sdc,\
+	$$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_LAYOUT_group)/iqc_group.lef constraints/iqc_top_$(1).sdc,\
 	  $$(call handoff_timing,top,$(2),constraints/iqc_top_$(1).sdc,HANDOFF_PARTITION_LIB=$(HANDOFF_GROUP)/iqc_group_$(1)_$(2).lib HANDOFF_LIB=$$@))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_timing,$(mode),$(corner)))))
 
 # the flow writes no abstract of the top
 $(HANDOFF_TOP)/iqc_top.lef: FORCE
-	$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_FLOW)/iqc_group/iqc_group.lef,\
+	$(call handoff_view,$(HANDOFF_LAYOUT_top)/final.odb $(HANDOFF_LAYOUT_group)/iqc_group.lef,\
 	  $(call handoff_timing,top,SS,,HANDOFF_LEF=$@))
 
 # Constraints are delivered for each mode and corner as plain SDC, with every port delay
@@ -138,7 +149,7 @@ define handoff_sdc
 $(HANDOFF_DIR_$(1))/iqc_$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR_$(1))/iqc_$(1).v $(call handoff_spef,$(1),$(3)) \
   $(if $(filter top,$(1)),$(HANDOFF_GROUP)/iqc_group.lef $(HANDOFF_GROUP)/iqc_group_$(2)_$(3).lib) FORCE
 	$$(call handoff_view,$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef constraints/iqc_$(1)_$(2).sdc,\
-	  { FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3) FLOW_PARTITION=$(HANDOFF_FLOW)/iqc_group \
+	  { FLOW_LEVEL=$(1) FLOW_OUT=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3) FLOW_PARTITION=$(HANDOFF_LAYOUT_group) \
 	      HANDOFF_DB=$(HANDOFF_LAYOUT_$(1))/final.odb HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef \
 	      HANDOFF_SDC=constraints/iqc_$(1)_$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	      HANDOFF_PORTS=$(HANDOFF)/work/iqc_$(1)_$(2)_$(3)/flow_ports.txt HANDOFF_OUT_SDC=$$@ $(call handoff_partition_lib,$(1),$(2),$(3)) \

@@ -2,10 +2,19 @@ include = ["signoff/iqc_top.limits.toml", "signoff/iqc_crossings.toml"]
 design = "designs/iqc_top_eco.json"
 patience = 4
 
+# the release top as built, and its GDS merged with the changed partition's
 [files]
 synth = "build/flow/iqc_top/synth.v"
 def = "build/flow/iqc_top/final.def"
 gds = "build/flow/iqc_top_eco/final.gds"
+
+# The start is the release top as its own sign-off run read it. The router's database has a
+# schema that the sign-off command cannot read, and the release DEF is the final layout itself.
+[frozen]
+start = "build/signoff/iqc_top/layout/final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the change is inside the partition, whose abstract and budgets are release 1.3's, so the top's database is used as released"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -28,7 +37,7 @@ name = "iqc_group"
 lef = "build/flow/iqc_group_eco/iqc_group.lef"
 gds = "build/flow/iqc_group_eco/final.gds"
 lib = { slow = "build/flow/iqc_group_eco/iqc_group_SS.lib", typical = "build/flow/iqc_group_eco/iqc_group_TT.lib", fast = "build/flow/iqc_group_eco/iqc_group_FF.lib" }
-# the partition's own whole run, where make signoff-group leaves it
+# the partition ECO's own whole run
 report = "build/signoff/iqc_group_eco/report.json"
 
 [[mode]]
@@ -75,3 +84,20 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
 modes = ["func"]
 reason = "each partition releases its resets through its own iqc_reset_sync, whose structure the partition's sign-off checks"
+
+# the top takes no change at all
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
