@@ -204,3 +204,16 @@ eco-release-bad: $(ECO_SRC)/patched
 .PHONY: eco-g1-release13
 eco-g1-release13:
 	$(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) scripts/eco_g1_release13.sh $(CHECKS)/eco_g1_release13
+
+# picture of the partition's part that holds the new cells, with the wiring of the nets
+# routed again (iqc_group_eco.png); the legend is in the .txt
+.PHONY: picture-eco-group
+ECO_GROUP_PICTURE = $(PICTURE_OUT)/iqc_group_eco.png
+
+picture-eco-group: flow/picture_eco.py
+	@mkdir -p $(PICTURE_OUT)
+	python3 flow/picture_eco.py --def $(ECO_GROUP)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --cells $(ECO_GROUP)/eco_cells.txt --nets $(ECO_GROUP)/route_nets_all.txt --margin 4 \
+	  --out $(ECO_GROUP_PICTURE:.png=.svg) > $(ECO_GROUP_PICTURE:.png=.txt)
+	$(MAGICK) $(ECO_GROUP_PICTURE:.png=.svg) +dither -colors 64 PNG8:$(ECO_GROUP_PICTURE)
+	@cat $(ECO_GROUP_PICTURE:.png=.txt)

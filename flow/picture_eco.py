@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Picture of the release 1.2 ECO on the routed top, as SVG: the part of the band that holds
-# the new registers, every cell's outline in grey, the new cells filled, and the wiring of
-# the nets that the ECO routed again drawn by layer. The held wiring is left out.
+# Picture of an ECO on a routed level, as SVG: the part of the layout that holds the new
+# registers (or the new cells, where the change adds no register), every cell's outline in
+# grey, the new cells filled, and the wiring of the nets that the ECO routed again drawn by
+# layer. The held wiring is left out.
 import argparse
 import sys
 
@@ -114,7 +115,7 @@ def main():
 
     flops = [(x, y, sizes[master]) for name, master, x, y in cells if name in added and master.startswith("SDF")]
     if not flops:
-        sys.exit("picture: no new register")
+        flops = [(x, y, sizes[master]) for name, master, x, y in cells if name in added]
     margin = args.margin * 1000
     x_min = min(x for x, _, _ in flops) - margin
     y_min = min(y for _, y, _ in flops) - margin
