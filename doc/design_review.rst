@@ -465,12 +465,16 @@ written.
        memories and sets the antenna's complete bit; enabled again before a
        later frame end, it is held at once on part of a symbol. Release 1.1
        left the same remainder at every frame end.
-     - Not fixed: ending a symbol at a release is the partition's
-       correlator, which the ECO of the top cannot change. The interface
-       specification gives the ring master's rule (keep the antennas of a
-       partition disabled for two frame ends after disabling its last).
-     - open; test=late_enable +then=taking_part keeps the rule, and no run
-       breaks it
+     - Fixed in release 1.4 by a functional ECO of the partition: a release
+       ends every pilot symbol under way (Collection and ``corr_done``).
+       Release 1.2 and 1.3 keep the ring master's rule of the interface
+       specification (keep the antennas of a partition disabled for two
+       frame ends after disabling its last).
+     - fixed: partition test=release_in_symbol and top
+       test=commit_mid_symbol +then=dropped_symbol fail on the release 1.3
+       RTL (``make eco-g1-release13``, 9 and 41 checks) and pass in the
+       release 1.4 run's sign-off testbench and gate-level runs of both ECO
+       configurations
    * - G2
      - high
      - A disabled antenna's symbol under way while ``corr_done`` rises would
@@ -659,8 +663,8 @@ flow, the digest check and the sign-off command's notes on frozen designs.
      - No fault: ``signoff/iqc_group_eco.toml`` and
        ``signoff/iqc_top_eco.toml`` include the locked limits files as they
        are, and no ECO limits file is locked.
-     - sign-off ``lock`` on both ECO configurations (every sign-off run of
-       the ECO, the release run among them)
+     - sign-off ``lock`` passed on both ECO configurations in every run of
+       the ECO's sign-off, the release 1.4 run among them
    * - B4
      - medium
      - The top's locked power goal leaves 0.313 mW and counts each copy's
@@ -689,9 +693,9 @@ Open
 ----
 
 P1 and A1 to A5 are fixed by release 1.3 and covered by its run
-(``runs/release13.rst``). K9 above does not depend on the joint estimate and
-remains open: it needs a
-frame marker pin, which a functional ECO cannot add. G1 remains open, since
-its fix lies in the partition. The
-top with the joint estimate is laid out in a band redesigned within the same
-outline (``runs/joint_estimate.rst``).
+(``runs/release13.rst``). G1 is fixed by release 1.4, and B1, B2, B4 and B5
+are fixed and covered by its run (``runs/release14.rst``); B3 was no fault.
+K9 above does not depend on the joint estimate and remains open: it needs a
+frame marker pin, which a functional ECO cannot add. The top with the joint
+estimate is laid out in a band redesigned within the same outline
+(``runs/joint_estimate.rst``).

@@ -8,6 +8,15 @@ below come from the release 1.3 run of ``make signoff`` from a clean checkout,
 at commit 7867cc9, unless a section says otherwise. Release 1.3 keeps the
 outline, the pins and the ports of release 1.2, and rebuilds the layout.
 
+Release 1.4 (commit da12d56) changes only the inside of the partition, by a
+functional ECO of its correlator. Its LEF and port budgets are release
+1.3's byte for byte, and the top's netlist, placement, clock tree and wiring
+are unchanged; the partition's Liberty views, netlist, parasitics and GDS
+and the top's merged GDS are new, and ``make handoff`` delivers them. The
+release 1.4 run measured the timing figures below again on the assembled
+result and found them equal to release 1.3's within 0.4 ps
+(``runs/release14.rst``).
+
 Outline
 -------
 

@@ -1,6 +1,121 @@
 Solleret-IQC release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the implementation of Solleret-IQC at commit da12d56. It
+fixes design review finding G1 by a functional ECO of the routed release 1.3
+partition, with the top's database frozen: a release now ends every pilot
+symbol under way in the partition, so a partition whose last antenna was
+disabled inside its symbol holds nothing of it after the frame end that
+releases it, and the ring master needs no rule after disabling a
+partition's last antenna. The partition's abstract (LEF) and port budgets,
+the top's netlist, placement, clock tree, wiring and fill, and the locked
+testbench are those of release 1.3.
+One run of ``make signoff`` from a clean checkout at that commit gave
+SIGNOFF PASS at ``iqc_group``, ``iqc_top``, ``iqc_group_eco`` and
+``iqc_top_eco`` with every own check, and ``signoff run --release``
+passed at both ECO levels on that run's databases (30 and 31 checks)
+(``runs/release14.rst``). ``make handoff`` delivered all 38 views with the
+changed partition's Liberty, netlist, parasitics and GDS, the unchanged LEF
+and the top's merged GDS, each SDC read back in a fresh session. Later
+commits change only documents, run records, the ECO's picture target and
+the tools' notes.
+
+Release 1.3 is rebuilt from its own commit, and ``make`` at release 1.4 also
+rebuilds it, since ``rtl/``, ``tb/``, ``model/``, the constraints and the
+release 1.3 stage scripts are unchanged.
+
+The fault and its fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A release cleared ``corr_done``, the complete bits and the first-touch bits
+but left the correlator's collecting bit, its open sums, the front stage and
+the write-back queue, so the rest of a symbol under way was accumulated into
+the cleared memories and set its antenna's complete bit. In release 1.4 the
+release cycle clears every collecting bit and the open sums' whole state
+(valid bits, address trackers and the pending flush, design review B1), and
+drops the front stage's tone, the tone on the pair stream and every queued
+or in-flight write-back, so no write reaches a correlation memory after its
+first-touch bits clear. A symbol of an enabled antenna that a release ends
+counts in ``SKIPPED_SYMBOLS``, which covers an antenna enabled from one cycle
+before to two cycles after a frame end (B2). The outcomes by the cycle of
+the release are tabled in the specification (Collection and ``corr_done``,
+Taking part in a frame).
+
+G1's cases fail on the release 1.3 RTL (``make eco-g1-release13``: 9 checks
+at the partition, 41 at the top) and pass on the patched RTL. Design review
+findings B1 to B5 are in ``doc/design_review.rst``.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The change is ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/model.patch``,
+which ``make`` applies to a copy. The patched partition is synthesized with
+the release's script, and each of its 33 changed register inputs is gated on
+the released net that carries its old value, so the released cones stay and
+45 cells are added in free sites beside their loads with every start cell
+locked. The changed nets are routed with every other net held, and timing
+is repaired in both modes at SS and FF against the partition's own
+constraints and budgets (``flow/eco_group.mk``, Solleret-IQC specification,
+ECO of release 1.4). The LEF written from the changed layout is byte-equal
+to release 1.3's. Its Liberty views, netlist, parasitics and GDS are new,
+with their own digests (``signoff/iqc_group_eco.digests``). The top's GDS is
+the release 1.3 top merged with the changed partition's GDS.
+``runs/eco_g1.rst`` records the trials.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Source
+   * - partition cell area
+     - 5,182.6 um2
+     - 5,187.1 um2 (45 cells added)
+     - sign-off of ``iqc_group``, ``iqc_group_eco``
+   * - partition power on the workload, TT
+     - 47.370 mW
+     - 47.371 mW, goal 47.448
+     - same (estimate)
+   * - partition setup at SS, hold at FF
+     - +12.4 ps, +9.0 ps
+     - +12.4 ps, +9.0 ps
+     - same, slack
+   * - top cell area
+     - 9,205.9 um2
+     - 9,205.9 um2, limit 9,669
+     - sign-off of ``iqc_top_eco``, goals
+   * - top power on the workload, TT
+     - 237.587 mW
+     - 237.592 mW, limit 237.9
+     - same (estimate)
+   * - top setup at SS, hold at FF
+     - +10.4 ps, +8.3 ps
+     - +10.4 ps, +8.3 ps
+     - same, slack
+   * - flat timing on the assembled result, function and shift modes
+     - +10.9/+8.3 ps, +96.1/+8.3 ps
+     - +10.9/+8.3 ps, +96.1/+8.3 ps
+     - own check
+   * - port budgets, tightest maximum and minimum margin
+     - +28.7 ps, +11.9 ps
+     - +28.3 ps, +11.9 ps
+     - own check
+   * - the ECO's cells added, removed, moved; nets rerouted
+     - (none)
+     - partition 45, 0, 0; 124. top 0, 0, 0; 0
+     - sign-off, frozen and goals
+   * - utilization of the partition's core
+     - 60.91%
+     - 60.94%
+     - own check
+
 Release 1.3
 -----------
 

@@ -331,9 +331,37 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 9,206
+   * - ``iqc_group``
+     - release 1.4 ECO at da12d56 on the rebuilt release 1.3 partition,
+       clean checkout: 45 cells added, 124 nets rerouted
+     - GDS, views, SIGNOFF PASS (``iqc_group_eco``)
+     - +12.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,187
+   * - ``iqc_top``
+     - release 1.4 at da12d56, the release 1.3 top frozen with the changed
+       partition's GDS merged
+     - GDS, SIGNOFF PASS (``iqc_top_eco``), every own check
+     - +10.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,206
 
 Records
 -------
+
+- ``release14.rst``: the release 1.4 run of ``make signoff`` at all four
+  configurations, the ECO's sign-off and the own checks on the assembled
+  result.
+- ``eco_g1.rst``: the ECO of release 1.4, G1's cases on the release 1.3 RTL,
+  the cells and nets that the patch changed, its trials and the figures
+  before and after. ``iqc_group_eco.png`` (``make picture-eco-group``) shows
+  the part of the partition that holds the new cells.
 
 - ``release13.rst``: the release 1.3 runs of ``make signoff``, its own
   checks, its targets and the cells of the top by class before and after.
