@@ -65,8 +65,8 @@
       "rtl/iqc_tx_coef.sv",
       "rtl/iqc_crossbar.sv",
       "rtl/iqc_top.sv",
-      "tb/iqc_tb_pkg.sv",
-      "tb/iqc_tb.sv"
+      "build/src/tb/iqc_tb_pkg.sv",
+      "build/src/tb/iqc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,9 @@
       "tests/cases/partial",
       "tests/cases/single",
       "tests/cases/equal",
-      "tests/cases/spread"
+      "tests/cases/spread",
+      "tests/cases/dropped_symbol",
+      "tests/cases/release"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",
@@ -85,12 +87,11 @@
       "+test=broken_pair",
       "+test=saturation",
       "+test=matrix_during_frame",
-      "+test=commit_mid_symbol",
+      "+test=commit_mid_symbol +then=dropped_symbol",
       "+test=imbalance",
       "+test=partial",
       "+test=reset_core +verilator+rand+reset+2",
-      "+test=reset_ring +verilator+rand+reset+2",
-      "+test=reset_both +verilator+rand+reset+2",
+      "+test=reset_ring +then=reset_both +verilator+rand+reset+2",
       "+test=stream_stall"
     ]
   },

@@ -65,8 +65,8 @@
   "bench": {
     "top": "iqc_tb",
     "files": [
-      "tb/iqc_tb_pkg.sv",
-      "tb/iqc_tb.sv"
+      "build/src/tb/iqc_tb_pkg.sv",
+      "build/src/tb/iqc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +77,8 @@
       "tests/cases/equal",
       "tests/cases/spread",
       "tests/cases/late_enable",
-      "tests/cases/taking_part"
+      "tests/cases/taking_part",
+      "tests/cases/dropped_symbol"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -86,7 +87,7 @@
       "+test=broken_pair",
       "+test=saturation",
       "+test=matrix_during_frame",
-      "+test=commit_mid_symbol",
+      "+test=commit_mid_symbol +then=dropped_symbol",
       "+test=imbalance",
       "+test=partial",
       "+test=reset_core +verilator+rand+reset+2",

@@ -38,8 +38,8 @@ ASSERTIONS_BAD := $(CHECKS)/assertions_bad
 
 assertions-bad: $(addprefix assertions-bad-,$(ASSERTION_CASES))
 
-$(addprefix assertions-bad-,$(ASSERTION_CASES)): assertions-bad-%:
-	@$(CHECK_ENV) scripts/assertion_case.sh $(ASSERTIONS_BAD)/$* tests/cases/assertions/$*.patch
+$(addprefix assertions-bad-,$(ASSERTION_CASES)): assertions-bad-%: $(TESTBENCH)
+	@$(CHECK_ENV) TB_DIR=$(TB_SRC)/tb scripts/assertion_case.sh $(ASSERTIONS_BAD)/$* tests/cases/assertions/$*.patch
 
 # scan shift through every chain of the placed netlists
 scan-shift: scan-shift-group scan-shift-top

@@ -8,26 +8,13 @@ ci:
 model-test:
 	python3 model/test_model.py
 
-function-group:
+function-group: $(TESTBENCH)
 	signoff run signoff/iqc_group.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_group
 
-function-top:
+function-top: $(TESTBENCH)
 	signoff run signoff/iqc_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_top
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-
-# A late change runs both of its configurations on the patched copy, which make eco-sources
-# writes once before the lanes start.
-.PHONY: function-group-eco function-top-eco
-CI_ECO_FUNCTION ?= lock,design,bench,mutants
-
-function-group-eco:
-	$(call eco_inputs,$(ECO_SRC)/patched)
-	signoff run signoff/iqc_group_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_OUT)/function_group_eco
-
-function-top-eco:
-	$(call eco_inputs,$(ECO_SRC)/patched)
-	signoff run signoff/iqc_top_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_OUT)/function_top_eco
 
 # the last netlist of the CI flow against the RTL
 $(GROUP)/placed.v: $(GROUP)/5_place.odb

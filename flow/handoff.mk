@@ -3,8 +3,7 @@
 # empty folder and the views at a scratch one:
 #   mkdir -p build/handoff/empty
 #   make handoff HANDOFF_FLOW=build/handoff/empty HANDOFF=build/handoff/bad
-# which stops at the first view with "handoff: no view build/handoff/empty/iqc_group/final.gds"
-# (iqc_group_eco while eco/ holds a patch).
+# which stops at the first view with "handoff: no view build/handoff/empty/iqc_group/final.gds".
 HANDOFF ?= build/handoff
 HANDOFF_FLOW ?= build/flow
 HANDOFF_SIGNOFF ?= build/signoff
@@ -12,12 +11,6 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_GROUP := $(HANDOFF)/iqc_group
 HANDOFF_TOP := $(HANDOFF)/iqc_top
 
-# With a late change of the partition in eco/, the partition's views are the ECO's, and the
-# top, whose database stays as released, delivers its GDS merged with the changed partition.
-ifneq ($(wildcard eco/*.patch),)
-HANDOFF_PARTITION ?= iqc_group_eco
-HANDOFF_TOP_GDS ?= $(HANDOFF_FLOW)/iqc_top_eco/final.gds
-endif
 HANDOFF_PARTITION ?= iqc_group
 HANDOFF_TOP_GDS ?= $(HANDOFF_FLOW)/iqc_top/final.gds
 

@@ -85,11 +85,13 @@ set hold_margin 10
 # at the east edge, against 8 ps on register paths.
 set port_hold_margins {tone_in_* 20 ring_in_* 20 scan_in* 20 coef_* 6 corr_* 6 tone_out_ready 6}
 
-# The hold repair aims at one margin, so the minimum input delay of each matching port
-# is moved by the difference for the repair that follows. Reading the constraints again
-# restores it.
+# The hold repair aims at one margin, so the difference is added to the minimum input
+# delay of each matching port for the repair that follows. Reading the constraints again
+# restores it. The port's own minimum is read back as the slack that the port loses when
+# its minimum is set to zero.
 proc shift_port_hold {margins common} {
   foreach {pattern margin} $margins {
+    set owns {}
     foreach port [all_inputs -no_clocks] {
       if {![string match $pattern [get_name $port]]} {
         continue
@@ -99,8 +101,14 @@ proc shift_port_hold {margins common} {
         continue
       }
       set clock [get_name [get_property $path startpoint_clock]]
-      set_input_delay {*}[at_mean_arrival $clock] -min [expr {$common - $margin}] $port
+      set edge [at_mean_arrival $clock]
+      set slack [get_property $path slack]
+      set_input_delay {*}$edge -min 0 $port
+      set own [expr {$slack - [get_property [find_timing_paths -from $port -path_delay min] slack]}]
+      set_input_delay {*}$edge -min [expr {$own + $common - $margin}] $port
+      lappend owns [format %.1f $own]
     }
+    puts "port hold: $pattern margin $margin, [llength $owns] ports, own minimum [lsort -unique -real $owns]"
   }
 }
 

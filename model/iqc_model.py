@@ -325,6 +325,14 @@ class Partition:
         return word
 
     def corr_release(self):
+        # A release ends every pilot symbol under way: its open sums are dropped unwritten and the
+        # rest of it is ignored. A symbol of an enabled antenna ended so counts as skipped, once.
+        ended = [antenna for antenna, state in enumerate(self.antennas) if state.accumulating]
+        if any((self.enable >> antenna) & 1 for antenna in ended):
+            self.skipped_symbols = min(self.skipped_symbols + 1, 0xFFFF)
+        for antenna in ended:
+            self.antennas[antenna].accumulating = False
+        self.open_sums = [None, None]
         self.held = False
         self.complete = 0
         self.first_touch = [False] * 256
@@ -487,10 +495,15 @@ class Top:
         # the partitions that took part, and every partition with no enabled antenna
         return [took_part or not partition.corr_enabled for partition, took_part in zip(self.partitions, self.taking_part)]
 
-    def end_frame(self):
+    def end_frame(self, before_release=None):
+        # The crossbar judges the enables two cycles before the frame end, and the release takes
+        # effect two cycles after it. before_release runs in between.
         if not self.frame_running:
             raise RuntimeError("frame end without a frame")
-        for partition, release in zip(self.partitions, self.releases()):
+        releases = self.releases()
+        if before_release is not None:
+            before_release()
+        for partition, release in zip(self.partitions, releases):
             if release:
                 partition.corr_release()
             partition.coef_commit()

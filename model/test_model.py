@@ -670,10 +670,13 @@ def symbol_across_frame_end_accumulated_whole():
     for split in (2, 60, 254):
         _, _, frame = case_words("late_enable", split=split)
         assert words_of(frame) == words_of(whole), f"words depend on where the frame end met the symbol ({split} tones)"
-    _, _, frame = case_words("late_enable", ReleaseEvery)
-    moved = sum(a != b for a, b in zip(frame.rx_words, whole.rx_words))
-    print(f"    release of every partition at the frame end: {moved} receive words differ")
-    assert moved > 0, "the case does not tell the release of every partition apart"
+    # a release of every partition ends the symbol across the frame end, so no second frame starts
+    try:
+        case_words("late_enable", ReleaseEvery)
+    except RuntimeError:
+        print("    release of every partition at the frame end: partition 3 is not held, no second frame")
+    else:
+        raise AssertionError("the case does not tell the release of every partition apart")
 
 
 @test
@@ -754,6 +757,158 @@ def core_reset_ends_frame_without_frame_end():
     assert not any(partition.pending[0] for partition in top.partitions), "a commit was sent"
 
 
+# a release ends the symbol under way
+
+class KeepSymbolPartition(Partition):
+    # release 1.3 cleared the memories and left the symbol under way running
+    def corr_release(self):
+        self.held = False
+        self.complete = 0
+        self.first_touch = [False] * 256
+        self._update_done()
+
+
+class KeepSymbolTop(Top):
+    def __init__(self, joint=True):
+        super().__init__(joint)
+        self.partitions = [KeepSymbolPartition(self.statistics) for _ in self.partitions]
+
+
+def all_words(partition):
+    return [partition.corr_read(address) for address in range(256)]
+
+
+def released_in_symbol(partition_class, enable, disable=None):
+    symbols = gen_cases.RELEASE_SYMBOLS
+    partition = partition_class()
+    partition.set_enable(enable)
+    partition.push(symbols["step"])
+    partition.push(symbols["other_step"])
+    partition.push(symbols["first"][:gen_cases.OPEN_SUMS_SPLIT])
+    if disable is not None:
+        partition.set_enable(disable)
+    partition.corr_release()
+    partition.push(symbols["first"][gen_cases.OPEN_SUMS_SPLIT:])
+    return partition
+
+
+@test
+def release_ends_symbol_under_way():
+    one = 1 << gen_cases.RELEASE_ANTENNA
+    partition = released_in_symbol(Partition, one, disable=0)
+    assert partition.complete == 0, f"the rest of the dropped symbol set complete {partition.complete:02x}"
+    partition.set_enable(one)
+    assert not partition.corr_done, "held at once when the antenna was enabled again"
+    partition.push(gen_cases.RELEASE_SYMBOLS["next"])
+    assert partition.corr_done, "not held after a whole later symbol"
+    expected = gen_cases.release_sequences()["next"]
+    assert all_words(partition) == all_words(expected), "words other than the later symbol's alone"
+    assert partition.skipped_symbols == 0, "a symbol of a disabled antenna was counted"
+
+
+@test
+def release_drops_open_sums():
+    symbols = gen_cases.RELEASE_SYMBOLS
+    both = 1 << gen_cases.RELEASE_ANTENNA | 1 << gen_cases.OTHER_ANTENNA
+    partition = released_in_symbol(Partition, both)
+    assert partition.open_sums == [None, None], "open sums kept across the release"
+    partition.push(symbols["other"])
+    partition.push(symbols["next"])
+    expected = gen_cases.release_partition(both)
+    expected.push(symbols["other"])
+    expected.push(symbols["next"])
+    assert partition.corr_done and expected.corr_done
+    assert all_words(partition) == all_words(expected), "a dropped sum reached the memories"
+    assert all_words(partition) == all_words(gen_cases.release_sequences()["restart"])
+
+
+@test
+def release_counts_symbol_of_enabled_antenna():
+    one = 1 << gen_cases.RELEASE_ANTENNA
+    counts = {
+        "enabled": released_in_symbol(Partition, one).skipped_symbols,
+        "disabled": released_in_symbol(Partition, one, disable=0).skipped_symbols,
+    }
+    idle = gen_cases.release_partition(one)
+    idle.corr_release()
+    counts["none under way"] = idle.skipped_symbols
+    whole = gen_cases.release_partition(one)
+    whole.push(gen_cases.RELEASE_SYMBOLS["first"])
+    whole.corr_release()
+    counts["after its last tone"] = whole.skipped_symbols
+    assert counts == {"enabled": 1, "disabled": 0, "none under way": 0, "after its last tone": 0}, f"counted {counts}"
+    twice = released_in_symbol(Partition, one)
+    twice.corr_release()
+    assert twice.skipped_symbols == 1, "a second release counted the same symbol again"
+
+
+def enabled_around_frame_end(before_decision, first_pair_before_release):
+    # partition 3 has no enabled antenna when the frame starts; antenna 0 is enabled before the
+    # crossbar judges the enables or after, and its first pilot pair comes before the release or after
+    channel = Channel(131, rx_imbalance=0.1, tx_imbalance=0.05)
+    top = collect(channel, enable=(0xFF, 0xFF, 0xFF, 0x00))
+    late = top.partitions[3]
+    symbol = gen_cases.antenna_tones(link_tones(channel.samples(pilot_symbol()), 3, CASE_ORDER, True), 0)
+    top.start_frame()
+
+    def enable():
+        late.set_enable(0x01)
+        if first_pair_before_release:
+            late.push(symbol[:2])
+
+    if before_decision:
+        enable()
+        top.end_frame()
+    else:
+        top.end_frame(before_release=enable)
+    late.push(symbol[0 if not first_pair_before_release else 2:])
+    return late, symbol
+
+
+@test
+def enable_around_frame_end_drops_and_counts():
+    outcomes = {}
+    for before_decision in (True, False):
+        for first_pair_before_release in (True, False):
+            late, symbol = enabled_around_frame_end(before_decision, first_pair_before_release)
+            outcomes[(before_decision, first_pair_before_release)] = (late.skipped_symbols, late.complete, late.corr_done)
+    whole = (0, 0x01, True)
+    assert outcomes[(True, True)] == whole, f"enabled before the decision: {outcomes[(True, True)]}"
+    assert outcomes[(True, False)] == whole, f"enabled before the decision: {outcomes[(True, False)]}"
+    assert outcomes[(False, False)] == whole, f"first pair after the release: {outcomes[(False, False)]}"
+    assert outcomes[(False, True)] == (1, 0, False), f"first pair before the release: {outcomes[(False, True)]}"
+
+    # the antenna's next symbol is accumulated whole
+    late, symbol = enabled_around_frame_end(False, True)
+    late.push(symbol)
+    fresh = collect(Channel(131, rx_imbalance=0.1, tx_imbalance=0.05), enable=(0xFF, 0xFF, 0xFF, 0x01)).partitions[3]
+    assert late.corr_done and all_words(late) == all_words(fresh), "the next symbol was not accumulated whole"
+
+
+@test
+def dropped_symbol_case_reads_later_symbol():
+    result = gen_cases.run_case("dropped_symbol")
+    first, second = result["earlier_frames"][0], result["frame"]
+    top = result["top"]
+    assert top.taking_part == [True, True, True, False], f"second frame latched {top.taking_part}"
+    assert top.partitions[2].skipped_symbols == 0, "the symbol of the disabled antenna was counted"
+
+    channel = gen_cases.CASES["dropped_symbol"]["channel"]
+    orders = gen_cases.CASES["dropped_symbol"]["orders"]
+    alone = collect_orders(channel(), orders, (0xFF, 0xFF, 0x00, 0x00)).try_frame()
+    assert words_of(first) == words_of(alone), "the first frame did not read partitions 0 and 1 alone"
+    whole = collect_orders(channel(), orders, (0xFF, 0xFF, 0x01, 0x00)).try_frame()
+    assert words_of(second) == words_of(whole), "the second frame did not read a whole symbol of partition 2"
+    for disable, split in ((2, 4), (16, 200), (200, 254)):
+        _, _, frame = case_words("dropped_symbol", disable=disable, split=split)
+        assert words_of(frame) == words_of(whole), f"words depend on where the release met the symbol ({split} tones)"
+
+    _, _, kept = case_words("dropped_symbol", KeepSymbolTop)
+    moved = sum(a != b for a, b in zip(words_of(kept), words_of(whole)))
+    print(f"    release 1.3's release: {moved} receive and transmit words differ")
+    assert moved > 0, "the case does not tell release 1.3's release apart"
+
+
 # generated cases
 
 @test
@@ -768,8 +923,9 @@ def saturation_case_saturates():
 @test
 def committed_cases_are_current():
     committed = pathlib.Path(gen_cases.ROOT) / "tests" / "cases"
-    for name in gen_cases.CASES:
-        files = gen_cases.case_files(name, gen_cases.run_case(name))
+    generated = {name: gen_cases.case_files(name, gen_cases.run_case(name)) for name in gen_cases.CASES}
+    generated.update({name: files() for name, files in gen_cases.PARTITION_CASES.items()})
+    for name, files in generated.items():
         for file, text in files.items():
             path = committed / name / file
             assert path.exists(), f"{path} missing"
@@ -778,7 +934,8 @@ def committed_cases_are_current():
 
 def main():
     passed = failed = 0
-    for function in TESTS:
+    chosen = [function for function in TESTS if not sys.argv[1:] or function.__name__ in sys.argv[1:]]
+    for function in chosen:
         try:
             function()
         except Exception as error:

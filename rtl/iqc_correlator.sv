@@ -56,6 +56,7 @@ module iqc_correlator (
   logic       ts_accumulate;
   logic       ends_symbol;
   logic       skipped;
+  logic       symbol_dropped;
 
   assign ts_address = {ts_antenna, ts_tone[11:7]};
   assign ts_position = ~ts_first;
@@ -64,12 +65,15 @@ module iqc_correlator (
   assign ends_symbol = in_symbol & ~ts_first & ts_last;
   assign skipped = ts_valid & ts_symbol_start & ts_pilot & antenna_enable[ts_antenna] & (corr_done | complete[ts_antenna]);
 
+  // a release ends the symbol under way, and one of an enabled antenna counts as skipped
+  assign symbol_dropped = release_pin & ((|(collecting & antenna_enable)) | (ts_valid & ts_symbol_start & start_accepted));
+
   // the second tone of (0, 0) or (-2048, -2048) repeats the first
   assign self_pair = ~ts_first & (ts_tone[10:0] == 11'd0);
   assign ts_accumulate = in_symbol & ~self_pair;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_pin) begin
       collecting <= '0;
     end else if (ts_valid & ts_symbol_start & start_accepted) begin
       collecting[ts_antenna] <= 1'b1;
@@ -90,7 +94,7 @@ module iqc_correlator (
     if (!rst_n) begin
       symbol_skipped <= 1'b0;
     end else begin
-      symbol_skipped <= skipped;
+      symbol_skipped <= skipped | symbol_dropped;
     end
   end
 
@@ -106,7 +110,7 @@ module iqc_correlator (
   assign ts_close = ts_accumulate & track_valid[ts_position] & ~ts_same;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_pin) begin
       track_valid <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -148,7 +152,7 @@ module iqc_correlator (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_pin) begin
       front_accumulate <= 1'b0;
     end else begin
       front_accumulate <= ts_accumulate;
@@ -208,7 +212,7 @@ module iqc_correlator (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_pin) begin
       sum_valid <= '0;
     end else begin
       sum_valid <= (sum_valid | sum_enable) & ~flush;
@@ -232,7 +236,7 @@ module iqc_correlator (
   assign flush_decide[1] = flush_room & ~flush_decide[0] & sum_valid[1] & ~collecting[sum_address[1][7:5]];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_pin) begin
       flush <= '0;
     end else begin
       flush <= flush_decide;
@@ -293,5 +297,20 @@ module iqc_correlator (
       corr_enabled <= any_enabled;
     end
   end
+
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only the assertion reads it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    push |-> sum_valid[push_position])
+    else $error("pushed sum is not open");
 
 endmodule

@@ -65,8 +65,9 @@ module iqc_correlator_writeback #(
   assign unissued = write_pointer != issue_pointer;
   assign issue = (unissued | push) & ~read_request & ~add_stage;
 
+  // a release drops every queued and in-flight write
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || release_memories) begin
       write_pointer <= '0;
       issue_pointer <= '0;
       retire_pointer <= '0;
@@ -128,7 +129,7 @@ module iqc_correlator_writeback #(
       sram_we <= 1'b0;
     end else begin
       sram_ce <= issue | add_stage | (read_pin & held);
-      sram_we <= add_stage;
+      sram_we <= add_stage & ~release_memories;
     end
   end
 
@@ -270,5 +271,20 @@ module iqc_correlator_writeback #(
       corr_data <= '0;
     end
   end
+
+  // assertions
+  // The flag is low from power-up and set at the first edge in reset, so that a random
+  // start state is never judged. Only the assertion reads it, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    release_memories |=> !sram_we)
+    else $error("correlation memory written after a release");
 
 endmodule

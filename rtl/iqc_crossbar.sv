@@ -33,9 +33,8 @@ module iqc_crossbar (
   localparam int CAPTURE_DELAY = 5;
 
   // A frame end commits new words to every antenna, which switches bank at its next
-  // symbol start. Within one symbol after a frame end, the partitions are shown as held
-  // only once one released there is held again, so that the next frame's writes never
-  // meet a pending switch.
+  // symbol start, up to a symbol later. No partition is shown as held within one symbol
+  // after a frame end, so that the next frame's writes never meet a pending switch.
   localparam int SYMBOL_CYCLES = 43868;
 
   logic [3:0]                   read_selected;
@@ -45,7 +44,6 @@ module iqc_crossbar (
   logic [3:0][255:0]            corr_word;
   logic [3:0]                   frame_member;
   logic [3:0]                   done_before;
-  logic [3:0]                   partition_released;
   logic [15:0]                  symbol_wait;
   logic                         symbol_waiting;
   logic                         done_hidden;
@@ -104,7 +102,7 @@ module iqc_crossbar (
   end
 
   // taking part in a frame
-  assign done_hidden = symbol_waiting && ((corr_done & partition_released) == '0);
+  assign done_hidden = symbol_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,7 +111,6 @@ module iqc_crossbar (
       partition_enabled  <= '0;
       frame_member       <= '0;
       done_before        <= '0;
-      partition_released <= '0;
       symbol_wait        <= '0;
       symbol_waiting     <= 1'b0;
     end else begin
@@ -127,7 +124,6 @@ module iqc_crossbar (
       end
       // the flag falls with the count's last step, so the compare stays off the done path
       if (frame_end) begin
-        partition_released <= frame_member | ~partition_enabled;
         symbol_wait        <= 16'(SYMBOL_CYCLES - 1);
         symbol_waiting     <= 1'b1;
       end else if (symbol_waiting) begin
@@ -186,31 +182,24 @@ module iqc_crossbar (
     (read_valid && ((read_returned & frame_member) == '0)) |-> (read_data == '0))
     else $error("word of a partition outside the frame");
 
-  // within a symbol of a frame end, a start needs a partition released there and held again
+  // no frame starts within a symbol of a frame end
   logic        frame_ended;
   logic [15:0] since_end;
-  logic [3:0]  release_seen;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      frame_ended  <= 1'b0;
-      since_end    <= '0;
-      release_seen <= '0;
+      frame_ended <= 1'b0;
+      since_end   <= '0;
     end else if (frame_end) begin
-      frame_ended  <= 1'b1;
-      since_end    <= 16'd1;
-      release_seen <= '0;
-    end else begin
-      release_seen <= release_seen | corr_release;
-      if (since_end != '1) begin
-        since_end <= since_end + 16'd1;
-      end
+      frame_ended <= 1'b1;
+      since_end   <= 16'd1;
+    end else if (since_end != '1) begin
+      since_end <= since_end + 16'd1;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(frame_start && frame_ended && (since_end <= 16'(SYMBOL_CYCLES))
-      && ((done_before & release_seen) == '0)))
-    else $error("frame started within a symbol of a frame end with no partition collected again");
+    !(frame_start && frame_ended && (since_end <= 16'(SYMBOL_CYCLES))))
+    else $error("frame started within a symbol of a frame end");
 
 endmodule

@@ -155,13 +155,21 @@ module iqc_ingest (
   assign fifo_room = committed <= 5'(FIFO_TONES - 2);
 
   // link ready
-  // The tone at the pins may start a pair unless the link register holds a first tone,
-  // so ready can only be lowered in the cycle that carries a pair's second tone.
+  // Ready is lowered only under a pair's second tone, so the tone at the pins is compared
+  // with the first tone in the link register. A tone that breaks the pair starts a new one
+  // and keeps ready high. The mirror compare is x + y == 0 (mod 4096), written without a
+  // carry chain to keep the pin path short.
+  logic pin_mirror;
+  logic pin_second;
+
+  assign pin_mirror = (tone_in_tone ^ link_tone) == 12'((tone_in_tone | link_tone) << 1);
+  assign pin_second = tone_in_valid & link_first & (tone_in_antenna == link_antenna) & (tone_in_pilot == link_pilot) & pin_mirror;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tone_in_ready <= 1'b0;
     end else begin
-      tone_in_ready <= (tone_in_ready & ~link_first) | (fifo_room & corr_room);
+      tone_in_ready <= (tone_in_ready & ~pin_second) | (fifo_room & corr_room);
     end
   end
 

@@ -19,25 +19,8 @@ step() {
     fi
 }
 
-# A late change in eco/ adds a lane for each of its two configurations, on the patched copy
-# that is written here once, before any lane starts.
-eco_names=""
-if ls eco/*.patch > /dev/null 2>&1; then
-    step eco_sources make eco-sources
-    eco_names="eco_sources function_group_eco eco_checks function_top_eco"
-fi
-
 # The lanes run side by side, and the steps of one lane share no build folder with
 # another lane's. The flow lane keeps its order, since each step reads the one before.
-if [ -n "$eco_names" ]; then
-    {
-        step function_group_eco make function-group-eco
-        step eco_checks make eco-model-test eco-model-bad eco-release-bad eco-g1-release13
-    } &
-    {
-        step function_top_eco make function-top-eco
-    } &
-fi
 {
     step function_top make function-top
 } &
@@ -62,7 +45,7 @@ passed=0
 failed=0
 failures=""
 for name in model function_group function_top flow equivalence early floorplan_top \
-    reset_xcheck reset_xcheck_bad assertions_bad $eco_names; do
+    reset_xcheck reset_xcheck_bad assertions_bad; do
     result=build/ci/results/$name
     if [ ! -s $result ]; then
         echo "FAIL $name (no result)"

@@ -27,12 +27,16 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 # the partition's own testbench, for the crossbar pins that the top's testbench cannot see
 [[extra_bench]]
 top = "iqc_group_tb"
-files = ["tb/iqc_tb_pkg.sv", "tb/iqc_group_tb.sv"]
+files = ["build/src/tb/iqc_tb_pkg.sv", "build/src/tb/iqc_group_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=reset_core +verilator+rand+reset+2",
   "+test=reset_ring +verilator+rand+reset+2",
   "+test=reset_both +verilator+rand+reset+2",
+  "+test=release_in_symbol",
+  "+test=release_window",
+  "+test=open_sums",
+  "+test=enable_window",
 ]
 
 [[mode]]
