@@ -492,17 +492,19 @@ written.
      - every run with more than one frame
    * - G4
      - medium
-     - A partition not released at a frame end can let the next frame start
-       at once, whose writes then meet the bank switches that the last commit
-       left pending, so an active bank holds the words of two frames.
-     - Within one symbol (43,868 cycles) after a frame end, the crossbar shows
-       no partition as held until one released there is held again.
-     - assertion "frame started within a symbol of a frame end with no
-       partition collected again" in every run, seen to fire in ``make
-       assertions-bad``; mutant 105 (the wait's last-step compare inverted)
-       survived the release 1.2 run, and test=taking_part then gained a
-       frame end that leaves one held partition unreleased, which fails on
-       that mutant
+     - A partition not released at a frame end, or one released there whose
+       enabled antennas send a pilot symbol at once, can let the next frame
+       start within a symbol, whose writes then meet the bank switches that
+       the last commit left pending, so an active bank holds the words of two
+       frames.
+     - For one symbol (43,868 cycles) after every frame end, the crossbar
+       shows no partition as held, so no frame starts within that symbol.
+     - assertion "frame started within a symbol of a frame end" in every
+       run; test=symbol_wait (a partition released and held again a few
+       hundred cycles after the frame end, and an antenna that switches
+       bank 20,000 cycles after it), which fails on the rule of release 1.4
+       and earlier in ``make faults-before``; test=taking_part (a frame end
+       that leaves one held partition unreleased)
    * - G5
      - low
      - Table rows did not fit the two-cycle delay of the crossbar's copy of

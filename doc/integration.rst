@@ -181,11 +181,17 @@ returns twice on the egress. The index -2048 is sent the same way, as the
 pair (-2048, -2048).
 
 ``tone_inN_ready`` changes only between pairs, so when it is high at a pair's
-first tone, it is high in the next cycle too. The FFT may lower ``valid`` only
+first tone, it is high in the next cycle too, also after a tone that broke a
+pair. The FFT may lower ``valid`` only
 between pairs. A pair that breaks this rule loses its first tone, which is
 neither compensated nor correlated, and ``PAIR_ERRORS`` counts it. The tone
 that broke the pair starts a new pair. Tones in the FFT's natural order keep
 ``ready`` high at one tone per clock.
+
+The FFT starts a symbol of every antenna at least once every 43,868 cycles.
+The solver's wait of one symbol after a frame end relies on it: an antenna
+that stays silent longer switches bank after the next frame's writes have
+begun, and can make active a bank with the words of two frames.
 
 On the egress the detector may lower ``tone_outN_ready`` in any cycle, also
 inside a pair. Tones leave in the order they arrived, none lost or repeated.
@@ -395,8 +401,9 @@ asserted at power-up, since the state of each domain is unknown until it has
 been reset. Either may also be asserted alone.
 
 While the core domain is in reset, ``tone_in*_ready``, ``tone_out*_valid``
-and ``tx_coef_valid`` are low, and ring requests to a node's registers are
-answered with status 1. After ``rst_n`` rises, ``tone_in*_ready`` rises after
+and ``tx_coef_valid`` are low, and a node answers a ring request to any
+address but ``NODE_ID`` and ``RING_DROPPED`` with status 1, a read returning 0.
+After ``rst_n`` rises, ``tone_in*_ready`` rises after
 the fourth ``clk`` edge, and the first tone can transfer at the fifth. After
 ``ring_rst_n`` rises, the ring takes a packet from the fourth ``ring_clk``
 edge. Packets on the ring during a ring reset are lost.

@@ -171,8 +171,12 @@ on), and these ports towards the top's crossbar and solver:
      - one-cycle pulse: switch banks at each antenna's next symbol start
 
 Every partition input is registered at the pin, and every output comes from a
-register, with one exception: ``tone_out_ready`` drives the output FIFO's pop
-directly, because a registered ready would lose or repeat a tone.
+register, with two exceptions. ``tone_out_ready`` drives the output FIFO's pop
+directly, because a registered ready would lose or repeat a tone. The tone at
+the ingress pins (``tone_in_valid``, ``tone_in_antenna``, ``tone_in_tone`` and
+``tone_in_pilot``) also enters the next value of ``tone_in_ready``, which is
+compared with the first tone before it, so that a tone that breaks a pair
+keeps ready high for its own partner.
 
 Tone links
 ----------
@@ -180,7 +184,8 @@ Tone links
 A tone transfers when ``valid`` and ``ready`` are both high at a rising edge.
 Tones come in mirror pairs on consecutive cycles, as the specification states.
 ``tone_in_ready`` changes only between pairs: when it is high at a pair's first
-tone, it is high in the next cycle too. The link gives one tone per clock
+tone, it is high in the next cycle too. This holds for a tone that breaks a
+pair, since it is the first tone of a new pair. The link gives one tone per clock
 while the egress is ready and the correlator's write-back keeps up.
 
 The egress side follows the same handshake, with ``tone_out_valid`` from the
@@ -246,8 +251,11 @@ the first byte and ``valid`` on all seven.
      - write data, least significant byte first; 0 for a read
      - read data, or the write data
 
-Each node passes a response on unchanged, and passes a request with a hop
-count above zero on with the count less one, one ring cycle later. A request
+A node passes a request with a hop count above zero on one ring cycle later,
+with the count less one, and a response on unchanged two ring cycles later,
+since it holds a packet with a hop count of zero for one cycle until the
+second byte tells a response from a request for the node. A request that
+arrives while a response passes through the node follows it. A request
 with a hop count of zero is for the node itself: the node takes it off the
 ring, performs the access and then sends the response. A request that passes
 every node leaves ``ring_out`` as a request.
@@ -273,8 +281,9 @@ when a packet arrives.
 Register access crosses to ``clk`` by a four-phase handshake with two-flop
 synchronizers on the request and acknowledge. The core end accepts a request
 only after it has seen the request low since its own reset ended, so a
-request raised before or during a core reset is never performed. A node whose
-core domain is in reset answers with status 1.
+request raised before or during a core reset is never performed. While its
+core domain is in reset, a node answers a request to any address but
+``NODE_ID`` and ``RING_DROPPED`` with status 1, and such a read returns 0.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -293,7 +302,8 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
      - ``NODE_ID``
      - R
      - 0x49514301
-     - fixed identifier of a partition node
+     - fixed identifier of a partition node; answered by the ring node, so it
+       answers during a core reset
    * - 0x04
      - ``ANTENNA_ENABLE``
      - RW
@@ -302,7 +312,7 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
    * - 0x08
      - ``STATUS``
      - R
-     - 
+     - 0x0000FF00
      - [0] ``corr_done``, [1] ``corr_enabled``, [15:8] pass-through bits,
        [23:16] active bank bits, [31:24] complete bits
    * - 0x0C
@@ -359,7 +369,8 @@ Top registers
      - ``NODE_ID``
      - R
      - 0x49514302
-     - fixed identifier of the top node
+     - fixed identifier of the top node; answered by the ring node, so it
+       answers during a core reset
    * - 0x04
      - ``SOLVER_CONTROL``
      - RW
@@ -386,6 +397,10 @@ Top registers
      - R, W clears
      - 0
      - as in the partition
+
+A write to a read-only register (``NODE_ID``, ``STATUS``, ``SOLVER_STATUS``)
+is answered with status 0 and changes nothing, and a read of the write-only
+``COEF_COMMIT`` returns 0.
 
 Requests that meet
 ------------------
@@ -449,8 +464,8 @@ Resets
 ``rst_n`` alone resets every ``clk`` register of the level: the pipelines,
 FIFOs, correlator state, bank and pass-through bits, solver and registers.
 Memory contents are kept, but the first-touch bits clear, so no word from
-before the reset is used. While the core domain is in reset, every ring
-request to a register of the node is answered with status 1.
+before the reset is used. While the core domain is in reset, a node answers
+ring requests as stated under Ring packets.
 
 ``ring_rst_n`` alone resets the ring nodes' ``ring_clk`` registers. Packets on
 the ring are lost. The core end of each node sees the ring reset through two

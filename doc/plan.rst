@@ -104,8 +104,8 @@ The pair rule is checked at ingest. The second tone must transfer in the
 cycle right after the first, with the same antenna and pilot flag and the
 index -k (12-bit negation). Otherwise the first tone is dropped: it is neither
 output nor correlated, the ``PAIR_ERRORS`` counter increments, and a tone that
-broke the pair starts a new pair. The ``last`` flag of a pair is the second
-tone's.
+broke the pair starts a new pair. A dropped tone starts no symbol. The
+``last`` flag of a pair is the second tone's.
 
 An antenna is in step once one ``last`` tone of it has passed since reset. A
 symbol starts with the first tone of an in-step antenna after its previous
@@ -205,7 +205,8 @@ one:
    dI = pI xI + pQ xQ          mI = pI mxI - pQ mxQ
    dQ = pI xQ - pQ xI          mQ = -pI mxQ - pQ mxI
 
-where x = x(t) and mx = x(-t). Each value lies within 17 bits. In the pairs
+where x = x(t) and mx = x(-t). Each value lies within 17 bits. A tone index
+may repeat within a symbol, and every tone is accumulated. In the pairs
 (0, 0) and (-2048, -2048) only the first tone is correlated, and the second
 neither opens nor closes a sum.
 
@@ -224,7 +225,8 @@ saturating accumulators (four streams, direct and mirror, I and Q). When a
 tone's address differs from its open sum's address, the open sum is closed and
 a new one is opened with that tone. A closed sum is scaled to
 ``sat16((acc + 64) >>> 7)`` for every field and queued for write-back. Both open
-sums are closed at the ``last`` tone of a pilot symbol.
+sums are closed at the ``last`` tone of a pilot symbol, and the first-tone sum
+is written back first.
 
 Write-back reads both correlation SRAMs at the address, adds the queued words
 field by field with ``sat16``, and writes both back. A word whose first-touch
@@ -354,6 +356,7 @@ to every tone, with the coefficient word of the tone's own antenna and group:
    yI = sat16((aI xI - aQ xQ + bI mxI + bQ mxQ + 8192) >>> 14)
    yQ = sat16((aI xQ + aQ xI + bQ mxI - bI mxQ + 8192) >>> 14)
 
+In the pairs (0, 0) and (-2048, -2048), x(-t) is the other tone of the pair.
 An antenna in pass-through uses a = 16384 and b = 0, so y = x exactly. Each
 antenna's pass-through bit is set by reset and cleared when that antenna first
 switches bank. The tone's antenna, index and flags are passed through
@@ -385,13 +388,15 @@ commit.
 
 The wait of one symbol keeps the bank switches apart from the next frame's
 writes. A frame end commits new words to every antenna, and each antenna
-switches bank at its next symbol start, so within one symbol every antenna has
-switched. A partition that collected during a frame and is not released at
-its end can let the next frame start at once, and without the wait that
-frame's writes would meet the pending switches, leaving an active bank with
-the words of two frames. Partitions that are released must collect a new pilot
-symbol first, so in ordinary operation the wait has passed before they are
-held.
+switches bank at its next symbol start, so within one symbol every antenna
+that starts a symbol in each symbol period has switched. Without the wait,
+the next frame's writes would meet the pending switches and leave an active
+bank with the words of two frames. A released partition can be held again a
+few hundred cycles after the frame end, once its enabled antennas have each
+sent a pilot symbol, while the other antennas switch only at their own next
+symbol start. The crossbar therefore shows no partition as held for one
+symbol after every frame end, whether or not the partition was released
+there.
 
 Taking part in a frame
 ~~~~~~~~~~~~~~~~~~~~~~
