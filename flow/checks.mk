@@ -143,3 +143,12 @@ partition-digests-bad:
 	  echo "$@: the check passed a bad input, see $(DIGESTS_BAD)/check.log"; exit 1; fi
 	@grep -q "^FAIL digest final.v" $(DIGESTS_BAD)/check.log || { echo "$@: final.v was not flagged, see $(DIGESTS_BAD)/check.log"; exit 1; }
 	@echo "$@: failed as expected: $$(grep -m1 "^FAIL digest final.v" $(DIGESTS_BAD)/check.log)"
+
+# hold buffers behind each class of the partition's input ports, for the run records
+.PHONY: port-hold-buffers
+PORT_HOLD_DB ?= $(GROUP)/final.odb
+
+port-hold-buffers:
+	@PORT_HOLD_DB=$(PORT_HOLD_DB) $(PNR_RUN) scripts/port_hold_buffers.tcl > $(CHECKS)/port_hold_buffers.log 2>&1 \
+	  || { tail -5 $(CHECKS)/port_hold_buffers.log; exit 1; }
+	@grep "^port hold buffers" $(CHECKS)/port_hold_buffers.log
