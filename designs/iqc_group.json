@@ -84,7 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=broken_pair",
+      "+test=broken_pair +then=broken_pair_credit",
       "+test=saturation",
       "+test=matrix_during_frame",
       "+test=commit_mid_symbol +then=dropped_symbol",

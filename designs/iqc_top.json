@@ -78,14 +78,15 @@
       "tests/cases/spread",
       "tests/cases/late_enable",
       "tests/cases/taking_part",
-      "tests/cases/dropped_symbol"
+      "tests/cases/dropped_symbol",
+      "tests/cases/symbol_wait"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=broken_pair",
-      "+test=saturation",
+      "+test=broken_pair +then=broken_pair_credit",
+      "+test=saturation +then=symbol_wait",
       "+test=matrix_during_frame",
       "+test=commit_mid_symbol +then=dropped_symbol",
       "+test=imbalance",

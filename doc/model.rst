@@ -308,6 +308,11 @@ copy of the model.
    * - ``transmit_stream_alternates_banks``
      - the stream is in index order from the newly written bank
      - transmit banks not swapped
+   * - ``symbol_wait_case_tells_the_frames_apart``
+     - in the ``symbol_wait`` case, antenna 1 gets corrected words at groups
+       0 and 31 from the first frame and a = 1, b = 0 from the second, and
+       the first frame's words change most of its data symbol
+     - antenna 1 kept enabled and collected again for the second frame
    * - ``saturation_case_saturates``
      - the saturation case reaches every saturation it is meant to
      - level 2000 in place of 20000

@@ -41,6 +41,19 @@ assertions-bad: $(addprefix assertions-bad-,$(ASSERTION_CASES))
 $(addprefix assertions-bad-,$(ASSERTION_CASES)): assertions-bad-%: $(TESTBENCH)
 	@$(CHECK_ENV) TB_DIR=$(TB_SRC)/tb scripts/assertion_case.sh $(ASSERTIONS_BAD)/$* tests/cases/assertions/$*.patch
 
+# Each case turns one mended RTL file back into the version before its mend, and the bench run
+# written for that fault must fail on it.
+FAULT_CASES := $(patsubst tests/cases/faults/%.patch,%,$(sort $(wildcard tests/cases/faults/*.patch)))
+FAULTS_BEFORE := $(CHECKS)/faults_before
+
+.PHONY: faults-before $(addprefix faults-before-,$(FAULT_CASES))
+
+faults-before: $(addprefix faults-before-,$(FAULT_CASES))
+	@test -n "$(FAULT_CASES)" || { echo "$@: no case in tests/cases/faults"; exit 1; }
+
+$(addprefix faults-before-,$(FAULT_CASES)): faults-before-%: $(TESTBENCH)
+	@$(CHECK_ENV) TB_DIR=$(TB_SRC)/tb scripts/assertion_case.sh $(FAULTS_BEFORE)/$* tests/cases/faults/$*.patch
+
 # scan shift through every chain of the placed netlists
 scan-shift: scan-shift-group scan-shift-top
 

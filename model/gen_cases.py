@@ -115,6 +115,14 @@ CASES = {
         sequence="dropped_symbol",
         header=True,
     ),
+    "symbol_wait": dict(
+        description="joint imbalance, antennas 0 and 1 of partition 0 alone enabled; after the data symbol, antenna 0 alone collects the second frame",
+        data_seed=1020,
+        channel=lambda: Channel(seed=20, rx_imbalance=0.2, tx_imbalance=0.1),
+        enable=[0x03, 0x00, 0x00, 0x00],
+        matrix="identity",
+        later="symbol_wait",
+    ),
     "partial": dict(
         description="joint imbalance, antennas 24 to 31 disabled, a matrix of its own for each stream",
         data_seed=1013,
@@ -262,8 +270,17 @@ def dropped_symbol_frames(top, pilot_tones, data_tones, disable=16, split=100):
     return [first, top.try_frame()]
 
 
+def symbol_wait_frames(top, pilot_tones, data_tones):
+    # Every antenna has switched to the first frame's words at its data symbol. Antenna 1 is then
+    # disabled, and the next pilot symbol of antenna 0 alone holds partition 0 for the second frame.
+    partition = top.partitions[0]
+    partition.set_enable(0x01)
+    partition.push(antenna_tones(pilot_tones[0], 0))
+    return [top.try_frame()]
+
+
 SEQUENCES = {"late_enable": late_enable_frames, "taking_part": taking_part_frames, "dropped_symbol": dropped_symbol_frames}
-LATER_SEQUENCES = {"held_wait": held_wait_frames}
+LATER_SEQUENCES = {"held_wait": held_wait_frames, "symbol_wait": symbol_wait_frames}
 ORDINALS = ("first", "second", "third", "fourth", "fifth", "sixth")
 
 

@@ -909,6 +909,23 @@ def dropped_symbol_case_reads_later_symbol():
     assert moved > 0, "the case does not tell release 1.3's release apart"
 
 
+@test
+def symbol_wait_case_tells_the_frames_apart():
+    # a switch that took the second frame's words would pass antenna 1's data through
+    result = gen_cases.run_case("symbol_wait")
+    first = result["frame"]
+    (second,) = result["later_frames"]
+    for group in (0, GROUPS - 1):
+        address = GROUPS + group
+        assert first.rx_words[address] != IDENTITY_WORD, f"the first frame gives antenna 1 no correction at group {group}"
+        assert second.rx_words[address] == IDENTITY_WORD, f"the second frame corrects disabled antenna 1 at group {group}"
+    data = gen_cases.antenna_tones(result["data_tones"][0], 1)
+    out = gen_cases.antenna_tones(result["data_out"][0], 1)
+    moved = sum(tone.data != sent.data for tone, sent in zip(out, data))
+    print(f"    {moved} of antenna 1's {len(data)} data tones are changed by the first frame's words")
+    assert moved > len(data) // 2, "the first frame's words leave antenna 1's data almost unchanged"
+
+
 # generated cases
 
 @test
