@@ -32,6 +32,7 @@ step() {
 } &
 {
     step assertions_bad make assertions-bad
+    step faults_before make faults-before
 } &
 {
     step flow make ci-flow
@@ -45,7 +46,7 @@ passed=0
 failed=0
 failures=""
 for name in model function_group function_top flow equivalence early floorplan_top \
-    reset_xcheck reset_xcheck_bad assertions_bad; do
+    reset_xcheck reset_xcheck_bad assertions_bad faults_before; do
     result=build/ci/results/$name
     if [ ! -s $result ]; then
         echo "FAIL $name (no result)"
