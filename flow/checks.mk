@@ -165,3 +165,8 @@ port-hold-buffers:
 	@PORT_HOLD_DB=$(PORT_HOLD_DB) $(PNR_RUN) scripts/port_hold_buffers.tcl > $(CHECKS)/port_hold_buffers.log 2>&1 \
 	  || { tail -5 $(CHECKS)/port_hold_buffers.log; exit 1; }
 	@grep "^port hold buffers" $(CHECKS)/port_hold_buffers.log
+
+# spans of the top's pin groups on its final layout, for the integration notes
+.PHONY: pin-spans
+pin-spans: $(TOP)/final.def
+	@python3 scripts/pin_spans.py $<
