@@ -57,8 +57,12 @@ carry power only.
 Pins
 ----
 
-Pin positions are read from the top's final DEF. The top's LEF, which
-``make handoff`` writes with the other hand-off views, holds the pin shapes.
+Pin positions are read from the top's final DEF (``make pin-spans`` prints
+the table's spans). The top's LEF, which ``make handoff`` writes with the
+other hand-off views, holds the pin shapes. Release 1.5 placed the pins anew
+from its changed netlist: every group keeps its edge and layers, and
+its ends moved by 3 um at most, except ``tx_coef_*``, which now spans
+y = 276.74 to 287.83 against 274.70 to 300.11 in release 1.4.
 The tone and coefficient pins alternate between M4 and M6 along the west and
 east edges, and the south pins use M5 and M7. Each tone link lies beside its
 own partition.
@@ -75,47 +79,47 @@ own partition.
      - 51
      - west
      - M4, M6
-     - y = 46.48 to 65.30
+     - y = 46.37 to 65.31
    * - ``tone_in1_*``
      - 51
      - west
      - M4, M6
-     - y = 177.42 to 196.24
+     - y = 177.31 to 196.25
    * - ``tone_in2_*``
      - 51
      - west
      - M4, M6
-     - y = 430.76 to 449.55
+     - y = 430.72 to 449.69
    * - ``tone_in3_*``
      - 51
      - west
      - M4, M6
-     - y = 561.68 to 580.43
+     - y = 561.66 to 580.54
    * - ``tone_out0_*``
      - 51
      - east
      - M4, M6
-     - y = 91.79 to 96.01
+     - y = 91.78 to 98.90
    * - ``tone_out1_*``
      - 51
      - east
      - M4, M6
-     - y = 222.73 to 226.86
+     - y = 222.72 to 229.79
    * - ``tx_coef_*``
      - 73
      - east
      - M4, M6
-     - y = 274.70 to 300.11
+     - y = 276.74 to 287.83
    * - ``tone_out2_*``
      - 51
      - east
      - M4, M6
-     - y = 400.04 to 404.27
+     - y = 397.15 to 404.26
    * - ``tone_out3_*``
      - 51
      - east
      - M4, M6
-     - y = 530.96 to 535.18
+     - y = 528.00 to 535.20
    * - ``clk``
      - 1
      - south
@@ -130,12 +134,12 @@ own partition.
      - 1
      - south
      - M5
-     - x = 6.05 to 6.07
+     - x = 6.72 to 6.74
    * - ``ring_rst_n``
      - 1
      - south
      - M7
-     - x = 6.14 to 6.18
+     - x = 6.78 to 6.82
    * - ``test_mode``
      - 1
      - south
@@ -150,7 +154,7 @@ own partition.
      - 1
      - south
      - M7
-     - x = 81.28 to 81.31
+     - x = 82.56 to 82.59
    * - ``VDD``
      - 7 straps
      - over the block

@@ -1,12 +1,16 @@
 CI_OUT := build/ci
 
-.PHONY: ci model-test function-group function-top equivalence-group early-ci
+.PHONY: ci model-test model-bad function-group function-top equivalence-group early-ci
 
 ci:
 	scripts/ci.sh
 
 model-test:
 	python3 model/test_model.py
+
+# broken copies of the model, each of which a named model test must fail
+model-bad:
+	tests/cases/model_bad/run.sh $(CHECKS)/model_bad
 
 function-group: $(TESTBENCH)
 	signoff run signoff/iqc_group.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_group

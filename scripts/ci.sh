@@ -26,7 +26,7 @@ step() {
 } &
 {
     step function_group make function-group
-    step model make model-test
+    step model make model-test model-bad
     step reset_xcheck make xcheck-rtl
     step reset_xcheck_bad make xcheck-bad
 } &
