@@ -419,12 +419,12 @@ at 100 MHz with eight chains on ``clk`` and one on ``ring_clk``
 Spare cells
 -----------
 
-The band holds 33 groups of spare cells for metal-only changes, placed and
+The band holds 44 groups of spare cells for metal-only changes, placed and
 fixed before the clock tree (Solleret-IQC specification, Spare cells). Each
 group holds two ``SDFHx1`` scan flip-flops, three ``INVx1``, ``BUFx2`` and
 ``AO32x1``, two ``AND2x2`` and ``OA21x2``, one ``AO21x1``, ``AO22x1``,
 ``NAND2x1`` and ``NOR2x1``, and a ``TIEHIx1`` and a ``TIELOx1`` that tie every
-input (all RVT): 627 spares and 66 tie cells, 75.5 um2. Outputs are open. The
+input (all RVT): 836 spares and 88 tie cells, 100.7 um2. Outputs are open. The
 spare flip-flops have their clock pins on the band's tree and are on no scan
 chain, so scan tests do not cover them. The spares are named
 ``spare_<group>_<function>_<index>``, and the top's flow folder lists each

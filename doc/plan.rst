@@ -1304,7 +1304,7 @@ are limits of the sign-off configuration.
 Spare cells
 -----------
 
-The band of the top holds 33 groups of spare cells for metal-only changes.
+The band of the top holds 44 groups of spare cells for metal-only changes.
 They are no part of the function: the RTL holds none, the synthesized netlist
 and its cell count leave them out, every input is tied and every output is
 left open. A later change rewires them in the metal layers without moving a
@@ -1368,27 +1368,27 @@ used.
    * - scan flip-flop
      - ``SDFHx1_ASAP7_75t_R``
      - 2
-     - 66
+     - 88
    * - INV, BUF, AO32
      - ``INVx1``, ``BUFx2``, ``AO32x1`` (``_ASAP7_75t_R``)
      - 3 each
-     - 99 each
+     - 132 each
    * - AND2, OA21
      - ``AND2x2``, ``OA21x2``
      - 2 each
-     - 66 each
+     - 88 each
    * - AO21, AO22 (with an INV, a MUX2), NAND2, NOR2
      - ``AO21x1``, ``AO22x1``, ``NAND2x1``, ``NOR2x1``
      - 1 each
-     - 33 each
+     - 44 each
    * - tie high, tie low
      - ``TIEHIx1``, ``TIELOx1``
      - 1 each
-     - 66
+     - 88
    * - total
      -
      - 21
-     - 693 cells, 75.5 um2
+     - 924 cells, 100.7 um2
 
 The groups stand on a lattice of about 14 um over the band, between
 ``u_group1`` and ``u_group2`` with each side's 2 um halo left out: on every
@@ -1398,9 +1398,9 @@ and of the solver's control registers (state, sequence, settle count, pending
 and correlation read address, matrix SRAM address and enable, frame),
 widened by 8 um. A point whose group would come within 3 um horizontally or
 1.2 um vertically of a macro's halo or the band's edge carries none. On the
-release 1.3 placement the windows span x 103.5 to 158.6 um by y 257.1 to
-314.7 um (crossbar) and x 47.9 to 130.6 um by y 271.4 to 318.5 um (solver
-control), and 24 of the 33 groups stand in them. Each group's cells are laid
+release 1.5 placement the windows span x 110.5 to 159.4 um by y 257.4 to
+364.9 um (crossbar) and x 43.0 to 133.8 um by y 273.6 to 354.7 um (solver
+control), and 40 of the 44 groups stand in them. Each group's cells are laid
 in short rows around its point, the design is legalized once, and the spares
 are then fixed. Spare flip-flops stand only in the band; none stands in the
 strips beside the partitions, whose only clock is the partitions' trunk.
@@ -1427,7 +1427,7 @@ that a change leaves without loads, and a spare's output has no net, so it
 never removes a spare.
 
 The K6 change, with its loads where the release 1.2 layout placed them, maps
-onto the spares of the release 1.3 layout within 50 um (``make spare-map``).
+onto the spares of the release 1.5 layout within 50 um (``make spare-map``).
 ``doc/spare_map.txt``, written by ``scripts/spare_map.py`` (``make
 spare-map-doc``), lists each added cell's spares and its farthest load.
 
