@@ -4,18 +4,11 @@ Solleret-IQC integration notes
 These notes are for the owners of the upstream FFT, the MIMO detector and the
 chip that places ``iqc_top``. The ports and protocols are specified in the
 interface specification, and the arithmetic in the specification. Figures
-below come from the release 1.3 run of ``make signoff`` from a clean checkout,
-at commit 7867cc9, unless a section says otherwise. Release 1.3 keeps the
-outline, the pins and the ports of release 1.2, and rebuilds the layout.
-
-Release 1.4 (commit da12d56) changes only the inside of the partition, by a
-functional ECO of its correlator. Its LEF and port budgets are release
-1.3's byte for byte, and the top's netlist, placement, clock tree and wiring
-are unchanged; the partition's Liberty views, netlist, parasitics and GDS
-and the top's merged GDS are new, and ``make handoff`` delivers them. The
-release 1.4 run measured the timing figures below again on the assembled
-result and found them equal to release 1.3's within 0.4 ps
-(``runs/release14.rst``).
+below come from the release 1.5 run of ``make signoff`` from a clean checkout,
+at commit a2cd823, and its hand-off views, unless a section says otherwise.
+Release 1.5 keeps the outline and the ports of release 1.4 and lays out both
+levels again, so its pins keep their edges and layers but move within them
+(Pins).
 
 Outline
 -------
@@ -261,27 +254,27 @@ on the tone path, so the tone registers lie inside the partitions.
    * - Registers
      - Mean arrival from ``clk`` at SS (ps)
    * - every port register of the top, sign-off of ``iqc_top``
-     - 424.5 (327.4 at TT, 275.8 at FF); release 1.2: 406.8
+     - 426.1 (328.3 at TT, 276.1 at FF)
    * - tone registers of link 0 (``u_group0``), flat
-     - 406.4
+     - 412.3
    * - tone registers of link 1 (``u_group1``), flat
-     - 405.4
+     - 411.2
    * - tone registers of link 2 (``u_group2``), flat
-     - 407.0
+     - 410.7
    * - tone registers of link 3 (``u_group3``), flat
-     - 406.0
+     - 409.7
    * - transmit stream registers (band), flat
-     - 424.9
+     - 423.0
 
 The chip's clock must reach the FFT's and the detector's registers at the
-sign-off figure, 424.5 ps after it reaches ``clk`` at SS. The flat means in
-the table were measured again in the release 1.3 run by the own clock tree
-check: the tone registers lie 17.5 to 19.1 ps before the sign-off figure,
-and the transmit stream registers 0.4 ps after it. A neighbour clocked at the
+sign-off figure, 426.1 ps after it reaches ``clk`` at SS. The flat means in
+the table come from the own clock tree check of the release 1.5 run: the
+tone registers lie 13.8 to 16.4 ps before the sign-off figure, and the
+transmit stream registers 3.1 ps before it. A neighbour clocked at the
 sign-off figure is thus late against the tone registers, which takes from
 the setup margin of the tone inputs and adds to their hold margin. Against
 the partitions' own mean the tone inputs keep their port budgets in all four
-placements (tightest minimum margin +11.9 ps at FF in the release 1.3 run),
+placements (tightest minimum margin +8.4 ps at FF in the release 1.5 run),
 but the FFT's clock must never arrive earlier than the mean of its link's
 tone registers.
 
@@ -291,7 +284,7 @@ budgets as plain numbers, counted from the edge at the ``clk`` or
 file. Each number is the budget moved by the clock arrival at the register
 that the top's sign-off takes as the mean, late on maximum input and minimum
 output delays and early on the others. At SS the ``tone_in*`` inputs thus
-read 781.5 ps maximum (325.5 + 456.0) and 392.9 ps minimum.
+read 783.5 ps maximum (325.5 + 458.0) and 394.1 ps minimum.
 
 .. list-table::
    :header-rows: 1
@@ -302,26 +295,25 @@ read 781.5 ps maximum (325.5 + 456.0) and 392.9 ps minimum.
      - ``ring_clk`` early (ps)
      - ``ring_clk`` late (ps)
    * - SS
-     - 392.9
-     - 456.0
-     - 259.5
-     - 294.9
+     - 394.1
+     - 458.0
+     - 240.4
+     - 274.0
    * - TT
-     - 303.8
-     - 351.1
-     - 206.2
-     - 234.0
+     - 304.7
+     - 351.9
+     - 192.2
+     - 218.3
    * - FF
-     - 256.3
-     - 295.4
-     - 178.4
-     - 202.1
+     - 256.6
+     - 295.7
+     - 166.8
+     - 189.1
 
 A plain delay gets no credit for the clock path that this register shares
-with the register behind an output, so output paths read up to 35.7 ps
-lower in a session of these files than in the top's flow (release 1.3
-hand-off). Input paths time
-the same.
+with the register behind an output, so output paths read up to 36.6 ps
+lower in a session of these files than in the top's flow (release 1.5
+hand-off). Input paths time the same.
 
 ``tone_out*_ready`` and ``tx_coef_ready`` act on the output handshake in the
 same cycle, so the detector's ready must arrive within its budget. Every other
@@ -373,7 +365,7 @@ cycle before or two cycles after a frame end can lose the symbol that starts
 then, which is counted in ``SKIPPED_SYMBOLS``, and the partition collects the
 next one.
 
-A partition of release 1.4 needs no rule after its last antenna is disabled,
+A partition of release 1.4 or later needs no rule after its last antenna is disabled,
 because the frame end that releases it also ends its pilot symbol under way.
 Partitions of release 1.3 and earlier accumulate the rest of that symbol into
 the released memories and could be held on part of it. With those, the ring
@@ -443,7 +435,7 @@ analysis of the top takes each M9 strap as an ideal source.
 The specification allows 3% of static drop on each rail, shared as 1.0%
 inside each partition and 2.0% at the top. Both shares are measured from
 ideal M9 straps, so the specification leaves no share of the 3% to the
-chip's grid and bumps. The measured sum below leaves 1.06% on VDD and 1.42%
+chip's grid and bumps. The measured sum below leaves 0.99% on VDD and 1.40%
 on VSS of the 3% unused, which chip integration may give to its own grid as
 long as it treats the sum as an estimate.
 
@@ -455,16 +447,16 @@ long as it treats the sum as an estimate.
      - Top
      - Sum
    * - VDD
-     - 0.36%
-     - 1.58%
-     - 1.94% (13.6 mV)
+     - 0.44%
+     - 1.57%
+     - 2.01% (14.1 mV)
    * - VSS
-     - 0.27%
+     - 0.29%
      - 1.31%
-     - 1.58% (11.1 mV)
+     - 1.60% (11.2 mV)
 
-The block draws 237.6 mW at 0.7 V and TT on the workload test: 47.37 mW in
-each partition and 37.7 mW in the top's four SRAMs, with 10.4 mW in the top's
+The block draws 237.8 mW at 0.7 V and TT on the workload test: 47.39 mW in
+each partition and 37.7 mW in the top's four SRAMs, with 10.5 mW in the top's
 own cells.
 
 Estimates
