@@ -472,9 +472,8 @@ written.
        frame ends after disabling its last).
      - fixed: partition test=release_in_symbol and top
        test=commit_mid_symbol +then=dropped_symbol fail on the release 1.3
-       RTL (``make eco-g1-release13``, 9 and 41 checks) and pass in the
-       release 1.4 run's sign-off testbench and gate-level runs of both ECO
-       configurations
+       RTL (``make eco-g1-release13`` at da12d56, 9 and 41 checks) and pass
+       in every sign-off run since release 1.4
    * - G2
      - high
      - A disabled antenna's symbol under way while ``corr_done`` rises would
@@ -644,7 +643,7 @@ flow, the digest check and the sign-off command's notes on frozen designs.
      - partition test=open_sums (both sums open at seven positions, then
        another antenna's symbol and the same antenna again in the same
        group, words against the model); assertion "pushed sum is not open",
-       seen to fire in ``make eco-release-bad`` on a copy that keeps
+       seen to fire in ``make assertions-bad`` on a copy that keeps
        ``track_valid``
    * - B2
      - medium
@@ -656,8 +655,8 @@ flow, the digest check and the sign-off command's notes on frozen designs.
        F-1 to F+2 (Taking part in a frame).
      - partition test=enable_window (an enable in each cycle from F-3 to
        F+3, the first tone in each cycle up to F+3, 28 pairs); model test
-       ``enable_around_frame_end_drops_and_counts``; ``make
-       eco-release-bad`` (count removed, first tone not counted)
+       ``enable_around_frame_end_drops_and_counts``; ``make assertions-bad``
+       (count removed, first tone not counted)
    * - B3
      - none
      - The lock check was expected to fail on ECO configurations that
