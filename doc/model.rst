@@ -126,7 +126,9 @@ The checks take about 100 seconds and end with the line ``N passed, N
 failed``. The exit status is non-zero when one fails. ``gen_cases.py`` writes
 to ``tests/cases/`` unless ``--out`` is given, and the check
 ``committed_cases_are_current`` fails when the committed cases no longer match
-the model.
+the model. ``make model-bad`` applies each patch in ``tests/cases/model_bad``
+to a copy of the model, four changes to what a release does, and the check
+that the patch names must fail on it.
 
 Test cases
 ----------
