@@ -19,6 +19,9 @@ step() {
     fi
 }
 
+# The testbench copy is written once, before the lanes that read it start.
+step testbench make testbench
+
 # The lanes run side by side, and the steps of one lane share no build folder with
 # another lane's. The flow lane keeps its order, since each step reads the one before.
 {
@@ -45,7 +48,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model function_group function_top flow equivalence early floorplan_top \
+for name in testbench model function_group function_top flow equivalence early floorplan_top \
     reset_xcheck reset_xcheck_bad assertions_bad faults_before; do
     result=build/ci/results/$name
     if [ ! -s $result ]; then
