@@ -36,12 +36,13 @@ all: final-top
 
 # A stage reruns when the content of its inputs changes. Each key file holds a hash of
 # those inputs and of the key before it, and is rewritten only when the hash differs,
-# so a touched file or a fresh checkout does not start the flow again.
+# so a touched file or a fresh checkout does not start the flow again. The new hash goes
+# to a file of the shell's own, since CI's lanes check the testbench key side by side.
 define key_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@cat $$(filter-out FORCE,$$^) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; cat $$(filter-out FORCE,$$^) | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # $(1) script, $(2) log name
