@@ -1,6 +1,129 @@
 Solleret-IQC release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the implementation of Solleret-IQC at commit a2cd823. It
+mends two faults of the RTL and one of the partition's flow, and lays both
+levels out again from their sources. The solver no longer starts a frame
+within one symbol of the last frame end (design review G4), ``tone_in_ready``
+stays high in the cycle after a tone that breaks a pair, and the partition's
+hold repair pads the crossbar inputs to 6 ps of slack above their 10 ps
+budget, as its settings state, instead of 16 ps. Release 1.4's correlator
+change is now part of ``rtl/`` and ``model/``. The locked testbench is
+unchanged, and the tests added since it was locked stand in
+``patches/tb.patch``, which ``make`` applies to a copy.
+One run of ``make signoff`` from a clean checkout at that commit gave
+SIGNOFF PASS at ``iqc_group`` and ``iqc_top`` with every own check
+(``runs/release15.rst``), and ``make handoff`` delivered all 38 views from
+its databases. Later commits change documents, run records, a comment of
+the testbench patch, and how CI's side-by-side lanes share the testbench copy
+and the stage keys. Releases 1.4 and earlier are rebuilt from their own
+commits; the ECO stages of releases 1.2 and 1.4 stay in the tree, outside the
+build and CI.
+
+The faults and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame end commits new words to every antenna, and each antenna switches
+bank at its own next symbol start, up to a symbol later. The crossbar hid the
+partitions' done flags within a symbol of a frame end only until a partition
+released there was held again, which happens as soon as its enabled antennas
+have each sent a pilot symbol, a few hundred cycles after the frame end. The
+next frame could then write into banks that other antennas were about to
+make active, and an active bank held the words of two frames. The crossbar
+now hides every done flag for one symbol after each frame end, and its
+assertion checks that no frame starts within that symbol.
+
+Ingest kept ``tone_in_ready`` high only while the link register held no
+first tone, on the assumption that the tone at the pins was that tone's
+partner. A tone that breaks the pair is not, so ready could fall under it,
+its own partner could not follow, and with short credits every later pair
+broke the same way. Ingest now compares the tone at the pins with the first
+tone in the link register, and keeps ready high after every first tone. This
+is the second exception to registered partition inputs in the interface
+specification.
+
+The partition's hold repair is given each input port's margin by moving the
+port's minimum input delay by the difference from the common margin. The
+shift set the minimum to the difference outright, so the crossbar inputs,
+whose budget states 10 ps, were repaired to 16 ps of real slack. The shift
+now adds the difference to the port's own minimum.
+
+Tests
+~~~~~
+
+``test=symbol_wait`` of the top's testbench checks that no frame starts
+within a symbol of a frame end when a released partition is held again at
+once (case A), and that an antenna which switches bank 20,000 cycles after a
+frame end leaves with that frame's words (case B, a new reference model case
+``tests/cases/symbol_wait``). ``test=broken_pair_credit`` sends lone first
+tones followed at once by the first tone of a new pair while the egress is
+ready half the time, and checks ready after every first tone, the dropped
+tones and ``PAIR_ERRORS``. ``make faults-before`` runs each on its fault's
+release 1.4 file and must see it fail, which it does (``runs/release15.rst``).
+Release 1.4's checks of the correlator's release now run on ``rtl/`` and
+``model/`` among the assertion cases and in ``make model-bad``. The
+testbench's egress and coefficient ready draws also changed: in the top's
+gate-level and mutant builds they had held the egress back far less than on
+the RTL.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Source
+   * - partition cell area, power on the workload (TT)
+     - 5,187.1 um2, 47.371 mW
+     - 5,195.3 um2, 47.391 mW
+     - sign-off of ``iqc_group`` (power an estimate)
+   * - partition setup at SS, hold at FF
+     - +12.4 ps, +9.0 ps
+     - +6.2 ps, +8.4 ps
+     - same, slack
+   * - hold buffers of the partition, behind its crossbar inputs
+     - 2,385, 199
+     - 2,355, 160
+     - ``make port-hold-buffers``
+   * - top cell area, limit 9,669 um2
+     - 9,205.9 um2
+     - 9,175.5 um2
+     - sign-off of ``iqc_top``, goals
+   * - top power on the workload (TT), limit 237.9 mW
+     - 237.59 mW
+     - 237.78 mW
+     - same (estimate)
+   * - top setup at SS, hold at FF
+     - +10.4 ps, +8.3 ps
+     - +9.7 ps, +8.4 ps
+     - same, slack
+   * - flat timing, function and shift modes
+     - +10.9/+8.3 ps, +96.1/+8.3 ps
+     - +11.4/+8.3 ps, +135.7/+8.3 ps
+     - own check
+   * - insertion delay and skew from ``clk`` at SS
+     - 447.7 ps, 54.0 ps
+     - 437.8 ps, 43.5 ps
+     - own check
+   * - port budgets, tightest maximum and minimum margin
+     - +28.3 ps, +11.9 ps
+     - +32.8 ps, +8.4 ps
+     - own check
+   * - hold buffers at the top
+     - 1,287
+     - 1,489
+     - ``make classify``
+   * - spare groups, cells
+     - 33, 693
+     - 44, 924
+     - flow, spares
+
 Release 1.4
 -----------
 

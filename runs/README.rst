@@ -351,10 +351,35 @@ area without fillers, taps and macros.
      - 0
      - 0
      - 9,206
+   * - ``iqc_group``
+     - release 1.5 RTL and port hold shift, work build and clean checkouts
+       at 68624e9 and a2cd823 (byte-equal layouts)
+     - GDS, views, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,195
+   * - ``iqc_top``
+     - release 1.5 RTL, work build and clean checkouts at 68624e9 (top's
+       gate-level and mutant runs failed on the testbench's ready draws)
+       and a2cd823 (byte-equal layouts)
+     - GDS, SIGNOFF PASS, every own check
+     - +9.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,176
 
 Records
 -------
 
+- ``release15.rst``: the release 1.5 runs, the tests that fail before the
+  mends, the hold padding at the partition's inputs before and after, the
+  failure of the top's gate-level and mutant runs at 68624e9 and its cause,
+  and the surviving mutants.
 - ``release14.rst``: the release 1.4 run of ``make signoff`` at all four
   configurations, the ECO's sign-off and the own checks on the assembled
   result.
@@ -434,8 +459,8 @@ run with ``--record``, and the layout pictures are of its routed databases.
 The third run, at 97ab126, and the release run, at aac8aea, recorded the
 same figures, and the release bars passed on the databases of each.
 
-``iqc_top_route_full.png`` shows the routed top of the release 1.3 run at
-7867cc9 whole, ``iqc_top_route_band.png`` its band between ``u_group1`` and
+``iqc_top_route_full.png`` shows the routed top of release 1.5 (the clean
+run's databases) whole, ``iqc_top_route_band.png`` its band between ``u_group1`` and
 ``u_group2``, and ``iqc_top_route_small.png`` the whole top at the README's
 size, all drawn by ``make pictures-routed`` (the small one scaled down from
 the whole one) from that run's build. ``iqc_top_route.png`` is the top of release 1.0.
